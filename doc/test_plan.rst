@@ -105,7 +105,7 @@ covered by layout checks, not by the bench.
      - What it checks
      - Review rows
    * - ``workload``
-     - workload (R = 4)
+     - workload (R = 16)
      - A full occasion with samples at up to one per cycle and random gaps,
        report ready held high. It prints the two throughput figures and gives
        the activity for power.
@@ -125,7 +125,7 @@ covered by layout checks, not by the bench.
    * - ``interferer``
      - interferer (R = 8)
      - Full-scale interferers on four antennas, energy without wrap, flags,
-       dropped pairs and the FLAGGED count, at the largest R in the bench.
+       dropped pairs and the FLAGGED count.
      - 1, 2, 4, 13
    * - ``flagged``
      - flagged (R = 1)
@@ -306,7 +306,7 @@ Not covered by the bench
 ========================
 
 - R = 128 takes 1,474,560 samples and is left to the reference model. The
-  bench's largest R is 8.
+  bench's largest R is 16, in the workload run, where every candidate fills all 11 distances.
 - The forwarding cases of the one-cycle bin update are not visible at the
   ports. Only their effect on the reports is checked.
 - ABANDONED and FLAGGED saturation at 65,535 is not reached.

@@ -63,6 +63,9 @@ def settings_for(log2_repetitions, cell_id, interferer_threshold, detect_thresho
                           detect_threshold=detect_threshold)
 
 
+WORKLOAD_CELL_ID = 107
+
+
 def two_rep_cell_id():
     for cell_id in range(1, 512):
         if model.hopping_offsets(cell_id, 2)[1] == 6:
@@ -74,13 +77,14 @@ def build_cases():
     cases = []
 
     # workload: mixed preambles and one interferer tone seen by all sectors.
+    # With this cell, candidates 3, 15, 27 and 39 hop over all 11 distances in 16 repetitions.
     # Flags compare a tone with its own sector's average, so a sector without a strong interferer
     # would flag its own clean preambles. Every case with flags on has an interferer in each sector.
     cases.append(Case(
-        "workload", settings_for(2, 0, 64, 24),
-        [Preamble(0, 0, 10.4, 6000), Preamble(0, 13, 33.7, 4000), Preamble(0, 30, 71.2, 9000),
+        "workload", settings_for(4, WORKLOAD_CELL_ID, 64, 24),
+        [Preamble(0, 0, 10.4, 6000), Preamble(0, 15, 33.7, 4000), Preamble(0, 30, 71.2, 9000),
          Preamble(0, 47, 120.6, 5000),
-         Preamble(1, 5, 2.6, 7000), Preamble(1, 22, 57.3, 3000), Preamble(1, 38, 99.9, 8000),
+         Preamble(1, 5, 2.6, 7000), Preamble(1, 27, 57.3, 5000), Preamble(1, 38, 99.9, 8000),
          Preamble(2, 9, 17.0, 5000), Preamble(2, 26, 44.45, 6000), Preamble(2, 41, 126.8, 4500),
          Preamble(2, 44, 88.0, 7000)],
         [Interferer(0, 20), Interferer(1, 20), Interferer(2, 20)],
