@@ -1,0 +1,206 @@
+# Petalite floorplan
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $threads
+
+# read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $kit_srams/lef/$master.lef
+}
+read_verilog $results/1_synth.v
+link_design $design
+set block [ord::get_db_block]
+
+# drop what synthesis buffered, so repair starts from clean nets
+remove_buffers
+
+# measure the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the core for 53% utilization (cells and macros over the core) once scan, tree and repair
+# are in. Synthesis gave 0.674 mm2 of cells, so 0.674 * 1.13 (scan) * 1.20 (tree and repair) =
+# 0.914 mm2, and the macros take 11 * 150,650 + 4 * 96,266 = 2.042 mm2. The core is then
+# (2.042 + 0.914) / 0.53 = 5.58 mm2, or 2,893 x 1,928 um at 1.5 to 1, and the die adds 16.8 um
+# at each side and 11.34 um at top and bottom, 2,927 x 1,950 um. The macro columns need 600 +
+# 685.5 + 2 * 702.8 + 2 * 64 = 2,819 um of width, which fits. Each run derives these from its netlist.
+set planned_cell_area [expr {$cell_area * (1.0 + $scan_allowance) * (1.0 + $repair_allowance)}]
+set core_area [expr {($macro_area + $planned_cell_area) / $target_utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+puts [format "floorplan: cells %.0f um2, planned %.0f um2, macros %.0f um2, core %.0f um2" \
+    $cell_area $planned_cell_area $macro_area $core_area]
+
+# widen the core if the macro columns do not fit
+set wide [dict create]
+foreach master $sram_masters {
+    set lef_master [[ord::get_db] findMaster $master]
+    dict set wide $master [list [ord::dbu_to_microns [$lef_master getWidth]] [ord::dbu_to_microns [$lef_master getHeight]]]
+}
+lassign [dict get $wide $bank_master] bank_width bank_height
+lassign [dict get $wide $transform_master] transform_width transform_height
+set column_width [expr {max($bank_width, $transform_width)}]
+set columns_width [expr {$bank_width + 2 * $column_width + 2 * $column_gap}]
+set least_width [expr {$west_band + $columns_width}]
+set least_height [expr {4 * $bank_height + 2 * $transform_height + 2 * $bank_channel + $transform_channel + 4 * $macro_halo}]
+set least_width [expr {max($least_width, $least_height * $aspect_ratio)}]
+if {$core_width < $least_width} {
+    puts [format "floorplan: core widened from %.1f to %.1f um to fit the macro columns" $core_width $least_width]
+    set core_width $least_width
+}
+
+# snap to sites and rows
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin_x}]
+set die_uy [expr {$core_uy + $core_margin_y}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, planned utilization %.1f%%" \
+    $core_width $core_height $die_ux $die_uy \
+    [expr {100.0 * ($macro_area + $planned_cell_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] -site CoreSite
+
+# add tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# sort the macros into their groups
+proc macros_of {macros master pattern} {
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![string match $pattern [$inst getName]]} continue
+        lappend found [$inst getName]
+    }
+    return [lsort -dictionary $found]
+}
+set history [macros_of $macros $bank_master $history_pattern]
+set banks {}
+foreach name [macros_of $macros $bank_master *] {
+    if {$name ni $history} {
+        lappend banks $name
+    }
+}
+set transforms [macros_of $macros $transform_master *]
+puts "floorplan: [llength $history] tone history, [llength $banks] bank and [llength $transforms] transform macros"
+if {[llength $history] != 3 || [llength $banks] != 8 || [llength $transforms] ni {2 4}} {
+    error "floorplan: unexpected macro groups"
+}
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+proc place {name x y orientation} {
+    place_macro -macro_name $name -location [list [snap $x 0.48] [snap $y 0.42]] -orientation $orientation
+}
+
+# columns from the east edge, the west band takes the rest
+set column_c [expr {$core_ux - $column_width}]
+set column_b [expr {$column_c - $column_gap - $column_width}]
+set column_a [expr {$column_b - $column_gap - $bank_width}]
+puts [format "floorplan: west band %.1f um, columns at x = %.1f, %.1f, %.1f" \
+    [expr {$column_a - $core_lx}] $column_a $column_b $column_c]
+
+# tone history: 0 and 1 share a channel at the south, 2 faces down from the north edge
+place [lindex $history 0] $column_a $core_ly MX
+place [lindex $history 1] $column_a [expr {$core_ly + $bank_height + $history_channel}] R0
+place [lindex $history 2] $column_a [expr {$core_uy - $bank_height}] R0
+
+# accumulator banks: each pair faces its own channel, 0 and 1 south, 2 and 3 north, column C flush east
+foreach bank {0 1 2 3} column [list $column_b $column_c $column_b $column_c] {
+    set lower [lindex $banks [expr {2 * $bank}]]
+    set upper [lindex $banks [expr {2 * $bank + 1}]]
+    if {$bank < 2} {
+        set lower_y $core_ly
+    } else {
+        set lower_y [expr {$core_uy - 2 * $bank_height - $bank_channel}]
+    }
+    if {$column == $column_c} {
+        set column [expr {$core_ux - $bank_width}]
+    }
+    place $lower $column $lower_y MX
+    place $upper $column [expr {$lower_y + $bank_height + $bank_channel}] R0
+}
+
+# transform macros: a lower row facing up and an upper row facing down across the butterfly channel
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+set count [llength $transforms]
+foreach name $transforms index [lsearch -all $transforms *] {
+    set upper_row [expr {$index >= $count / 2}]
+    set column [expr {($count == 4 && $index % 2) ? $column_c : $column_b}]
+    if {$upper_row} {
+        place $name $column [expr {$middle + $transform_channel / 2.0}] R0
+    } else {
+        place $name $column [expr {$middle - $transform_channel / 2.0 - $transform_height}] MX
+    }
+}
+
+# keep cells out of a halo around every macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# cap the density in front of the macro pins
+foreach inst $macros {
+    set box [$inst getBBox]
+    set lx [ord::dbu_to_microns [$box xMin]]
+    set ux [ord::dbu_to_microns [$box xMax]]
+    if {[$inst getOrient] eq "MX"} {
+        set edge [ord::dbu_to_microns [$box yMax]]
+        set region [list $lx [expr {$edge + $macro_halo}] $ux [expr {$edge + $macro_halo + $pin_density_radius}]]
+    } else {
+        set edge [ord::dbu_to_microns [$box yMin]]
+        set region [list $lx [expr {$edge - $macro_halo - $pin_density_radius}] $ux [expr {$edge - $macro_halo}]]
+    }
+    create_blockage -region $region -max_density [expr {100.0 * $pin_density_cap}]
+}
+
+# pins by side
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+set west_pins [port_names {core_clk core_rst_n s_sample_*}]
+set north_pins [port_names {axi_clk axi_rst_n m_report_* s_axi_* occasion_strobe irq}]
+set south_pins [port_names {scan_en test_mode scan_in* scan_out*}]
+set west_span [expr {[llength $west_pins] * 3.0}]
+set regions [list \
+    $west_pins [format "left:%.2f-%.2f" [expr {$middle - $west_span / 2.0}] [expr {$middle + $west_span / 2.0}]] \
+    $north_pins [format "top:%.2f-%.2f" [expr {$core_lx + 20.0}] [expr {$column_a - 20.0}]] \
+    $south_pins [format "bottom:%.2f-%.2f" [expr {$core_lx + 20.0}] [expr {$column_a - 20.0}]]]
+
+# keep the regions for placement, which places the pins again by the logic
+set handle [open $results/2_pin_regions.tcl w]
+foreach {names region} $regions {
+    puts $handle [list set_io_pin_constraint -pin_names $names -region $region]
+}
+close $handle
+source $results/2_pin_regions.tcl
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+write_db $results/2_1_floorplan.odb

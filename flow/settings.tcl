@@ -1,0 +1,71 @@
+# Petalite flow settings
+
+# kit
+set pdk_root $::env(PDK_ROOT)
+set kit_cells $pdk_root/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set kit_srams $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $kit_cells/lef/sg13g2_tech.lef
+set cell_lef $kit_cells/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set slow_libs [list $kit_cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit_cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit_srams/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $kit_srams/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# build area
+set design petalite
+set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/petalite"}]
+set reports $results/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# synthesis
+set clock_period_ps 8510.6
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+set scan_flop sg13g2_sdfrbp_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set scan_allowance 0.13
+set repair_allowance 0.20
+set core_margin_x 16.80
+set core_margin_y 11.34
+set west_band 600.0
+set column_gap 64.0
+set history_channel 100.0
+set bank_channel 100.0
+set transform_channel 260.0
+set macro_halo 10.0
+set pin_density_radius 40.0
+set pin_density_cap 0.45
+set signal_layers {Metal1 Metal5}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# macro groups by hierarchical name
+set history_pattern {*ingress*}
+set transform_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# power grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 100.8
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+set place_density 0.60
+set sample_inset 20.0
+set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# scan chains
+set scan_chains 8
+set chain_strip 150.0
+set first_stage_pattern {*first_stage*}
