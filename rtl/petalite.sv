@@ -1,6 +1,9 @@
 // Petalite-NPD top level
 
-module petalite (
+module petalite #(
+    // one butterfly: the cell count at the first synthesis came nearest the planned size
+    parameter int BUTTERFLIES = 1
+) (
     input  logic        core_clk,
     input  logic        core_rst_n,
     input  logic        axi_clk,
@@ -168,7 +171,9 @@ module petalite (
     );
 
     // timing search
-    petalite_search u_search (
+    petalite_search #(
+        .BUTTERFLIES (BUTTERFLIES)
+    ) u_search (
         .clk                   (core_clk),
         .rst_n                 (core_reset_n),
         .test_enable           (scan_en),
