@@ -1,0 +1,42 @@
+# Own checks of the layout, the scan chains and the RTL
+
+CHECK_DB       ?= build/petalite/6_final.odb
+CHECK_SPEF     ?= $(wildcard $(basename $(CHECK_DB))_*.spef)
+CHECK_GDS      ?= $(wildcard $(basename $(CHECK_DB)).gds)
+CHECK_CHAINS   ?= build/petalite/scan_chains.txt
+CHECK_WORK     ?= build/checks
+CHECK_THREADS  ?= 2
+CHECK_OPENROAD ?= openroad -exit -no_splash
+PYTHON_EXE     ?= python3
+
+CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF="$(CHECK_SPEF)"
+
+.PHONY: own-checks check-scan-shift check-four-state check-hold-buffers check-outline \
+	check-topmetal2 check-clock-slew check-clock-insertion
+
+own-checks: check-scan-shift check-four-state check-hold-buffers check-outline \
+	check-topmetal2 check-clock-slew check-clock-insertion
+
+check-scan-shift:
+	python3 scripts/scan_shift.py --database $(CHECK_DB) --chains $(CHECK_CHAINS) \
+		--work $(CHECK_WORK)/scan_shift --threads $(CHECK_THREADS)
+
+check-four-state:
+	python3 scripts/four_state.py --work $(CHECK_WORK)/four_state
+
+check-hold-buffers:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
+
+check-outline:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/outline.tcl
+
+# the GDS, where there is one, is read with the klayout module
+check-topmetal2:
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py --database $(CHECK_DB) $(if $(CHECK_GDS),--gds $(CHECK_GDS)) \
+		--work $(CHECK_WORK)/topmetal2
+
+check-clock-slew:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/clock_slew.tcl
+
+check-clock-insertion:
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/clock_insertion.tcl
