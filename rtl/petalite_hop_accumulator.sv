@@ -31,6 +31,15 @@ module petalite_hop_accumulator (
     output logic [9:0]       bin_response_count
 );
 
+    localparam int PRODUCT_ROWS = 34;
+
+    // A signed 16 x 16 product is the sum of its 16 partial-product rows, sign-bit terms inverted,
+    // plus 2^16 - 2^31, so the real part carries that offset twice (modulo 2^34). Inverting every
+    // row of a product negates it less (2^16 - 1)^2 and its offset, so the imaginary part, one
+    // product less the other, is its rows less (2^16 - 1)^2.
+    localparam logic [33:0] REAL_OFFSET = 34'h3_0002_0000;
+    localparam logic [33:0] IMAG_OFFSET = 34'h3_0001_ffff;
+
     typedef enum logic [2:0] {
         IDLE,
         SETUP,
@@ -60,6 +69,48 @@ module petalite_hop_accumulator (
             2'd2: hop_position = (flipped < 4'd6) ? flipped + 4'd6 : flipped - 4'd6;
             default: hop_position = (start < 4'd6) ? start + 4'd6 : start - 4'd6;
         endcase
+    endfunction
+
+    // rows of a signed product, sign-bit terms inverted
+    function automatic logic [15:0][33:0] product_rows(input logic [15:0] multiplicand, input logic [15:0] multiplier,
+                                                       input logic invert);
+        logic [15:0] bits;
+        for (int j = 0; j < 16; j++) begin
+            bits = multiplicand & {16{multiplier[j]}};
+            if (j == 15) begin
+                bits[14:0] = ~bits[14:0];
+            end else begin
+                bits[15] = ~bits[15];
+            end
+            product_rows[j] = 34'(bits ^ {16{invert}}) << j;
+        end
+    endfunction
+
+    // reduce rows to a sum and a carry row with full adders
+    function automatic logic [1:0][33:0] carry_save(input logic [PRODUCT_ROWS-1:0][33:0] rows);
+        logic [PRODUCT_ROWS-1:0][33:0] level;
+        logic [PRODUCT_ROWS-1:0][33:0] next;
+        int count;
+        int kept;
+        level = rows;
+        count = PRODUCT_ROWS;
+        while (count > 2) begin
+            next = '0;
+            kept = 0;
+            for (int k = 0; k + 2 < count; k += 3) begin
+                next[kept] = level[k] ^ level[k + 1] ^ level[k + 2];
+                next[kept + 1] = ((level[k] & level[k + 1]) | (level[k] & level[k + 2])
+                                | (level[k + 1] & level[k + 2])) << 1;
+                kept += 2;
+            end
+            for (int k = (count / 3) * 3; k < count; k++) begin
+                next[kept] = level[k];
+                kept++;
+            end
+            level = next;
+            count = kept;
+        end
+        carry_save = level[1:0];
     endfunction
 
     // bin clear sweep
@@ -114,31 +165,51 @@ module petalite_hop_accumulator (
     logic [2:0] buffer_antenna_previous;
     logic [2:0] buffer_antenna_current;
 
-    // slot pipeline, read data arrives in slot 3, the bank reads in slot 4 and writes in slot 6
-    logic [4:0]      slot_update;
-    logic [4:0][1:0] slot_bank;
-    logic [4:0][8:0] slot_address;
-    logic [4:0]      slot_falling;
+    // slot pipeline: read data arrives in slot 3, the bank reads in slot 7, takes the product in
+    // slot 8 and writes in slot 9
+    logic [7:0]      slot_update;
+    logic [7:0][1:0] slot_bank;
+    logic [7:0][8:0] slot_address;
+    logic [3:0]      slot_falling;
     logic [3:0]      slot_end;
-    logic [6:0]      slot_first;
-    logic [6:0]      slot_final;
-    logic [6:0][1:0] slot_sector;
+    logic [8:0]      slot_first;
+    logic [9:0]      slot_final;
+    logic [9:0][1:0] slot_sector;
     logic            bank_hole;
 
     // products
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_qq;
-    logic signed [31:0] product_qi;
-    logic signed [31:0] product_iq;
-    logic signed [32:0] sum_real;
-    logic signed [32:0] sum_imag;
-    logic signed [33:0] round_constant;
-    logic signed [33:0] shifted_real;
-    logic signed [33:0] shifted_imag;
-    logic               real_fits;
-    logic               imag_fits;
-    logic [26:0]        update_real;
-    logic [26:0]        update_imag;
+    logic [4:0]                shift_amount;
+    logic [33:0]               round_constant;
+    logic                      operand_load;
+    logic                      operand_clk;
+    logic [31:0]               operand_previous;
+    logic [31:0]               operand_current;
+    logic [PRODUCT_ROWS-1:0][33:0] real_rows;
+    logic [PRODUCT_ROWS-1:0][33:0] imag_rows;
+    logic [1:0][33:0]          real_pair;
+    logic [1:0][33:0]          imag_pair;
+    logic                      tree_clk;
+    logic [33:0]               real_save;
+    logic [33:0]               real_carry;
+    logic [33:0]               imag_save;
+    logic [33:0]               imag_carry;
+    logic                      low_clk;
+    logic [17:0]               real_low;
+    logic [17:0]               imag_low;
+    logic [16:0]               real_save_upper;
+    logic [16:0]               real_carry_upper;
+    logic [16:0]               imag_save_upper;
+    logic [16:0]               imag_carry_upper;
+    logic                      rounded_clk;
+    logic signed [33:0]        rounded_real;
+    logic signed [33:0]        rounded_imag;
+    logic                      shifted_clk;
+    logic signed [33:0]        shifted_real;
+    logic signed [33:0]        shifted_imag;
+    logic                      real_fits;
+    logic                      imag_fits;
+    logic [26:0]               update_real;
+    logic [26:0]               update_imag;
 
     // search reads
     logic       hold_valid;
@@ -290,7 +361,7 @@ module petalite_hop_accumulator (
     // flight leaves its bank free.
     always_comb begin
         bank_hole = 1'b0;
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < 7; i++) begin
             if (!slot_update[i] || (slot_bank[i] != hold_bank)) begin
                 bank_hole = 1'b1;
             end
@@ -367,10 +438,10 @@ module petalite_hop_accumulator (
             slot_update <= '0;
             slot_end <= '0;
         end else begin
-            slot_update <= {slot_update[3] & pair_read_data_valid, slot_update[2:0], issue_update};
-            slot_bank <= {slot_bank[3:0], cand_bank};
-            slot_address <= {slot_address[3:0], cand_address};
-            slot_falling <= {slot_falling[3:0], cand_falling};
+            slot_update <= {slot_update[6:4], slot_update[3] & pair_read_data_valid, slot_update[2:0], issue_update};
+            slot_bank <= {slot_bank[6:0], cand_bank};
+            slot_address <= {slot_address[6:0], cand_address};
+            slot_falling <= {slot_falling[2:0], cand_falling};
             slot_end <= {slot_end[2:0], cand_finish & cand_last};
         end
     end
@@ -383,9 +454,9 @@ module petalite_hop_accumulator (
         end else if (occasion_start) begin
             slot_final <= '0;
         end else begin
-            slot_first <= {slot_first[5:0], antenna == 2'd0};
-            slot_final <= {slot_final[5:0], cand_finish & job_final};
-            slot_sector <= {slot_sector[5:0], job_sector};
+            slot_first <= {slot_first[7:0], antenna == 2'd0};
+            slot_final <= {slot_final[8:0], cand_finish & job_final};
+            slot_sector <= {slot_sector[8:0], job_sector};
         end
     end
 
@@ -408,57 +479,148 @@ module petalite_hop_accumulator (
             final_candidates <= '0;
         end else if (occasion_start) begin
             final_candidates <= '0;
-        end else if (slot_final[6]) begin
-            final_candidates[slot_sector[6]] <= final_candidates[slot_sector[6]] + 7'd1;
+        end else if (slot_final[9]) begin
+            final_candidates[slot_sector[9]] <= final_candidates[slot_sector[9]] + 7'd1;
         end
     end
 
-    // multiply
+    // Take the operands from flip-flops. A falling hop swaps the two words, which conjugates the
+    // imaginary part and leaves the real part as it is.
+    assign operand_load = slot_update[3] & pair_read_data_valid;
+
+    petalite_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (test_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_previous <= '0;
+            operand_current <= '0;
+        end else if (slot_falling[3]) begin
+            operand_previous <= pair_read_data_current;
+            operand_current <= pair_read_data_previous;
+        end else begin
+            operand_previous <= pair_read_data_previous;
+            operand_current <= pair_read_data_current;
+        end
+    end
+
+    // local copy of the shift, static during an occasion
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            product_ii <= '0;
-            product_qq <= '0;
-            product_qi <= '0;
-            product_iq <= '0;
+            shift_amount <= '0;
         end else begin
-            product_ii <= signed'(pair_read_data_current[31:16]) * signed'(pair_read_data_previous[31:16]);
-            product_qq <= signed'(pair_read_data_current[15:0]) * signed'(pair_read_data_previous[15:0]);
-            product_qi <= signed'(pair_read_data_current[15:0]) * signed'(pair_read_data_previous[31:16]);
-            product_iq <= signed'(pair_read_data_current[31:16]) * signed'(pair_read_data_previous[15:0]);
+            shift_amount <= product_shift;
         end
     end
 
-    // sum, conjugate on a falling hop
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign round_constant = (shift_amount == 5'd0) ? 34'd0 : (34'd1 << (shift_amount - 5'd1));
+
+    // partial products of both terms and the rounding constant, reduced to two rows
+    always_comb begin
+        real_rows[15:0] = product_rows(operand_current[31:16], operand_previous[31:16], 1'b0);
+        real_rows[31:16] = product_rows(operand_current[15:0], operand_previous[15:0], 1'b0);
+        real_rows[32] = REAL_OFFSET;
+        real_rows[33] = round_constant;
+        imag_rows[15:0] = product_rows(operand_current[15:0], operand_previous[31:16], 1'b0);
+        imag_rows[31:16] = product_rows(operand_current[31:16], operand_previous[15:0], 1'b1);
+        imag_rows[32] = IMAG_OFFSET;
+        imag_rows[33] = round_constant;
+    end
+
+    assign real_pair = carry_save(real_rows);
+    assign imag_pair = carry_save(imag_rows);
+
+    petalite_clock_gate u_tree_gate (
+        .clk         (clk),
+        .enable      (slot_update[4]),
+        .test_enable (test_enable),
+        .gated_clk   (tree_clk)
+    );
+
+    always_ff @(posedge tree_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum_real <= '0;
-            sum_imag <= '0;
+            real_save <= '0;
+            real_carry <= '0;
+            imag_save <= '0;
+            imag_carry <= '0;
         end else begin
-            sum_real <= 33'(product_ii) + 33'(product_qq);
-            if (slot_falling[4]) begin
-                sum_imag <= 33'(product_iq) - 33'(product_qi);
-            end else begin
-                sum_imag <= 33'(product_qi) - 33'(product_iq);
-            end
+            real_save <= real_pair[0];
+            real_carry <= real_pair[1];
+            imag_save <= imag_pair[0];
+            imag_carry <= imag_pair[1];
         end
     end
 
-    // round, shift and saturate
-    assign round_constant = (product_shift == 5'd0) ? 34'sd0 : (34'sd1 <<< (product_shift - 5'd1));
-    assign shifted_real = (34'(sum_real) + round_constant) >>> product_shift;
-    assign shifted_imag = (34'(sum_imag) + round_constant) >>> product_shift;
+    // add the two rows, the rounding constant included, lower half first
+    petalite_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (slot_update[5]),
+        .test_enable (test_enable),
+        .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            real_low <= '0;
+            imag_low <= '0;
+            real_save_upper <= '0;
+            real_carry_upper <= '0;
+            imag_save_upper <= '0;
+            imag_carry_upper <= '0;
+        end else begin
+            real_low <= {1'b0, real_save[16:0]} + {1'b0, real_carry[16:0]};
+            imag_low <= {1'b0, imag_save[16:0]} + {1'b0, imag_carry[16:0]};
+            real_save_upper <= real_save[33:17];
+            real_carry_upper <= real_carry[33:17];
+            imag_save_upper <= imag_save[33:17];
+            imag_carry_upper <= imag_carry[33:17];
+        end
+    end
+
+    petalite_clock_gate u_rounded_gate (
+        .clk         (clk),
+        .enable      (slot_update[6]),
+        .test_enable (test_enable),
+        .gated_clk   (rounded_clk)
+    );
+
+    always_ff @(posedge rounded_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rounded_real <= '0;
+            rounded_imag <= '0;
+        end else begin
+            rounded_real <= {real_save_upper + real_carry_upper + 17'(real_low[17]), real_low[16:0]};
+            rounded_imag <= {imag_save_upper + imag_carry_upper + 17'(imag_low[17]), imag_low[16:0]};
+        end
+    end
+
+    // shift
+    petalite_clock_gate u_shifted_gate (
+        .clk         (clk),
+        .enable      (slot_update[7]),
+        .test_enable (test_enable),
+        .gated_clk   (shifted_clk)
+    );
+
+    always_ff @(posedge shifted_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted_real <= '0;
+            shifted_imag <= '0;
+        end else begin
+            shifted_real <= rounded_real >>> shift_amount;
+            shifted_imag <= rounded_imag >>> shift_amount;
+        end
+    end
+
+    // saturate on the way to the bank's product register
     assign real_fits = (shifted_real[33:26] == {8{shifted_real[33]}});
     assign imag_fits = (shifted_imag[33:26] == {8{shifted_imag[33]}});
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            update_real <= '0;
-            update_imag <= '0;
-        end else begin
-            update_real <= real_fits ? shifted_real[26:0] : {shifted_real[33], {26{~shifted_real[33]}}};
-            update_imag <= imag_fits ? shifted_imag[26:0] : {shifted_imag[33], {26{~shifted_imag[33]}}};
-        end
-    end
+    assign update_real = real_fits ? shifted_real[26:0] : {shifted_real[33], {26{~shifted_real[33]}}};
+    assign update_imag = imag_fits ? shifted_imag[26:0] : {shifted_imag[33], {26{~shifted_imag[33]}}};
 
     // search request register
     always_comb begin
@@ -475,7 +637,7 @@ module petalite_hop_accumulator (
     end
 
     assign request_local = 4'(bin_request_candidate - 6'(request_bank) * 6'd12);
-    assign search_grant = hold_valid & ~sweep_active & ~(slot_update[4] & (slot_bank[4] == hold_bank));
+    assign search_grant = hold_valid & ~sweep_active & ~(slot_update[7] & (slot_bank[7] == hold_bank));
     assign search_blocked = hold_valid & ~search_grant;
     assign bin_request_ready = ~hold_valid | search_grant;
 
@@ -519,7 +681,7 @@ module petalite_hop_accumulator (
 
     // bin banks, one per hopping set
     for (genvar k = 0; k < 4; k++) begin : g_bank
-        assign bank_update[k] = slot_update[4] & (slot_bank[4] == 2'(k));
+        assign bank_update[k] = slot_update[7] & (slot_bank[7] == 2'(k));
         assign bank_search[k] = search_grant & (hold_bank == 2'(k));
 
         petalite_accumulator_bank u_bank (
@@ -530,10 +692,10 @@ module petalite_hop_accumulator (
             .clear_valid      (sweep_active),
             .clear_address    (sweep_address),
             .update_valid     (bank_update[k]),
-            .update_address   (slot_address[4]),
+            .update_address   (slot_address[7]),
             .update_real      (update_real),
             .update_imag      (update_imag),
-            .update_increment (slot_first[6]),
+            .update_increment (slot_first[8]),
             .search_valid     (bank_search[k]),
             .search_address   (hold_address),
             .bin_real         (bank_real[k]),

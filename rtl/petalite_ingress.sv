@@ -58,10 +58,13 @@ module petalite_ingress (
     logic             pin_accepted;
     logic             pop;
 
+    // An occasion start comes two cycles after the strobe's pin cycle. The skid entries were then
+    // transferred up to the strobe's pin cycle and are dropped with the old occasion, while the pin
+    // register holds a sample transferred in the cycle after it, which is kept for the new one.
     assign pin_accepted = pin_valid & pin_ready;
     assign skid_pop = pop & (skid_count != 2'd0);
     assign skid_push = pin_accepted & ~(pop & (skid_count == 2'd0));
-    assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+    assign skid_count_next = occasion_start ? 2'(pin_accepted) : skid_count + 2'(skid_push) - 2'(skid_pop);
     assign head_entry = (skid_count != 2'd0) ? skid_entry[0] : {pin_user, pin_data};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -135,6 +138,7 @@ module petalite_ingress (
     end
 
     // scale and address the head sample
+    logic        [8:0]  issue_key;
     logic        [8:0]  issue_address;
     logic signed [14:0] issue_i;
     logic signed [14:0] issue_q;
@@ -144,24 +148,27 @@ module petalite_ingress (
 
     logic               stage1_valid;
     logic        [1:0]  stage1_sector;
+    logic        [8:0]  stage1_key;
     logic        [8:0]  stage1_address;
     logic               stage2_valid;
     logic        [1:0]  stage2_sector;
-    logic        [8:0]  stage2_address;
+    logic        [8:0]  stage2_key;
     logic               stage3_valid;
     logic        [1:0]  stage3_sector;
-    logic        [8:0]  stage3_address;
+    logic        [8:0]  stage3_key;
 
+    assign issue_key = {head_buffer, head_antenna, head_tone};
     assign issue_address = 9'({head_buffer, head_antenna}) * 9'd48 + 9'(head_tone);
 
     // (x + 2) >>> 2 is x >>> 2 plus bit 1 of x
     assign issue_i = $signed({head_data[29], head_data[29:16]}) + 15'(head_data[15]);
     assign issue_q = $signed({head_data[14], head_data[14:1]}) + 15'(head_data[0]);
 
-    // samples still in the pipeline at the same word
-    assign issue_hazard[0] = stage1_valid & (stage1_sector == head_sector) & (stage1_address == issue_address);
-    assign issue_hazard[1] = stage2_valid & (stage2_sector == head_sector) & (stage2_address == issue_address);
-    assign issue_hazard[2] = stage3_valid & (stage3_sector == head_sector) & (stage3_address == issue_address);
+    // samples still in the pipeline at the same word, compared by buffer, antenna and tone rather
+    // than by address to keep the multiply off the issue decision
+    assign issue_hazard[0] = stage1_valid & (stage1_sector == head_sector) & (stage1_key == issue_key);
+    assign issue_hazard[1] = stage2_valid & (stage2_sector == head_sector) & (stage2_key == issue_key);
+    assign issue_hazard[2] = stage3_valid & (stage3_sector == head_sector) & (stage3_key == issue_key);
 
     // a read waits until the word's pending write has reached the macro
     assign issue_stall = (issue_hazard != 3'd0) & (head_symbol != 3'd0);
@@ -180,8 +187,10 @@ module petalite_ingress (
         end
     end
 
-    // count samples and groups per sector
+    // Count samples and groups per sector. A finished group is counted a cycle after its last
+    // sample, away from the issue decision, while its sector is already busy.
     logic [9:0] group_final;
+    logic [2:0] group_end;
     logic [2:0] tracker_done;
 
     assign group_final = (10'd4 << log2_repetitions) - 10'd1;
@@ -191,6 +200,7 @@ module petalite_ingress (
             active <= 1'b0;
             sample_count <= '0;
             group_count <= '0;
+            group_end <= '0;
             sector_complete <= '0;
             tracking <= '0;
             job_request <= '0;
@@ -198,15 +208,19 @@ module petalite_ingress (
             active <= 1'b1;
             sample_count <= '0;
             group_count <= '0;
+            group_end <= '0;
             sector_complete <= '0;
             tracking <= '0;
             job_request <= '0;
         end else begin
             for (int s = 0; s < SECTORS; s++) begin
+                group_end[s] <= issue & issue_last & (head_sector == 2'(s));
+                if (group_end[s]) begin
+                    group_count[s] <= group_count[s] + 10'd1;
+                end
                 if (issue && head_sector == 2'(s)) begin
                     if (issue_last) begin
                         sample_count[s] <= '0;
-                        group_count[s] <= group_count[s] + 10'd1;
                         sector_complete[s] <= group_count[s] == group_final;
                         tracking[s] <= 1'b1;
                     end else begin
@@ -248,6 +262,7 @@ module petalite_ingress (
             stage1_valid <= 1'b0;
             stage1_read <= '0;
             stage1_sector <= '0;
+            stage1_key <= '0;
             stage1_address <= '0;
             stage1_first <= 1'b0;
             stage1_last <= 1'b0;
@@ -259,6 +274,7 @@ module petalite_ingress (
                 stage1_read[s] <= issue & (head_sector == 2'(s)) & (head_symbol != 3'd0);
             end
             stage1_sector <= head_sector;
+            stage1_key <= issue_key;
             stage1_address <= issue_address;
             stage1_first <= head_symbol == 3'd0;
             stage1_last <= issue & issue_last;
@@ -271,14 +287,14 @@ module petalite_ingress (
         if (!rst_n) begin
             stage2_valid <= 1'b0;
             stage2_sector <= '0;
-            stage2_address <= '0;
+            stage2_key <= '0;
             stage2_first <= 1'b0;
             stage2_last <= 1'b0;
             stage2_i <= '0;
             stage2_q <= '0;
             stage3_valid <= 1'b0;
             stage3_sector <= '0;
-            stage3_address <= '0;
+            stage3_key <= '0;
             stage3_first <= 1'b0;
             stage3_last <= 1'b0;
             stage3_i <= '0;
@@ -286,14 +302,14 @@ module petalite_ingress (
         end else begin
             stage2_valid <= stage1_valid;
             stage2_sector <= stage1_sector;
-            stage2_address <= stage1_address;
+            stage2_key <= stage1_key;
             stage2_first <= stage1_first;
             stage2_last <= stage1_last & ~occasion_start;
             stage2_i <= stage1_i;
             stage2_q <= stage1_q;
             stage3_valid <= stage2_valid;
             stage3_sector <= stage2_sector;
-            stage3_address <= stage2_address;
+            stage3_key <= stage2_key;
             stage3_first <= stage2_first;
             stage3_last <= stage2_last & ~occasion_start;
             stage3_i <= stage2_i;
@@ -354,7 +370,7 @@ module petalite_ingress (
             for (int s = 0; s < SECTORS; s++) begin
                 stage4_write[s] <= stage3_valid & (stage3_sector == 2'(s));
             end
-            stage4_address <= stage3_address;
+            stage4_address <= 9'(stage3_key[8:6]) * 9'd48 + 9'(stage3_key[5:0]);
             stage4_data <= {combined_i, combined_q};
             stage4_last <= stage3_last & ~occasion_start;
         end

@@ -24,18 +24,22 @@ module petalite_tracker (
     localparam int SECTORS = 3;
     localparam logic [8:0] ENERGY_BASE = 9'd384;
 
-    localparam logic [2:0] FLAG_IDLE  = 3'd0;
-    localparam logic [2:0] DIFFERENCE = 3'd1;
-    localparam logic [2:0] AVERAGE    = 3'd2;
-    localparam logic [2:0] PRODUCT    = 3'd3;
-    localparam logic [2:0] FLAGS      = 3'd4;
+    localparam int ROWS = 34;
+
+    localparam logic [2:0] FLAG_IDLE    = 3'd0;
+    localparam logic [2:0] LOAD         = 3'd1;
+    localparam logic [2:0] AVERAGE_LOW  = 3'd2;
+    localparam logic [2:0] AVERAGE_HIGH = 3'd3;
+    localparam logic [2:0] PRODUCT      = 3'd4;
+    localparam logic [2:0] PRODUCT_LOW  = 3'd5;
+    localparam logic [2:0] PRODUCT_HIGH = 3'd6;
+    localparam logic [2:0] FLAGS        = 3'd7;
 
     // per-sector context
     logic [2:0]      energy_pending;
     logic [2:0][5:0] energy_next_tone;
     logic [2:0]      group_buffer;
     logic [2:0]      group_first;
-    logic [2:0]      flag_pending;
 
     // energy reads, one tone (four antennas) at a time, lowest sector first
     logic       energy_read;
@@ -131,20 +135,15 @@ module petalite_tracker (
     end
 
     // flag unit state, one sector at a time
-    logic [2:0]  flag_phase;
-    logic [1:0]  flag_sector;
-    logic        flag_pick_valid;
-    logic [1:0]  flag_pick;
-    logic        flag_read;
-    logic [5:0]  flag_read_tone;
-    logic [5:0]  flag_next_tone;
-    logic        flag_last;
-    logic [2:0]  product_bit;
-    logic        product_last;
-    logic [45:0] product;
+    logic [2:0] flag_phase;
+    logic [1:0] flag_sector;
+    logic       flag_start;
+    logic       flag_read;
+    logic [5:0] flag_read_tone;
+    logic [5:0] flag_next_tone;
 
-    assign product_last = (flag_phase == PRODUCT) & (product_bit == 3'd0);
-    assign flag_next_tone = product_last ? 6'd0 : flag_read_tone + 6'd1;
+    assign flag_start = flag_phase == PRODUCT_HIGH;
+    assign flag_next_tone = flag_start ? 6'd0 : flag_read_tone + 6'd1;
 
     // drive each macro's port A from the energy or the flag reads
     always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +155,7 @@ module petalite_tracker (
                 if (energy_next_read && energy_next_sector == 2'(s) && !occasion_start) begin
                     read_enable[s] <= 1'b1;
                     read_address[s] <= energy_next_address;
-                end else if (flag_sector == 2'(s) && (product_last || (flag_read && flag_read_tone != 6'd47)) && !occasion_start) begin
+                end else if (flag_sector == 2'(s) && (flag_start || (flag_read && flag_read_tone != 6'd47)) && !occasion_start) begin
                     read_enable[s] <= 1'b1;
                     read_address[s] <= ENERGY_BASE + 9'(flag_next_tone);
                 end else begin
@@ -235,22 +234,61 @@ module petalite_tracker (
         end
     end
 
-    // square from the symmetric partial products: bit k adds 2^2k and 2^(j+k+1) for every set bit j above it
-    function automatic logic [30:0] square(input logic [15:0] magnitude);
-        logic [30:0] total;
-        total = '0;
+    // Squares are summed as rows of partial products: bit k of a magnitude adds 2^2k, and
+    // 2^(j+k+1) for every set bit j above it.
+    function automatic logic [15:0][45:0] square_rows(input logic [15:0] magnitude);
         for (int k = 0; k < 16; k++) begin
-            total = total + (magnitude[k] ? (31'(magnitude >> (k + 1)) << (2 * k + 2)) | (31'd1 << (2 * k)) : 31'd0);
+            square_rows[k] = magnitude[k] ? (46'(magnitude >> (k + 1)) << (2 * k + 2)) | (46'd1 << (2 * k)) : 46'd0;
         end
-        return total;
     endfunction
 
-    logic        square_valid;
-    logic [1:0]  square_sector;
-    logic [1:0]  square_antenna;
-    logic [5:0]  square_tone;
-    logic [30:0] i_square;
-    logic [30:0] q_square;
+    // reduce the first count rows to a sum and a carry row with full adders
+    function automatic logic [1:0][45:0] carry_save(input logic [ROWS-1:0][45:0] rows, input int rows_used);
+        logic [ROWS-1:0][45:0] level;
+        logic [ROWS-1:0][45:0] next;
+        int count;
+        int kept;
+        level = rows;
+        count = rows_used;
+        while (count > 2) begin
+            next = '0;
+            kept = 0;
+            for (int k = 0; k + 2 < count; k += 3) begin
+                next[kept] = level[k] ^ level[k + 1] ^ level[k + 2];
+                next[kept + 1] = ((level[k] & level[k + 1]) | (level[k] & level[k + 2])
+                                | (level[k + 1] & level[k + 2])) << 1;
+                kept += 2;
+            end
+            for (int k = (count / 3) * 3; k < count; k++) begin
+                next[kept] = level[k];
+                kept++;
+            end
+            level = next;
+            count = kept;
+        end
+        carry_save = level[1:0];
+    endfunction
+
+    // square both magnitudes and add them to the tone's running sum, kept as two rows
+    logic               square_valid;
+    logic        [1:0]  square_sector;
+    logic        [1:0]  square_antenna;
+    logic        [5:0]  square_tone;
+    logic [ROWS-1:0][45:0] tone_rows;
+    logic        [1:0][45:0] tone_pair;
+    logic               tone_clock;
+    logic        [33:0] tone_save;
+    logic        [33:0] tone_carry;
+
+    always_comb begin
+        tone_rows = '0;
+        tone_rows[15:0] = square_rows(i_magnitude);
+        tone_rows[31:16] = square_rows(q_magnitude);
+        tone_rows[32] = 46'(tone_save & {34{magnitude_antenna != 2'd0}});
+        tone_rows[33] = 46'(tone_carry & {34{magnitude_antenna != 2'd0}});
+    end
+
+    assign tone_pair = carry_save(tone_rows, 34);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -258,41 +296,82 @@ module petalite_tracker (
             square_sector <= '0;
             square_antenna <= '0;
             square_tone <= '0;
-            i_square <= '0;
-            q_square <= '0;
         end else begin
             square_valid <= magnitude_valid & ~occasion_start;
             square_sector <= magnitude_sector;
             square_antenna <= magnitude_antenna;
             square_tone <= magnitude_tone;
-            i_square <= square(i_magnitude);
-            q_square <= square(q_magnitude);
         end
     end
 
-    // sum the four antennas of a tone
-    logic [33:0] tone_sum;
-    logic [33:0] tone_sum_next;
-    logic        energy_ready;
+    petalite_clock_gate u_tone_gate (
+        .clk         (clk),
+        .enable      (magnitude_valid),
+        .test_enable (test_enable),
+        .gated_clk   (tone_clock)
+    );
 
-    assign tone_sum_next = (square_antenna == 2'd0 ? 34'd0 : tone_sum) + 34'(i_square) + 34'(q_square);
+    always_ff @(posedge tone_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tone_save <= '0;
+            tone_carry <= '0;
+        end else begin
+            tone_save <= tone_pair[0][33:0];
+            tone_carry <= tone_pair[1][33:0];
+        end
+    end
+
+    // add the two rows of a finished tone, lower half first
+    logic        energy_ready;
+    logic        energy_low_valid;
+    logic [1:0]  energy_low_sector;
+    logic [5:0]  energy_low_tone;
+    logic        energy_low_clock;
+    logic [15:0] energy_low;
+    logic [16:0] energy_save_upper;
+    logic [16:0] energy_carry_upper;
+
     assign energy_ready = square_valid & (square_antenna == 2'd3);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tone_sum <= '0;
-        end else if (square_valid) begin
-            tone_sum <= tone_sum_next;
+            energy_low_valid <= 1'b0;
+        end else begin
+            energy_low_valid <= energy_ready & ~occasion_start;
+        end
+    end
+
+    petalite_clock_gate u_energy_low_gate (
+        .clk         (clk),
+        .enable      (energy_ready),
+        .test_enable (test_enable),
+        .gated_clk   (energy_low_clock)
+    );
+
+    always_ff @(posedge energy_low_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_low_sector <= '0;
+            energy_low_tone <= '0;
+            energy_low <= '0;
+            energy_save_upper <= '0;
+            energy_carry_upper <= '0;
+        end else begin
+            energy_low_sector <= square_sector;
+            energy_low_tone <= square_tone;
+            energy_low <= 16'(({1'b0, tone_save[16:0]} + {1'b0, tone_carry[16:0]}) >> 2);
+            energy_save_upper <= tone_save[33:17];
+            energy_carry_upper <= tone_carry[33:17];
         end
     end
 
     // write the energy word
     logic       energy_clock;
     logic [1:0] write_sector;
+    logic       write_first;
 
     petalite_clock_gate u_energy_gate (
         .clk         (clk),
-        .enable      (energy_ready),
+        .enable      (energy_low_valid),
         .test_enable (test_enable),
         .gated_clk   (energy_clock)
     );
@@ -302,10 +381,12 @@ module petalite_tracker (
             write_data <= '0;
             write_address <= '0;
             write_sector <= '0;
+            write_first <= 1'b0;
         end else begin
-            write_data <= tone_sum_next[33:2];
-            write_address <= ENERGY_BASE + 9'(square_tone);
-            write_sector <= square_sector;
+            write_data <= {energy_save_upper + energy_carry_upper + 17'(energy_low[15]), energy_low[14:0]};
+            write_address <= ENERGY_BASE + 9'(energy_low_tone);
+            write_sector <= energy_low_sector;
+            write_first <= energy_low_tone == 6'd0;
         end
     end
 
@@ -314,34 +395,50 @@ module petalite_tracker (
             write_enable <= '0;
         end else begin
             for (int s = 0; s < SECTORS; s++) begin
-                write_enable[s] <= energy_ready & (square_sector == 2'(s)) & ~occasion_start;
+                write_enable[s] <= energy_low_valid & (energy_low_sector == 2'(s)) & ~occasion_start;
             end
         end
     end
 
-    // accumulate each sector's band sum, starting at tone 0
-    logic [2:0][37:0] band_sum;
-    logic      [37:0] band_sum_written;
-    logic      [37:0] band_sum_next;
-    logic      [37:0] band_sum_flagged;
-    logic      [37:0] average_flagged;
+    // Accumulate each sector's band sum from tone 0, the lower half with the write and the upper
+    // half a cycle later. Energy writes are at least four cycles apart.
+    logic      [2:0][37:0] band_sum;
+    logic      [2:0]       band_upper_enable;
+    logic           [18:0] band_lower_written;
+    logic           [18:0] band_upper_written;
+    logic           [19:0] band_lower_next;
+    logic           [18:0] band_upper_next;
+    logic                  band_carry;
 
     always_comb begin
-        band_sum_written = band_sum[0];
-        band_sum_flagged = band_sum[0];
+        band_lower_written = band_sum[0][18:0];
+        band_upper_written = band_sum[0][37:19];
         for (int s = 1; s < SECTORS; s++) begin
             if (write_sector == 2'(s)) begin
-                band_sum_written = band_sum[s];
-            end
-            if (flag_sector == 2'(s)) begin
-                band_sum_flagged = band_sum[s];
+                band_lower_written = band_sum[s][18:0];
+                band_upper_written = band_sum[s][37:19];
             end
         end
     end
 
-    assign band_sum_next = (write_address == ENERGY_BASE ? 38'd0 : band_sum_written) + 38'(write_data);
+    assign band_lower_next = {1'b0, band_lower_written & {19{~write_first}}} + {1'b0, write_data[18:0]};
+    assign band_upper_next = (band_upper_written & {19{~write_first}}) + 19'(write_data[31:19]) + 19'(band_carry);
 
-    // hand a sector to the flag unit with its final band sum
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            band_upper_enable <= '0;
+            band_carry <= 1'b0;
+        end else begin
+            band_upper_enable <= write_enable & {SECTORS{~occasion_start}};
+            band_carry <= band_lower_next[19];
+        end
+    end
+
+    // hand a sector to the flag unit once its band sum is complete
+    logic [2:0] flag_pending;
+    logic       flag_pick_valid;
+    logic [1:0] flag_pick;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flag_pending <= '0;
@@ -349,7 +446,7 @@ module petalite_tracker (
             flag_pending <= '0;
         end else begin
             for (int s = 0; s < SECTORS; s++) begin
-                if (write_enable[s] && write_address == ENERGY_BASE + 9'd47) begin
+                if (band_upper_enable[s] && write_address == ENERGY_BASE + 9'd47) begin
                     flag_pending[s] <= 1'b1;
                 end else if (flag_phase == FLAG_IDLE && flag_pick_valid && flag_pick == 2'(s)) begin
                     flag_pending[s] <= 1'b0;
@@ -370,33 +467,39 @@ module petalite_tracker (
     end
 
     // flag unit sequence
+    logic flag_last;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flag_phase <= FLAG_IDLE;
             flag_sector <= '0;
-            product_bit <= '0;
         end else if (occasion_start) begin
             flag_phase <= FLAG_IDLE;
         end else begin
             case (flag_phase)
                 FLAG_IDLE: begin
                     if (flag_pick_valid) begin
-                        flag_phase <= DIFFERENCE;
+                        flag_phase <= LOAD;
                         flag_sector <= flag_pick;
                     end
                 end
-                DIFFERENCE: begin
-                    flag_phase <= AVERAGE;
+                LOAD: begin
+                    flag_phase <= AVERAGE_LOW;
                 end
-                AVERAGE: begin
+                AVERAGE_LOW: begin
+                    flag_phase <= AVERAGE_HIGH;
+                end
+                AVERAGE_HIGH: begin
                     flag_phase <= PRODUCT;
-                    product_bit <= 3'd7;
                 end
                 PRODUCT: begin
-                    product_bit <= product_bit - 3'd1;
-                    if (product_bit == 3'd0) begin
-                        flag_phase <= FLAGS;
-                    end
+                    flag_phase <= PRODUCT_LOW;
+                end
+                PRODUCT_LOW: begin
+                    flag_phase <= PRODUCT_HIGH;
+                end
+                PRODUCT_HIGH: begin
+                    flag_phase <= FLAGS;
                 end
                 FLAGS: begin
                     if (flag_last) begin
@@ -410,6 +513,120 @@ module petalite_tracker (
         end
     end
 
+    // the flagged sector's context
+    logic [2:0][37:0] average;
+    logic      [37:0] band_sum_flagged;
+    logic      [37:0] average_flagged;
+    logic             first_flagged;
+
+    always_comb begin
+        band_sum_flagged = band_sum[0];
+        average_flagged = average[0];
+        first_flagged = group_first[0];
+        for (int s = 1; s < SECTORS; s++) begin
+            if (flag_sector == 2'(s)) begin
+                band_sum_flagged = band_sum[s];
+                average_flagged = average[s];
+                first_flagged = group_first[s];
+            end
+        end
+    end
+
+    // The new average is (band_sum + 7 * avg) >> 3, which equals avg + ((band_sum - avg) >>> 3).
+    // It is formed as band_sum + 8 * avg + ~avg + 1 from three rows, and the product with the
+    // threshold from eight; each pair of rows is then added in two halves.
+    logic        [7:0]  threshold_bits;
+    logic        [45:0] average_rows_sum;
+    logic        [44:0] average_rows_majority;
+    logic        [45:0] average_rows_carry;
+    logic        [37:0] average_new;
+    logic [ROWS-1:0][45:0] product_rows;
+    logic        [1:0][45:0] product_pair;
+    logic               operand_clock;
+    logic        [45:0] operand_save;
+    logic        [45:0] operand_carry;
+    logic               result_low_clock;
+    logic        [20:0] result_low;
+    logic               result_clock;
+    logic        [45:3] result;
+
+    assign average_rows_sum = 46'(band_sum_flagged) ^ (46'(average_flagged) << 3) ^ ~46'(average_flagged);
+    assign average_rows_majority = (45'(band_sum_flagged) & (45'(average_flagged) << 3))
+                                 | (45'(band_sum_flagged) & ~45'(average_flagged))
+                                 | ((45'(average_flagged) << 3) & ~45'(average_flagged));
+    assign average_rows_carry = {average_rows_majority, 1'b1};
+    assign average_new = result[40:3];
+
+    always_comb begin
+        product_rows = '0;
+        for (int k = 0; k < 8; k++) begin
+            product_rows[k] = threshold_bits[k] ? 46'(average_new) << k : 46'd0;
+        end
+    end
+
+    assign product_pair = carry_save(product_rows, 8);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_bits <= '0;
+        end else if (flag_phase == LOAD) begin
+            threshold_bits <= interferer_threshold;
+        end
+    end
+
+    petalite_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      ((flag_phase == LOAD) | (flag_phase == PRODUCT)),
+        .test_enable (test_enable),
+        .gated_clk   (operand_clock)
+    );
+
+    always_ff @(posedge operand_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_save <= '0;
+            operand_carry <= '0;
+        end else if (flag_phase == PRODUCT) begin
+            operand_save <= product_pair[0];
+            operand_carry <= product_pair[1];
+        end else if (first_flagged) begin
+            operand_save <= 46'(band_sum_flagged) << 3;
+            operand_carry <= '0;
+        end else begin
+            operand_save <= average_rows_sum;
+            operand_carry <= average_rows_carry;
+        end
+    end
+
+    petalite_clock_gate u_result_low_gate (
+        .clk         (clk),
+        .enable      ((flag_phase == AVERAGE_LOW) | (flag_phase == PRODUCT_LOW)),
+        .test_enable (test_enable),
+        .gated_clk   (result_low_clock)
+    );
+
+    always_ff @(posedge result_low_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            result_low <= '0;
+        end else begin
+            result_low <= 21'(({1'b0, operand_save[22:0]} + {1'b0, operand_carry[22:0]}) >> 3);
+        end
+    end
+
+    petalite_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      ((flag_phase == AVERAGE_HIGH) | (flag_phase == PRODUCT_HIGH)),
+        .test_enable (test_enable),
+        .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            result <= '0;
+        end else begin
+            result <= {operand_save[45:23] + operand_carry[45:23] + 23'(result_low[20]), result_low[19:0]};
+        end
+    end
+
     // energy words of the flagged sector, tones 0 to 47
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -417,7 +634,7 @@ module petalite_tracker (
             flag_read_tone <= '0;
         end else if (occasion_start) begin
             flag_read <= 1'b0;
-        end else if (product_last) begin
+        end else if (flag_start) begin
             flag_read <= 1'b1;
             flag_read_tone <= '0;
         end else if (flag_read) begin
@@ -428,59 +645,164 @@ module petalite_tracker (
         end
     end
 
-    // new average: the product register holds the difference until the multiply starts
-    logic [2:0][37:0] average;
-    logic      [37:0] average_next;
-    logic             flag_valid;
-    logic             flag;
-
-    assign average_next = average_flagged + 38'($signed(product[38:0]) >>> 3);
+    // Compare each energy read back: E * 768 > T * avg is 3 * E > (T * avg) >> 8, that is
+    // E + 2 * E + ~reference >= 0 in 39 bits. The three rows are reduced to two and their sign
+    // is found in two halves.
+    logic        [4:0]  flag_data;
+    logic        [31:0] flag_word;
+    logic               flag_energy_clock;
+    logic        [31:0] flag_energy;
+    logic        [38:0] compare_reference;
+    logic        [38:0] compare_sum;
+    logic        [38:0] compare_carry;
+    logic               compare_clock;
+    logic               compare_low_carry;
+    logic        [18:0] compare_sum_upper;
+    logic        [18:0] compare_carry_upper;
+    logic               flag;
+    logic               flag_valid;
+    logic        [5:0]  flag_count;
 
     always_comb begin
-        average_flagged = average[0];
+        flag_word = read_data[0];
         for (int s = 1; s < SECTORS; s++) begin
             if (flag_sector == 2'(s)) begin
-                average_flagged = average[s];
+                flag_word = read_data[s];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flag_data <= '0;
+        end else begin
+            flag_data <= {flag_data[3:0], flag_read} & {5{~occasion_start}};
+        end
+    end
+
+    petalite_clock_gate u_flag_energy_gate (
+        .clk         (clk),
+        .enable      (flag_data[1]),
+        .test_enable (test_enable),
+        .gated_clk   (flag_energy_clock)
+    );
+
+    always_ff @(posedge flag_energy_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            flag_energy <= '0;
+        end else begin
+            flag_energy <= flag_word;
+        end
+    end
+
+    assign compare_reference = ~{1'b0, result[45:8]};
+    assign compare_sum = 39'(flag_energy) ^ (39'(flag_energy) << 1) ^ compare_reference;
+    assign compare_carry = ((39'(flag_energy) & (39'(flag_energy) << 1)) | (39'(flag_energy) & compare_reference)
+                         | ((39'(flag_energy) << 1) & compare_reference)) << 1;
+
+    petalite_clock_gate u_compare_gate (
+        .clk         (clk),
+        .enable      (flag_data[2]),
+        .test_enable (test_enable),
+        .gated_clk   (compare_clock)
+    );
+
+    always_ff @(posedge compare_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_low_carry <= 1'b0;
+            compare_sum_upper <= '0;
+            compare_carry_upper <= '0;
+        end else begin
+            compare_low_carry <= 1'(({1'b0, compare_sum[19:0]} + {1'b0, compare_carry[19:0]}) >> 20);
+            compare_sum_upper <= compare_sum[38:20];
+            compare_carry_upper <= compare_carry[38:20];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flag <= 1'b0;
+        end else begin
+            flag <= (threshold_bits != 8'd0) & ~1'((compare_sum_upper + compare_carry_upper + 19'(compare_low_carry)) >> 18);
+        end
+    end
+
+    assign flag_valid = flag_data[4];
+    assign flag_last = flag_valid & (flag_count == 6'd47);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flag_count <= '0;
+            tone_flagged <= '0;
+            done <= '0;
+        end else if (occasion_start) begin
+            flag_count <= '0;
+            tone_flagged <= '0;
+            done <= '0;
+        end else begin
+            for (int s = 0; s < SECTORS; s++) begin
+                tone_flagged[s] <= flag_valid & flag & (flag_sector == 2'(s));
+                done[s] <= flag_last & (flag_sector == 2'(s));
+            end
+            if (flag_start) begin
+                flag_count <= '0;
+            end else if (flag_valid) begin
+                flag_count <= flag_count + 6'd1;
             end
         end
     end
 
     // per sector: band sum, average and flag registers
     for (genvar s = 0; s < SECTORS; s++) begin : g_sector
-        logic band_clock;
-        logic average_clock;
-        logic current_clock;
-        logic previous_clock;
-        logic flag_here;
-        logic flag_pass_start;
-        logic [37:0] band_sum_here;
+        logic        band_lower_clock;
+        logic        band_upper_clock;
+        logic        average_clock;
+        logic        current_clock;
+        logic        previous_clock;
+        logic        flag_here;
+        logic [18:0] band_lower_here;
+        logic [18:0] band_upper_here;
         logic [37:0] average_here;
         logic [47:0] current_here;
         logic [47:0] previous_here;
 
         assign flag_here = flag_sector == 2'(s);
-        assign flag_pass_start = product_last & flag_here;
 
-        petalite_clock_gate u_band_gate (
+        petalite_clock_gate u_band_lower_gate (
             .clk         (clk),
             .enable      (write_enable[s]),
             .test_enable (test_enable),
-            .gated_clk   (band_clock)
+            .gated_clk   (band_lower_clock)
         );
 
-        always_ff @(posedge band_clock or negedge rst_n) begin
+        always_ff @(posedge band_lower_clock or negedge rst_n) begin
             if (!rst_n) begin
-                band_sum_here <= '0;
+                band_lower_here <= '0;
             end else begin
-                band_sum_here <= band_sum_next;
+                band_lower_here <= band_lower_next[18:0];
             end
         end
 
-        assign band_sum[s] = band_sum_here;
+        petalite_clock_gate u_band_upper_gate (
+            .clk         (clk),
+            .enable      (band_upper_enable[s]),
+            .test_enable (test_enable),
+            .gated_clk   (band_upper_clock)
+        );
+
+        always_ff @(posedge band_upper_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                band_upper_here <= '0;
+            end else begin
+                band_upper_here <= band_upper_next;
+            end
+        end
+
+        assign band_sum[s] = {band_upper_here, band_lower_here};
 
         petalite_clock_gate u_average_gate (
             .clk         (clk),
-            .enable      ((flag_phase == AVERAGE) & flag_here),
+            .enable      ((flag_phase == PRODUCT) & flag_here),
             .test_enable (test_enable),
             .gated_clk   (average_clock)
         );
@@ -488,10 +810,8 @@ module petalite_tracker (
         always_ff @(posedge average_clock or negedge rst_n) begin
             if (!rst_n) begin
                 average_here <= '0;
-            end else if (group_first[s]) begin
-                average_here <= band_sum_flagged;
             end else begin
-                average_here <= average_next;
+                average_here <= average_new;
             end
         end
 
@@ -516,7 +836,7 @@ module petalite_tracker (
 
         petalite_clock_gate u_previous_gate (
             .clk         (clk),
-            .enable      (flag_pass_start),
+            .enable      (flag_start & flag_here),
             .test_enable (test_enable),
             .gated_clk   (previous_clock)
         );
@@ -530,95 +850,6 @@ module petalite_tracker (
         end
 
         assign flags_previous[s] = previous_here;
-    end
-
-    // take the difference, then multiply the average by the threshold one bit per cycle from the top
-    logic        product_clock;
-    logic [45:0] product_shifted;
-
-    assign product_shifted = (product_bit == 3'd7) ? 46'd0 : {product[44:0], 1'b0};
-
-    // walk the threshold bits from a local copy
-    logic [7:0] threshold_bits;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            threshold_bits <= '0;
-        end else if (flag_phase == AVERAGE) begin
-            threshold_bits <= interferer_threshold;
-        end else if (flag_phase == PRODUCT) begin
-            threshold_bits <= {threshold_bits[6:0], 1'b0};
-        end
-    end
-
-    petalite_clock_gate u_product_gate (
-        .clk         (clk),
-        .enable      ((flag_phase == DIFFERENCE) | (flag_phase == PRODUCT)),
-        .test_enable (test_enable),
-        .gated_clk   (product_clock)
-    );
-
-    always_ff @(posedge product_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            product <= '0;
-        end else if (flag_phase == DIFFERENCE) begin
-            product <= 46'({1'b0, band_sum_flagged} - {1'b0, average_flagged});
-        end else begin
-            product <= product_shifted + (threshold_bits[7] ? 46'(average_flagged) : 46'd0);
-        end
-    end
-
-    // compare the energy read back: E * 768 > T * avg is 3 * E > (T * avg) >> 8
-    logic               flag_data_1;
-    logic               flag_data_2;
-    logic        [31:0] flag_word;
-    logic signed [39:0] flag_margin;
-    logic        [5:0]  flag_count;
-
-    always_comb begin
-        flag_word = read_data[0];
-        for (int s = 1; s < SECTORS; s++) begin
-            if (flag_sector == 2'(s)) begin
-                flag_word = read_data[s];
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            flag_data_1 <= 1'b0;
-            flag_data_2 <= 1'b0;
-        end else begin
-            flag_data_1 <= flag_read & ~occasion_start;
-            flag_data_2 <= flag_data_1 & ~occasion_start;
-        end
-    end
-
-    assign flag_valid = flag_data_2;
-    assign flag_margin = $signed(40'(product[45:8])) - $signed(40'(flag_word)) - $signed(40'({flag_word, 1'b0}));
-    assign flag = (interferer_threshold != 8'd0) & (flag_margin < 40'sd0);
-    assign flag_last = flag_valid & (flag_count == 6'd47);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            flag_count <= '0;
-            tone_flagged <= '0;
-            done <= '0;
-        end else if (occasion_start) begin
-            flag_count <= '0;
-            tone_flagged <= '0;
-            done <= '0;
-        end else begin
-            for (int s = 0; s < SECTORS; s++) begin
-                tone_flagged[s] <= flag_valid & flag & (flag_sector == 2'(s));
-                done[s] <= flag_last & (flag_sector == 2'(s));
-            end
-            if (product_last) begin
-                flag_count <= '0;
-            end else if (flag_valid) begin
-                flag_count <= flag_count + 6'd1;
-            end
-        end
     end
 
 endmodule
