@@ -32,7 +32,7 @@ claims no run result.
      - high
      - A falling hop adds Y(g) conj Y(g+1) into bin abs(h). A pair that does
        not hop is dropped and not counted.
-     - single_rep, two_rep, workload, interferer (R = 1, 2, 4, 8). R = 128
+     - single_rep, two_rep, interferer, workload (R = 1, 2, 8, 16). R = 128
        (1,474,560 samples) is left to the reference model.
      - Fixed in the plan
    * - 2
@@ -43,7 +43,9 @@ claims no run result.
      - medium
      - Each antenna's product is its own update, so four back-to-back updates
        hit one address through forwarding. Only antenna 0 counts, at most 383.
-     - workload, with a cover on each forwarding case
+     - workload and every other run, through the exact reports. The
+       forwarding cases themselves are not visible at the ports and have no
+       assertion yet.
      - Fixed in the plan
    * - 3
      - At R = 1 a candidate hops 1, 6, 1, so 9 of 11 bins have count 0, and

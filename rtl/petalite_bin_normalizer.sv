@@ -42,6 +42,7 @@ module petalite_bin_normalizer (
     logic [9:0]               buffer_count;
     logic                     divider_ready;
     logic                     divider_start;
+    logic                     quotient_restoring;
     logic                     quotient_valid;
     logic                     quotient_accept;
     logic signed [26:0]       quotient_real;
@@ -54,6 +55,7 @@ module petalite_bin_normalizer (
     logic [BINS-1:0][26:0]    bin_real;
     logic [BINS-1:0][26:0]    bin_imag;
     logic [4:0]               magnitude_length;
+    logic [4:0]               magnitude_length_next;
     logic [5:0]               total_length;
 
     // final bins of the requested sector
@@ -143,6 +145,8 @@ module petalite_bin_normalizer (
         .imag_sum       (buffer_imag),
         .count          (buffer_count),
         .ready          (divider_ready),
+        .restore_enable (!bins_ready),
+        .restoring      (quotient_restoring),
         .result_valid   (quotient_valid),
         .result_accept  (quotient_accept),
         .real_quotient  (quotient_real),
@@ -151,7 +155,8 @@ module petalite_bin_normalizer (
         .count_nonzero  (quotient_nonzero)
     );
 
-    // The quotient waits in the divider until the transform has read the previous bins.
+    // The quotient waits in the divider until the transform has read the previous bins. Its
+    // magnitudes are taken in the first cycle of the sign restore, two cycles before the accept.
     assign quotient_accept = quotient_valid && !bins_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -161,18 +166,15 @@ module petalite_bin_normalizer (
             bins_sector <= '0;
             bins_candidate <= '0;
             bins_any <= 1'b0;
-            magnitude_bits <= '0;
         end else if (occasion_start) begin
             write_index <= '0;
             bins_ready <= 1'b0;
             bins_sector <= '0;
             bins_candidate <= '0;
             bins_any <= 1'b0;
-            magnitude_bits <= '0;
         end else if (bins_release) begin
             bins_ready <= 1'b0;
             bins_any <= 1'b0;
-            magnitude_bits <= '0;
             if (bins_candidate != 6'd47) begin
                 bins_candidate <= bins_candidate + 6'd1;
             end else begin
@@ -181,12 +183,21 @@ module petalite_bin_normalizer (
             end
         end else if (quotient_accept) begin
             bins_any <= bins_any || quotient_nonzero;
-            magnitude_bits <= magnitude_bits | quotient_magnitude;
             write_index <= write_index + 4'd1;
             if (write_index == 4'(BINS - 1)) begin
                 write_index <= '0;
                 bins_ready <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            magnitude_bits <= '0;
+        end else if (occasion_start || bins_release) begin
+            magnitude_bits <= '0;
+        end else if (quotient_restoring) begin
+            magnitude_bits <= magnitude_bits | quotient_magnitude;
         end
     end
 
@@ -213,13 +224,22 @@ module petalite_bin_normalizer (
     assign head_real = bin_real[0];
     assign head_imag = bin_imag[0];
 
-    // common exponent from the bit length of the largest quotient
+    // Common exponent from the bit length of the largest quotient. The length is registered, which
+    // is in time because the last magnitudes arrive two cycles before the bins are ready.
     always_comb begin
-        magnitude_length = '0;
+        magnitude_length_next = '0;
         for (int position = 0; position < 27; position++) begin
             if (magnitude_bits[position]) begin
-                magnitude_length = 5'(position + 1);
+                magnitude_length_next = 5'(position + 1);
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            magnitude_length <= '0;
+        end else begin
+            magnitude_length <= magnitude_length_next;
         end
     end
 

@@ -29,6 +29,7 @@ module petalite_detector (
     logic                   pop;
     logic                   detected;
     logic [24:0]            threshold_product;
+    logic                   product_current;
     logic [31:0]            report_word;
     logic [DEPTH-1:0]       entry_valid;
     logic [DEPTH-1:0]       shifted_valid;
@@ -41,13 +42,25 @@ module petalite_detector (
     logic [2:0]             remaining_count;
     logic [7:0]             report_count;
 
-    // detection: P * 16 > T_d * N, with T_d in Q4.4
-    assign threshold_product = 25'(detect_threshold) * 25'(result_noise);
+    // Detection: P * 16 > T_d * N, with T_d in Q4.4. The product is registered to keep the multiply
+    // and the compare in separate cycles. A result is taken only after it has been offered for a
+    // cycle, because the result register holds still while it is valid and the product is then
+    // current.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_product <= '0;
+            product_current <= 1'b0;
+        end else begin
+            threshold_product <= 25'(detect_threshold) * 25'(result_noise);
+            product_current <= result_valid && !push && !occasion_start;
+        end
+    end
+
     assign detected = result_any && result_noise != 17'd0 && {5'd0, result_peak, 4'd0} > threshold_product;
     assign report_word = {detected, result_sector, result_candidate, result_timing, result_exponent, result_peak[14:4]};
 
     // No result is taken in the occasion start cycle, so nothing of an old occasion enters afterwards.
-    assign result_ready = !entry_valid[DEPTH - 1] && !occasion_start;
+    assign result_ready = product_current && !entry_valid[DEPTH - 1] && !occasion_start;
     assign push = result_valid && result_ready;
     assign pop = m_report_tvalid && m_report_tready;
 

@@ -105,13 +105,15 @@ module petalite_search #(
     endfunction
 
     // x = (v + 2^(e-1)) >>> e with v = q << L: shift q << 8 right by e + 7 - L, which keeps one bit
-    // more than x, then add one and halve (for e = 0 this gives v)
-    function automatic logic signed [12:0] scale(input logic signed [26:0] quotient, input logic [4:0] shift);
+    // more than x, and a cycle later add one and halve (for e = 0 this gives v)
+    function automatic logic signed [13:0] scale(input logic signed [26:0] quotient, input logic [4:0] shift);
         logic signed [34:0] expanded;
-        logic signed [13:0] halved;
         expanded = {quotient, 8'd0};
-        halved = 14'(expanded >>> shift);
-        return 13'((halved + 14'sd1) >>> 1);
+        return 14'(expanded >>> shift);
+    endfunction
+
+    function automatic logic signed [12:0] round_half(input logic signed [13:0] value);
+        return 13'((value + 14'sd1) >>> 1);
     endfunction
 
     logic                              bins_ready;
@@ -137,9 +139,9 @@ module petalite_search #(
     logic [4:0]                        transform_shift;
     logic                              transform_any;
 
-    logic [6:0]                        control_valid;
-    logic [6:0][2:0]                   control_stage;
-    logic [6:0][COUNT_WIDTH-1:0]       control_count;
+    logic [7:0]                        control_valid;
+    logic [7:0][2:0]                   control_stage;
+    logic [7:0][COUNT_WIDTH-1:0]       control_count;
 
     logic [OPERANDS-1:0][6:0]          issue_position;
     logic [OPERANDS-1:0][COUNT_WIDTH-1:0] issue_address;
@@ -148,8 +150,8 @@ module petalite_search #(
     logic [OPERANDS-1:0][31:0]         read_data;
     logic [OPERANDS-1:0][31:0]         capture;
     logic                              first_bin;
-    logic signed [12:0]                input_real;
-    logic signed [12:0]                input_imag;
+    logic signed [13:0]                input_real;
+    logic signed [13:0]                input_imag;
     logic [OPERANDS-1:0][6:0]          route_position;
     logic [OPERANDS-1:0][6:0]          twiddle_position;
     logic [OPERANDS-1:0][BANK_WIDTH-1:0] read_route;
@@ -172,7 +174,7 @@ module petalite_search #(
     logic                              pair_last;
     logic [BUTTERFLIES-1:0][15:0]      pair_value;
     logic [BUTTERFLIES-1:0][6:0]       pair_timing;
-    logic [BUTTERFLIES-1:0][17:0]      pair_noise;
+    logic [OPERANDS-1:0][16:0]         pair_noise;
     logic                              cycle_valid;
     logic                              cycle_first;
     logic                              cycle_last;
@@ -221,7 +223,7 @@ module petalite_search #(
     );
 
     // Issue one cycle of butterflies at a time, stage after stage with no gap. A result is written
-    // 7 cycles after its issue, and because every stage walks the points in the same order, the next
+    // 8 cycles after its issue, and because every stage walks the points in the same order, the next
     // stage reads a point no sooner than 16 issues after the one that wrote it (32 with one
     // butterfly). The last stage waits while the previous result is still held.
     assign issue_now = issue_running && !(issue_stage == LAST_STAGE && issue_count == '0 && peak_final);
@@ -274,16 +276,16 @@ module petalite_search #(
 
     // Control pipeline, entry i belongs to the issue i + 1 cycles ago. After an issue the macros
     // read (1), the data is captured (2), routed to the butterflies (3), the butterflies take
-    // three cycles (4 to 6) and the results are written (7).
+    // four cycles (4 to 7) and the results are written (8).
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             control_valid <= '0;
             control_stage <= '0;
             control_count <= '0;
         end else begin
-            control_valid <= occasion_start ? 7'd0 : {control_valid[5:0], issue_now};
-            control_stage <= {control_stage[5:0], issue_stage};
-            control_count <= {control_count[5:0], issue_count};
+            control_valid <= occasion_start ? 8'd0 : {control_valid[6:0], issue_now};
+            control_stage <= {control_stage[6:0], issue_stage};
+            control_count <= {control_count[6:0], issue_count};
         end
     end
 
@@ -324,8 +326,8 @@ module petalite_search #(
             input_real <= '0;
             input_imag <= '0;
         end else begin
-            input_real <= first_bin ? scale(head_real, transform_shift) : 13'sd0;
-            input_imag <= first_bin ? scale(head_imag, transform_shift) : 13'sd0;
+            input_real <= first_bin ? scale(head_real, transform_shift) : 14'sd0;
+            input_imag <= first_bin ? scale(head_imag, transform_shift) : 14'sd0;
         end
     end
 
@@ -384,7 +386,7 @@ module petalite_search #(
             routed_word[operand] = (control_stage[2] == 3'd0) ? 32'd0 : capture[read_route[operand]];
         end
         if (control_stage[2] == 3'd0) begin
-            routed_word[0] = {16'(input_real), 16'(input_imag)};
+            routed_word[0] = {16'(round_half(input_real)), 16'(round_half(input_imag))};
         end
     end
 
@@ -416,7 +418,7 @@ module petalite_search #(
     // write back in place, except for the last stage
     always_comb begin
         for (int operand = 0; operand < OPERANDS; operand++) begin
-            write_position[operand] = operand_position(control_stage[5], control_count[5], operand);
+            write_position[operand] = operand_position(control_stage[6], control_count[6], operand);
         end
         for (int macro = 0; macro < OPERANDS; macro++) begin
             write_address_next[macro] = '0;
@@ -436,7 +438,7 @@ module petalite_search #(
             write_address <= '0;
             write_source <= '0;
         end else begin
-            write_enable <= control_valid[5] && control_stage[5] != LAST_STAGE && !occasion_start;
+            write_enable <= control_valid[6] && control_stage[6] != LAST_STAGE && !occasion_start;
             write_address <= write_address_next;
             write_source <= write_source_next;
         end
@@ -445,7 +447,7 @@ module petalite_search #(
     // peak and noise, pairs first
     always_comb begin
         for (int operand = 0; operand < OPERANDS; operand++) begin
-            output_timing[operand] = reverse_bits(operand_position(LAST_STAGE, control_count[6], operand));
+            output_timing[operand] = reverse_bits(operand_position(LAST_STAGE, control_count[7], operand));
         end
     end
 
@@ -458,9 +460,9 @@ module petalite_search #(
             pair_timing <= '0;
             pair_noise <= '0;
         end else begin
-            pair_valid <= control_valid[6] && control_stage[6] == LAST_STAGE && !occasion_start;
-            pair_first <= control_count[6] == '0;
-            pair_last <= control_count[6] == LAST_COUNT;
+            pair_valid <= control_valid[7] && control_stage[7] == LAST_STAGE && !occasion_start;
+            pair_first <= control_count[7] == '0;
+            pair_last <= control_count[7] == LAST_COUNT;
             for (int butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin
                 if (better(output_word[2 * butterfly][31:16], output_timing[2 * butterfly],
                            output_word[2 * butterfly + 1][31:16], output_timing[2 * butterfly + 1])) begin
@@ -470,25 +472,25 @@ module petalite_search #(
                     pair_value[butterfly] <= output_word[2 * butterfly + 1][31:16];
                     pair_timing[butterfly] <= output_timing[2 * butterfly + 1];
                 end
-                pair_noise[butterfly] <= 18'(magnitude(output_word[2 * butterfly][31:16]))
-                                       + 18'(magnitude(output_word[2 * butterfly][15:0]))
-                                       + 18'(magnitude(output_word[2 * butterfly + 1][31:16]))
-                                       + 18'(magnitude(output_word[2 * butterfly + 1][15:0]));
+            end
+            for (int operand = 0; operand < OPERANDS; operand++) begin
+                pair_noise[operand] <= magnitude(output_word[operand][31:16]) + magnitude(output_word[operand][15:0]);
             end
         end
     end
 
-    // one winner per cycle
+    // one winner per cycle, and the noise of the cycle with each butterfly's two words added first
     always_comb begin
         cycle_value_next = pair_value[0];
         cycle_timing_next = pair_timing[0];
-        cycle_noise_next = 19'(pair_noise[0]);
+        cycle_noise_next = 19'(18'(pair_noise[0]) + 18'(pair_noise[1]));
         for (int butterfly = 1; butterfly < BUTTERFLIES; butterfly++) begin
             if (better(pair_value[butterfly], pair_timing[butterfly], cycle_value_next, cycle_timing_next)) begin
                 cycle_value_next = pair_value[butterfly];
                 cycle_timing_next = pair_timing[butterfly];
             end
-            cycle_noise_next = cycle_noise_next + 19'(pair_noise[butterfly]);
+            cycle_noise_next = cycle_noise_next
+                             + 19'(18'(pair_noise[2 * butterfly]) + 18'(pair_noise[2 * butterfly + 1]));
         end
     end
 
@@ -525,7 +527,9 @@ module petalite_search #(
         end
     end
 
-    // running peak and noise sum, held until the result register is free
+    // Running peak and noise sum, held until the result register is free. The noise sum restarts
+    // when the result register takes it, so the first output of a candidate needs no clear in front
+    // of the adder. The next candidate's last stage is issued only after that.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_value <= '0;
@@ -533,15 +537,17 @@ module petalite_search #(
             noise_sum <= '0;
             peak_final <= 1'b0;
         end else if (occasion_start) begin
+            noise_sum <= '0;
             peak_final <= 1'b0;
         end else if (cycle_valid) begin
             if (cycle_first || better(cycle_value, cycle_timing, best_value, best_timing)) begin
                 best_value <= cycle_value;
                 best_timing <= cycle_timing;
             end
-            noise_sum <= (cycle_first ? 24'd0 : noise_sum) + 24'(cycle_noise);
+            noise_sum <= noise_sum + 24'(cycle_noise);
             peak_final <= cycle_last;
         end else if (!result_valid) begin
+            noise_sum <= '0;
             peak_final <= 1'b0;
         end
     end
