@@ -5,18 +5,19 @@ Design review
 The plan was reviewed before design work against the requirements alone.
 Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were
-kept. The plan was then fixed, and the specification carries each fix. Cases
-11 to 15 came from a later reading of the plan and the requirements, without a
-run.
+kept. Cases 11 to 15 came from a later reading of the plan and the
+requirements. Every fix, those of cases 11 to 15 included, was built into the
+specification before the RTL was written.
 
-Each row names the testbench run (``+test=NAME``) or the layout check that must
-cover it. The status column says where the fix stands in the plan and the
-specification. Whether the design meets it is shown by that run, and this page
-claims no run result.
+Each row names the testbench run (``+test=NAME``) or the layout figure that
+covers it, and the status says what has been run. All 12 bench runs pass
+(``signoff run --only design,bench``). Rows 6, 9 and 10 are covered by the
+figures of the clock-tree run (``make cts``, parasitics estimated from
+placement) and are not yet signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 32 9 27 17 11
+   :widths: 4 30 8 24 17 17
 
    * - No.
      - Failing case
@@ -34,7 +35,7 @@ claims no run result.
        not hop is dropped and not counted.
      - single_rep, two_rep, interferer, workload (R = 1, 2, 8, 16). R = 128
        (1,474,560 samples) is left to the reference model.
-     - Fixed in the plan
+     - Bench runs pass
    * - 2
      - The plan summed the antennas before the bank and also sent four antenna
        products to one bin on consecutive cycles. Summed first, forwarding is
@@ -44,9 +45,9 @@ claims no run result.
      - Each antenna's product is its own update, so four back-to-back updates
        hit one address through forwarding. Only antenna 0 counts, at most 383.
      - workload and every other run, through the exact reports. The
-       forwarding cases themselves are not visible at the ports and have no
-       assertion yet.
-     - Fixed in the plan
+       forwarding cases are not asserted in the RTL and are not visible at the
+       ports.
+     - Bench runs pass
    * - 3
      - At R = 1 a candidate hops 1, 6, 1, so 9 of 11 bins have count 0, and
        flags can empty the other two. A divider gives all ones for x/0, the
@@ -56,7 +57,7 @@ claims no run result.
      - A bin with count 0 enters as zero. All counts 0, or a noise floor of 0,
        is reported as not detected.
      - single_rep, flagged
-     - Fixed in the plan
+     - Bench runs pass
    * - 4
      - An antenna-summed product of full-scale sums needs 34 bits and a bin at
        R = 128 needs 43, against 27 bits per part and no scaling rule. The
@@ -68,7 +69,7 @@ claims no run result.
        saturating sums. The energy word is the antenna sum of squared
        magnitudes divided by 4.
      - interferer (full scale, R = 8), flagged (R = 1)
-     - Fixed in the plan
+     - Bench runs pass
    * - 5
      - The level interrupt could be cleared only through a shadow register
        loaded at the next strobe, about 4.7 million cycles later.
@@ -76,7 +77,7 @@ claims no run result.
      - Interrupt enable and status writes reach the core as a pulse one core
        cycle after the write. A set wins over a clear in the same cycle.
      - irq
-     - Fixed in the plan
+     - Bench run passes
    * - 6
      - The ECO keeps the clock tree. A clock-gate net at 0.83 ns passes the base
        limit of 1.2 ns and fails the ECO limit of 0.8 ns, and no allowed ECO
@@ -84,9 +85,8 @@ claims no run result.
      - high
      - The base tree is built to a slew well under 0.8 ns at the slow corner,
        with bounded fanout on every clock gate.
-     - Clock-pin slew check on the base layout at each corner and mode, ECO
-       sign-off
-     - Fixed in the plan
+     - Clock slew in the clock-tree report, ECO sign-off
+     - Worst clock slew 0.302 ns, fanout at most 8. Not signed off
    * - 7
      - Refusing every AXI transfer while either domain was in reset stalls a
        master that programs the block during a core reset. Core status was
@@ -98,7 +98,7 @@ claims no run result.
        core reset end with SLVERR and zero data, and no shadow load is taken
        in AXI reset. Minimum reset lengths are specified.
      - core_reset, axi_reset, both_resets, small_random
-     - Fixed in the plan
+     - Bench runs pass
    * - 8
      - A strobe during an unfinished occasion (report stream held not ready)
        swept the bins under candidates not yet searched and changed the
@@ -109,25 +109,26 @@ claims no run result.
        interrupt, then sweeps and loads. After a core reset, samples are
        discarded until the first strobe.
      - abandon, core_reset
-     - Fixed in the plan
+     - Bench runs pass
    * - 9
      - The ready output was budgeted from the clock port. With 1.4 to 2.2 ns of
        insertion delay it has -0.16 to +0.6 ns.
      - high as found
      - Not a fault once the budgets count from the mean clock arrival at the
-       port registers, where insertion delay cancels. Port registers stay
-       within 2% of the period or 300 ps of that mean, with no early branch.
-     - Sign-off timing with propagated clocks (port budgets, port-register
-       skew)
-     - Fixed in the plan
+       registers, where insertion delay cancels. Port registers stay within 2%
+       of the period or 300 ps of that mean, with no early branch.
+     - Port-register offsets in the clock-tree report, sign-off timing
+     - Within +0.147 ns (``core_clk``) and +0.027 ns (``axi_clk``) at the
+       slow corner. Not signed off
    * - 10
      - The AXI tree is far smaller than the core tree, and the 1 to 2 ns
        difference in insertion delay becomes hold on every AXI-to-core bit.
      - medium
      - The AXI tree gets a root delay that matches the core tree's mean
        insertion at the crossing registers.
-     - Clock report of both trees' mean insertion, hold-buffer area
-     - Fixed in the plan
+     - Mean insertion of both trees in the clock-tree report, hold
+     - 3.120 against 3.155 ns slow, 1.533 against 1.493 ns fast, hold WNS
+       +0.126 and +0.045 ns. Not signed off
    * - 11
      - At R = 1 only bins 1 and 6 are filled, and the magnitude repeats every
        25.6 points. For a delay of 10.4 points, point 36 (2.000) beats point
@@ -136,7 +137,7 @@ claims no run result.
      - high
      - The peak is the largest signed real part, lowest m on a tie.
      - single_rep, two_rep (fractional delays)
-     - Rule in the specification
+     - Bench runs pass
    * - 12
      - In a burst, the first sample of group g + 2 arrives one cycle after the
        last of group g + 1 and overwrites Y(g) before the pair job has read it.
@@ -147,7 +148,7 @@ claims no run result.
        post-group work ends. After its last group they are discarded until the
        next strobe.
      - burst_scaling (one sample per cycle), workload
-     - Rule in the specification
+     - Bench runs pass
    * - 13
      - No rule fits the normalized bins (2^24 at R = 1, 2^17 at R = 128) into
        the 16-bit transform. Saturation clips I and Q apart and moves the
@@ -156,8 +157,8 @@ claims no run result.
      - high
      - After the division, shift by L, scale the 11 bins by one common
        exponent and report the exponent with the power.
-     - burst_scaling (strong and weak preamble), interferer
-     - Rule in the specification
+     - burst_scaling (strong and weak preamble), workload, interferer
+     - Bench runs pass
    * - 14
      - A strobe just after ``axi_rst_n`` falls loads cleared, mixed or
        metastable settings, because the configuration clears at once and the
@@ -167,7 +168,7 @@ claims no run result.
        core has blocked shadow loads. The AXI reset lasts at least 8 cycles.
      - axi_reset (a strobe in each of the first cycles after the fall),
        both_resets
-     - Rule in the specification
+     - Bench runs pass
    * - 15
      - An interrupt-enable write during a core reset completes with OKAY and
        is lost, so ``irq`` never rises after the reset.
@@ -175,12 +176,21 @@ claims no run result.
      - Writes to IRQ_ENABLE or IRQ_STATUS while the core is seen in reset end
        with SLVERR and no effect. A core reset clears IRQ_ENABLE.
      - core_reset, irq
-     - Rule in the specification
+     - Bench runs pass
+   * - 16
+     - With flags on and little noise, a lone strong preamble raises its own
+       tones above the programmed multiple of its sector's average, is flagged
+       as an interferer and loses its pairs. At noise-dominated SNR this does
+       not arise.
+     - medium
+     - None. The weakness showed when the test cases were generated, and the
+       cases with flags on keep a strong interferer in every sector, which
+       holds the average up.
+     - workload, interferer, flagged
+     - Open, no design change
 
-The review found these sound: the macro area and its fit in the columns, the
-memory maps (432 and 396 of 512 words), the SRAM read capture (about 0.75 ns of
-slack at the slow corner), the one-cycle update with forwarding (about 4 ns of
-8.26 ns), the search budget (about 280 to 300 of 330 cycles), the pins per
-edge and the SRAM-input hold cost (about 2.8% of cell area). The 2.5% drop plan
-could not be judged at that level of detail, and the specification now derives
-it.
+The review also found these sound: the macro area and its fit in the
+columns, the memory maps (432 and 396 of 512 words), the SRAM read capture, the
+one-cycle update with forwarding, the search budget for two butterflies, and
+the pins per edge. The 2.5% drop plan could not be judged at that level of
+detail, and the specification now derives it.

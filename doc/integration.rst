@@ -3,10 +3,11 @@ Petalite-NPD integration notes
 ================================
 
 Petalite-NPD is delivered as one flat hard block, ``petalite``, with about
-31,000 cells and 15 SRAM macros on a 1.5:1 rectangle. The planned outline is
-about 2,840 x 1,890 um. The first synthesis sets the final outline, and the
-LEF of each revision is the reference for it. The block uses every layer up to
-TopMetal2, so no chip route may cross it.
+39,000 cells and 13 SRAM macros on a 1.5:1 rectangle. The floorplan run
+(``runs/2026-12-25-floorplan.rst``) gave a die of 2,777.28 x 1,852.20 um. The
+flow derives the outline from each netlist, so the LEF of each revision is the
+reference for it. The block uses every layer up to TopMetal2, so no chip route
+may cross it.
 
 
 Clocks
@@ -41,24 +42,39 @@ slack of the crossing paths.
 
 The chip's tree must treat each clock port as a sink with the block's own
 insertion delay, measured from the port to the mean arrival at the block's
-port registers. These figures are not known until the block's tree is built.
+registers of that clock. The figures below are estimates from ``make cts``,
+with parasitics estimated from placement before routing, and the extraction of
+the routed block replaces them.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure
+   * - Figure (estimate)
      - Slow corner
      - Fast corner
-   * - ``core_clk`` insertion delay to the mean of the port registers
-     - *to be filled from the first clock-tree run*
-     - *to be filled from the first clock-tree run*
-   * - ``axi_clk`` insertion delay to the mean of the port registers
-     - *to be filled from the first clock-tree run*
-     - *to be filled from the first clock-tree run*
+   * - ``core_clk`` mean insertion delay, 5,609 registers
+     - 3.155 ns
+     - 1.493 ns
+   * - ``axi_clk`` mean insertion delay, 128 registers
+     - 3.120 ns
+     - 1.533 ns
+   * - Port registers, largest offset from the mean, ``core_clk`` /
+       ``axi_clk``
+     - +0.147 / +0.027 ns
+     - +0.090 / +0.006 ns
+   * - Worst clock slew
+     - 0.302 ns
+     -
    * - Allowed skew between the ``core_clk`` and ``axi_clk`` ports
-     - *to be filled from the first sign-off run*
-     - *to be filled from the first sign-off run*
+     - not yet derived (sign-off run)
+     - not yet derived (sign-off run)
+
+The ``axi_clk`` root carries a chain of buf_16 delay buffers, which brings its
+mean insertion to that of ``core_clk``. The SRAM clock pins hang on buffers fed
+from a tree tap about 0.6 ns ahead of the register mean at the slow corner
+(mean 2.571 ns slow, 1.243 ns fast), which affects only the block's internal
+timing.
 
 Both clocks must run while either reset is asserted.
 
@@ -83,9 +99,9 @@ Port budgets
 ============
 
 Each budget is the external delay allowed at the port, counted from the mean
-clock arrival at the block's port registers. The block keeps every port
-register of a clock within 2% of the period or 300 ps, whichever is larger, of
-that mean. The inside figure is what remains after the 255 ps setup
+clock arrival at the block's registers of its clock. The block keeps every
+port register within 2% of the period or 300 ps, whichever is larger, of that
+mean. The inside figure is what remains after the 255 ps setup
 uncertainty. Every minimum external delay is 0. The constraints assume a
 sg13g2_buf_4 driving each input and 20 fF on each output.
 
@@ -153,11 +169,11 @@ Pins
      - ``axi_clk``, ``axi_rst_n``, ``m_report_*``, ``occasion_strobe``,
        ``irq``, ``s_axi_*``
      - 144
-     - x from 0 to 600 um
+     - x from about 37 to 539 um
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
-     - x from 0 to 600 um
+     - x from about 37 to 539 um
    * - East
      - none
      -
@@ -171,9 +187,9 @@ Supplies
 ========
 
 ``VDD`` and ``VSS`` are the block's horizontal TopMetal2 straps, which run
-the full width of the block, 10 um wide, alternating every 50 um. The SRAM
-array supply is tied to ``VDD`` inside the block. The supply is 1.20 V nominal,
-1.08 V at the slow corner and 1.32 V at the fast one. The block's sign-off
+the full width of the block, 4 um wide, alternating every 50.4 um, with no
+ring. The SRAM array supply is tied to ``VDD`` inside the block. The supply is
+1.20 V nominal, 1.08 V at the slow corner and 1.32 V at the fast one. The block's sign-off
 takes its whole static drop budget of 2.5% from these pins inward, so the
 chip's grid must bring the supply to the straps with its own drop on top.
 

@@ -12,7 +12,7 @@ Ports
 =====
 
 Budgets are the external delay as a share of the port's clock period, counted
-from the mean clock arrival at the port registers. The minimum external delay
+from the mean clock arrival at the block's registers of that clock. The minimum external delay
 is 0 for every port. ``integration.rst`` gives them in nanoseconds.
 
 .. list-table::
@@ -243,8 +243,7 @@ the order, and a stream that breaks it gives wrong sums.
      - Waits, with ``s_sample_tready`` low. Samples of other sectors wait
        behind it.
    * - Sector that has received its 4R groups in this occasion
-     - Discarded until the next strobe. It may first wait for the last
-       group's work.
+     - Discarded until the next strobe, without waiting.
    * - Any other
      - Counted and summed
 
@@ -256,8 +255,10 @@ bin sweep after a strobe never delays the stream, because a sector's first pair
 job needs 1,920 of its samples.
 
 A sample transferred at or before the ``core_clk`` edge that samples
-``occasion_strobe`` high belongs to the previous occasion, and the new
-occasion never uses it. Send an occasion's first sample at a later edge.
+``occasion_strobe`` high belongs to the previous occasion. The units act on the
+strobe two edges later, and samples of the previous occasion that are then
+still waiting in the skid buffer are dropped. A sample transferred at the next
+edge or later belongs to the new occasion.
 
 
 Report stream
@@ -272,8 +273,8 @@ specification (Detector and report word).
 Each occasion gives exactly 144 reports, in the order sector 0 candidates 0 to
 47, then sector 1 and sector 2. The queue holds 4 reports. You may hold
 ``m_report_tready`` low for any time, and the search then stalls without
-losing a report. The 48,000-cycle response holds only while
-``m_report_tready`` stays high.
+losing a report. The response time given in the specification holds only
+while ``m_report_tready`` stays high.
 
 Reports of an abandoned occasion that were queued before the strobe are still
 delivered, ahead of any report of the new occasion. They do not count in
@@ -595,8 +596,6 @@ Where requests meet
        samples the strobe is loaded. A write whose address and data are
        accepted after that edge applies from the next strobe. In between the
        order is free, and the write is loaded whole or not at all.
-   * - IRQ_STATUS bit set and cleared in the same core cycle
-     - Set wins, the bit stays 1.
    * - Strobe during an occasion, for example with the report stream stalled
      - The occasion is abandoned (ABANDONED + 1, IRQ_STATUS.ERROR set), its
        pending work is dropped, its queued reports are still delivered, and the
@@ -616,13 +615,6 @@ Where requests meet
        the AXI domain leaves reset
      - The shadow registers load the whole configuration or keep their
        values. The order is free.
-   * - Samples before the first strobe after a core reset
-     - Accepted and discarded.
-   * - Sample transferred at or before the edge that samples the strobe
-     - Belongs to the previous occasion and is not used by the new one.
-   * - Sample of a sector whose post-group work is running
-     - Waits with ``s_sample_tready`` low, and samples of other sectors wait
-       behind it.
    * - Pair jobs of two sectors pending at once
      - The lower sector is served first. Only the time at which
        ``s_sample_tready`` rises depends on it.

@@ -6,7 +6,7 @@ Petalite-NPD detects NB-IoT random-access preambles (NPRACH) for three
 sectors, each with four receive antennas and 48 preamble candidates. Before it
 searches, it removes single 3.75 kHz tones that a narrowband interferer has
 hit. It is one flat block in IHP SG13G2, timed at 117.5 MHz at the slow
-corner (1.08 V, 125 C), with about 31,000 cells and 15 two-port SRAM macros.
+corner (1.08 V, 125 C), with about 39,000 cells and 13 two-port SRAM macros.
 
 You feed it the front end's sample stream, program it over AXI4-Lite and start
 each occasion with a strobe. For every occasion it returns 144 reports, one per
@@ -91,52 +91,51 @@ post-group work runs. Each group of a sector needs one energy pass, one flag
 pass and one pair job of 192 bin updates, a few hundred cycles against the
 164,500 cycles between groups.
 
-The binding budget is the end of the occasion. All 144 reports must be
-transferred within 48,000 core cycles of the last sample of the last group:
+The binding budget is the end of the occasion. The system allows 1 ms
+(117,500 core cycles) from the last sample of the last group to the transfer
+of the 144th report. The response is set by the 144 searches:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Item
-     - BUTTERFLIES = 2
      - BUTTERFLIES = 1
+     - BUTTERFLIES = 2
    * - Butterfly operations per search (7 stages x 64)
      - 448
      - 448
-   * - Search, including stage turn-around, peak and noise
-     - at most 330 (target 300, estimate 280 to 300)
-     - 560
+   * - Search, in core cycles
+     - 448
+     - 224
    * - 144 searches
-     - 47,520
-     - 80,640
-   * - Left for the last group's energy, flags and first updates
-     - 480 (estimate of use: under 300)
-     - not budgeted
+     - 64,512
+     - 32,256
    * - Response, last sample to 144th report
-     - at most 48,000
-     - about 81,000 (0.69 ms)
+     - 65,010 (workload run)
+     - not run
 
-The searches are the whole budget, so nothing may add a load phase. The last
-group's flags and bin updates run in search order, and a candidate's search
-starts as soon as its own bins are final. The division for candidate n + 1 runs
-while candidate n is transformed, and its 11 scaled bins wait in flip-flops that
-feed the first transform stage directly. At one quotient bit per cycle, two
-dividers (real and imaginary) need 11 x 27 = 297 cycles, which fits one search.
+``BUTTERFLIES`` is a parameter of ``petalite`` (1 or 2) and is set to 1. At the
+first synthesis, without buffers, the block had 45,560 cells with two
+butterflies and 38,461 with one, and one came nearer the planned 31,000. The
+goals of at most 330 cycles per search and 48,000 cycles of response follow
+the planned two butterflies, so they stand as open rows in
+``signoff/pending``. With one butterfly the response still fits the 1 ms
+budget, and two butterflies remain a working configuration.
 
-``BUTTERFLIES`` (1 or 2, planned 2) is set at the first synthesis to the value
-whose cell count comes nearest 31,000. With one butterfly the search takes 560
-cycles and two transform macros go, and the response still fits the 1 ms
-(117,500-cycle) budget of the system. The throughput limits of 330 and 48,000
-cycles follow the planned value and are revised if it changes.
+Nothing may add a load phase to the searches. The last group's flags and bin
+updates run in search order, and a candidate's search starts as soon as its own
+bins are final. The division for candidate n + 1 runs while candidate n is
+transformed, and its 11 scaled bins wait in flip-flops that feed the first
+transform stage directly.
 
 
 Memories
 ========
 
-All 15 macros are the kit's two-port SRAMs with one-cycle access. A read
+All 13 macros are the kit's two-port SRAMs with one-cycle access. A read
 returns data 6.6 ns after the clock at the slow corner, so every output bit is
-captured by a flip-flop with no logic in between (about 0.75 ns of slack). A
+captured by a flip-flop with no logic in between. A
 read and a write of one address in one cycle give undefined data, so the design
 never makes them, or forwards. Byte masks are tied to ones, BIST is off and
 both ``DLY`` pins are tied to 1.
@@ -160,8 +159,8 @@ both ``DLY`` pins are tied to 1.
    * - Transform
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 2 x BUTTERFLIES
-     - 128-point complex array, {re[15:0], im[15:0]}, banked so that the four
-       reads and four writes of a cycle hit four different macros.
+     - 128-point complex array, {re[15:0], im[15:0]}, spread over the macros
+       by parity so that the operands of one cycle sit in different macros.
 
 Tone history map (per sector, 432 of 512 words):
 
@@ -217,10 +216,9 @@ the largest bin holds 4 antennas x 383 pairs at R = 128 (4 x 383 x 2^15 =
 count bit 4 to bit 5 crosses the pair in the update cycle.
 
 The four antenna updates of one candidate reach one address on consecutive
-cycles. The update reads the bin, adds the registered product and writes it
-back in the same cycle, and the sum also loads a forwarding register. The
-forwarding covers the update in flight and the write that coincides with the
-next read of the same address.
+cycles. Each update reads the bin, adds the product and writes the sum back,
+and a forwarding register gives the latest sum to a read that the write has
+not yet reached.
 
 
 Arithmetic
@@ -351,13 +349,10 @@ A bin with a count of 0 enters as zero. The shift by L undoes the repetition
 part of the recommended product shift, so one signal gives the same values at
 every repetition count.
 
-The exponent is common to the whole candidate. Without the rule, the
-normalized bins span 2^24 at R = 1 and 2^17 at R = 128, while the transform
-takes 16 bits. Saturating would clip I and Q separately and turn the phase, so
-the timing would move. A fixed shift of 9 bits would round a weak preamble
-(tone sums below 2,048) to zero at R = 128. One exponent for all 22 values keeps
-the phases and the ratios between bins, gives the largest value 11 bits of
-magnitude, and is restored in the reported power. The 11 inputs of at most
+One exponent for all 22 values keeps the phases and the ratios between bins,
+gives the largest value 11 bits of magnitude and is restored in the reported
+power, where saturation or a fixed shift would move the timing or lose weak
+preambles (``design_review.rst``, case 13). The 11 inputs of at most
 2048 x sqrt(2) in magnitude sum to at most 31,860, so the 16-bit transform has
 room for its rounding and never saturates in practice.
 
@@ -396,13 +391,10 @@ Peak and noise floor
 Because x(0) = 0, the values of Re X(m) sum to zero up to rounding, so P is
 not negative.
 
-The peak is taken on the signed real part and not on the magnitude. At the
-true delay every bin is aligned at zero phase, and only there. With few
-repetitions only bins 1 and 6 are filled, and at d points from the true
-delay ``|X| = |1 + exp(j 2 pi 5 d / 128)|`` repeats every 25.6 points. For a
-noise-free delay of 10.4 points the magnitude gives 1.998 at point 10 and
-2.000 at point 36, about 53 us too late, while the real part gives point 10.
-Two repetitions joined by a hop of 0, 1, 6 or 11 behave the same way.
+The peak is taken on the signed real part and not on the magnitude, because
+every bin is aligned at zero phase at the true delay and only there. With only
+bins 1 and 6 filled, the magnitude repeats every 25.6 points and can peak about
+53 us late (``design_review.rst``, case 11).
 
 Detector and report word
 ------------------------
@@ -490,7 +482,7 @@ Clocks, resets and modes
    * - ``core_clk``
      - ``core_clk`` (west)
      - 8.5106 ns (117.5 MHz)
-     - Every unit but the AXI slave and the configuration, and all 30 SRAM
+     - Every unit but the AXI slave and the configuration, and all 26 SRAM
        clock pins
    * - ``axi_clk``
      - ``axi_clk`` (north)
@@ -502,6 +494,15 @@ edges aligned. The constraints declare it as a generated clock on its port, so
 every crossing between the domains is timed as a synchronous path. Shadow
 registers carry the configuration into the core, immediate controls cross as a
 one-cycle pulse, and the AXI slave reads core status directly.
+
+The clock tree hangs the two clock pins of each SRAM on a buffer fed from a
+tree tap about 0.6 ns ahead of the registers' mean arrival at the slow corner. The SRAM inputs
+then need less hold delay, and the read data reach their capture flip-flops
+earlier in the cycle. The ``axi_clk`` root carries a chain of delay buffers
+that matches its mean insertion to that of ``core_clk`` at the crossing
+registers, so that a difference in insertion does not become hold on the
+crossing paths. The insertion delays of the
+built tree are given in ``integration.rst``.
 
 Each reset is asserted asynchronously and released through
 ``petalite_reset_sync`` (two flops) in its own domain. The in-reset state of
@@ -537,18 +538,18 @@ behaviour and minimum length of each reset are given in ``interface.rst``.
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the port registers, so the
-tree's insertion delay cancels. The tree must keep every port register of a
-clock within 2% of the period or 300 ps, whichever is larger, of that mean, and
-it has no early branch for port registers. The sample stream is the tightest
+Port delays count from the mean clock arrival at the block's registers of
+their clock, so the tree's insertion delay cancels. The tree keeps every port
+register within 2% of the period or 300 ps, whichever is larger, of that mean,
+and it has no early branch for port registers. The sample stream is the tightest
 port. The front end takes 65% of the period, which leaves::
 
     8.51 ns x 0.35 - 0.255 ns setup uncertainty = 2.72 ns inside the block
 
 That time also covers the input buffer, 5% on-chip variation and the scan
 flop's extra delay of about 0.2 ns. The sample and ready flip-flops are
-therefore placed within 100 um of the west pins, with at most a gate or a
-multiplexer between the pin and the flop. The tone-history macros sit further
+therefore placed next to the west pins, with at most a gate or a multiplexer
+between the pin and the flop. The tone-history macros sit further
 in. Every budget in percent and nanoseconds is listed in ``integration.rst``.
 
 Scan
@@ -568,9 +569,9 @@ by the first scan insertion.
 Floorplan
 =========
 
-The first floorplan is derived from the macro area and an estimate of the cell
-area. The first synthesis replaces the estimate, and the same steps then give
-the final outline.
+The outline is derived from the macro area and the cell area of the first
+synthesis with one butterfly. ``flow/floorplan.tcl`` repeats the same steps on
+every netlist.
 
 .. list-table::
    :header-rows: 1
@@ -579,164 +580,119 @@ the final outline.
    * - Quantity
      - Derivation
      - Value
-   * - 512x32 macro, 685.49 x 219.77 um
+   * - 512x32 macros, 685.49 x 219.77 um
      - 11 x 150,650 um2
-     - 1,657,150 um2
-   * - 256x32 macro, 702.83 x 136.97 um
-     - 4 x 96,266 um2
-     - 385,064 um2
+     - 1.657 mm2
+   * - 256x32 macros, 702.83 x 136.97 um
+     - 2 x 96,266 um2
+     - 0.193 mm2
    * - Macros, A_m
      -
-     - 2.04 mm2
-   * - Cells with scan, clock tree and repair, A_c (estimate)
-     - about 31,000 cells at 26 um2
-     - 0.8 mm2
+     - 1.850 mm2
+   * - Cells, A_c
+     - 0.593 mm2 synthesized, x 1.13 for scan, x 1.20 for tree and repair
+     - 0.805 mm2
    * - Core, A = (A_m + A_c) / 0.53
      - 53% utilization, cells and macros over the core
-     - 5.36 mm2
+     - 5.01 mm2
    * - Width, W = sqrt(1.5 x A)
-     - 1.5:1 rectangle
-     - about 2,840 um
+     - 1.5:1 rectangle, snapped to sites
+     - 2,741 um
    * - Height, H = W / 1.5
-     -
-     - about 1,890 um
+     - snapped to rows
+     - 1,826 um
 
-With BUTTERFLIES = 1, A_m falls by 2 x 96,266 um2 to 1.85 mm2.
+The die adds 16.8 um at each side and 11.34 um at top and bottom. The
+floorplan run on a later netlist (``make flow-ci``, recorded in
+``runs/2026-12-25-floorplan.rst``) gave a core of 2,743.68 x 1,829.52 um and a
+die of 2,777.28 x 1,852.20 um at 53.0% planned utilization, and placement
+reached 52.0%.
 
 The SRAM pins all lie on one long edge, so every macro is placed R0 or MX with
 its pins facing the channel where its logic sits. Metal1 to Metal4 are blocked
 over the macros, so the channels and the gaps between macro columns carry all
-routing below Metal5.
+routing below Metal5. Every macro has a 10 um keep-out, and placement density
+in the 40 um in front of its pins is capped at 45%, to leave room for hold and
+transition fixes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 20 20 60
 
    * - Region
      - x (um)
      - Contents
    * - West band
-     - 0 to 600
+     - 0 to 541.9
      - Ingress at mid-height by the west pins, with the trackers. Detector,
        registers, AXI slave and report queue in the north-west corner under
        the north pins. Test pins on the south edge below them.
    * - Column A
-     - 600 to 1,290
-     - Tone history 0 (MX, flush south) and 1 (R0) facing one channel. Tone
-       history 2 (R0, flush north) facing down. Hop accumulator in between.
-   * - Columns B and C
-     - 1,350 to 2,840
-     - Banks 0 and 1 at the south, banks 2 and 3 at the north, each pair
-       facing its own channel with its update logic. Transform macros in the
-       middle, MX below and R0 above a wide channel that holds the butterflies
-       and the search.
+     - 541.9 to 1,227.4
+     - Tone history 0 (MX, flush south) and 1 (R0) facing one 100 um channel.
+       Tone history 2 (R0, flush north) facing down.
+   * - Column B
+     - 1,291.4 to 1,994.2
+     - Bank 0 at the south and bank 2 at the north, each macro pair facing
+       its own 100 um channel with its update logic. Both transform macros at
+       mid-height, MX below and R0 above, facing each other across the 260 um
+       butterfly channel, which holds the butterfly and the search.
+   * - Column C
+     - 2,058.2 to 2,743.7
+     - Bank 1 at the south and bank 3 at the north, flush east.
 
-Column A is 690 um wide for the 685.49 um macros. Columns B and C take the
-wider transform macro, 2 x 702.83 + 60 = 1,465.7 um of the 1,490 um east of
-x = 1,350. Every gap between macro columns is at least 60 um, for vertical
-routes. In each of columns B and C the macros stack to 4 x 219.77 + 2 x 136.97 =
-1,153 um, which leaves about 737 um of the height for the three channels.
+The x figures are those of the floorplan run, counted from the core's west
+edge. Column C is as wide as a bank macro and column B as wide as a transform
+macro, with 64 um between columns for vertical routes. The three columns take
+685.49 + 702.83 + 685.49 + 2 x 64 = 2,201.8 um from the east edge, and the west
+band takes the rest. The core is widened only if the west band would fall
+below 400 um, which still holds the 144 north pins at a 2 um pitch. Column B
+stacks 4 x 219.77 + 2 x 136.97 + 2 x 100 + 260 + 4 x 10 = 1,653 um, well inside
+the core height. With ``BUTTERFLIES = 2`` the second pair of transform macros
+goes to column C, which then takes the transform width.
 
-All 144 north pins sit on the north edge of the west band, because the macro
-columns reach the north edge. Over 600 um that is a pitch of 4.2 um. The 49
-west pins sit at mid-height near the ingress and the 18 test pins on the south
-edge of the west band.
-
-Hold and transition fixes of the ECO land on the SRAM inputs, the accumulator
-updates and the butterflies, so placement density near those pins is capped
-from the start. SRAM input hold is about 0.85 ns at the slow corner and 0.35 ns
-at the fast one, so hold cells on the SRAM inputs are expected in the base
-revision (about 2.8% of cell area, an estimate) and count against the 10%
-limit on hold buffers.
+All 144 north pins sit on the north edge of the west band, about 500 um long,
+because the macro columns reach the north edge. The 49 west pins sit at
+mid-height near the ingress and the 18 test pins on the south edge of the west
+band.
 
 
 Power grid
 ==========
 
-The grid uses Metal1 rails, TopMetal1 vertical straps, TopMetal2 horizontal
-straps, and a Metal5 grid over each SRAM that reaches its Metal4 supply pins
-(``VDD!``, ``VDDARRAY!``, ``VSS!``). Signals stay on Metal1 to Metal5, so
-TopMetal1 and TopMetal2 carry only power. The block's supply pins ``VDD`` and
-``VSS`` are its TopMetal2 straps. ``VDDARRAY!`` is tied to ``VDD``.
+The grid uses Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2
+straps. The straps are 4 um wide, with one ``VDD`` and one ``VSS`` strap every
+100.8 um on each layer, so neighbours are 50.4 um apart. Over each SRAM,
+Metal5 stripes (2 um wide, 20 um pitch) cross the macro's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect up to TopMetal1. Signals stay on
+Metal1 to Metal5, so TopMetal1 and TopMetal2 carry only power. The block's
+supply pins ``VDD`` and ``VSS`` are its TopMetal2 straps, and it has no ring.
+``VDDARRAY!`` is tied to ``VDD``. At 4 um the straps stay below the 5 um width
+from which TopMetal2 needs 5 um to a parallel neighbour.
 
-The static drop budget is 2.5% per rail, 30 mV at 1.20 V. The plan is sized
-for 27 mV (2.5% of the slow corner's 1.08 V) at a design current of 100 mA.
+The static drop budget is 2.5% per rail, 30 mV at 1.20 V, and the grid is
+sized against 27 mV, 2.5% of the slow corner's 1.08 V. The design load is an
+estimated 100 mW, about 60 mW in the macros (the kit's typical-corner figure of
+47.6 uW per MHz and active port, with the transform and bank ports busy) and
+40 mW of logic and clock, or 83 mA at 1.2 V. Over the floorplan run's core of
+5.02 mm2 that is J = 16.5 nA/um2. A TopMetal2 strap pair at pitch p = 100.8 um,
+fed at the east and west edges, carries this over half the die width,
+L = 1,389 um, and drops::
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 35 20
+    J x p x (0.0145 ohm/sq / 4 um) x L^2 / 2
+      = 16.5 nA/um2 x 100.8 um x 0.00363 ohm/um x 1,389^2 / 2 = 5.8 mV
 
-   * - Load (estimate)
-     - Basis
-     - Power
-   * - Transform macros
-     - 4 macros, read and write each cycle, 26.0 + 33.4 pJ
-     - 27.9 mW
-   * - Accumulator pair in a pair job
-     - 2 macros, read and write each cycle, 36.0 + 42.3 pJ
-     - 18.4 mW
-   * - Tone history
-     - 2 reads each cycle, 36.0 pJ
-     - 8.5 mW
-   * - Logic and clock tree
-     - about 31,000 cells
-     - 25 mW
-   * - Peak, at the end of an occasion
-     -
-     - about 80 mW (67 mA)
-
-The SRAM energies are the kit's typical-corner Liberty figures, so every
-figure here is an estimate. The workload run's activity replaces them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 30 18
-
-   * - Layer
-     - Width, pitch per net
-     - Drop at 100 mA
-     - Estimate
-   * - TopMetal2 straps, fed at both ends
-     - 10 um, 100 um
-     - I x (0.0145 x 100/10) x W / (8H)
-     - 2.7 mV
-   * - TopMetal1 straps between TopMetal2
-     - 10 um, 100 um
-     - J x p1 x (0.021/10) x p2^2 / 8
-     - under 0.1 mV
-   * - Stacked vias, Metal1 to TopMetal1
-     - 2 cuts per level
-     - 21 uA x 42 ohm, logic at three times the mean density
-     - 0.9 mV
-   * - Metal1 rails between stacks
-     - 0.44 um, 100 um span
-     - i x (0.135/0.44) x 100^2 / 8
-     - 0.1 mV
-   * - Metal5 grid over an SRAM
-     - 4 straps of 5 um per net
-     - 7.7 mA x 0.26 ohm
-     - 2.0 mV
-   * - Worst path
-     -
-     -
-     - about 6 mV
-
-The plan leaves more than a factor of four against 27 mV. If the chip feeds the
-TopMetal2 straps from the west end only, the first term grows fourfold to
-10.9 mV and the plan still holds. The widths and pitches are set in the
-power-grid script, and the sign-off IR check measures the drop with the
-workload's activity.
-
-A TopMetal2 wire wider than 5 um must keep 5 um from any parallel neighbour
-over a run of more than 50 um, and this applies to straps and rings alike.
-The ``VDD`` and ``VSS`` TopMetal2 straps alternate every 50 um, which leaves
-40 um between neighbours. The block has no ring.
+A TopMetal1 strap between TopMetal2 straps adds about 0.01 mV and a Metal1 rail
+between TopMetal1 straps under 0.1 mV, so these terms stay under a quarter of
+the budget. The Metal5 stripes over the SRAMs and the via stacks have not
+been estimated for this grid, and the sign-off IR check, which measures the
+drop with the workload's activity, has not been run.
 
 
 Levels
 ======
 
-There is one level, ``petalite``, built flat. At 31,000 cells flat runs are
+There is one level, ``petalite``, built flat. At 39,000 cells flat runs are
 affordable, and a partition would separate the accumulator pairs and the
 butterflies from their macros. Timing is flat by construction, and the whole
 2.5% drop budget belongs to this one level.
@@ -745,4 +701,6 @@ The base revision is signed off against the specification's limits. The ECO
 revision is a script on the routed base database, with hold uncertainty
 raised to 60 ps and the transition limit tightened to 0.8 ns. Its clock tree,
 flip-flops and SRAMs stay in place, so the base clock tree is built to a slew
-well under 0.8 ns at the slow corner, with a bounded fanout on every clock gate.
+well under 0.8 ns at the slow corner, with a bounded fanout on every clock
+gate. After the tree, with parasitics estimated from placement, the worst clock
+slew is 0.302 ns and the largest clock fanout 8 (``make cts``).

@@ -7,7 +7,7 @@ one ``petalite`` as ``dut`` and checks it only at its ports. It sends the
 samples of a case from ``tests/cases/CASE/samples.hex``, compares every report
 word with ``reports.hex`` in order, and programs and reads the registers over
 AXI4-Lite. It reads the case files and writes none. The design's parameters
-are left at their defaults.
+are left at their defaults (``BUTTERFLIES = 1``).
 
 Each run is chosen with ``+test=NAME``, prints its progress with the core
 cycle count, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the reason.
@@ -32,17 +32,15 @@ two-port SRAM models of the PDK and the clock-gate model, as in this example:
      tb/models/sg13g2_slgcp_1.sv rtl/*.sv tb/petalite_tb.sv
    build/tb/obj/bench +test=workload +period_ns=8.5106
 
-``+period_ns`` sets the ``core_clk`` period (8.5106 ns if it is absent).
-``axi_clk`` toggles on every rising edge of ``core_clk``, so its period is
-exactly twice as long and the rising edges are aligned. ``+seed=N`` seeds the
-bench's own random generator, which decides gaps, ready patterns, AXI channel
-order and register values. Without it every run uses the same fixed seed.
+``+period_ns`` sets the ``core_clk`` period (default 8.5106 ns), and
+``axi_clk`` toggles on every rising edge of ``core_clk``. ``+seed=N`` seeds the
+bench's random generator (gaps, ready patterns, AXI channel order and register
+values), which otherwise starts from a fixed seed.
 
-The bench changes every input on a falling edge of ``core_clk`` and samples
-every output on a rising edge. No input therefore changes in the time step in
-which the design samples it, which keeps the bench free of races in Verilator
-and in a netlist simulation without delays. AXI inputs change on the falling
-edge just before an ``axi_clk`` rising edge.
+The bench changes every input on a falling edge of ``core_clk`` (for AXI
+inputs, the one just before an ``axi_clk`` rising edge) and samples every
+output on a rising edge, so it has no races in Verilator or in a netlist
+simulation without delays.
 
 
 Checks in every run
@@ -77,13 +75,13 @@ Checks in every run
        in-reset values and no transfer is accepted. The check is off while
        ``test_mode`` bypasses the synchronizers.
    * - Registers after each occasion
-     - REPORTS reads 144, FLAGGED reads the value in ``settings.hex`` line 3,
+     - REPORTS reads 144, FLAGGED reads the value in ``settings.hex`` line 4,
        STATUS reads 1, ABANDONED reads the bench's own count, IRQ_STATUS.DONE
-       is set and ``irq`` equals the OR of IRQ_ENABLE and IRQ_STATUS.
+       is set and ``irq`` is high exactly when an enabled status bit is set.
    * - Case files
      - The three files exist, ``samples.hex`` has exactly the number of lines
        that ``settings.hex`` gives, the reports are in search order, and the
-       number of detected reports matches ``settings.hex`` line 4.
+       number of detected reports matches ``settings.hex`` line 5.
 
 A watchdog ends every run that runs longer than its occasions need, and each
 wait for a sample, a report or an AXI response has its own time-out.
@@ -94,7 +92,8 @@ Runs
 
 The last column gives the rows of the design review that the run covers (see
 ``design_review.rst``). Rows 6, 9 and 10 concern the clock trees and are
-covered by layout checks, not by the bench.
+covered by the clock-tree run, not by the bench. All 12 runs pass
+(``signoff run --only design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -106,10 +105,11 @@ covered by layout checks, not by the bench.
      - Review rows
    * - ``workload``
      - workload (R = 16)
-     - A full occasion with samples at up to one per cycle and random gaps,
-       report ready held high. It prints the two throughput figures and gives
+     - A full occasion of 184,320 samples at up to one per cycle with random
+       gaps, report ready held high. The hops of candidates 3, 15, 27 and 39
+       take all 11 distances. It prints the two throughput figures and gives
        the activity for power.
-     - 1, 2, 12, 13
+     - 1, 2, 12, 13, 16
    * - ``single_rep``
      - single_rep (R = 1)
      - Fractional delays where only the signed real peak gives the right
@@ -126,12 +126,12 @@ covered by layout checks, not by the bench.
      - interferer (R = 8)
      - Full-scale interferers on four antennas, energy without wrap, flags,
        dropped pairs and the FLAGGED count.
-     - 1, 2, 4, 13
+     - 1, 2, 4, 13, 16
    * - ``flagged``
      - flagged (R = 1)
      - Candidates whose every pair is flagged report not detected, and the
        others are exact.
-     - 3, 4
+     - 3, 4, 16
    * - ``burst_scaling``
      - scaling (R = 4)
      - One sample per cycle with no gaps. A sector's next group must wait for
@@ -264,26 +264,30 @@ bypassed, and ends with a full occasion.
 Figures
 =======
 
-The ``workload`` run prints two lines that the sign-off command collects:
+The ``workload`` run prints two lines for the sign-off goals to judge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 28 42 15 15
 
    * - Line
      - Meaning
      - Goal
+     - Workload run
    * - ``FIGURE search_cycles N``
      - Longest interval, in core cycles, between consecutive report transfers
        after the last sample, with report ready high
-     - 330 or less
+     - 330
+     - 448
    * - ``FIGURE response_cycles N``
      - Core cycles from the transfer of the last sample to the transfer of the
        144th report
-     - 48,000 or less
+     - 48,000
+     - 65,010
 
-The bench prints these figures and does not judge them, since the sign-off
-goals do.
+Both goals follow the planned two butterflies and stand as open rows in
+``signoff/pending``. The response is inside the system's 1 ms (117,500-cycle)
+budget.
 
 
 Timing the bench assumes
@@ -306,8 +310,15 @@ Not covered by the bench
 ========================
 
 - R = 128 takes 1,474,560 samples and is left to the reference model. The
-  bench's largest R is 16, in the workload run, where every candidate fills all 11 distances.
-- The forwarding cases of the one-cycle bin update are not visible at the
-  ports. Only their effect on the reports is checked.
+  bench's largest R is 16, in the workload run.
+- The forwarding cases of the bin update are not asserted in the RTL and are
+  not visible at the ports. Only their effect on the reports is checked.
 - ABANDONED and FLAGGED saturation at 65,535 is not reached.
 - Scan shift is not simulated here.
+- The sample boundary at a strobe is not exercised, since no sample is offered
+  while a strobe is being taken.
+- Two mutants survive. ``u_search.transform_any`` stuck at 1 changes no
+  report, since a candidate with all counts 0 has an all-zero transform input
+  and so N = 0. ``u_registers.u_axi_reset_synchronizer.q`` without its reset is
+  stale only while the core is held in reset, and a strobe in the first two
+  cycles after a core reset is lost anyway.
