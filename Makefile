@@ -12,43 +12,98 @@ YOSYS       ?= yosys
 
 export THREADS BUTTERFLIES RESULTS RTL_FILES TOP
 
-.PHONY: synth floorplan place flow-ci check-floorplan signoff-early clean-flow
+# keep each stage's wall time
+TIMED = /usr/bin/time -a -o $(RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
+
+.PHONY: synth floorplan place cts route final views picture flow-ci check-floorplan signoff-early signoff clean-flow
 
 # synthesis
 $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
 	mkdir -p $(RESULTS)/logs
-	$(YOSYS) -c flow/synth.tcl > $(RESULTS)/logs/1_synth.log 2>&1 || (tail -20 $(RESULTS)/logs/1_synth.log; exit 1)
+	$(TIMED) $(YOSYS) -c flow/synth.tcl > $(RESULTS)/logs/1_synth.log 2>&1 || (tail -20 $(RESULTS)/logs/1_synth.log; exit 1)
 	cat $(RESULTS)/reports/synth_cells.txt
 
 synth: $(RESULTS)/1_synth.v
 
 # floorplan, scan replacement and power grid
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/settings.tcl flow/load.tcl
-	$(OPENROAD) flow/floorplan.tcl > $(RESULTS)/logs/2_1_floorplan.log 2>&1 || (tail -20 $(RESULTS)/logs/2_1_floorplan.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/floorplan.tcl > $(RESULTS)/logs/2_1_floorplan.log 2>&1 || (tail -20 $(RESULTS)/logs/2_1_floorplan.log; exit 1)
 
 $(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan.tcl constraints/petalite_func.sdc
-	$(OPENROAD) flow/scan.tcl > $(RESULTS)/logs/2_2_scan.log 2>&1 || (tail -20 $(RESULTS)/logs/2_2_scan.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/scan.tcl > $(RESULTS)/logs/2_2_scan.log 2>&1 || (tail -20 $(RESULTS)/logs/2_2_scan.log; exit 1)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_2_scan.odb flow/pdn.tcl
-	$(OPENROAD) flow/pdn.tcl > $(RESULTS)/logs/2_3_pdn.log 2>&1 || (tail -20 $(RESULTS)/logs/2_3_pdn.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/pdn.tcl > $(RESULTS)/logs/2_3_pdn.log 2>&1 || (tail -20 $(RESULTS)/logs/2_3_pdn.log; exit 1)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/report_timing.tcl
-	$(OPENROAD) flow/global_place.tcl > $(RESULTS)/logs/3_1_global_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_1_global_place.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/global_place.tcl > $(RESULTS)/logs/3_1_global_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_1_global_place.log; exit 1)
 
 $(RESULTS)/3_2_scan_chains.odb: $(RESULTS)/3_1_global_place.odb flow/scan_chains.tcl
-	$(OPENROAD) flow/scan_chains.tcl > $(RESULTS)/logs/3_2_scan_chains.log 2>&1 || (tail -20 $(RESULTS)/logs/3_2_scan_chains.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/scan_chains.tcl > $(RESULTS)/logs/3_2_scan_chains.log 2>&1 || (tail -20 $(RESULTS)/logs/3_2_scan_chains.log; exit 1)
 
 $(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_scan_chains.odb flow/resize.tcl
-	$(OPENROAD) flow/resize.tcl > $(RESULTS)/logs/3_3_resize.log 2>&1 || (tail -20 $(RESULTS)/logs/3_3_resize.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/resize.tcl > $(RESULTS)/logs/3_3_resize.log 2>&1 || (tail -20 $(RESULTS)/logs/3_3_resize.log; exit 1)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb flow/detail_place.tcl flow/report_timing.tcl
-	$(OPENROAD) flow/detail_place.tcl > $(RESULTS)/logs/3_4_detail_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_4_detail_place.log; exit 1)
+	$(TIMED) $(OPENROAD) flow/detail_place.tcl > $(RESULTS)/logs/3_4_detail_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_4_detail_place.log; exit 1)
 	cat $(RESULTS)/reports/3_place_timing.txt
 
 place: $(RESULTS)/3_place.odb
+
+# clock tree with timing repair
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/clock_arrivals.tcl flow/report_clocks.tcl flow/report_timing.tcl constraints/petalite_func.sdc
+	$(TIMED) $(OPENROAD) flow/cts.tcl > $(RESULTS)/logs/4_cts.log 2>&1 || (tail -20 $(RESULTS)/logs/4_cts.log; exit 1)
+	cat $(RESULTS)/reports/4_cts_clocks.txt $(RESULTS)/reports/4_cts_timing.txt
+
+cts: $(RESULTS)/4_cts.odb
+
+# global routing with antenna repair, then detailed routing
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(TIMED) $(OPENROAD) flow/global_route.tcl > $(RESULTS)/logs/5_1_grt.log 2>&1 || (tail -20 $(RESULTS)/logs/5_1_grt.log; exit 1)
+	cat $(RESULTS)/reports/5_1_grt_timing.txt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+	$(TIMED) $(OPENROAD) flow/detail_route.tcl > $(RESULTS)/logs/5_2_route.log 2>&1 || (tail -20 $(RESULTS)/logs/5_2_route.log; exit 1)
+
+route: $(RESULTS)/5_route.odb
+
+# fill, final database, DEF, netlist and abstract
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/finish.tcl
+	$(TIMED) $(OPENROAD) flow/finish.tcl > $(RESULTS)/logs/6_1_finish.log 2>&1 || (tail -20 $(RESULTS)/logs/6_1_finish.log; exit 1)
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef: $(RESULTS)/6_final.odb
+	test -f $@
+
+# GDS by KLayout, with the SRAM layouts merged
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/stream_gds.py
+	$(TIMED) klayout -zz -r flow/stream_gds.py -rd def_file=$(RESULTS)/6_final.def -rd gds_file=$@ > $(RESULTS)/logs/6_2_gds.log 2>&1 || (tail -20 $(RESULTS)/logs/6_2_gds.log; exit 1)
+
+# parasitics, timing and a timing view per corner, each in a session of its own
+$(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/extract.tcl
+	CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/6_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/6_3_extract_$*.log; exit 1)
+
+$(RESULTS)/reports/6_final_timing.txt: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/final_report.tcl
+	$(TIMED) $(OPENROAD) flow/final_report.tcl > $(RESULTS)/logs/6_4_report.log 2>&1 || (tail -20 $(RESULTS)/logs/6_4_report.log; exit 1)
+	cat $(RESULTS)/reports/6_final_clocks.txt $(RESULTS)/reports/6_final_timing.txt
+
+$(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/6_final_%.spef flow/abstract.tcl
+	CORNER=$* $(TIMED) $(OPENROAD) flow/abstract.tcl > $(RESULTS)/logs/6_5_abstract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/6_5_abstract_$*.log; exit 1)
+
+# constraints handed off with the views
+$(RESULTS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	cp $< $@
+
+final: $(RESULTS)/6_final.gds $(RESULTS)/reports/6_final_timing.txt
+
+views: final $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib \
+	$(RESULTS)/$(DESIGN)_func.sdc $(RESULTS)/$(DESIGN)_shift.sdc
+
+# layout picture for the documents
+picture: $(RESULTS)/6_final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd layout_file=$(RESULTS)/6_final.gds -rd picture_file=doc/layout.png
 
 # checks run on every landing
 check-floorplan: $(RESULTS)/3_place.odb
@@ -59,5 +114,33 @@ signoff-early: $(RESULTS)/3_place.odb
 
 flow-ci: check-floorplan signoff-early
 
+# the project's own checks, where they exist
+-include scripts/checks.mk
+
+# Rebuild every view from a clean build folder, then run the sign-off configuration and the
+# project's own checks. Both run even if one fails.
+signoff:
+	rm -rf $(RESULTS)
+	$(MAKE) views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; fi; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(RESULTS)
+
+# reference model and bench
+.PHONY: model cases bench ci
+
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# every landing: model, bench, coverage and mutants, and the flow through placement
+ci: model bench flow-ci

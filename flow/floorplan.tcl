@@ -32,32 +32,66 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for 53% utilization (cells and macros over the core) once scan, tree and repair
-# are in. Synthesis gave 0.674 mm2 of cells, so 0.674 * 1.13 (scan) * 1.20 (tree and repair) =
-# 0.914 mm2, and the macros take 11 * 150,650 + 4 * 96,266 = 2.042 mm2. The core is then
-# (2.042 + 0.914) / 0.53 = 5.58 mm2, or 2,893 x 1,928 um at 1.5 to 1, and the die adds 16.8 um
-# at each side and 11.34 um at top and bottom, 2,927 x 1,950 um. The macro columns need 600 +
-# 685.5 + 2 * 702.8 + 2 * 64 = 2,819 um of width, which fits. Each run derives these from its netlist.
+# are in. With one butterfly the netlist has 13 SRAMs, 11 * 150,650 + 2 * 96,266 = 1.850 mm2, and
+# synthesis gave 0.593 mm2 of cells, so 0.593 * 1.13 (scan) * 1.20 (tree and repair) = 0.805 mm2.
+# The core is then (1.850 + 0.805) / 0.53 = 5.01 mm2, or 2,741 x 1,826 um at 1.5 to 1, and the die
+# adds 16.8 um at each side and 11.34 um at top and bottom. Three macro columns take
+# 685.5 + 702.8 + 685.5 + 2 * 64 = 2,202 um from the east edge, which leaves a west band of 539 um.
+# That band must hold the 144 north pins at 2 um (288 um plus margins) and the port logic, so the
+# core is widened only if it would fall below the least west band. The stack in column B is
+# 4 * 219.8 + 2 * 137.0 + 2 * 100 + 260 + 4 * 10 = 1,653 um high, well inside the core.
+# Each run derives these from its netlist.
 set planned_cell_area [expr {$cell_area * (1.0 + $scan_allowance) * (1.0 + $repair_allowance)}]
 set core_area [expr {($macro_area + $planned_cell_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 puts [format "floorplan: cells %.0f um2, planned %.0f um2, macros %.0f um2, core %.0f um2" \
     $cell_area $planned_cell_area $macro_area $core_area]
 
-# widen the core if the macro columns do not fit
-set wide [dict create]
+# sort the macros into their groups
+proc macros_of {macros master pattern} {
+    set found {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![string match $pattern [$inst getName]]} continue
+        lappend found [$inst getName]
+    }
+    return [lsort -dictionary $found]
+}
+set history [macros_of $macros $bank_master $history_pattern]
+set banks {}
+foreach name [macros_of $macros $bank_master *] {
+    if {$name ni $history} {
+        lappend banks $name
+    }
+}
+set transforms [macros_of $macros $transform_master *]
+puts "floorplan: [llength $history] tone history, [llength $banks] bank and [llength $transforms] transform macros"
+if {[llength $history] != 3 || [llength $banks] != 8 || [llength $transforms] ni {2 4}} {
+    error "floorplan: unexpected macro groups"
+}
+
+# macro sizes
+set size [dict create]
 foreach master $sram_masters {
     set lef_master [[ord::get_db] findMaster $master]
-    dict set wide $master [list [ord::dbu_to_microns [$lef_master getWidth]] [ord::dbu_to_microns [$lef_master getHeight]]]
+    dict set size $master [list [ord::dbu_to_microns [$lef_master getWidth]] [ord::dbu_to_microns [$lef_master getHeight]]]
 }
-lassign [dict get $wide $bank_master] bank_width bank_height
-lassign [dict get $wide $transform_master] transform_width transform_height
-set column_width [expr {max($bank_width, $transform_width)}]
-set columns_width [expr {$bank_width + 2 * $column_width + 2 * $column_gap}]
-set least_width [expr {$west_band + $columns_width}]
+lassign [dict get $size $bank_master] bank_width bank_height
+lassign [dict get $size $transform_master] transform_width transform_height
+
+# Column A holds tone history, column B the banks and the transform band, column C the banks.
+# With two butterflies the second pair of transform macros goes to column C.
+set transform_count [llength $transforms]
+set column_b_width [expr {max($bank_width, $transform_width)}]
+set column_c_width [expr {$transform_count == 4 ? $column_b_width : $bank_width}]
+set columns_width [expr {$bank_width + $column_b_width + $column_c_width + 2 * $column_gap}]
+
+# widen the core if the west band or the column stack would not fit
+set least_width [expr {$least_west_band + $columns_width}]
 set least_height [expr {4 * $bank_height + 2 * $transform_height + 2 * $bank_channel + $transform_channel + 4 * $macro_halo}]
 set least_width [expr {max($least_width, $least_height * $aspect_ratio)}]
 if {$core_width < $least_width} {
-    puts [format "floorplan: core widened from %.1f to %.1f um to fit the macro columns" $core_width $least_width]
+    puts [format "floorplan: core widened from %.1f to %.1f um to fit the west band and the macro columns" $core_width $least_width]
     set core_width $least_width
 }
 
@@ -86,29 +120,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# sort the macros into their groups
-proc macros_of {macros master pattern} {
-    set found {}
-    foreach inst $macros {
-        if {[[$inst getMaster] getName] ne $master} continue
-        if {![string match $pattern [$inst getName]]} continue
-        lappend found [$inst getName]
-    }
-    return [lsort -dictionary $found]
-}
-set history [macros_of $macros $bank_master $history_pattern]
-set banks {}
-foreach name [macros_of $macros $bank_master *] {
-    if {$name ni $history} {
-        lappend banks $name
-    }
-}
-set transforms [macros_of $macros $transform_master *]
-puts "floorplan: [llength $history] tone history, [llength $banks] bank and [llength $transforms] transform macros"
-if {[llength $history] != 3 || [llength $banks] != 8 || [llength $transforms] ni {2 4}} {
-    error "floorplan: unexpected macro groups"
-}
-
 proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
@@ -117,8 +128,8 @@ proc place {name x y orientation} {
 }
 
 # columns from the east edge, the west band takes the rest
-set column_c [expr {$core_ux - $column_width}]
-set column_b [expr {$column_c - $column_gap - $column_width}]
+set column_c [expr {$core_ux - $column_c_width}]
+set column_b [expr {$column_c - $column_gap - $column_b_width}]
 set column_a [expr {$column_b - $column_gap - $bank_width}]
 puts [format "floorplan: west band %.1f um, columns at x = %.1f, %.1f, %.1f" \
     [expr {$column_a - $core_lx}] $column_a $column_b $column_c]
@@ -144,12 +155,12 @@ foreach bank {0 1 2 3} column [list $column_b $column_c $column_b $column_c] {
     place $upper $column [expr {$lower_y + $bank_height + $bank_channel}] R0
 }
 
-# transform macros: a lower row facing up and an upper row facing down across the butterfly channel
+# Place the transform macros at mid-height in column B, the lower one facing up and the upper
+# one facing down, so that both pin rows open onto the butterfly channel between them.
 set middle [expr {($core_ly + $core_uy) / 2.0}]
-set count [llength $transforms]
 foreach name $transforms index [lsearch -all $transforms *] {
-    set upper_row [expr {$index >= $count / 2}]
-    set column [expr {($count == 4 && $index % 2) ? $column_c : $column_b}]
+    set upper_row [expr {$index >= $transform_count / 2}]
+    set column [expr {($transform_count == 4 && $index % 2) ? $column_c : $column_b}]
     if {$upper_row} {
         place $name $column [expr {$middle + $transform_channel / 2.0}] R0
     } else {

@@ -34,7 +34,7 @@ set scan_allowance 0.13
 set repair_allowance 0.20
 set core_margin_x 16.80
 set core_margin_y 11.34
-set west_band 600.0
+set least_west_band 400.0
 set column_gap 64.0
 set history_channel 100.0
 set bank_channel 100.0
@@ -69,3 +69,33 @@ set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.
 set scan_chains 8
 set chain_strip 150.0
 set first_stage_pattern {*first_stage*}
+
+# clock tree
+set func_sdc constraints/petalite_func.sdc
+set shift_sdc constraints/petalite_shift.sdc
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_size 8
+set tree_cluster_diameter 60
+set tree_buffer_distance 400
+set tree_branch_distance 50
+set gate_cluster_diameter 200
+set sram_clock_lead 0.6
+set root_delay_span 200.0
+set port_window 0.20
+set port_delay_buffer sg13g2_buf_4
+set setup_moves unbuffer,sizedown,sizeup,swap,clone,split
+set setup_margin 0.10
+set hold_margin 0.05
+
+# routing
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set route_antenna_rounds 3
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set extraction_rules $platform_dir/rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}

@@ -1,0 +1,269 @@
+# Petalite clock tree
+source flow/settings.tcl
+source flow/load.tcl
+source flow/clock_arrivals.tcl
+set_thread_count $threads
+read_db $results/3_place.odb
+set ::scan_controls_free 1
+read_sdc $func_sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the core clock for now. The tree builder would delay them to the
+# registers' arrival, and they are hung on the built tree ahead of the registers instead.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        $iterm disconnect
+        lappend pins $iterm
+    }
+    lappend sram_clock_pins $inst $pins
+}
+puts "clock tree: [dict size $sram_clock_pins] SRAMs taken off core_clk"
+
+# Build both trees from their ports. The Liberty fanout limit of 8 holds on clock nets too, so
+# leaf clusters stay at 8 sinks, and every branch point gets a buffer, since a compact gated subtree
+# would otherwise drive 32 buffers from its root. Repeaters every 400 um keep the trunk short in
+# delay, and the clock gates are clustered within 200 um so that no gate hangs on a long wire.
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+    -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_diameter \
+    -macro_clustering_size $tree_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
+    -distance_between_buffers $tree_buffer_distance -branching_point_buffers_distance $tree_branch_distance \
+    -repair_clock_nets
+report_cts
+
+# The tree's root stands at the middle of its sinks. Put a buffer at each clock port, so that the
+# port drives no long wire, and repeat the wire from there to the root.
+proc load_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+foreach {port offset} {core_clk {20 0} axi_clk {0 -20}} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set location [list [expr {[ord::dbu_to_microns [$box xMin]] + [lindex $offset 0]}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] + [lindex $offset 1]}]]
+    insert_buffer -net $port -buffer_cell $tree_root_buffer -location $location -buffer_name ${port}_port_buffer
+}
+repair_clock_nets -max_wire_length $tree_buffer_distance
+
+# legalize the tree
+detailed_placement -max_displacement {600 200}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# taps for the SRAMs: outputs of core tree buffers ahead of any clock gate, with room for a load
+set core_mean [mean [dict values [dict get [clock_arrivals 0] core_clk slow]]]
+sta::worst_slack_cmd max
+set taps {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        set driven [$output getNet]
+        if {$driven eq "NULL"} continue
+        lappend nets $driven
+        set pin [sta::find_pin "[$inst getName]/X"]
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
+        lassign [$output getAvgXY] found tap_x tap_y
+        lappend taps [list $driven [expr {1e9 * $arrival}] $tap_x $tap_y]
+    }
+}
+
+# Hang each SRAM's two clock pins on a buffer in front of them, fed from the tap whose arrival
+# comes nearest the target, a little over a buffer's delay ahead of it, with 20 ps per 100 um of
+# wire as a tie break. An SRAM clocked ahead of its registers takes less hold delay on its inputs
+# and leaves its read data more of the cycle, and only the inputs' setup, which has slack to spare
+# on most macros, pays for it.
+set target [expr {$core_mean - $sram_clock_lead - 0.15}]
+set buffer_master [[ord::get_db] findMaster [lindex $tree_buffers end]]
+foreach {inst pins} $sram_clock_pins {
+    lassign [[lindex $pins 0] getAvgXY] found x_a y_a
+    lassign [[lindex $pins 1] getAvgXY] found x_b y_b
+    set x [expr {($x_a + $x_b) / 2}]
+    set box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [ord::microns_to_dbu 15] : [$box yMin] - [ord::microns_to_dbu 15]}]
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        if {[llength [$net getITerms]] > 8} continue
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $tap
+        }
+    }
+    set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
+    set net [odb::dbNet_create $block sram_clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $best 0]
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s hung on %s, tap arrival %.3f ns for a target of %.3f ns" \
+        [$inst getName] [[lindex $best 0] getName] [lindex $best 1] $target]
+}
+detailed_placement -max_displacement {600 200}
+estimate_parasitics -placement
+
+# registers of one clock fed by registers of the other
+set crossing [dict create]
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    foreach path_end [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
+            -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        dict lappend crossing $to [sta::find_pin "[get_full_name [get_cells -of_objects [$path_end pin]]]/CLK"]
+    }
+}
+
+# difference of the mean arrivals at the crossing registers, axi_clk less core_clk, by corner
+proc crossing_difference {} {
+    sta::worst_slack_cmd max
+    set times [dict create]
+    dict for {clock pins} $::crossing {
+        foreach pin [lsort -unique $pins] {
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            dict for {corner time} [dict get $arrivals $clock] {
+                dict lappend times $clock,$corner [expr {1e9 * $time}]
+            }
+        }
+    }
+    set difference [dict create]
+    foreach corner {slow fast} {
+        set means($corner) [list [mean [dict get $times core_clk,$corner]] [mean [dict get $times axi_clk,$corner]]]
+        dict set difference $corner [expr {[lindex $means($corner) 1] - [lindex $means($corner) 0]}]
+        puts [format "clock tree: crossing registers at the %s corner, core_clk %.3f ns, axi_clk %.3f ns" \
+            $corner {*}$means($corner)]
+    }
+    return $difference
+}
+
+# Delay the AXI root with a chain of buffers that runs back and forth over a span of wire, so that
+# wire and cell delay mix as in the core tree and the match holds at both corners. Each buffer goes
+# in ahead of the root's net. Add buffers while the larger of the two differences shrinks, and take
+# off the last one if it overshot.
+set box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set near [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 20.0}]]
+set far [list [lindex $near 0] [expr {[lindex $near 1] - $root_delay_span}]]
+set chain_net [[[load_of [[$block findBTerm axi_clk] getNet]] findITerm X] getNet]
+set difference [crossing_difference]
+set error [tcl::mathfunc::max {*}[lmap value [dict values $difference] {expr {abs($value)}}]]
+set start $difference
+set chain {}
+while {[llength $chain] < 40} {
+    set count 1
+    if {[llength $chain] == 2} {
+        # from the first pair's step, jump to a pair short of the smaller corner's need
+        set pairs 1e9
+        foreach corner {slow fast} {
+            set step [expr {[dict get $difference $corner] - [dict get $start $corner]}]
+            if {$step > 0.0} {
+                set pairs [expr {min($pairs, floor(-[dict get $difference $corner] / $step) - 1)}]
+            }
+        }
+        set count [expr {$pairs >= 1 && $pairs < 20 ? 2 * int($pairs) : 1}]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set location [expr {[llength $chain] % 2 ? $near : $far}]
+        insert_buffer -net [$chain_net getName] -buffer_cell $tree_root_buffer -location $location -buffer_name axi_root_delay
+        set added [[$chain_net getFirstOutput] getInst]
+        lappend chain [$added getName]
+    }
+    estimate_parasitics -placement
+    set difference [crossing_difference]
+    set next_error [tcl::mathfunc::max {*}[lmap value [dict values $difference] {expr {abs($value)}}]]
+    puts [format "clock tree: %d root delay buffers on axi_clk, largest difference %.3f ns" [llength $chain] $next_error]
+    if {$next_error >= $error} {
+        set input_net [[$added findITerm A] getNet]
+        foreach iterm [$chain_net getITerms] {
+            if {[$iterm getInst] ne $added} {
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        odb::dbInst_destroy $added
+        odb::dbNet_destroy $chain_net
+        set chain [lrange $chain 0 end-1]
+        estimate_parasitics -placement
+        break
+    }
+    set error $next_error
+}
+set difference [crossing_difference]
+puts [format "clock tree: %d root delay buffers on axi_clk, difference %+.3f ns slow, %+.3f ns fast" \
+    [llength $chain] [dict get $difference slow] [dict get $difference fast]]
+detailed_placement -max_displacement {600 200}
+
+# Delay the port registers that the tree clocks early. Port budgets count from the mean arrival of
+# the clock, so every port register must stay near it, and the gated subtrees pull the mean above
+# the registers on the plain tree. Each round puts one more buffer in front of each early clock pin.
+set port_pins [port_registers]
+for {set round 1} {$round <= 4} {incr round} {
+    set times [clock_arrivals 0]
+    set early {}
+    foreach clock {core_clk axi_clk} {
+        set arrivals [dict get $times $clock slow]
+        set average [mean [dict values $arrivals]]
+        foreach name $port_pins {
+            if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $average - $port_window} {
+                lappend early [sta::find_pin $name]
+            }
+        }
+    }
+    puts "clock tree: round $round, [llength $early] port registers more than $port_window ns ahead of the mean"
+    if {![llength $early]} {
+        break
+    }
+    foreach pin $early {
+        insert_buffer -load_pins [list $pin] -buffer_cell $port_delay_buffer -buffer_name port_clock_delay
+    }
+    estimate_parasitics -placement
+}
+detailed_placement -max_displacement {600 200}
+
+# Time the ports from the built tree. The SDC then gives every port delay a reference pin at the
+# mean arrival of its clock.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+puts [format "clock tree: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
+    [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+
+# Repair setup without new buffers, then hold at both corners. Rebuffering strung dozens of
+# buffers in series on one bank's update path, which cost 0.12 ns once they were legalized apart.
+repair_timing -setup -sequence $setup_moves -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize, then repair hold once more, since moving the hold buffers apart undid a few.
+detailed_placement -max_displacement {600 200}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement -max_displacement {600 200}
+optimize_mirroring
+check_placement -verbose
+report_design_area
+global_connect
+
+write_db $results/4_cts.odb
+
+estimate_parasitics -placement
+set stage 4_cts
+source flow/report_clocks.tcl
+source flow/report_timing.tcl

@@ -1,0 +1,21 @@
+# Petalite fill and final views
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $threads
+read_db $results/5_route.odb
+
+# fill the rows with plain fill cells, which have nothing but the rails
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+report_design_area
+
+# write the final database, the DEF and the netlist without fill
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $fill_cells $results/6_final.v
+
+# abstract for the top level
+write_abstract_lef -bloat_occupied_layers $results/$design.lef

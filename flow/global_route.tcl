@@ -1,0 +1,36 @@
+# Petalite global routing
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $threads
+read_db $results/4_cts.odb
+set ::scan_controls_free 1
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Route on Metal1 to Metal5 only. Metal2 and Metal3 lose most capacity to cell pins and vias, and
+# a light Metal4 and Metal5 adjustment keeps the long nets across the macros up there.
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# stop on any overflow, but keep the database to look at
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose} message]} {
+    write_db $results/5_1_grt_failed.odb
+    error "global route: $message"
+}
+
+# protect long nets with diodes, routed again in place
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/5_1_grt_antennas.txt
+
+write_db $results/5_1_grt.odb
+
+estimate_parasitics -global_routing
+set stage 5_1_grt
+source flow/report_clocks.tcl
+source flow/report_timing.tcl

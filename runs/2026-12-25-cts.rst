@@ -1,0 +1,85 @@
+Clock tree
+==========
+
+The first tree was built with the tool's usual shape: repeaters every 100 um, the SRAM clock pins
+clustered with the clock gates on one macro tree, and the clock port driving the root directly.
+It came out long and heavy:
+
+.. code-block:: text
+
+   Total number of Buffers Inserted: 1494.
+   4_cts slow core_clk: 5557 registers, insertion mean 3.226 ns, min 2.966, max 3.573, spread 0.607 ns
+       26 SRAM clock pins, mean 3.373 ns, min 3.219, max 3.565
+   4_cts: worst clock slew 0.842 ns at clkbuf_0_core_clk/A
+   [INFO RSZ-0046] Found 1619 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4892 hold buffers.
+
+Diagnosis
+---------
+
+The clock path to a bank register showed three causes:
+
+- The port drove 1.2 mm of wire to the root at the middle of the die (0.24 pF, 0.32 ns at the port
+  and 0.84 ns of slew at the root buffer).
+- The trunk had a buf_8 every 100 um at about 0.12 ns each, most of it the buffer's own delay.
+- The tree builder delayed every SRAM to the registers' arrival with nine buf_16 in series, and
+  then 0.15 ns past it. An SRAM needs about 0.7 ns of hold on its inputs at the slow corner, so
+  nearly every SRAM input took hold buffers, and the read paths into the capture flops lost the
+  same time (``B_DOUT`` to ``b_captured`` failed by 0.18 ns).
+
+Fix
+---
+
+``flow/cts.tcl`` now takes the 26 SRAM clock pins off the net before the tree is built and hangs
+each SRAM on a buffer in front of its pins, fed from the tree tap whose arrival is about 0.6 ns
+ahead of the register mean. Repeaters stand every 400 um, the clock gates are clustered within
+200 um, a buf_16 sits at each clock port, and ``repair_clock_nets`` repeats the wire from it to the
+root. The AXI root is delayed by a chain of buf_16 that runs back and forth over 200 um, which
+mixes wire and cell delay as the core tree does. The chain stopped at 12 buffers:
+
+.. code-block:: text
+
+   clock tree: 12 root delay buffers on axi_clk, difference +0.040 ns slow, -0.002 ns fast
+
+Setup repair then strung 53 ``rebuffer`` cells in series on one bank's update path, which legalized
+apart to -0.364 ns. Removing the chained ones in a scratch session gave -0.240 ns, so the repair now
+runs without the buffer move (``setup_moves`` in ``flow/settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (4_cts)
+     - First tree
+     - SRAMs ahead, 400 um
+   * - core_clk mean, slow / fast (ns)
+     - 3.226 / 1.643
+     - 2.297 / 1.123
+   * - core_clk spread, slow (ns)
+     - 0.607
+     - 0.743
+   * - SRAM clock mean, slow (ns)
+     - 3.373
+     - 1.808
+   * - axi_clk mean, slow / fast (ns)
+     - 3.377 / 1.444 (24 buf_2 at the root)
+     - 2.305 / 1.121
+   * - Worst clock slew (ns)
+     - 0.842
+     - 0.352
+   * - Hold buffers
+     - 4,892
+     - 836
+   * - Setup WNS / TNS, slow (ns)
+     - -0.251 / -5.443
+     - -0.364 / -0.682
+   * - Hold WNS, slow / fast (ns)
+     - 0.048 / -0.017
+     - 0.095 / 0.035
+   * - Design area, macros included (um2)
+     - 2,705,915 (54%)
+     - 2,668,253 (53%)
+
+Both runs took 6 to 7 minutes for the stage on 6 threads, half of it in the AXI root search, which
+times the design again for each buffer. The port registers stayed within 0.25 ns of the mean at the
+slow corner, inside the 0.30 ns window. The spread of 0.74 ns comes from the gated branches, which
+the tree builder balances coarsely; most of the 836 hold buffers sit on scan paths between them.
