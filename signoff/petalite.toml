@@ -54,9 +54,21 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester holds the resets between shifts"
 
-# each domain's in-reset state enters the other domain through a two-flop synchronizer
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.second_stage*", "u_axi_reset_sync.second_stage*"]
-to = ["u_registers.u_core_reset_synchronizer.first_stage*", "u_registers.u_axi_reset_synchronizer.first_stage*"]
-reason = "in-reset state of the other domain, which falls asynchronously with that domain's reset port"
+# The in-reset state of each domain enters the other through petalite_synchronizer. axi_clk is
+# generated from core_clk, so sign-off sees one clock domain there and lists no crossing.
+
+# bits that no register defines
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the slave answers only OKAY or SLVERR, and bits 28, 29 and 31 are 0 in every register, the ID included"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has fields above bit 24"
+
+[[allow]]
+what = "unread_input"
+names = ["s_sample_tdata[0]", "s_sample_tdata[16]"]
+reason = "the 1/4 scaling (x + 2) >>> 2 never depends on bit 0 of I or Q"
