@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one run of the flow on 6 threads, named after the record that explains it. Setup and
+TNS are at the slow corner, hold is given as slow / fast in the functional mode, and cell area
+leaves out the 1,849,685 um2 of SRAMs. Timing before detailed routing uses placement or global
+routing estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 9 9 14 9 8 12 9
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Utilization
+   * - 2026-12-25-floorplan
+     - 3_place
+     - -0.435
+     - -0.503
+     - -0.377 / -0.172
+     - not run
+     - not run
+     - 761,337
+     - 52.0%
+   * - 2026-12-25-cts, first tree
+     - 4_cts
+     - -0.251
+     - -5.443
+     - 0.048 / -0.017
+     - not run
+     - not run
+     - 856,230
+     - 54%
+   * - 2026-12-25-cts, SRAMs ahead
+     - 4_cts
+     - -0.364
+     - -0.682
+     - 0.095 / 0.035
+     - not run
+     - not run
+     - 818,568
+     - 53%
+   * - 2026-12-25-cts, no rebuffering
+     - 4_cts
+     - 0.062
+     - 0.000
+     - 0.080 / -0.085
+     - not run
+     - not run
+     - 824,641
+     - 53%
+   * - 2026-12-25-cts, branch buffers
+     - 4_cts
+     - 0.112
+     - 0.000
+     - 0.126 / 0.045
+     - not run
+     - not run
+     - 830,813
+     - 53%
+   * - 2026-12-25-grt, first
+     - 5_1_grt
+     - not timed
+     - not timed
+     - not timed
+     - 14
+     - not run
+     - 830,813
+     - 53%
+   * - 2026-12-25-grt, Metal4 and Metal5 at 0.05
+     - 5_1_grt
+     - -4.612
+     - -338.865
+     - -1.258 / -1.354
+     - 0
+     - not run
+     - not measured
+     - not measured
