@@ -36,10 +36,14 @@ foreach inst [$block getInsts] {
 # synthesis gave 0.593 mm2 of cells, so 0.593 * 1.13 (scan) * 1.20 (tree and repair) = 0.805 mm2.
 # The core is then (1.850 + 0.805) / 0.53 = 5.01 mm2, or 2,741 x 1,826 um at 1.5 to 1, and the die
 # adds 16.8 um at each side and 11.34 um at top and bottom. Three macro columns take
-# 685.5 + 702.8 + 685.5 + 2 * 64 = 2,202 um from the east edge, which leaves a west band of 539 um.
+# 685.5 + 702.8 + 685.5 + 2 * 120 = 2,314 um from the east edge, which leaves a west band of 432 um.
+# The gaps between columns are 120 um, because all vertical traffic between the banks and the
+# middle band passes through them, and at 64 um global routing sent bank nets around by the west band.
 # That band must hold the 144 north pins at 2 um (288 um plus margins) and the port logic, so the
 # core is widened only if it would fall below the least west band. The stack in column B is
-# 4 * 219.8 + 2 * 137.0 + 2 * 100 + 260 + 4 * 10 = 1,653 um high, well inside the core.
+# 4 * 219.8 + 2 * 137.0 + 2 * 100 + 260 + 4 * 10 = 1,653 um high, well inside the core. The middle
+# of column C and the strips behind the banks in column B take no cells, which leaves about
+# 2.3 mm2 for the 0.8 mm2 of cells.
 # Each run derives these from its netlist.
 set planned_cell_area [expr {$cell_area * (1.0 + $scan_allowance) * (1.0 + $repair_allowance)}]
 set core_area [expr {($macro_area + $planned_cell_area) / $target_utilization}]
@@ -170,6 +174,39 @@ foreach name $transforms index [lsearch -all $transforms *] {
 
 # keep cells out of a halo around every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keep cells out of the spaces that only macro backs face: the middle of column C and the strips
+# in column B between the banks and the transform band. A cell placed there reaches its SRAM's pins
+# only around the macro, which global routing showed as 1.8 mm detours on the bank inputs. The
+# blockages are hard, so that the tree builder also moves its buffers out of them.
+proc macro_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+set behind {}
+foreach {south north x width} [list [lindex $banks 1] [lindex $banks 4] $column_b $column_b_width \
+        [lindex $banks 3] [lindex $banks 6] $column_c $column_c_width] {
+    set south_top [lindex [macro_box $south] 3]
+    set north_bottom [lindex [macro_box $north] 1]
+    set edges [list [expr {$south_top + $macro_halo}]]
+    foreach name $transforms {
+        lassign [macro_box $name] transform_lx transform_ly transform_ux transform_uy
+        if {$transform_lx >= $x - 1.0 && $transform_lx < $x + $width} {
+            lappend edges [expr {$transform_ly < $middle ? $transform_ly - $macro_halo : $transform_uy + $macro_halo}]
+        }
+    }
+    lappend edges [expr {$north_bottom - $macro_halo}]
+    set edges [lsort -real $edges]
+    foreach {bottom top} $edges {
+        lappend behind [list $x $bottom [expr {$x + $width}] $top]
+    }
+}
+foreach region $behind {
+    if {[lindex $region 3] - [lindex $region 1] < 1.0} continue
+    create_blockage -region $region
+    puts [format "floorplan: no cells in %.1f %.1f %.1f %.1f" {*}$region]
+}
 
 # cap the density in front of the macro pins
 foreach inst $macros {

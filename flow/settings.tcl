@@ -35,7 +35,7 @@ set repair_allowance 0.20
 set core_margin_x 16.80
 set core_margin_y 11.34
 set least_west_band 400.0
-set column_gap 64.0
+set column_gap 120.0
 set history_channel 100.0
 set bank_channel 100.0
 set transform_channel 260.0
@@ -63,7 +63,7 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.60
 set sample_inset 20.0
-set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05}
 
 # scan chains
 set scan_chains 8

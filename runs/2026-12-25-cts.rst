@@ -83,3 +83,60 @@ Both runs took 6 to 7 minutes for the stage on 6 threads, half of it in the AXI 
 times the design again for each buffer. The port registers stayed within 0.25 ns of the mean at the
 slow corner, inside the 0.30 ns window. The spread of 0.74 ns comes from the gated branches, which
 the tree builder balances coarsely; most of the 836 hold buffers sit on scan paths between them.
+
+Fanout and port registers
+-------------------------
+
+With the new RTL (39,043 cells) and repair without the buffer move, setup closed at the tree
+(+0.062 ns), but two figures failed:
+
+.. code-block:: text
+
+   4_cts: largest clock fanout 32 at clkbuf_0_u_hop_accumulator.tree_clk/X
+   4_cts slow core_clk: ... port registers within +0.374 ns of the mean (u_ingress.u_tracker.tone_carry[13]$_DFF_PN0_/CLK), limit 0.300 ns
+
+With repeaters 400 um apart, the compact subtree under a clock gate got no buffer at its inner
+branch points, so its root drove 32 buffers, over the Liberty limit of 8. The tree now puts a
+buffer at every branch point (``-branching_point_buffers_distance 50``). That lengthened the tree
+to a mean of 3.15 ns, and the registers on the plain tree, with many port registers among them,
+came 0.40 ns ahead of a mean that the gated subtrees pull up. The flow now puts a buf_4 in front
+of each port register more than 0.20 ns ahead of the mean, up to four rounds; 44 took one and one
+took two. A second hold repair after legalization mends the few hold paths that moving the hold
+buffers apart had opened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (4_cts)
+     - No rebuffering
+     - Branch buffers, port delay
+   * - core_clk mean, slow / fast (ns)
+     - 2.363 / 1.159
+     - 3.155 / 1.493
+   * - core_clk spread, slow (ns)
+     - 0.781
+     - 0.836
+   * - Port registers from the mean, slow / fast (ns)
+     - +0.374 / +0.253
+     - +0.147 / +0.090
+   * - SRAM clock mean, slow (ns)
+     - 1.856
+     - 2.571
+   * - axi_clk less core_clk at the crossings, slow / fast (ns)
+     - -0.016 / -0.050 (12 buffers)
+     - +0.023 / +0.083 (17 buffers)
+   * - Worst clock slew / largest clock fanout
+     - 0.551 ns / 32
+     - 0.302 ns / 8
+   * - Hold buffers
+     - 1,259
+     - 1,675
+   * - Setup WNS / TNS, slow (ns)
+     - 0.062 / 0.000
+     - 0.112 / 0.000
+   * - Hold WNS, slow / fast (ns)
+     - 0.080 / -0.085
+     - 0.126 / 0.045
+
+The stage took 220 s and 259 s. The spread of the tree was not reduced: the tree builder balances
+the gated branches coarsely, and the hold buffers on the scan paths between them pay for it.

@@ -82,3 +82,12 @@ routing estimates.
      - not run
      - not measured
      - not measured
+   * - 2026-12-25-grt, 120 um gaps
+     - 5_1_grt
+     - -1.181
+     - -107.891
+     - -0.071 / -0.241
+     - 0
+     - not run
+     - not measured
+     - 52.1%

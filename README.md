@@ -17,12 +17,12 @@ The design is **not signed off**: no whole `signoff run` has been made yet (see 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup WNS +0.112 ns after the clock tree, estimated parasitics | `make cts`, runs/2026-12-25-cts.rst |
-| Placed WNS, slow corner, func | no worse than -0.43 ns | -0.065 ns (TNS -0.094 ns) | `make place`, runs/runs.rst |
+| Placed WNS, slow corner, func | no worse than -0.43 ns | -0.062 ns (TNS -0.062 ns); fast corner +2.367 ns | `make place` in `make ci`, runs/runs.rst |
 | Setup uncertainty | 255 ps | in both SDCs | constraints/ |
 | Hold uncertainty | 40 ps (60 ps after the ECO) | 40 ps in both SDCs; hold WNS +0.126 / +0.045 ns slow / fast after the tree | `make cts` |
 | Core-net transition | 1.2 ns (0.8 ns after the ECO) | worst clock slew 0.302 ns after the tree, 0.177 ns at a register clock pin (estimated parasitics); data nets not yet measured after routing | runs/2026-12-25-cts-checks.rst |
 | Hold buffers | under 10% of cell area | 1.46% after the clock tree; not yet measured after routing | runs/2026-12-25-cts-checks.rst |
-| Outline | rectangle 1.5:1, 53% utilization | die 2,777.28 x 1,852.20 um (1.500:1), 52.0% placed | `make flow-ci`, runs/2026-12-25-floorplan.rst |
+| Outline | rectangle 1.5:1, 53% utilization | die 2,780.16 x 1,852.20 um (1.501:1), 53.0% planned, 52.1% placed | `make flow-ci`, runs/2026-12-25-grt.rst |
 | Static IR drop | 2.5% per rail | not yet run | |
 | Search cycles | 330 (two butterflies) | 448 with one butterfly (the requirements accept 560 for one) | bench workload run, pending row |
 | Response cycles | 48,000 (two butterflies) | 65,010 with one butterfly, inside the 1 ms (117,500-cycle) budget | bench workload run, pending row |
@@ -74,8 +74,9 @@ PDK under `$PDK_ROOT`.
 The RTL, reference model, testbench, constraints and the flow through the clock tree are complete at
 full size. The bench passes all 12 runs, with 99.3% line and 98.1% branch coverage, and 28 of 30 and
 20 of 20 mutants are caught (`make bench`). On the clock-tree database, sign-off's size, structure,
-crossings, equiv and gatesim checks pass (runs/2026-12-25-cts-checks.rst). Routing, GDS, the hand-off
-views and a whole sign-off run are still open; signoff/pending lists the known misses.
+crossings, equiv and gatesim checks pass (runs/2026-12-25-cts-checks.rst). Global routing has no overflow, but setup is -1.181 ns at the slow corner there
+(runs/2026-12-25-grt.rst), so detailed routing has not started. Routing, GDS, the hand-off views and
+a whole sign-off run are still open; signoff/pending lists the known misses.
 
 The RTL is frozen at commit 10dff30. A later RTL change needs a reason from a report, a review or a
 failing test, and is named in its commit message.
