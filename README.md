@@ -16,7 +16,7 @@ The design is **not signed off**: no whole `signoff run` has been made yet (see 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup WNS +0.112 ns after the clock tree, estimated parasitics | `make cts`, runs/2026-12-25-cts.rst |
+| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup WNS +0.112 ns after the clock tree, estimated parasitics | `make cts`, run "2026-12-25-cts, branch buffers" (64 um gaps) in runs/runs.rst |
 | Placed WNS, slow corner, func | no worse than -0.43 ns | -0.062 ns (TNS -0.062 ns); fast corner +2.367 ns | `make place` in `make ci`, runs/runs.rst |
 | Setup uncertainty | 255 ps | in both SDCs | constraints/ |
 | Hold uncertainty | 40 ps (60 ps after the ECO) | 40 ps in both SDCs; hold WNS +0.126 / +0.045 ns slow / fast after the tree | `make cts` |
