@@ -1,6 +1,6 @@
 # Clock arrivals at registers
 
-# Read each register's arrival as the signoff SDC helper does, midway between early and late at
+# Read each register's arrival as the sign-off SDC procedures do, midway between early and late at
 # each corner, so that the means here are the ones that the port budgets count from. The result is
 # a dictionary of clock, corner and clock pin, in ns.
 proc clock_arrivals {with_macros} {

@@ -22,7 +22,7 @@ FLAGGED_MAX = 0xFFFF
 COSINE, SINE = twiddle_table()
 
 
-# Integer helpers
+# Integer arithmetic
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1

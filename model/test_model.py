@@ -35,7 +35,7 @@ def log(message):
     sys.stdout.flush()
 
 
-# Stimulus helpers
+# Stimulus generation
 
 def settings(log2_repetitions, cell_id=0, interferer_threshold=0, detect_threshold=16, product_shift=None):
     if product_shift is None:
