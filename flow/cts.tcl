@@ -25,6 +25,28 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $sram_clock_pins] SRAMs taken off core_clk"
 
+# Move every clock gate to the median of the registers that it gates, so that the gated clock
+# leaves it on a short wire. Global placement puts a gate by its enable logic, and a bank's gate
+# stood in the butterfly channel, 460 um and a macro away from most of its registers.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+    }
+    if {![llength $xs]} continue
+    set middle_index [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle_index] [lindex [lsort -integer $ys] $middle_index]
+    incr gates
+}
+detailed_placement -max_displacement {600 200}
+puts "clock tree: $gates clock gates moved to their registers"
+
 # Build both trees from their ports. The Liberty fanout limit of 8 holds on clock nets too, so
 # leaf clusters stay at 8 sinks, and every branch point gets a buffer, since a compact gated subtree
 # would otherwise drive 32 buffers from its root. Repeaters every 400 um keep the trunk short in
@@ -36,6 +58,40 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -distance_between_buffers $tree_buffer_distance -branching_point_buffers_distance $tree_branch_distance \
     -repair_clock_nets
 report_cts
+
+# Pull every tree buffer that stands more than 100 um from the middle of its pins back to that
+# middle. The tree builder legalizes a buffer that falls on a macro to the nearest row, which can
+# be behind the macro, and the wire then runs around it (the root of bank 2's forward clock stood
+# 450 um from its gate and its registers).
+for {set round 1} {$round <= 2} {incr round} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match {clkbuf_*} [$inst getName]]} continue
+        set x 0
+        set y 0
+        set count 0
+        foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]] {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+                incr count
+            }
+        }
+        if {$count == 0} continue
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        if {abs($x - $inst_x) + abs($y - $inst_y) > [ord::microns_to_dbu 100]} {
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    detailed_placement -max_displacement {600 200}
+    puts "clock tree: round $round, $moved tree buffers moved to the middle of their pins"
+}
 
 # The tree's root stands at the middle of its sinks. Put a buffer at each clock port, so that the
 # port drives no long wire, and repeat the wire from there to the root.
@@ -85,19 +141,13 @@ while {[llength $nets]} {
 # Hang each SRAM's two clock pins on a buffer in front of them, fed from the tap whose arrival
 # comes nearest the target, a little over a buffer's delay ahead of it, with 20 ps per 100 um of
 # wire as a tie break. An SRAM clocked ahead of its registers takes less hold delay on its inputs
-# and leaves its read data more of the cycle, and only the inputs' setup, which has slack to spare
-# on most macros, pays for it.
-set target [expr {$core_mean - $sram_clock_lead - 0.15}]
-set buffer_master [[ord::get_db] findMaster [lindex $tree_buffers end]]
-foreach {inst pins} $sram_clock_pins {
-    lassign [[lindex $pins 0] getAvgXY] found x_a y_a
-    lassign [[lindex $pins 1] getAvgXY] found x_b y_b
-    set x [expr {($x_a + $x_b) / 2}]
-    set box [$inst getBBox]
-    set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [ord::microns_to_dbu 15] : [$box yMin] - [ord::microns_to_dbu 15]}]
+# and leaves its read data more of the cycle, and only the inputs' setup pays for it. The banks'
+# inputs have no setup to spare, since their update is written back in the cycle it is read, so
+# they are clocked with their registers.
+proc best_tap {x y target} {
     set best ""
     set best_cost 1e9
-    foreach tap $taps {
+    foreach tap $::taps {
         lassign $tap net arrival tap_x tap_y
         if {[llength [$net getITerms]] > 8} continue
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
@@ -107,6 +157,25 @@ foreach {inst pins} $sram_clock_pins {
             set best $tap
         }
     }
+    return $best
+}
+proc lead_of {inst} {
+    foreach {pattern lead} $::sram_clock_lead {
+        if {[string match $pattern [$inst getName]]} {
+            return $lead
+        }
+    }
+    return 0.0
+}
+set buffer_master [[ord::get_db] findMaster [lindex $tree_buffers end]]
+foreach {inst pins} $sram_clock_pins {
+    set target [expr {$core_mean - [lead_of $inst] - 0.15}]
+    lassign [[lindex $pins 0] getAvgXY] found x_a y_a
+    lassign [[lindex $pins 1] getAvgXY] found x_b y_b
+    set x [expr {($x_a + $x_b) / 2}]
+    set box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [ord::microns_to_dbu 15] : [$box yMin] - [ord::microns_to_dbu 15]}]
+    set best [best_tap $x $y $target]
     set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
     set net [odb::dbNet_create $block sram_clock_$name]
@@ -252,9 +321,12 @@ repair_timing -setup -sequence $setup_moves -setup_margin $setup_margin -repair_
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize, then repair hold once more, since moving the hold buffers apart undid a few.
+source flow/blockages.tcl
+move_out_of_blockages
 detailed_placement -max_displacement {600 200}
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -verbose
+move_out_of_blockages
 detailed_placement -max_displacement {600 200}
 optimize_mirroring
 check_placement -verbose

@@ -15,22 +15,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Move the repeaters that repair left inside a hard blockage to its nearer long edge. One in the
-# middle of the empty band of column C stands farther from a row than legalization searches.
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
-        set height [[$inst getMaster] getHeight]
-        set below [expr {[$box yMin] - $height}]
-        set above [$box yMax]
-        $inst setLocation $x [expr {$y - $below < $above - $y ? $below : $above}]
-        puts "detailed placement: [$inst getName] moved out of a blockage"
-    }
-}
+# move repair buffers out of the blockages behind the macros
+source flow/blockages.tcl
+move_out_of_blockages
 
 # Legalize, then shorten nets by flipping cells. Repair buffers on a long net can sit over a
 # macro, up to half its width from the nearest row, hence the wider search.

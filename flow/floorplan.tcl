@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 # middle band passes through them, and at 64 um global routing sent bank nets around by the west band.
 # That band must hold the 144 north pins at 2 um (288 um plus margins) and the port logic, so the
 # core is widened only if it would fall below the least west band. The stack in column B is
-# 4 * 219.8 + 2 * 137.0 + 2 * 100 + 260 + 4 * 10 = 1,653 um high, well inside the core. The middle
+# 4 * 219.8 + 2 * 137.0 + 2 * 140 + 260 + 4 * 10 = 1,733 um high, inside the core. The bank and
+# tone-history channels are 140 um, since a bank's update logic meets 64 SRAM pins on each side. The middle
 # of column C and the strips behind the banks in column B take no cells, which leaves about
 # 2.3 mm2 for the 0.8 mm2 of cells.
 # Each run derives these from its netlist.

@@ -100,6 +100,41 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     }
 }
 
+# Start and end every chain on a flop that its clock port reaches without a clock gate. Chain ends
+# are port registers, and a gated branch of the tree can arrive too late after the clock's mean
+# for the port budgets. A synchronizer's stages stay where they are.
+proc movable {members index} {
+    set inst [lindex $members $index]
+    if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} {
+        return 0
+    }
+    if {[string match $::first_stage_pattern [$inst getName]]} {
+        return 0
+    }
+    return [expr {$index == 0 || ![string match $::first_stage_pattern [[lindex $members [expr {$index - 1}]] getName]]}]
+}
+foreach members $chains chain [lsearch -all $chains *] {
+    if {![movable $members 0]} {
+        for {set index 1} {$index < [llength $members]} {incr index} {
+            if {[movable $members $index]} {
+                set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
+                break
+            }
+        }
+    }
+    set last [expr {[llength $members] - 1}]
+    if {![movable $members $last]} {
+        for {set index [expr {$last - 1}]} {$index > 0} {incr index -1} {
+            if {[movable $members $index]} {
+                lappend members [lindex $members $index]
+                set members [lreplace $members $index $index]
+                break
+            }
+        }
+    }
+    lset chains $chain $members
+}
+
 # the output of a flop, given a net if it has none
 proc output_net {inst} {
     set iterm [$inst findITerm Q]

@@ -36,8 +36,8 @@ set core_margin_x 16.80
 set core_margin_y 11.34
 set least_west_band 400.0
 set column_gap 120.0
-set history_channel 100.0
-set bank_channel 100.0
+set history_channel 140.0
+set bank_channel 140.0
 set transform_channel 260.0
 set macro_halo 10.0
 set pin_density_radius 40.0
@@ -76,11 +76,11 @@ set shift_sdc constraints/petalite_shift.sdc
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_size 8
-set tree_cluster_diameter 60
+set tree_cluster_diameter 40
 set tree_buffer_distance 400
 set tree_branch_distance 50
 set gate_cluster_diameter 200
-set sram_clock_lead 0.6
+set sram_clock_lead {*u_bank* 0.0 * 0.6}
 set root_delay_span 200.0
 set port_window 0.20
 set port_delay_buffer sg13g2_buf_4
@@ -89,6 +89,8 @@ set setup_margin 0.10
 set hold_margin 0.05
 
 # routing
+set route_hold_margin 0.08
+set route_slew_margin 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

@@ -140,3 +140,38 @@ buffers apart had opened.
 
 The stage took 220 s and 259 s. The spread of the tree was not reduced: the tree builder balances
 the gated branches coarsely, and the hold buffers on the scan paths between them pay for it.
+
+Clock gates, tree buffers and chain ends
+----------------------------------------
+
+Global routing then showed three faults of the tree's placement (``runs/2026-12-25-grt.rst``),
+and the stage now mends them before the tree is timed:
+
+- Each clock gate is moved to the median position of the registers that it gates. Placement had
+  left the gate of bank 0's forward registers in the butterfly channel, 460 um and a macro away
+  from most of them (the mean position, tried first, was no better).
+- Every tree buffer more than 100 um from the middle of its pins is pulled back to it, twice
+  (274 and 68 buffers in the last run).
+- Every scan chain starts and ends on a flop that its port clocks without a gate
+  (``flow/scan_chains.tcl``), because the chain ends are port registers and the head of chain 0
+  had sat on the tracker's gated tone clock, 0.345 ns after the mean.
+
+The last tree, with 40 um leaf clusters:
+
+.. code-block:: text
+
+   clock tree: 52 clock gates moved to their registers
+   clock tree: round 1, 274 tree buffers moved to the middle of their pins
+   clock tree: round 2, 68 tree buffers moved to the middle of their pins
+   clock tree: round 1, 0 port registers more than 0.20 ns ahead of the mean
+   4_cts slow core_clk: 5609 registers, insertion mean 2.761 ns, min 2.354, max 3.515, spread 1.160 ns; port registers within -0.200 ns of the mean
+   4_cts fast core_clk: 5609 registers, insertion mean 1.337 ns, min 1.136, max 1.728, spread 0.592 ns; port registers within -0.078 ns of the mean
+   4_cts slow axi_clk: 128 registers, insertion mean 2.714 ns
+   4_cts fast axi_clk: 128 registers, insertion mean 1.316 ns
+   4_cts: worst clock slew 0.510 ns at wire21154/A
+   4_cts: largest clock fanout 8 at clkbuf_leaf_160_core_clk_regs/X
+   4_cts slow: setup WNS 0.081 ns, TNS 0.000 ns, hold WNS 0.027 ns
+   4_cts fast: setup WNS 1.987 ns, TNS 0.000 ns, hold WNS 0.037 ns
+
+It took 185 to 218 s and inserted 2,353 hold buffers. The spread is still over 1 ns at the slow
+corner; reducing it would need the gated branches balanced by hand, which was not tried.

@@ -91,3 +91,75 @@ routing estimates.
      - not run
      - not measured
      - 52.1%
+   * - 2026-12-25-grt, soft blockages
+     - 5_1_grt
+     - -2.513
+     - -259.306
+     - -1.835 / -1.796
+     - 0
+     - not run
+     - 844,881
+     - 54%
+   * - 2026-12-25-grt, 120 um gaps
+     - 5_1_grt
+     - -1.320
+     - -167.539
+     - -0.434 / -0.450
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-25-grt, hard blockages
+     - 5_1_grt
+     - -1.181
+     - -107.891
+     - -0.071 / -0.241
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-25-grt, gates moved
+     - 5_1_grt
+     - -1.622
+     - -171.082
+     - 0.031 / -0.137
+     - 0
+     - not run
+     - 862,292
+     - 54%
+   * - 2026-12-25-grt, SRAMs at own registers
+     - 5_1_grt
+     - -3.127
+     - -228.264
+     - -0.748 / -0.840
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-25-grt, 140 um channels, repair
+     - 5_1_grt
+     - -1.239
+     - -166.345
+     - -0.435 / -0.557
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-25-grt, tree buffers re-centred
+     - 5_1_grt
+     - -0.942
+     - -46.114
+     - -0.140 / -0.290
+     - 0
+     - see next row
+     - 837,628
+     - 53%
+   * - 2026-12-25-route
+     - 6_final (extracted)
+     - -0.194
+     - -2.510
+     - -0.177 / -0.082
+     - 0
+     - 0
+     - 848,065
+     - 54%

@@ -1,0 +1,29 @@
+# Cells inside placement blockages
+
+# Move every cell that repair left inside a hard blockage sideways into the nearer column gap.
+# Above and below a blockage lie macros, and a repeater in the middle of the empty band of column C
+# stands farther from a row than legalization searches.
+proc move_out_of_blockages {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+            set width [[$inst getMaster] getWidth]
+            set left [expr {[$box xMin] - $width}]
+            set right [$box xMax]
+            if {$right + $width > [$core xMax] || ($left >= [$core xMin] && $x - $left < $right - $x)} {
+                $inst setLocation $left $y
+            } else {
+                $inst setLocation $right $y
+            }
+            incr moved
+        }
+    }
+    puts "placement: $moved cells moved out of blockages"
+}
