@@ -43,6 +43,19 @@ dict for {units lines} $groups {
     }
 }
 
+# the worst endpoint of each pair of units, among the 3,000 worst at the slow corner
+set worst_by_units [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack -corner slow] {
+    set units "[unit_of [get_property $path_end startpoint]] -> [unit_of [$path_end pin]]"
+    if {![dict exists $worst_by_units $units]} {
+        dict set worst_by_units $units [format "  %8s  %s" [sta::format_time [$path_end slack] 3] $units]
+    }
+}
+puts $handle "\nworst endpoint of each pair of units, among the 3,000 worst at the slow corner"
+dict for {units line} $worst_by_units {
+    puts $handle $line
+}
+
 # every failing endpoint at the slow corner, by register group
 set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -corner slow]
 set summary [dict create]

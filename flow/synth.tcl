@@ -21,30 +21,53 @@ hierarchy -check -top $top
 # elaborate each module
 synth -top $top -run :fine
 opt -purge
-synth -top $top -run fine:check
 
-# name flops after their outputs inside their own module, then flatten
+# Map to gates without the generic ABC pass inside synth, and run that pass here on every module
+# but the accumulator banks. A bank adds the product to the word it has just read and writes the
+# saturated sum back in the same cycle. The generic pass turned the Brent-Kung carry of that
+# 28-bit add into a ripple of 26 NAND3 stages (60 gate levels in the bank against 23 without it),
+# which was 5.5 ns of the 8.5 ns period and the worst path of the first routed run
+# (runs/2026-12-25-route.rst).
+synth -top $top -noabc -run fine:check
+set bank_modules [lindex [tee -q -s result.string select -count {petalite_accumulator_bank*}] 0]
+if {$bank_modules == 0} {
+    error "synthesis: no accumulator bank found"
+}
+abc * petalite_accumulator_bank* %d
+opt -fast
+
+# name flops after their outputs inside their own module
 splitnets
 yosys rename -wire t:$*DFF*
-flatten
-opt -purge
 
-# map flops to the reset flop that has a scan twin
-set dont_use_args {}
-foreach cell $dont_use_cells {
-    lappend dont_use_args -dont_use $cell
-}
-dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
-opt
-
-# map logic for delay, without buffers
+# Map the banks' logic to cells on its own. ABC recovers area up to the slowest path that it
+# sees, and in the whole design that path is longer than a bank's loop, which would let it turn
+# the bank's carry back into a ripple.
 set constraints $results/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 0.006"
 close $handle
+set dont_use_args {}
+foreach cell $dont_use_cells {
+    lappend dont_use_args -dont_use $cell
+}
+setundef -zero petalite_accumulator_bank*
+abc -script flow/abc.script -liberty [lindex $slow_libs 0] {*}$dont_use_args -constr $constraints petalite_accumulator_bank*
+opt_clean -purge
+
+# flatten
+flatten
+opt -purge
+
+# map flops to the reset flop that has a scan twin
+dfflibmap -liberty [lindex $slow_libs 0] {*}$dont_use_args
+opt
+
+# Map the rest of the logic, without buffers. The script has no delay target, so ABC keeps the
+# delay of the slowest path that it sees and recovers area on the others.
 setundef -zero
-abc -script flow/abc.script -liberty [lindex $slow_libs 0] {*}$dont_use_args -constr $constraints -D $clock_period_ps
+abc -script flow/abc.script -liberty [lindex $slow_libs 0] {*}$dont_use_args -constr $constraints
 splitnets
 opt_clean -purge
 
