@@ -47,31 +47,38 @@ $(RESULTS)/3_2_scan_chains.odb: $(RESULTS)/3_1_global_place.odb flow/scan_chains
 $(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_scan_chains.odb flow/resize.tcl
 	$(TIMED) $(OPENROAD) flow/resize.tcl > $(RESULTS)/logs/3_3_resize.log 2>&1 || (tail -20 $(RESULTS)/logs/3_3_resize.log; exit 1)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb flow/detail_place.tcl flow/report_timing.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb flow/detail_place.tcl flow/blockages.tcl flow/report_timing.tcl
 	$(TIMED) $(OPENROAD) flow/detail_place.tcl > $(RESULTS)/logs/3_4_detail_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_4_detail_place.log; exit 1)
 	cat $(RESULTS)/reports/3_place_timing.txt
 
 place: $(RESULTS)/3_place.odb
 
 # clock tree with timing repair
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/clock_arrivals.tcl flow/report_clocks.tcl flow/report_timing.tcl constraints/petalite_func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/report_clocks.tcl flow/report_timing.tcl constraints/petalite_func.sdc
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(RESULTS)/logs/4_cts.log 2>&1 || (tail -20 $(RESULTS)/logs/4_cts.log; exit 1)
 	cat $(RESULTS)/reports/4_cts_clocks.txt $(RESULTS)/reports/4_cts_timing.txt
 
 cts: $(RESULTS)/4_cts.odb
 
 # global routing with antenna repair, then detailed routing
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/blockages.tcl
 	$(TIMED) $(OPENROAD) flow/global_route.tcl > $(RESULTS)/logs/5_1_grt.log 2>&1 || (tail -20 $(RESULTS)/logs/5_1_grt.log; exit 1)
 	cat $(RESULTS)/reports/5_1_grt_timing.txt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/antennas.tcl
 	$(TIMED) $(OPENROAD) flow/detail_route.tcl > $(RESULTS)/logs/5_2_route.log 2>&1 || (tail -20 $(RESULTS)/logs/5_2_route.log; exit 1)
 
-route: $(RESULTS)/5_route.odb
+# parasitics of the routed wires, then repair on them and route the changed nets again
+$(RESULTS)/5_route_%.spef: $(RESULTS)/5_route.odb flow/extract.tcl
+	STAGE=5_route CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_3_extract_$*.log; exit 1)
+
+$(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl
+	$(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)
+
+route: $(RESULTS)/5_3_repair.odb
 
 # fill, final database, DEF, netlist and abstract
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/finish.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_3_repair.odb flow/finish.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl > $(RESULTS)/logs/6_1_finish.log 2>&1 || (tail -20 $(RESULTS)/logs/6_1_finish.log; exit 1)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef: $(RESULTS)/6_final.odb
@@ -118,12 +125,13 @@ flow-ci: check-floorplan signoff-early
 -include scripts/checks.mk
 
 # Rebuild every view from a clean build folder, then run the sign-off configuration and the
-# project's own checks. Both run even if one fails.
+# project's own checks. Both run even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(RESULTS)
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; fi; \
 	exit $$status
 

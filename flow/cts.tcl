@@ -93,6 +93,31 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "clock tree: round $round, $moved tree buffers moved to the middle of their pins"
 }
 
+# Move each clock gate that drives a single buffer next to that buffer. The tree builder puts a
+# gated subtree's root at the middle of its registers, which stood 460 um from bank 0's forward
+# gate, and the gate's output then drove the whole wire (1.39 ns of slew at global routing). The
+# wire now runs from the core tree to the gate's clock input, where repair_clock_nets below
+# repeats it.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match {sg13g2_buf_*} [[[lindex $loads 0] getMaster] getName]]} continue
+    lassign [[lindex $loads 0] getLocation] load_x load_y
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($load_x - $gate_x) + abs($load_y - $gate_y) > [ord::microns_to_dbu 50]} {
+        $inst setLocation $load_x $load_y
+        incr gates
+    }
+}
+detailed_placement -max_displacement {600 200}
+puts "clock tree: $gates clock gates moved next to their subtree roots"
+
 # The tree's root stands at the middle of its sinks. Put a buffer at each clock port, so that the
 # port drives no long wire, and repeat the wire from there to the root.
 proc load_of {net} {

@@ -8,22 +8,14 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# route on the global guides
-set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# route on the global guides, Metal1 to Metal5
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set route_args [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Repair what the routed wires break of the antenna rules. Each round routes again, and the
-# router's first passes take most of its time.
-for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
-    if {[check_antennas] == 0} {
-        break
-    }
-    puts "detailed route: antenna repair round $round"
-    repair_antennas $antenna_diode -iterations 1
-    global_connect
-    detailed_route {*}$route_args
-}
+# repair antennas
+source flow/antennas.tcl
+repair_routed_antennas $route_args $route_antenna_rounds
 check_antennas -report_file $reports/5_route_antennas.txt
 report_design_area
 

@@ -1,7 +1,8 @@
 # Petalite parasitics of one corner
 source flow/settings.tcl
 set corner $::env(CORNER)
-read_db $results/6_final.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+read_db $results/$stage.odb
 
 # Set the cut resistances back to the technology LEF's. The estimates of earlier stages left the
 # platform's lower figures in the database.
@@ -28,4 +29,4 @@ extract_parasitics -ext_model_file $extraction_rules
 set scale [dict get $capacitance_scale $corner]
 adjust_rc -cc_factor $scale -gndc_factor $scale
 puts "extract: $corner corner, capacitance scaled by $scale"
-write_spef $results/6_final_$corner.spef
+write_spef $results/${stage}_$corner.spef

@@ -22,6 +22,24 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
     error "global route: $message"
 }
 
+# Repair slew, capacitance and setup with the global routes' parasitics, then legalize and route
+# the changed nets again. Slew and capacitance keep a fifth of their limits in hand, since
+# detailed routes ran longer than these and left 277 pins over the 1.2 ns limit. Hold waits for
+# the extracted wires (flow/route_repair.tcl): here each hold move reroutes, 722 endpoints took
+# over 15 minutes without converging, and the global routes put gated clocks up to 0.8 ns later
+# than the tree stage had them.
+estimate_parasitics -global_routing
+puts [format "global route: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
+    [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+source flow/blockages.tcl
+move_out_of_blockages
+repair_timing -setup -sequence $setup_moves -setup_margin 0.0 -repair_tns 100 -verbose
+global_route -start_incremental
+move_out_of_blockages
+detailed_placement -max_displacement {600 200}
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+
 # protect long nets with diodes, routed again in place
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose

@@ -64,7 +64,9 @@ set largest 0
 set largest_pin ""
 foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin] || ![$pin is_driver]} continue
-    set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] - 1}]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads [expr {[llength [get_pins -of_objects $net]] - 1}]
     if {$loads > $largest} {
         set largest $loads
         set largest_pin [get_full_name $pin]

@@ -89,7 +89,7 @@ set setup_margin 0.10
 set hold_margin 0.05
 
 # routing
-set route_hold_margin 0.08
+set route_hold_margin 0.12
 set route_slew_margin 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5

@@ -175,3 +175,53 @@ The last tree, with 40 um leaf clusters:
 
 It took 185 to 218 s and inserted 2,353 hold buffers. The spread is still over 1 ns at the slow
 corner; reducing it would need the gated branches balanced by hand, which was not tried.
+
+Clock gates next to their subtree roots
+---------------------------------------
+
+With the banks' new synthesis (``runs/2026-12-25-synth-bank.rst``), global routing showed a worst
+clock slew of 1.390 ns at ``wire20748/A`` and hold misses of -0.673 ns. The gated clock of bank
+0's forward registers left its gate at (1658, 813) um and ran 460 um down to the root buffer of
+its subtree at (1680, 355) um, where ``repair_clock_nets`` had put a repeater at the far end. The
+78 registers behind that gate are spread over 730 by 850 um, so the median that the gate is moved
+to before the tree lies far from the root that the tree builder chooses. The global routes made
+this branch 0.8 ns later than the tree stage had estimated it:
+
+.. code-block:: text
+
+   4_cts:   1.915 ^ u_hop_accumulator.g_bank[0].u_bank.u_forward_gate.u_gate/GCLK (0.541 ns)
+   5_1_grt: 2.372 ^ u_hop_accumulator.g_bank[0].u_bank.u_forward_gate.u_gate/GCLK (1.032 ns)
+   5_1_grt: 3.044 ^ wire20748/X (0.672 ns)
+
+After the tree, each clock gate that drives a single buffer is now moved next to that buffer, and
+the long wire runs from the core tree to the gate's clock input, where ``repair_clock_nets``
+repeats it. Two gates moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Gate at the median (``THREADS=8``)
+     - Gate at its subtree root (``THREADS=4``)
+   * - 4_cts core_clk spread, slow / fast (ns)
+     - 1.235 / 0.641
+     - 0.980 / 0.570
+   * - 4_cts worst clock slew (ns)
+     - 0.503
+     - 0.163
+   * - 5_1_grt core_clk spread, slow / fast (ns)
+     - 2.123 / 1.008
+     - 1.179 / 0.593
+   * - 5_1_grt worst clock slew (ns)
+     - 1.390
+     - 0.334
+   * - 5_1_grt setup WNS, slow (ns)
+     - +0.021
+     - -0.007
+   * - 5_1_grt hold WNS, slow / fast (ns)
+     - -0.673 / -0.389
+     - -0.181 / -0.125
+
+Global routing no longer repairs hold (``flow/global_route.tcl``). Each hold move there reroutes,
+and the 722 endpoints of the first of these runs took over 15 minutes without converging, so hold
+is repaired on the extracted wires after detailed routing (``flow/route_repair.tcl``).
