@@ -44,6 +44,13 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 
+# Repair slew and capacitance once more, then hold. A hold buffer put in front of a whole net left
+# a buf_1 driving 366 fF and a bank's B_ADDR[7] at 3.1 ns of slew. The new nets have no extracted
+# wires, and without estimates for them repair_design found 134 slew misses and mended none.
+estimate_parasitics -placement
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_timing -hold -hold_margin $route_hold_margin -verbose
+
 # Legalize the new and resized cells only. Every other cell is locked meanwhile, so that its
 # wires stay valid.
 set changed [dict create]
