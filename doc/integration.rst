@@ -3,9 +3,9 @@ Petalite-NPD integration notes
 ================================
 
 Petalite-NPD is delivered as one flat hard block, ``petalite``, with about
-39,000 cells and 13 SRAM macros on a 1.5:1 rectangle. The floorplan run
-(``runs/2026-12-25-floorplan.rst``) gave a die of 2,777.28 x 1,852.20 um. The
-flow derives the outline from each netlist, so the LEF of each revision is the
+39,800 cells and 13 SRAM macros on a 1.5:1 rectangle. The routed base
+revision (``runs/2026-12-25-signoff-2.rst``) has a die of 2,784.96 x
+1,855.98 um. The flow derives the outline from each netlist, so the LEF of each revision is the
 reference for it. The block uses every layer up to TopMetal2, so no chip route
 may cross it.
 
@@ -42,39 +42,39 @@ slack of the crossing paths.
 
 The chip's tree must treat each clock port as a sink with the block's own
 insertion delay, measured from the port to the mean arrival at the block's
-registers of that clock. The figures below are estimates from ``make cts``,
-with parasitics estimated from placement before routing, and the extraction of
-the routed block replaces them.
+registers of that clock. The figures below come from the routed base revision
+with extracted parasitics (``make final``, ``reports/6_final_clocks.txt``).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - Figure (estimate)
+   * - Figure
      - Slow corner
      - Fast corner
    * - ``core_clk`` mean insertion delay, 5,609 registers
-     - 3.155 ns
-     - 1.493 ns
+     - 2.712 ns
+     - 1.156 ns
    * - ``axi_clk`` mean insertion delay, 128 registers
-     - 3.120 ns
-     - 1.533 ns
+     - 2.744 ns
+     - 1.248 ns
    * - Port registers, largest offset from the mean, ``core_clk`` /
        ``axi_clk``
-     - +0.147 / +0.027 ns
-     - +0.090 / +0.006 ns
+     - -0.226 / -0.013 ns
+     - -0.101 / -0.003 ns
    * - Worst clock slew
-     - 0.302 ns
+     - 0.289 ns
      -
    * - Allowed skew between the ``core_clk`` and ``axi_clk`` ports
-     - not yet derived (sign-off run)
-     - not yet derived (sign-off run)
+     - not derived
+     - not derived
 
 The ``axi_clk`` root carries a chain of buf_16 delay buffers, which brings its
-mean insertion to that of ``core_clk``. The SRAM clock pins hang on buffers fed
-from a tree tap about 0.6 ns ahead of the register mean at the slow corner
-(mean 2.571 ns slow, 1.243 ns fast), which affects only the block's internal
-timing.
+mean insertion to that of ``core_clk``. The clock pins of the tone-history and
+transform SRAMs hang on buffers fed from a tree tap about 0.6 ns ahead of the
+register mean at the slow corner, and the bank SRAMs are clocked at the mean
+(all 26 SRAM clock pins: mean 2.576 ns slow, 1.103 ns fast). This affects only
+the block's internal timing.
 
 Both clocks must run while either reset is asserted.
 

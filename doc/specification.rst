@@ -495,10 +495,14 @@ every crossing between the domains is timed as a synchronous path. Shadow
 registers carry the configuration into the core, immediate controls cross as a
 one-cycle pulse, and the AXI slave reads core status directly.
 
-The clock tree hangs the two clock pins of each SRAM on a buffer fed from a
-tree tap about 0.6 ns ahead of the registers' mean arrival at the slow corner. The SRAM inputs
-then need less hold delay, and the read data reach their capture flip-flops
-earlier in the cycle. The ``axi_clk`` root carries a chain of delay buffers
+The clock tree hangs the two clock pins of each tone-history and transform
+SRAM on a buffer fed from a tree tap about 0.6 ns ahead of the registers' mean
+arrival at the slow corner. Their inputs then need less hold delay, and the
+read data reach their capture flip-flops earlier in the cycle. The bank SRAMs
+are clocked at the mean instead, because a bank writes back in the cycle that
+it reads, so its inputs have no setup to spare. A clock gate that drives a
+buffered subtree is placed next to the subtree's root buffer, so that the
+gate's own output drives no long wire. The ``axi_clk`` root carries a chain of delay buffers
 that matches its mean insertion to that of ``core_clk`` at the crossing
 registers, so that a difference in insertion does not become hold on the
 crossing paths. The insertion delays of the

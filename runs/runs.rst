@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on 6 threads, named after the record that explains it. Setup and
+Each row is one run of the flow, named after the record that explains it. Runs before the
+synth-bank record used 6 threads, later ones 8 unless the row says otherwise. Setup and
 TNS are at the slow corner, hold is given as slow / fast in the functional mode, and cell area
 leaves out the 1,849,685 um2 of SRAMs. Timing before detailed routing uses placement or global
 routing estimates.
@@ -162,4 +163,49 @@ routing estimates.
      - 0
      - 0
      - 848,065
+     - 54%
+   * - 2026-12-25-synth-bank
+     - 4_cts
+     - +0.254
+     - 0.000
+     - +0.060 / +0.041
+     - not run
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-25-cts, gates at subtree roots (4 threads)
+     - 5_1_grt
+     - -0.007
+     - -0.007
+     - -0.181 / -0.125
+     - 0
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-25-route-repair, first run
+     - 6_final (extracted)
+     - -0.088
+     - -0.088
+     - -0.063 / -0.100
+     - 0
+     - 0
+     - 869,250
+     - 54%
+   * - 2026-12-25-signoff-2, clean build
+     - 6_final (extracted)
+     - +0.184
+     - 0.000
+     - +0.252 / +0.056
+     - 0
+     - 0
+     - 882,845
+     - 54%
+   * - 2026-12-25-signoff-2, rebuilt from 5_route
+     - 6_final (extracted)
+     - +0.119
+     - 0.000
+     - +0.180 / +0.046
+     - 0
+     - 0
+     - 887,889
      - 54%

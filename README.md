@@ -8,25 +8,33 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells (`BUTTERFLIES = 1`).
 
-![Placed layout after the clock tree (4_cts), made by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of the base revision (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
-The design is **not signed off**: no whole `signoff run` has been made yet (see Status).
+The design is **not signed off**. The last whole `signoff run` ended in SIGNOFF FAIL on the
+electrical check alone (slew at the slow corner), with the two throughput goals open
+(runs/2026-12-25-signoff-2.rst).
 
 ## Targets and measured results
 
+Sign-off figures come from the whole `signoff run` on the routed database rebuilt with the scripts
+of commit 0d6e3c9 ("rebuilt" in runs/2026-12-25-signoff-2.rst), with extracted parasitics and 5% OCV.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup WNS +0.112 ns after the clock tree, estimated parasitics | `make cts`, run "2026-12-25-cts, branch buffers" (64 um gaps) in runs/runs.rst |
-| Placed WNS, slow corner, func | no worse than -0.43 ns | -0.062 ns (TNS -0.062 ns); fast corner +2.367 ns | `make place` in `make ci`, runs/runs.rst |
+| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.134 ns slow, +1.751 typical, +2.106 fast (func); +15.230 ns slow (shift); TNS 0 | sign-off, rebuilt |
+| Hold, 40 ps uncertainty | slack 0 or more | +0.211 slow, +0.120 typical, +0.064 ns fast, the same in both modes | sign-off, rebuilt |
+| Placed WNS, slow corner, func | no worse than -0.43 ns | +0.370 ns (TNS 0) | `make place`, runs/2026-12-25-synth-bank.rst |
 | Setup uncertainty | 255 ps | in both SDCs | constraints/ |
-| Hold uncertainty | 40 ps (60 ps after the ECO) | 40 ps in both SDCs; hold WNS +0.126 / +0.045 ns slow / fast after the tree | `make cts` |
-| Core-net transition | 1.2 ns (0.8 ns after the ECO) | worst clock slew 0.302 ns after the tree, 0.177 ns at a register clock pin (estimated parasitics); data nets not yet measured after routing | runs/2026-12-25-cts-checks.rst |
-| Hold buffers | under 10% of cell area | 1.46% after the clock tree; not yet measured after routing | runs/2026-12-25-cts-checks.rst |
-| Outline | rectangle 1.5:1, 53% utilization | die 2,780.16 x 1,852.20 um (1.501:1), 53.0% planned, 52.1% placed | `make flow-ci`, runs/2026-12-25-grt.rst |
-| Static IR drop | 2.5% per rail | not yet run | |
+| Core-net transition | 1.2 ns (0.8 ns after the ECO) | **missed**: 129 pins over at the slow corner, worst 1.831 ns; typical and fast corners clean | sign-off, rebuilt; signoff/pending |
+| Pin capacitance | each pin's Liberty limit | **missed**: 1 SRAM read-data pin at 66.78 fF against 64 fF, slow corner | sign-off, rebuilt; signoff/pending |
+| Clock slew at register pins | sign-off's clock check | 0.230 ns slow, 0.163 ns typical; sign-off's clocks check passes | own check clock_slew, sign-off, rebuilt |
+| Hold buffers | under 10% of cell area | 6.06% (7,402 cells) | own check hold_buffers, rebuilt |
+| Outline | rectangle 1.5:1, 53% utilization | die 2,784.96 x 1,855.98 um (1.501:1), 54.3% | own check outline, rebuilt |
+| Static IR drop | 2.5% per rail | 0.147% (1.76 mV), static, with the supply pins as ideal sources | sign-off ir, rebuilt |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | sign-off drc, lvs, antenna, rebuilt |
 | Search cycles | 330 (two butterflies) | 448 with one butterfly (the requirements accept 560 for one) | bench workload run, pending row |
 | Response cycles | 48,000 (two butterflies) | 65,010 with one butterfly, inside the 1 ms (117,500-cycle) budget | bench workload run, pending row |
-| Cell count | about 31,000 | 45,560 with two butterflies, 38,461 with one, at the first synthesis (no buffers) | `make synth` |
+| Cell count | about 31,000 | 39,829 synthesized without buffers (45,560 with two butterflies at the first synthesis) | `make synth` |
 
 `BUTTERFLIES` was set to 1 because its cell count came nearer the planned 31,000. The locked
 throughput goals assume two butterflies, so they stand in `signoff/pending` until the limits are
@@ -47,8 +55,9 @@ check and `signoff run --early` on the placed database. Other targets:
 | `make model` | reference-model property tests |
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ |
-| `make signoff` | every stage from a clean build, `signoff run` and the project's own checks |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ (`route` includes the repair on the extracted routes) |
+| `make views` | the hand-off views: GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode |
+| `make signoff` | every stage from a clean build, `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk) |
 
 `build/` may be a link to a folder outside the checkout. The flow uses `THREADS` threads
@@ -71,12 +80,15 @@ PDK under `$PDK_ROOT`.
 
 ## Status
 
-The RTL, reference model, testbench, constraints and the flow through the clock tree are complete at
-full size. The bench passes all 12 runs, with 99.3% line and 98.1% branch coverage, and 28 of 30 and
-20 of 20 mutants are caught (`make bench`). On the clock-tree database, sign-off's size, structure,
-crossings, equiv and gatesim checks pass (runs/2026-12-25-cts-checks.rst). Global routing has no overflow, but setup is -1.181 ns at the slow corner there
-(runs/2026-12-25-grt.rst), so detailed routing has not started. Routing, GDS, the hand-off views and
-a whole sign-off run are still open; signoff/pending lists the known misses.
+The base revision is routed and streamed at full size. The bench passes all 12 runs, with 99.3%
+line and 98.1% branch coverage, and 28 of 30 and 20 of 20 mutants are caught. `make signoff` ran
+from a clean build (69 minutes of flow on 8 threads, 37 of `signoff run`), and the database was
+then rebuilt from its detailed routes with the current repair script and signed off again. In both
+runs 27 of sign-off's checks passed, among them slack in both modes at all three corners, clocks,
+drc, lvs, ir, equiv and gatesim, and so did the project's own checks. The electrical check fails
+on slew at the slow corner, where 129 detailed routes came out longer than the repair's estimates,
+and on one SRAM pin's capacitance. The two throughput goals are open. Both stand in
+`signoff/pending` (runs/2026-12-25-signoff-2.rst).
 
 The RTL is frozen at commit 10dff30. A later RTL change needs a reason from a report, a review or a
 failing test, and is named in its commit message.
