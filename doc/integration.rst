@@ -1,13 +1,278 @@
-================================
-Petalite-NPD integration notes
-================================
+========================
+Petalite-NPD integration
+========================
 
-Petalite-NPD is delivered as one flat hard block, ``petalite``, with about
-39,800 cells and 13 SRAM macros on a 1.5:1 rectangle. The routed base
-revision (``runs/2026-12-25-signoff-2.rst``) has a die of 2,784.96 x
-1,855.98 um. The flow derives the outline from each netlist, so the LEF of each revision is the
-reference for it. The block uses every layer up to TopMetal2, so no chip route
-may cross it.
+Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port SRAM macros and
+39,821 cells from synthesis in a die of 2,784.96 x 1,855.98 um. The core is inset by 16.80 um at
+the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
+Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Figures in this guide
+come from the routed base revision, as signed off in the run record of 25 December 2026 (Sign-off
+from a clean build, rebuilt from 5_route) and loaded from its views in the run record of the same
+day (Hand-off views).
+
+
+Outline and pins
+================
+
+The block's origin is its south-west corner. Every signal pin is a 0.20 x 0.72 um rectangle on the die edge, at least two routing tracks from its
+neighbour. Pins on the west edge are on Metal3, and pins on the north and south edges are on
+Metal2. The east edge has no pins. The table is written by ``scripts/integration_pins.tcl`` from
+the routed database. Positions are the pin centres, counted along the edge from the south-west
+corner (y on the west edge, x on the north and south edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 7 7 10 24 16
+
+   * - Side
+     - Port
+     - Width
+     - Dir
+     - Layer
+     - Position (um)
+     - Pin (um)
+   * - west
+     - ``s_sample_tdata[31:0]``
+     - 32
+     - in
+     - Metal3
+     - 855.12 to 1000.44
+     - 0.72 x 0.20
+   * - west
+     - ``s_sample_tready``
+     - 1
+     - out
+     - Metal3
+     - 879.48
+     - 0.72 x 0.20
+   * - west
+     - ``s_sample_tuser[12:0]``
+     - 13
+     - in
+     - Metal3
+     - 880.32 to 890.40
+     - 0.72 x 0.20
+   * - west
+     - ``s_sample_tvalid``
+     - 1
+     - in
+     - Metal3
+     - 891.24
+     - 0.72 x 0.20
+   * - west
+     - ``core_rst_n``
+     - 1
+     - in
+     - Metal3
+     - 992.04
+     - 0.72 x 0.20
+   * - west
+     - ``core_clk``
+     - 1
+     - in
+     - Metal3
+     - 1001.28
+     - 0.72 x 0.20
+   * - north
+     - ``s_axi_rdata[31:0]``
+     - 32
+     - out
+     - Metal2
+     - 37.44 to 431.04
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wdata[31:0]``
+     - 32
+     - in
+     - Metal2
+     - 137.28 to 426.24
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wready``
+     - 1
+     - out
+     - Metal2
+     - 173.76
+     - 0.20 x 0.72
+   * - north
+     - ``axi_rst_n``
+     - 1
+     - in
+     - Metal2
+     - 174.72
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wvalid``
+     - 1
+     - in
+     - Metal2
+     - 175.68
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awvalid``
+     - 1
+     - in
+     - Metal2
+     - 181.44
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awready``
+     - 1
+     - out
+     - Metal2
+     - 182.40
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bready``
+     - 1
+     - in
+     - Metal2
+     - 192.00
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rready``
+     - 1
+     - in
+     - Metal2
+     - 192.96
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_arvalid``
+     - 1
+     - in
+     - Metal2
+     - 202.56
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bvalid``
+     - 1
+     - out
+     - Metal2
+     - 210.24
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_arready``
+     - 1
+     - out
+     - Metal2
+     - 216.00
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_araddr[11:0]``
+     - 12
+     - in
+     - Metal2
+     - 216.96 to 287.04
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awaddr[11:0]``
+     - 12
+     - in
+     - Metal2
+     - 217.92 to 286.08
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rvalid``
+     - 1
+     - out
+     - Metal2
+     - 233.28
+     - 0.20 x 0.72
+   * - north
+     - ``occasion_strobe``
+     - 1
+     - in
+     - Metal2
+     - 255.36
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bresp[1:0]``
+     - 2
+     - out
+     - Metal2
+     - 291.84 to 325.44
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wstrb[3:0]``
+     - 4
+     - in
+     - Metal2
+     - 296.64 to 336.00
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rresp[1:0]``
+     - 2
+     - out
+     - Metal2
+     - 360.00 to 388.80
+     - 0.20 x 0.72
+   * - north
+     - ``irq``
+     - 1
+     - out
+     - Metal2
+     - 368.64
+     - 0.20 x 0.72
+   * - north
+     - ``axi_clk``
+     - 1
+     - in
+     - Metal2
+     - 381.12
+     - 0.20 x 0.72
+   * - north
+     - ``m_report_tdata[31:0]``
+     - 32
+     - out
+     - Metal2
+     - 384.00 to 432.96
+     - 0.20 x 0.72
+   * - north
+     - ``m_report_tready``
+     - 1
+     - in
+     - Metal2
+     - 416.64
+     - 0.20 x 0.72
+   * - north
+     - ``m_report_tvalid``
+     - 1
+     - out
+     - Metal2
+     - 433.92
+     - 0.20 x 0.72
+   * - south
+     - ``scan_en``
+     - 1
+     - in
+     - Metal2
+     - 37.44
+     - 0.20 x 0.72
+   * - south
+     - ``scan_in[7:0]``
+     - 8
+     - in
+     - Metal2
+     - 38.40 to 45.12
+     - 0.20 x 0.72
+   * - south
+     - ``test_mode``
+     - 1
+     - in
+     - Metal2
+     - 176.64
+     - 0.20 x 0.72
+   * - south
+     - ``scan_out[7:0]``
+     - 8
+     - out
+     - Metal2
+     - 308.16 to 421.44
+     - 0.20 x 0.72
+
+Pin placement follows the logic, so the bits of a bus are not in order along the edge and
+other pins sit between them. Take the exact position of each bit from the LEF. Reach each pin
+from outside the outline on its own layer.
 
 
 Clocks
@@ -15,10 +280,10 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 18 22 45
+   :widths: 14 22 24 40
 
    * - Clock
-     - Port, edge
+     - Port
      - Period
      - Source
    * - ``core_clk``
@@ -27,239 +292,357 @@ Clocks
      - Chip clock
    * - ``axi_clk``
      - ``axi_clk``, north
-     - 17.0213 ns (58.75 MHz)
-     - ``core_clk`` divided by 2 outside the block, rising edges aligned with
-       ``core_clk``
-   * - Scan shift
+     - 17.0212 ns (58.75 MHz)
+     - ``core_clk`` divided by 2 outside the block, rising edges aligned
+   * - Shift clock
      - both ports
      - 40 ns (25 MHz)
-     - Tester, in mode ``shift``
+     - Tester, in the ``shift`` mode, same edge on both ports
 
-The block times every crossing between the two clocks as a synchronous path
-with the two ports at the same arrival, so the divider must keep the rising
-edges aligned. Any skew that the chip adds between the two ports comes off the
-slack of the crossing paths.
-
-The chip's tree must treat each clock port as a sink with the block's own
-insertion delay, measured from the port to the mean arrival at the block's
-registers of that clock. The figures below come from the routed base revision
-with extracted parasitics (``make final``, ``reports/6_final_clocks.txt``).
+The constraints declare ``axi_clk`` as a clock generated from ``core_clk`` on its own port, so
+every path between the two domains is timed as a synchronous path with both ports at the same
+arrival. Any skew that the chip adds between the two ports therefore comes off the slack of
+those paths. The block leaves the following room at the ports, from the worst of the three
+corners:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 50 16 34
 
-   * - Figure
-     - Slow corner
-     - Fast corner
-   * - ``core_clk`` mean insertion delay, 5,609 registers
-     - 2.712 ns
-     - 1.156 ns
-   * - ``axi_clk`` mean insertion delay, 128 registers
-     - 2.744 ns
-     - 1.248 ns
-   * - Port registers, largest offset from the mean, ``core_clk`` /
-       ``axi_clk``
-     - -0.226 / -0.013 ns
-     - -0.101 / -0.003 ns
-   * - Worst clock slew
-     - 0.289 ns
-     -
-   * - Allowed skew between the ``core_clk`` and ``axi_clk`` ports
-     - not derived
-     - not derived
+   * - ``axi_clk`` at its port, against ``core_clk``
+     - Allowed skew
+     - Limited by
+   * - Later
+     - 0.089 ns
+     - Hold from ``core_clk`` to ``axi_clk``, fast corner
+   * - Earlier
+     - 0.193 ns
+     - Hold from ``axi_clk`` to ``core_clk``, fast corner
 
-The ``axi_clk`` root carries a chain of buf_16 delay buffers, which brings its
-mean insertion to that of ``core_clk``. The clock pins of the tone-history and
-transform SRAMs hang on buffers fed from a tree tap about 0.6 ns ahead of the
-register mean at the slow corner, and the bank SRAMs are clocked at the mean
-(all 26 SRAM clock pins: mean 2.576 ns slow, 1.103 ns fast). This affects only
-the block's internal timing.
+Both figures already include the 40 ps hold uncertainty of the base revision. The production
+lot's 60 ps takes another 20 ps off each.
 
-Both clocks must run while either reset is asserted.
+The chip's tree must treat each clock port as a sink with the block's own insertion delay. The
+table gives the mean arrival at the block's registers of each clock, from the port.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-Resets
-======
+   * - Mean insertion delay
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, 5,609 registers
+     - 2.713 ns
+     - 1.706 ns
+     - 1.157 ns
+   * - ``axi_clk``, 128 registers
+     - 2.745 ns
+     - 1.772 ns
+     - 1.249 ns
 
-``core_rst_n`` and ``axi_rst_n`` are active low. They may be asserted and
-released at any time relative to the clocks, since the block synchronizes the
-release in each domain. The constraints treat both as asynchronous inputs.
-Their minimum lengths are 4 and 8 ``axi_clk`` cycles, and ``interface.rst``
-gives the reasons and what each reset does alone and with the other. At power
-up, hold both low for at least 8 ``axi_clk`` cycles with both clocks running,
-then program OCCASION and THRESHOLDS before the first strobe.
-
-Tie or drive ``test_mode`` and ``scan_en`` to 0 in operation. With
-``test_mode`` high the reset synchronizers are bypassed and the reset ports act
-directly on the flip-flops.
+The tree keeps every port register within 0.300 ns (``core_clk``) or 0.340 ns (``axi_clk``) of
+its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.226 ns of
+it and those of ``axi_clk`` within 0.013 ns. Both clocks must run while either reset is asserted.
 
 
 Port budgets
 ============
 
-Each budget is the external delay allowed at the port, counted from the mean
-clock arrival at the block's registers of its clock. The block keeps every
-port register within 2% of the period or 300 ps, whichever is larger, of that
-mean. The inside figure is what remains after the 255 ps setup
-uncertainty. Every minimum external delay is 0. The constraints assume a
+Each budget is the external delay allowed at the port, as a share of its clock's period. In the
+block's own constraints it counts from the mean clock arrival at the registers of that clock,
+so the insertion delay cancels. Every minimum external delay is 0. The constraints assume a
 sg13g2_buf_4 driving each input and 20 fF on each output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 14 12 12 12
+   :widths: 18 34 12 10 12 14
 
    * - Interface
      - Ports
      - Clock
-     - External
-     - External (ns)
-     - Inside (ns)
+     - Budget
+     - ``func`` (ns)
+     - ``shift`` (ns)
    * - Sample stream
      - ``s_sample_*``
      - ``core_clk``
      - 65%
-     - 5.53
-     - 2.72
+     - 5.532
+     - 20.0
    * - Report stream
      - ``m_report_*``
      - ``core_clk``
      - 45%
-     - 3.83
-     - 4.43
+     - 3.830
+     - 20.0
    * - Strobe, interrupt
      - ``occasion_strobe``, ``irq``
      - ``core_clk``
      - 50%
-     - 4.26
-     - 4.00
+     - 4.255
+     - 20.0
    * - AXI4-Lite
      - ``s_axi_*``
      - ``axi_clk``
      - 40%
-     - 6.81
-     - 9.96
-   * - Test
-     - ``scan_*``, ``test_mode``
-     - shift, 40 ns
-     - set in the ``shift`` constraints
-     -
-     -
+     - 6.808
+     - 20.0
+   * - Scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 50%
+     - 4.255
+     - 20.0
+   * - Scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 50%
+     - 8.511
+     - 20.0
 
-The sample stream leaves the front end only 35% of the period, so drive it
-from flip-flops placed close to the block's west edge.
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are held by case analysis, and the two resets are bounded as described under
+Resets. The sample stream leaves only 35% of the period inside the block, so drive it from
+flip-flops placed close to the west edge.
 
-
-Pins
-====
+The chip sees these budgets against the clock at the block's pins. The standalone constraints
+of each corner add the latency of a register near the mean to every input delay and take it
+from every output delay, the late latency for ``-max`` and the early one for ``-min``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 10 28
+   :widths: 28 24 24 24
 
-   * - Edge
-     - Ports
-     - Pins
-     - Position
-   * - West
-     - ``core_clk``, ``core_rst_n``, ``s_sample_*``
-     - 49
-     - Mid-height
-   * - North
-     - ``axi_clk``, ``axi_rst_n``, ``m_report_*``, ``occasion_strobe``,
-       ``irq``, ``s_axi_*``
-     - 144
-     - x from about 37 to 539 um
-   * - South
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 18
-     - x from about 37 to 539 um
-   * - East
-     - none
-     -
-     -
+   * - Latency early / late (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 2.555 / 2.869
+     - 1.606 / 1.809
+     - 1.079 / 1.232
+   * - ``axi_clk``
+     - 2.581 / 2.904
+     - 1.661 / 1.878
+     - 1.168 / 1.329
 
-The LEF gives each pin's layer and exact position. Both revisions have the
-same pins at the same positions.
+For example, at the slow corner ``s_sample_tvalid`` may arrive up to 5.532 + 2.869 = 8.401 ns
+after the ``core_clk`` edge at the block's pin, and no earlier than 2.555 ns after it.
+
+
+Resets
+======
+
+``core_rst_n`` and ``axi_rst_n`` are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer on its own clock, so you can assert and release it at any time
+relative to the clocks. The constraints treat both as asynchronous inputs. Inside the block each
+is bounded to one ``core_clk`` period from the port to every flip-flop it clears, and has no
+hold check, so the chip's reset network needs no timing against the clocks. It must be free of
+glitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Minimum length
+     - Released domain
+   * - ``core_rst_n``
+     - 4 ``axi_clk`` cycles (8 ``core_clk`` cycles)
+     - The core leaves reset at ``core_clk`` edge 2 after the release and takes a strobe from
+       edge 3 on.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - The AXI slave leaves reset at ``axi_clk`` edge 2 after the release and accepts transfers
+       from edge 3 on. OCCASION and THRESHOLDS are then 0.
+
+A reset shorter than its minimum leaves the block in an unspecified state until a reset of
+full length. At power-up, use this sequence:
+
+1. Start both clocks, with ``scan_en`` and ``test_mode`` at 0.
+2. Hold both resets low for at least 8 ``axi_clk`` cycles.
+3. Release both, in either order.
+4. Program OCCASION and THRESHOLDS over AXI4-Lite.
+5. Send the first ``occasion_strobe``, a pulse of exactly one ``core_clk`` cycle.
+
+Tie or drive ``scan_en`` and ``test_mode`` to 0 in operation. With ``test_mode`` high the reset
+synchronizers are bypassed and each reset port clears its flip-flops directly. In the ``shift``
+mode the tester changes the resets only between shifts, and each is bounded to half a shift
+period. What each reset does alone and with the other is given in the interface description
+(Resets).
 
 
 Supplies
 ========
 
-``VDD`` and ``VSS`` are the block's horizontal TopMetal2 straps, which run
-the full width of the block, 4 um wide, alternating every 50.4 um, with no
-ring. The SRAM array supply is tied to ``VDD`` inside the block. The supply is
-1.20 V nominal, 1.08 V at the slow corner and 1.32 V at the fast one. The block's sign-off
-takes its whole static drop budget of 2.5% from these pins inward, so the
-chip's grid must bring the supply to the straps with its own drop on top.
-
-Connect the chip's grid to the strap ends at the east and west edges, or lay
-the chip's TopMetal2 straps over them. A TopMetal2 wire wider than 5 um must
-keep 5 um from any parallel neighbour over a run of more than 50 um, and this
-holds for the chip's wires next to the block's straps too.
-
-
-Deliverables
-============
+``VDD`` and ``VSS`` are the block's horizontal TopMetal2 straps, and the block has no ring. The
+SRAM array supply is tied to ``VDD`` inside the block. The supply is 1.20 V nominal, 1.08 V at
+the slow corner and 1.32 V at the fast one. The straps are 4 um wide and run from x = 16.80 um
+to 2,768.16 um, with ``VDD`` and ``VSS`` alternating every 50.40 um. The table is written by the
+same script as the pin table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 10 12 8 10 20 14 14 12
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - x (um)
+     - First y (um)
+     - Last y (um)
+     - Pitch (um)
+   * - ``VDD``
+     - TopMetal2
+     - 18
+     - 4.00
+     - 16.80 to 2768.16
+     - 86.94
+     - 1800.54
+     - 100.80
+   * - ``VSS``
+     - TopMetal2
+     - 18
+     - 4.00
+     - 16.80 to 2768.16
+     - 36.54
+     - 1750.14
+     - 100.80
+
+TopMetal2 is the top layer, so the chip cannot reach the straps by vias from above. Connect each
+strap on TopMetal2 itself, either with the chip's own straps laid along the same centre lines
+across the block, or with TopMetal2 stubs to the strap ends at the west and east edges. Every
+chip wire next to a strap must keep the kit's TopMetal2 spacing, and a wire wider than 5 um needs
+5 um to a parallel neighbour over a run longer than 50 um.
+
+The block's static drop budget is 2.5% of the supply, and the block takes all of it from these
+pins inward. The chip's grid must bring the supply to the straps with its own drop on top. The
+current sign-off measures 0.147% (1.76 mV) inside the block with the workload's activity.
+
+
+Routing keep-outs
+=================
+
+The block uses every layer from Metal1 to TopMetal2, so no chip wire may cross it except the
+TopMetal2 supply connections. The LEF obstructs all seven routing layers from the origin to
+x = 2,774.02 um, which is the extent of the layout. The 10.94 um strip between there and the east
+edge is open in the LEF and empty in the layout, so a chip router may use it as it would use
+space outside the block. Keep chip cells and wires clear of the pins' tracks just outside the
+west, north and south edges, which the pin connections need.
+
+
+Views
+=====
+
+Each revision has its own views, written by the flow into its build folder. They are derived as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
 
    * - View
-     - Content
+     - File
      - One per
+     - Derived by
    * - GDS
-     - Full layout, SRAM cells merged
+     - ``6_final.gds``
      - revision
+     - KLayout stream-out of the final DEF, with the SRAM layouts merged
    * - LEF
-     - Outline, pins, obstructions up to TopMetal2
+     - ``petalite.lef``
      - revision
-   * - Liberty
-     - Timing model of the ports
-     - revision and corner
+     - OpenROAD abstract of the final database, with every used layer obstructed over the
+       layout's extent
    * - Netlist
-     - Verilog gate-level netlist with scan
+     - ``6_final.v``
      - revision
+     - Verilog of the final database with scan, without fill cells or supply pins
    * - SPEF
-     - Extracted parasitics, max RC at the slow corner, min RC at the fast
-     - revision and corner
+     - ``6_final_slow.spef``, ``_typ``, ``_fast``
+     - corner
+     - OpenRCX with the platform's rules and the technology LEF's via resistance, coupling and
+       ground capacitance scaled by 1.12, 1.00 and 0.88
+   * - Liberty
+     - ``petalite_slow.lib``, ``_typ``, ``_fast``
+     - corner
+     - OpenSTA timing model of the routed block at that corner, in the ``func`` mode, without
+       the port drivers
    * - SDC
-     - Constraints for ``func`` and ``shift``
-     - mode
+     - ``petalite_func_slow.sdc`` and so on
+     - mode and corner
+     - ``flow/write_sdc.tcl`` on the routed block at that corner
 
-The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The kit characterizes its SRAMs for the fast corner at -55 C,
-and the block's fast views use those figures as they are.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit
+characterizes its SRAMs for the fast corner at -55 C, and the fast views use those figures as
+they are. The Liberty models cover only the ``func`` mode. Time the ``shift`` mode with the
+netlist, the SPEF and the ``shift`` constraints.
 
+The block's own constraints set port delays against a register's clock pin, through a sign-off
+helper that is not delivered. The standalone SDC of each mode and corner holds the same
+constraints with those delays turned into plain numbers against the clock at the block's pins,
+as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
+case analysis and exceptions are as in the source. Use the file of the corner that you time.
+Timed flat with the netlist and the SPEF, every standalone file gives the same worst slack as its
+source, and the same slack on every port path, to within 0.1 ps.
 
-Revisions
-=========
+``make views-check`` loads the views of a revision as you would: the LEF after the kit's
+technology and cell LEFs, each Liberty against the ports of the netlist, and the netlist with
+the SPEF and the standalone SDC of every mode and corner. With the base views it gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 14 14 40
+   :widths: 28 24 24 24
 
-   * - Revision
-     - Used on
+   * - Worst slack, setup / hold (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``func``
+     - 0.119 / 0.180
+     - 1.713 / 0.097
+     - 2.070 / 0.046
+   * - ``shift``
+     - 15.241 / 0.180
+     - 17.132 / 0.097
+     - 18.131 / 0.046
+
+Sign-off extracts its own parasitics and gives 0.134 / 0.211, 1.751 / 0.120 and 2.106 / 0.064 ns
+for ``func`` at the same corners.
+
+
+Revisions and lots
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 20 14 14 18
+
+   * - Lot
+     - Revision
+     - Constraints
      - Hold uncertainty
      - Max transition
-     - Built by
-   * - Base
-     - Engineering lot
+     - Views
+   * - Engineering
+     - ``petalite``
+     - ``petalite_func``, ``petalite_shift``
      - 40 ps
      - 1.2 ns
-     - The flow from the frozen RTL
-   * - ECO
-     - Production lot
+     - ``build/petalite``
+   * - Production
+     - ``petalite_eco``
+     - ``petalite_eco_func``, ``petalite_eco_shift``
      - 60 ps
      - 0.8 ns
-     - A script on the routed base database
+     - ``build/petalite_eco``
 
-Both revisions have a setup uncertainty of 255 ps and 5% on-chip variation, and
-both are signed off at their own limits. The ECO keeps the clock tree, the
-flip-flops and the SRAMs in place, adds or moves at most 3% of the instances,
-keeps setup WNS non-negative at both corners and is proved equivalent to the
-frozen RTL. The outline, the pins and the supply straps are the same, so you
-can exchange the revisions without changing the chip floorplan. Re-time the
-chip with the Liberty and SPEF of the revision you use.
+Both revisions have a setup uncertainty of 255 ps and 5% on-chip variation on cells and nets,
+early and late, and each is signed off at its own limits. The ECO revision is built on the
+routed base database by sizing cells and adding buffers and delay cells. Sign-off holds it to
+the base revision's ports, pins, pin order, outline, clock tree and placement, so you can
+exchange the two without changing the chip floorplan. Use every view of a lot from its own
+revision, and never time one revision's netlist with the other's SPEF or constraints. Re-time
+the chip with the Liberty, the SPEF and the standalone constraints of the revision you build.
