@@ -261,6 +261,169 @@ then resets once with ``test_mode`` high, where the reset synchronizers are
 bypassed, and ends with a full occasion.
 
 
+Accumulator bank assertions
+===========================
+
+``tb/petalite_accumulator_bank_checks.sv`` binds a checker into each of the four
+``petalite_accumulator_bank`` instances. The checker keeps the last word
+written to each of the 512 addresses, taken from the bank's write port, and
+checks in every add cycle that the word the update adds its product to
+(``base_real``, ``base_imag`` and ``base_count``) equals the last word written
+to its address. An update reads its bin at the edge that ends its issue cycle,
+adds in the cycle after the next and writes at the end of that cycle. A read
+can therefore meet an earlier write of its address at two distances, counted
+in issue cycles, and each case has its own assertion:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 34 26
+
+   * - Assertion
+     - Case
+     - Last write to the address
+     - Word taken by the bank
+   * - ``forward_at_distance_1``
+     - Back-to-back updates
+     - At the edge that opens the add cycle, one edge after the read
+     - The sum being written (``add_valid`` term of ``forward_next``)
+   * - ``forward_at_distance_2``
+     - One cycle between updates
+     - At the read edge itself, where the SRAM returns undefined data
+     - The held sum (``written_last`` term of ``forward_next``)
+   * - ``no_forward_from_memory``
+     - No forwarding
+     - At least one edge before the read
+     - The captured SRAM word
+   * - ``search_read_without_forward``
+     - Search read
+     - Before the read, with no write of the address at the read edge and no
+       update on the read port in the same cycle
+     - The captured SRAM word, with no forwarding
+
+Each case has a cover property, and distances 1 and 2 have a second one that
+counts only updates after a write that changed the bin, where a wrong choice
+would show.
+
+Sign-off's design check fails a bench that binds into the design
+(``bench/inside``), so the checker is not listed in ``design.json`` and runs
+outside sign-off:
+
+.. code-block:: sh
+
+   python3 tb/bank_checks.py --work build/checks/bank_checks
+
+The script builds the bench with Verilator and the flags of the sign-off bench,
+adds the checker and ``--coverage-user``, and runs the 12 entries of
+``plusargs`` three at a time. It fails when an assertion fires, when a run does
+not end with ``BENCH PASS``, when a run leaves no cover counts or when a cover
+has no hit over all runs. ``--rtl`` points it at a copy of the RTL. On the
+frozen RTL every run passes, with these cover hits summed over the four banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Run
+     - Distance 1
+     - Distance 1, changed
+     - Distance 2
+     - Distance 2, changed
+     - SRAM word
+     - Search read
+   * - ``workload``
+     - 26,081
+     - 10,060
+     - 1
+     - 0
+     - 8,694
+     - 1,584
+   * - ``single_rep``
+     - 1,293
+     - 467
+     - 3
+     - 1
+     - 432
+     - 1,584
+   * - ``two_rep``
+     - 2,592
+     - 936
+     - 0
+     - 0
+     - 864
+     - 1,584
+   * - ``interferer``
+     - 11,516
+     - 4,225
+     - 4
+     - 1
+     - 3,840
+     - 1,584
+   * - ``flagged``
+     - 1,173
+     - 411
+     - 3
+     - 1
+     - 392
+     - 1,584
+   * - ``burst_scaling``
+     - 6,477
+     - 2,219
+     - 3
+     - 1
+     - 2,160
+     - 1,584
+   * - ``irq``
+     - 2,586
+     - 886
+     - 6
+     - 2
+     - 864
+     - 3,168
+   * - ``abandon``
+     - 3,879
+     - 1,329
+     - 9
+     - 3
+     - 1,296
+     - 3,368
+   * - ``core_reset``
+     - 2,586
+     - 886
+     - 6
+     - 2
+     - 864
+     - 1,960
+   * - ``axi_reset``
+     - 6,465
+     - 2,215
+     - 15
+     - 5
+     - 2,160
+     - 7,920
+   * - ``both_resets``
+     - 1,293
+     - 443
+     - 3
+     - 1
+     - 432
+     - 1,584
+   * - ``small_random``
+     - 1,293
+     - 443
+     - 3
+     - 1
+     - 432
+     - 1,584
+
+Distance 2 arises only when a blocked search read holds back antenna 1, 2 or 3
+of a candidate in the same bank. Its 18 hits after a changing write all follow
+an antenna-0 update of a bin whose sums stay 0, so only the count differs, and
+a count does not change the quotient of a zero sum. A wrong word at distance 2
+therefore changes no report in any case, and only the assertion catches it. The
+record ``runs/2026-12-25-forwarding-assertions.rst`` shows each assertion
+failing on a copy of the RTL with that case broken.
+
+
 Figures
 =======
 
@@ -311,14 +474,80 @@ Not covered by the bench
 
 - R = 128 takes 1,474,560 samples and is left to the reference model. The
   bench's largest R is 16, in the workload run.
-- The forwarding cases of the bin update are not asserted in the RTL and are
-  not visible at the ports. Only their effect on the reports is checked.
+- A wrong word at forwarding distance 2 is not visible at the ports in any run
+  and is caught only by the bank assertions, which run outside sign-off. The
+  ``workload`` and ``two_rep`` runs have no distance-2 update after a changing
+  write.
+- No bin saturates in any case, so the saturation of the held sum in the bank
+  is never reached and no assertion has seen a saturated forward.
+- The bank checker binds to the RTL module. Netlist simulations and the mutant
+  runs have no such module, Verilator drops the bind without a message, and
+  the checks do not run there.
 - ABANDONED and FLAGGED saturation at 65,535 is not reached.
 - Scan shift is not simulated here.
 - The sample boundary at a strobe is not exercised, since no sample is offered
   while a strobe is being taken.
-- Two mutants survive. ``u_search.transform_any`` stuck at 1 changes no
-  report, since a candidate with all counts 0 has an all-zero transform input
-  and so N = 0. ``u_registers.u_axi_reset_synchronizer.q`` without its reset is
-  stale only while the core is held in reset, and a strobe in the first two
-  cycles after a core reset is lost anyway.
+- Two mutants survive, and no sequence at the ports can catch them (see
+  below).
+
+
+Surviving mutants
+=================
+
+Sign-off's mutant check (``--only mutants``) catches 28 of 30 mutants over all
+modules and 20 of 20 in control logic. The two survivors below leave every
+output unchanged under every input sequence, so no test can catch them.
+
+``u_search.transform_any`` stuck at 1
+-------------------------------------
+
+``transform_any`` is loaded from ``bins_any`` at ``transform_start``. Its only
+reader is ``peak_any``, whose only reader is ``result_any``, and the detector
+reads ``result_any`` only in ``detected = result_any && result_noise != 0 &&
+16 P > T_d N``. ``peak_any`` is loaded at the issue of count 0 of the last
+stage, and the next ``transform_start`` comes only at the last count of that
+stage, so ``result_any`` always belongs to the candidate whose P and N it is
+judged with.
+
+When the design's ``bins_any`` is 0, all 11 counts of the candidate are 0, so
+every quotient is 0 (a zero count divides zero by one), and the exponent and
+the 11 transform inputs are 0. The first stage reads no memory. It takes the
+inputs from ``input_real`` and ``input_imag``, zero beyond the 11 bins, and
+writes all 128 points, so nothing of an earlier candidate remains. A butterfly
+of zeros gives zeros, since the rounding constant 8,192 is shifted out by 14
+bits. Every X(m) is then 0, N is 0, and ``detected`` is 0 whether ``result_any``
+is 0 or 1. No other field depends on ``result_any``.
+
+``u_registers.u_axi_reset_synchronizer.q`` without its reset
+------------------------------------------------------------
+
+The flop ``q`` (``axi_in_reset_core``) runs on ``core_clk`` and takes
+``first_stage`` at each edge. Its reset is ``core_reset_n``, which falls with
+``core_rst_n`` at once and rises two ``core_clk`` edges after it (with
+``test_mode`` high it is the pin itself). In the mutant, ``q`` takes
+``first_stage`` at every edge, also while ``core_reset_n`` is low. Its only
+reader is ``shadow_load = strobe_registered & !axi_in_reset_core``, the enable
+of ``u_shadow_gate``.
+
+1. At an edge with ``core_reset_n`` high, both flops take ``first_stage``.
+2. At an edge with ``core_reset_n`` low, ``first_stage`` is held at 0 by the
+   same reset, so the mutant also takes 0. After every edge, ``q`` is
+   therefore the same in both.
+3. They differ only from the fall of ``core_reset_n`` to the next ``core_clk``
+   edge, where the design's ``q`` is 0 and the mutant's keeps its value, 1 if
+   the AXI domain was seen in reset. In that interval ``strobe_registered`` is
+   held at 0 by the same reset, so ``shadow_load`` is 0 in both. The gate's
+   latch passes that 0 while ``core_clk`` is low, and holds the enable from
+   before the reset, equal in both, while it is high. The shadow registers are
+   held in reset as well.
+
+This holds for every order and length of the two resets. In functional mode
+``core_reset_n`` stays low for at least two edges, and with ``test_mode`` high a
+pulse shorter than a cycle is covered by step 3. Whichever of ``axi_rst_n`` and
+``core_rst_n`` rises first, ``q`` is equal in both from the first edge after
+the core reset asserts, so a strobe in the first cycles after a release loads
+or skips the shadow registers alike. AXI accesses are unaffected at any
+time, because the slave, ``access_error`` and the core registers never read
+this flop. The refusal of transfers while the logic behind the port is in
+reset comes from ``core_in_reset_axi`` of the other synchronizer and from the
+AXI reset synchronizer, which this mutant does not touch.
