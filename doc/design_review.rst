@@ -44,10 +44,11 @@ placement) and are not yet signed off.
      - medium
      - Each antenna's product is its own update, so four back-to-back updates
        hit one address through forwarding. Only antenna 0 counts, at most 383.
-     - workload and every other run, through the exact reports. The
-       forwarding cases are not asserted in the RTL and are not visible at the
-       ports.
-     - Bench runs pass
+     - workload and every other run, through the exact reports, and the bank
+       assertions of each forwarding case (``tb/bank_checks.py``, outside
+       sign-off, see the test plan). A wrong word at distance 2 changes no
+       report, so only its assertion catches it.
+     - Bench runs pass, and the assertions pass in all 12 runs
    * - 3
      - At R = 1 a candidate hops 1, 6, 1, so 9 of 11 bins have count 0, and
        flags can empty the other two. A divider gives all ones for x/0, the
@@ -180,12 +181,13 @@ placement) and are not yet signed off.
    * - 16
      - With flags on and little noise, a lone strong preamble raises its own
        tones above the programmed multiple of its sector's average, is flagged
-       as an interferer and loses its pairs. At noise-dominated SNR this does
-       not arise.
+       as an interferer and loses its pairs. At T_i = 64 this starts at an SNR
+       of -1.8 dB per sample.
      - medium
-     - None. The weakness showed when the test cases were generated, and the
-       cases with flags on keep a strong interferer in every sector, which
-       holds the average up.
+     - None. The specification's interferer tracker section gives the ratio
+       that a lone preamble reaches and the T_i to program for the strongest
+       one expected, with T_i = 0 above rho = 11. The cases with flags on keep
+       a strong interferer in every sector, which holds the average up.
      - workload, interferer, flagged
      - Open, no design change
 

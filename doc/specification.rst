@@ -273,6 +273,133 @@ interferer threshold, so a flag means E(t) > (T_i / 16) x (avg / 48), and
 T_i = 0 turns flagging off. Each sector keeps the flags of groups j - 1 and j,
 and every flag set is counted in FLAGGED.
 
+A tone is compared with the average of its own sector, and that average
+includes the tone. A strong preamble therefore raises the level that it is
+compared with, and where the rest of the sector carries only noise it can flag
+itself. Let rho be the expected energy that a preamble adds to E(t) of its
+tone, over the expected E(t) of a tone with noise only. The five symbols of a group add coherently and their
+noise does not, so rho is five times the SNR of one sample on one antenna.
+Alone among noise-only tones, with avg at its expected band sum, the
+preamble's tone gives::
+
+    E(t) / (avg / 48) = 48 x (1 + rho) / (48 + rho)
+
+It is flagged when this ratio exceeds T_i / 16, which is when
+rho > 48 x (T_i - 16) / (768 - T_i). The ratio approaches 48 as rho grows,
+while T_i / 16 is at most 15.94, so a lone preamble above rho = 22.4 (13.5 dB,
+or 6.5 dB per sample) is flagged at every setting. Its tone is then flagged in
+most groups and most pairs of its candidate are dropped, so it is usually
+reported as not detected. Other preambles, interferers and noise on the other
+tones raise avg and lower the ratio, so the figures below are the worst case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 28 20 26
+
+   * - T_i
+     - Multiple T_i / 16
+     - Lone preamble flagged above rho
+     - Same, as SNR per sample
+     - Noise-only tone flagged, per tone and group
+   * - 32
+     - 2.0
+     - 1.04 (0.2 dB)
+     - -6.8 dB
+     - 4.2 x 10^-2
+   * - 48
+     - 3.0
+     - 2.13 (3.3 dB)
+     - -3.7 dB
+     - 2.3 x 10^-3
+   * - 64
+     - 4.0
+     - 3.27 (5.1 dB)
+     - -1.8 dB
+     - 9.3 x 10^-5
+   * - 128
+     - 8.0
+     - 8.4 (9.2 dB)
+     - 2.3 dB
+     - below 10^-10
+   * - 192
+     - 12.0
+     - 14.7 (11.7 dB)
+     - 4.7 dB
+     - below 10^-10
+   * - 255
+     - 15.94
+     - 22.4 (13.5 dB)
+     - 6.5 dB
+     - below 10^-10
+
+The last column assumes Gaussian noise of equal power on the four antennas,
+so that a noise-only tone's ratio is chi-squared with 8 degrees of freedom
+over 8. Below T_i = 48, noise alone flags tones often enough to cost pairs.
+
+The energy of a preamble's tone also varies from group to group, with a
+relative standard deviation of sqrt(1 + 2 rho) / (2 x (1 + rho)) for four
+antennas of equal power. At T_i = 16 times the expected ratio nearly half of
+its groups are flagged. Program T_i from the strongest preamble that you
+expect to arrive alone in a sector, three deviations above its expected
+ratio::
+
+    T_i >= 16 x 48 x (1 + rho) / (48 + rho) x (1 + 3 x sqrt(1 + 2 rho) / (2 x (1 + rho)))
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 14 18 18
+
+   * - rho
+     - rho (dB)
+     - SNR per sample
+     - Expected ratio
+     - T_i at the ratio
+     - T_i by the rule
+   * - 1
+     - 0.0
+     - -7.0 dB
+     - 1.96
+     - 31
+     - 73
+   * - 2
+     - 3.0
+     - -4.0 dB
+     - 2.88
+     - 46
+     - 98
+   * - 5
+     - 7.0
+     - 0.0 dB
+     - 5.43
+     - 87
+     - 160
+   * - 10
+     - 10.0
+     - 3.0 dB
+     - 9.10
+     - 146
+     - 237
+   * - 11
+     - 10.4
+     - 3.4 dB
+     - 9.76
+     - 156
+     - 250
+
+Above rho = 11 no setting meets the rule. If lone preambles that strong can
+arrive, for example from devices close to the antennas, set T_i = 0 to turn
+flagging off, unless every sector is known to carry other strong signals that
+hold its average up. With flags off, the pairs on an interferer's tone enter
+the bins.
+
+The reference model agrees with these figures (``python3 tb/lone_preamble.py``,
+one preamble in noise, 8 occasions at R = 16 for each rho, 512 groups). The
+mean ratio came within 1% of the formula. T_i at the ratio flagged 224 to 235
+of the 512 groups, T_i by the rule flagged none of them and none of the 24,064
+noise-only tone groups, and every occasion detected the preamble. At rho = 30
+and T_i = 255, 466 groups were flagged and the preamble was detected in 1 of
+the 8 occasions.
+
 Hopping
 -------
 
