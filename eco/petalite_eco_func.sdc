@@ -1,0 +1,10 @@
+# Petalite ECO functional mode
+
+# base constraints, with scan_controls_free passed through
+source constraints/petalite_func.sdc
+
+# production margins
+# These replace the base values after the netlist freeze: hold uncertainty 40 ps to 60 ps, and
+# the core transition limit 1.2 ns to 0.8 ns.
+set_clock_uncertainty -hold 0.060 [all_clocks]
+set_max_transition 0.8 [current_design]
