@@ -12,10 +12,10 @@ PYTHON_EXE     ?= python3
 CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF="$(CHECK_SPEF)"
 
 .PHONY: own-checks check-scan-shift check-four-state check-hold-buffers check-outline \
-	check-topmetal2 check-clock-slew check-clock-insertion
+	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding
 
 own-checks: check-scan-shift check-four-state check-hold-buffers check-outline \
-	check-topmetal2 check-clock-slew check-clock-insertion
+	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding
 
 check-scan-shift:
 	python3 scripts/scan_shift.py --database $(CHECK_DB) --chains $(CHECK_CHAINS) \
@@ -23,6 +23,10 @@ check-scan-shift:
 
 check-four-state:
 	python3 scripts/four_state.py --work $(CHECK_WORK)/four_state
+
+# the bank's forwarding assertions, bound in by a bench build of their own
+check-bank-forwarding:
+	python3 tb/bank_checks.py --work $(CHECK_WORK)/bank_checks
 
 check-hold-buffers:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/hold_buffers.tcl

@@ -218,11 +218,16 @@ foreach corner [dict keys $corners] {
             incr failures
             continue
         }
-        # print the port window only, since sign-off's clocks check judges it
+        # Hold the port registers to 2% of the period or 300 ps of their mean, whichever is
+        # larger. Sign-off allows a design with macros 3% or 500 ps, but the port budgets assume this.
         lassign $group count mean low high deviation
         set window [expr {max($port_share * $period, $port_floor)}]
-        puts [format "clock_insertion: %s %s: port %d registers, mean %.3f ns, %.3f to %.3f ns, within %.3f ns of the mean (sign-off window %.3f ns)" \
-            $corner $clock $count $mean $low $high $deviation $window]
+        set verdict [expr {$deviation <= $window ? "ok" : "FAIL"}]
+        puts [format "clock_insertion: %s %s: port %d registers, mean %.3f ns, %.3f to %.3f ns, within %.3f ns of the mean (window %.3f ns): %s" \
+            $corner $clock $count $mean $low $high $deviation $window $verdict]
+        if {$verdict ne "ok"} {
+            incr failures
+        }
     }
 
     # compare both trees at the crossing registers

@@ -3,7 +3,7 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/pe
 set aspect_target 1.5
 set aspect_tolerance 0.02
 set utilization_target 53.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
 set failures 0
 
 # read the database
