@@ -6,6 +6,7 @@ set base [expr {[info exists ::env(BASE)] ? $::env(BASE) : "build/petalite"}]
 set base_stage $::env(BASE_STAGE)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "6_final"}]
 set stage $::env(STAGE)
+set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
 read_db $base/$base_stage.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
@@ -128,7 +129,7 @@ foreach inst [$block getInsts] {
 
 proc outside_keepouts {x y} {
     set gap 2000
-    for {set round 0} {$round < 3} {incr round} {
+    for {set pass 0} {$pass < 3} {incr pass} {
         set moved 0
         foreach box $::keepouts {
             lassign $box x_min y_min x_max y_max
@@ -201,7 +202,7 @@ proc buffer_drivers {} {
         set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
         set slew [get_property $driver_pin slew_max]
         set cell [expr {$slew > 1.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-        set name "${::stage}_slew_$buffered"
+        set name "eco${::round}_slew_$buffered"
         if {[catch {insert_buffer -buffer_cell $cell -net $net -load_pins $loads -buffer_name $name -net_name ${name}_net \
                         -location [outside_keepouts $x $y]} message]} {
             puts "eco: $pin_name left, insert_buffer failed: $message"
@@ -256,7 +257,7 @@ foreach pin_name [hold_misses] {
     set net [get_nets -of_objects $pin]
     set inst [[sta::sta_to_db_pin $pin] getInst]
     lassign [$inst getLocation] x y
-    set name "${stage}_hold_$delayed"
+    set name "eco${round}_hold_$delayed"
     set cell ""
     foreach candidate $delay_cells {
         if {$cell eq ""} {
