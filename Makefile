@@ -72,13 +72,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/antenn
 $(RESULTS)/5_route_%.spef: $(RESULTS)/5_route.odb flow/extract.tcl
 	STAGE=5_route CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_3_extract_$*.log; exit 1)
 
-$(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl
-	$(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)
+REPAIR_SCRIPTS = flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl flow/clock_arrivals.tcl
 
-route: $(RESULTS)/5_3_repair.odb
+$(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef $(REPAIR_SCRIPTS)
+	SOURCE_STAGE=5_route STAGE=5_3_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)
+
+# a second round on the first round's own routes
+$(RESULTS)/5_3_repair_%.spef: $(RESULTS)/5_3_repair.odb flow/extract.tcl
+	STAGE=5_3_repair CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_5_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_5_extract_$*.log; exit 1)
+
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair_slow.spef $(RESULTS)/5_3_repair_fast.spef $(REPAIR_SCRIPTS)
+	SOURCE_STAGE=5_3_repair STAGE=5_4_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_6_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_6_repair.log; exit 1)
+
+route: $(RESULTS)/5_4_repair.odb
 
 # fill, final database, DEF, netlist and abstract
-$(RESULTS)/6_final.odb: $(RESULTS)/5_3_repair.odb flow/finish.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_repair.odb flow/finish.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl > $(RESULTS)/logs/6_1_finish.log 2>&1 || (tail -20 $(RESULTS)/logs/6_1_finish.log; exit 1)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef: $(RESULTS)/6_final.odb
@@ -92,21 +101,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/stream_gds.py
 $(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/extract.tcl
 	CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/6_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/6_3_extract_$*.log; exit 1)
 
-$(RESULTS)/reports/6_final_timing.txt: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/final_report.tcl
+$(RESULTS)/reports/6_final_timing.txt: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/final_report.tcl flow/eco_room.tcl flow/sram_outputs.tcl
 	$(TIMED) $(OPENROAD) flow/final_report.tcl > $(RESULTS)/logs/6_4_report.log 2>&1 || (tail -20 $(RESULTS)/logs/6_4_report.log; exit 1)
 	cat $(RESULTS)/reports/6_final_clocks.txt $(RESULTS)/reports/6_final_timing.txt
 
 $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/6_final_%.spef flow/abstract.tcl
 	CORNER=$* $(TIMED) $(OPENROAD) flow/abstract.tcl > $(RESULTS)/logs/6_5_abstract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/6_5_abstract_$*.log; exit 1)
 
-# constraints handed off with the views
-$(RESULTS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	cp $< $@
-
 final: $(RESULTS)/6_final.gds $(RESULTS)/reports/6_final_timing.txt
 
-views: final $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib \
-	$(RESULTS)/$(DESIGN)_func.sdc $(RESULTS)/$(DESIGN)_shift.sdc
+# hand-off views: GDS, netlist, LEF, SPEF and Liberty per corner, standalone SDC per mode and corner
+include scripts/views.mk
+
+views: final $(VIEW_FILES)
 
 # layout picture for the documents
 picture: $(RESULTS)/6_final.gds scripts/layout_picture.py
@@ -121,18 +128,39 @@ signoff-early: $(RESULTS)/3_place.odb
 
 flow-ci: check-floorplan signoff-early
 
-# the project's own checks, where they exist
--include scripts/checks.mk
+# the project's own checks
+include scripts/checks.mk
 
-# Rebuild every view from a clean build folder, then run the sign-off configuration and the
-# project's own checks. Both run even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the hold and transition ECO on the routed base
+include scripts/eco.mk
+
+# Rebuild the base and the ECO from clean build folders, with their views, then run both sign-off
+# configurations and the project's own checks on both. Sign-off of the base runs while the ECO is
+# built. Every part runs even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+ECO_SDCS     = eco/$(DESIGN)_eco_func.sdc eco/$(DESIGN)_eco_shift.sdc
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco
+	mkdir -p build/signoff
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) own-checks || status=1; fi; \
+	(signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1; \
+		echo $$? > build/signoff/$(DESIGN).status) & \
+	$(MAKE) eco-views || status=1; \
+	$(MAKE) -f scripts/views.mk views-sdc views-check RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" || status=1; \
+	$(MAKE) views-check || status=1; \
+	wait; tail -3 build/signoff/$(DESIGN).log; \
+	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
+	($(MAKE) own-checks > build/signoff/own_checks.log 2>&1; echo $$? > build/signoff/own_checks.status; \
+		$(MAKE) own-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks_eco \
+		> build/signoff/own_checks_eco.log 2>&1; echo $$? > build/signoff/own_checks_eco.status) & \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-check || status=1; \
+	wait; \
+	for part in own_checks own_checks_eco; do \
+		grep -E "(FAIL|PASS)" build/signoff/$$part.log; \
+		[ "$$(cat build/signoff/$$part.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 clean-flow:

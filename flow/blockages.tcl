@@ -1,15 +1,25 @@
 # Cells inside placement blockages
 
-# Move every cell that repair left inside a hard blockage sideways into the nearer column gap.
-# Above and below a blockage lie macros, and a repeater in the middle of the empty band of column C
-# stands farther from a row than legalization searches.
+# Move every cell that repair left inside a hard blockage or on a macro sideways into the nearer
+# column gap. Above and below a blockage lie macros, and a repeater in the middle of the empty band
+# of column C, or on a bank of column C, stands farther from a row than legalization searches.
 proc move_out_of_blockages {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set moved 0
+    set boxes {}
     foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} continue
-        set box [$blockage getBBox]
+        set density [$blockage getMaxDensity]
+        if {![$blockage isSoft] && ($density == 0 || $density >= 100)} {
+            lappend boxes [$blockage getBBox]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach box $boxes {
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} continue
             lassign [$inst getLocation] x y

@@ -34,7 +34,112 @@ proc port_registers {} {
     }
     foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
             -endpoint_path_count 16 -unique_paths_to_endpoint] {
-        lappend found [get_full_name [get_property $path_end startpoint]]
+        set start [get_property $path_end startpoint]
+        if {![$start is_top_level_port]} {
+            lappend found [get_full_name [get_cells -of_objects $start]]/CLK
+        }
     }
     return [lsort -unique $found]
+}
+
+# outputs of core tree buffers ahead of any clock gate, with their slow arrival in ns
+proc clock_taps {} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set taps {}
+    set nets [list [[$block findBTerm core_clk] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            set driven [$output getNet]
+            if {$driven eq "NULL"} continue
+            lappend nets $driven
+            set pin [sta::find_pin "[$inst getName]/X"]
+            set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
+            lassign [$output getAvgXY] found tap_x tap_y
+            lappend taps [list $driven [expr {1e9 * $arrival}] $tap_x $tap_y]
+        }
+    }
+    return $taps
+}
+
+# the tap with room for a load whose arrival comes nearest the target, with 20 ps per 100 um of
+# wire as a tie break
+proc best_tap {taps x y target} {
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        if {[llength [$net getITerms]] > 8} continue
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $tap
+        }
+    }
+    return $best
+}
+
+# whether a clock pin sits behind a clock gate
+proc gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        if {[string match {sg13g2_*lgcp_*} [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Put a buffer in front of each port register more than the window ahead of the mean of its
+# clock's port registers, and move each ungated core register more than the window behind it onto
+# the tap nearest that mean. Scan chains end on ungated registers anywhere in the core, and a bank
+# register that ended one came 0.40 ns late. Returns the number of registers changed.
+proc align_port_registers {taps window delay_buffer} {
+    set times [clock_arrivals 0]
+    set port_pins [port_registers]
+    set early {}
+    set late {}
+    foreach clock {core_clk axi_clk} {
+        set arrivals [dict get $times $clock slow]
+        set average [mean [lmap name $port_pins {
+            if {![dict exists $arrivals $name]} continue
+            dict get $arrivals $name
+        }]]
+        foreach name $port_pins {
+            if {![dict exists $arrivals $name]} continue
+            set arrival [dict get $arrivals $name]
+            if {$arrival < $average - $window} {
+                lappend early [sta::find_pin $name]
+            } elseif {$clock eq "core_clk" && $arrival > $average + $window} {
+                lappend late $name $average
+            }
+        }
+    }
+    foreach pin $early {
+        insert_buffer -load_pins [list $pin] -buffer_cell $delay_buffer -buffer_name port_clock_delay
+    }
+    set moved 0
+    foreach {name average} $late {
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm eq "NULL" || $iterm eq "" || [gated $iterm]} continue
+        lassign [$iterm getAvgXY] found x y
+        set best [best_tap $taps $x $y $average]
+        if {$best eq "" || [lindex $best 0] eq [$iterm getNet]} continue
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        incr moved
+    }
+    puts "clock tree: [llength $early] port registers delayed and $moved moved to an earlier tap, of [expr {[llength $late] / 2}] late, by more than $window ns"
+    return [expr {[llength $early] + $moved}]
 }

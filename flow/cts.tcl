@@ -7,7 +7,7 @@ read_db $results/3_place.odb
 set ::scan_controls_free 1
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the core clock for now. The tree builder would delay them to the
@@ -141,27 +141,9 @@ detailed_placement -max_displacement {600 200}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# taps for the SRAMs: outputs of core tree buffers ahead of any clock gate, with room for a load
+# taps for the SRAMs: outputs of core tree buffers ahead of any clock gate
 set core_mean [mean [dict values [dict get [clock_arrivals 0] core_clk slow]]]
-sta::worst_slack_cmd max
-set taps {}
-set nets [list [[$block findBTerm core_clk] getNet]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm X]
-        set driven [$output getNet]
-        if {$driven eq "NULL"} continue
-        lappend nets $driven
-        set pin [sta::find_pin "[$inst getName]/X"]
-        set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
-        lassign [$output getAvgXY] found tap_x tap_y
-        lappend taps [list $driven [expr {1e9 * $arrival}] $tap_x $tap_y]
-    }
-}
+set taps [clock_taps]
 
 # Hang each SRAM's two clock pins on a buffer in front of them, fed from the tap whose arrival
 # comes nearest the target, a little over a buffer's delay ahead of it, with 20 ps per 100 um of
@@ -169,21 +151,6 @@ while {[llength $nets]} {
 # and leaves its read data more of the cycle, and only the inputs' setup pays for it. The banks'
 # inputs have no setup to spare, since their update is written back in the cycle it is read, so
 # they are clocked with their registers.
-proc best_tap {x y target} {
-    set best ""
-    set best_cost 1e9
-    foreach tap $::taps {
-        lassign $tap net arrival tap_x tap_y
-        if {[llength [$net getITerms]] > 8} continue
-        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $tap
-        }
-    }
-    return $best
-}
 proc lead_of {inst} {
     foreach {pattern lead} $::sram_clock_lead {
         if {[string match $pattern [$inst getName]]} {
@@ -200,7 +167,7 @@ foreach {inst pins} $sram_clock_pins {
     set x [expr {($x_a + $x_b) / 2}]
     set box [$inst getBBox]
     set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [ord::microns_to_dbu 15] : [$box yMin] - [ord::microns_to_dbu 15]}]
-    set best [best_tap $x $y $target]
+    set best [best_tap $taps $x $y $target]
     set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
     set net [odb::dbNet_create $block sram_clock_$name]
@@ -305,28 +272,11 @@ puts [format "clock tree: %d root delay buffers on axi_clk, difference %+.3f ns 
     [llength $chain] [dict get $difference slow] [dict get $difference fast]]
 detailed_placement -max_displacement {600 200}
 
-# Delay the port registers that the tree clocks early. Port budgets count from the mean arrival of
-# the clock, so every port register must stay near it, and the gated subtrees pull the mean above
-# the registers on the plain tree. Each round puts one more buffer in front of each early clock pin.
-set port_pins [port_registers]
+# Bring the port registers within the port window of their own mean arrival, since the port
+# budgets count from that mean.
 for {set round 1} {$round <= 4} {incr round} {
-    set times [clock_arrivals 0]
-    set early {}
-    foreach clock {core_clk axi_clk} {
-        set arrivals [dict get $times $clock slow]
-        set average [mean [dict values $arrivals]]
-        foreach name $port_pins {
-            if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $average - $port_window} {
-                lappend early [sta::find_pin $name]
-            }
-        }
-    }
-    puts "clock tree: round $round, [llength $early] port registers more than $port_window ns ahead of the mean"
-    if {![llength $early]} {
+    if {![align_port_registers $taps $port_window $port_delay_buffer]} {
         break
-    }
-    foreach pin $early {
-        insert_buffer -load_pins [list $pin] -buffer_cell $port_delay_buffer -buffer_name port_clock_delay
     }
     estimate_parasitics -placement
 }

@@ -12,3 +12,5 @@ read_sdc $func_sdc
 set stage 6_final
 source flow/report_clocks.tcl
 source flow/report_timing.tcl
+source flow/sram_outputs.tcl
+source flow/eco_room.tcl

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $threads
-read_db $results/5_3_repair.odb
+read_db $results/5_4_repair.odb
 
 # fill the rows with plain fill cells, which have nothing but the rails
 filler_placement $fill_cells

@@ -32,11 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for 53% utilization (cells and macros over the core) once scan, tree and repair
-# are in. With one butterfly the netlist has 13 SRAMs, 11 * 150,650 + 2 * 96,266 = 1.850 mm2, and
-# synthesis gave 0.593 mm2 of cells, so 0.593 * 1.13 (scan) * 1.20 (tree and repair) = 0.805 mm2.
-# The core is then (1.850 + 0.805) / 0.53 = 5.01 mm2, or 2,741 x 1,826 um at 1.5 to 1, and the die
-# adds 16.8 um at each side and 11.34 um at top and bottom. Three macro columns take
-# 685.5 + 702.8 + 685.5 + 2 * 120 = 2,314 um from the east edge, which leaves a west band of 432 um.
+# are in. With one butterfly the netlist has 13 SRAMs, 11 * 150,650 + 2 * 96,266 = 1.850 mm2.
+# The allowances are measured on the first routed run: scan replacement adds 5,737 * 16.33 um2 =
+# 0.094 mm2 to the 0.608 mm2 of synthesized cells (x 1.154), and the tree, repair and hold cells
+# took the routed cells to 0.888 mm2 (a further x 1.265). The core is then (1.850 + 0.888) / 0.53
+# = 5.165 mm2, or 2,784 x 1,856 um at 1.5 to 1, and the die adds 16.8 um at each side and
+# 11.34 um at top and bottom, 5.29 mm2. Three macro columns take 685.5 + 702.8 + 685.5 + 2 * 120 =
+# 2,314 um from the east edge, which leaves a west band of 470 um.
 # The gaps between columns are 120 um, because all vertical traffic between the banks and the
 # middle band passes through them, and at 64 um global routing sent bank nets around by the west band.
 # That band must hold the 144 north pins at 2 um (288 um plus margins) and the port logic, so the
@@ -44,7 +46,7 @@ foreach inst [$block getInsts] {
 # 4 * 219.8 + 2 * 137.0 + 2 * 140 + 260 + 4 * 10 = 1,733 um high, inside the core. The bank and
 # tone-history channels are 140 um, since a bank's update logic meets 64 SRAM pins on each side. The middle
 # of column C and the strips behind the banks in column B take no cells, which leaves about
-# 2.3 mm2 for the 0.8 mm2 of cells.
+# 2.4 mm2 for the 0.9 mm2 of cells.
 # Each run derives these from its netlist.
 set planned_cell_area [expr {$cell_area * (1.0 + $scan_allowance) * (1.0 + $repair_allowance)}]
 set core_area [expr {($macro_area + $planned_cell_area) / $target_utilization}]

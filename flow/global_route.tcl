@@ -7,7 +7,7 @@ set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use
 
 # Route on Metal1 to Metal5 only. Metal2 and Metal3 lose most capacity to cell pins and vias, and
 # a light Metal4 and Metal5 adjustment keeps the long nets across the macros up there.
@@ -31,7 +31,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 estimate_parasitics -global_routing
 puts [format "global route: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 source flow/blockages.tcl
 move_out_of_blockages
 repair_timing -setup -sequence $setup_moves -setup_margin 0.0 -repair_tns 100 -verbose

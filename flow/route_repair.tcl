@@ -2,14 +2,19 @@
 source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $threads
-read_db $results/5_route.odb
+
+# Each round repairs the routes of the last, with their own extraction. The second round mends
+# what the estimates of the first round's new nets missed (four slew pins, 1.24 ns at most).
+set source_stage $::env(SOURCE_STAGE)
+set stage $::env(STAGE)
+read_db $results/$source_stage.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use $layout_dont_use
 foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_route_$corner.spef
+    read_spef -corner $corner $results/${source_stage}_$corner.spef
 }
 puts [format "route repair: before, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
@@ -40,7 +45,56 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
+# Bring the port registers back within the port window on the extracted clock wires, once the
+# global router follows the changes. The tree stage judges them on estimates, and two scan-chain
+# ends moved 0.2 ns from there on the routes.
+source flow/clock_arrivals.tcl
+align_port_registers [clock_taps] $port_window $port_delay_buffer
+
+# repair slew and capacitance on the extracted wires
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
+# Strengthen the driver of every net that the extracted routes still hold over a slew or
+# capacitance limit. repair_design judges its own fixes on Steiner estimates, which left a buf_1 driving 300 um to
+# an SRAM data pin at 0.62 ns against the pin's 0.595 ns, and an o21ai_1 at 1.25 ns on 193 um.
+# A buffer driver becomes buf_4, and any other driver gets a buf_4 beside it for all its loads.
+set strong_buffer sg13g2_buf_4
+set slew_report $reports/${stage}_slew_violators.txt
+report_check_types -max_slew -max_capacitance -violators > $slew_report
+set handle [open $slew_report]
+set strengthened [dict create]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "route repair: no pin $name in the slew report"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $strengthened [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    dict set strengthened [$net getName] 1
+    set driver_inst [$driver getInst]
+    if {[string match {sg13g2_buf_[12]} [[$driver_inst getMaster] getName]]} {
+        $driver_inst swapMaster [[ord::get_db] findMaster $strong_buffer]
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    lassign [$driver getAvgXY] found x y
+    set net_args [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
+    insert_buffer {*}$net_args -load_pins $loads -buffer_cell $strong_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_[dict size $strengthened] -net_name slew_net_[dict size $strengthened]
+}
+close $handle
+puts "route repair: [dict size $strengthened] nets over a slew limit on the extracted routes strengthened"
+
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 
@@ -48,8 +102,27 @@ repair_timing -hold -hold_margin $route_hold_margin -verbose
 # a buf_1 driving 366 fF and a bank's B_ADDR[7] at 3.1 ns of slew. The new nets have no extracted
 # wires, and without estimates for them repair_design found 134 slew misses and mended none.
 estimate_parasitics -placement
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -hold -hold_margin $route_hold_margin -verbose
+
+# count hold buffers by what they drive
+set hold_buffers 0
+set shared_sram 0
+set wide 0
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    incr hold_buffers
+    set loads 0
+    set macro_loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        incr macro_loads [[[$iterm getInst] getMaster] isBlock]
+    }
+    incr shared_sram [expr {$macro_loads > 0 && $loads > $macro_loads}]
+    incr wide [expr {$loads > 4}]
+}
+puts "route repair: $hold_buffers hold buffers, $shared_sram driving an SRAM pin with other loads, $wide driving more than 4 loads"
 
 # Legalize the new and resized cells only. Every other cell is locked meanwhile, so that its
 # wires stay valid.
@@ -98,14 +171,14 @@ foreach net [$block getNets] {
     }
 }
 puts "route repair: [dict size $changed] cells added or resized, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_repair_congestion.rpt
-set route_args [list -output_drc $reports/5_3_repair_drc.rpt -drc_report_iter_step 5 -verbose 1]
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # repair antennas
 source flow/antennas.tcl
 repair_routed_antennas $route_args $route_antenna_rounds
-check_antennas -report_file $reports/5_3_repair_antennas.txt
+check_antennas -report_file $reports/${stage}_antennas.txt
 report_design_area
 
-write_db $results/5_3_repair.odb
+write_db $results/$stage.odb

@@ -100,9 +100,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     }
 }
 
-# Start and end every chain on a flop that its clock port reaches without a clock gate. Chain ends
-# are port registers, and a gated branch of the tree can arrive too late after the clock's mean
-# for the port budgets. A synchronizer's stages stay where they are.
+# Start and end every chain on the flop nearest its own scan port that the clock port reaches
+# without a clock gate. Chain ends are port registers: a gated branch of the tree can arrive too
+# late after the clock's mean for the port budgets, and a chain that ended on bank 3 in the north-east
+# left 2 mm of wire to scan_out[6] and no slack in its budget. A synchronizer's stages stay together.
 proc movable {members index} {
     set inst [lindex $members $index]
     if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} {
@@ -113,24 +114,31 @@ proc movable {members index} {
     }
     return [expr {$index == 0 || ![string match $::first_stage_pattern [[lindex $members [expr {$index - 1}]] getName]]}]
 }
-foreach members $chains chain [lsearch -all $chains *] {
-    if {![movable $members 0]} {
-        for {set index 1} {$index < [llength $members]} {incr index} {
-            if {[movable $members $index]} {
-                set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
-                break
-            }
+proc nearest_movable {members port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        if {![movable $members $index]} continue
+        lassign [[lindex $members $index] getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
         }
     }
-    set last [expr {[llength $members] - 1}]
-    if {![movable $members $last]} {
-        for {set index [expr {$last - 1}]} {$index > 0} {incr index -1} {
-            if {[movable $members $index]} {
-                lappend members [lindex $members $index]
-                set members [lreplace $members $index $index]
-                break
-            }
-        }
+    return $best
+}
+foreach members $chains chain [lsearch -all $chains *] {
+    set index [nearest_movable $members "scan_in\[$chain\]"]
+    if {$index > 0} {
+        set members [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
+    }
+    set index [nearest_movable [lrange $members 1 end] "scan_out\[$chain\]"]
+    if {$index >= 0 && $index + 1 < [llength $members] - 1} {
+        incr index
+        lappend members [lindex $members $index]
+        set members [lreplace $members $index $index]
     }
     lset chains $chain $members
 }

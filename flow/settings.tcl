@@ -9,8 +9,10 @@ set cell_lef $kit_cells/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set slow_libs [list $kit_cells/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $kit_cells/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs [list $kit_cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $sram_masters {
     lappend slow_libs $kit_srams/lib/${master}_slow_1p08V_125C.lib
+    lappend typ_libs $kit_srams/lib/${master}_typ_1p20V_25C.lib
     lappend fast_libs $kit_srams/lib/${master}_fast_1p32V_m55C.lib
 }
 
@@ -24,14 +26,18 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set clock_period_ps 8510.6
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 set scan_flop sg13g2_sdfrbp_1
+
+# Once scan is in, sizing may choose within the scan-flop family. A captured-sample flop
+# (sdfrbp_1) left to drive 400 um of wire reached 1.83 ns of slew at the slow corner.
+set layout_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_sdf*]
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set target_utilization 0.53
 set aspect_ratio 1.5
-set scan_allowance 0.13
-set repair_allowance 0.20
+set scan_allowance 0.154
+set repair_allowance 0.265
 set core_margin_x 16.80
 set core_margin_y 11.34
 set least_west_band 400.0
@@ -62,6 +68,11 @@ set macro_strap_pitch 20.0
 
 # placement
 set place_density 0.60
+set max_wire_length 400
+set sram_output_buffer sg13g2_buf_2
+set sram_output_reach 100
+set detour_buffer sg13g2_buf_4
+set detour_least 100
 set sample_inset 20.0
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05}
 
@@ -89,7 +100,7 @@ set setup_margin 0.10
 set hold_margin 0.05
 
 # routing
-set route_hold_margin 0.12
+set route_hold_margin 0.07
 set route_slew_margin 20
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
@@ -100,4 +111,4 @@ set route_antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set extraction_rules $platform_dir/rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}

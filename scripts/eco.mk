@@ -52,13 +52,8 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reports/6_final_eco_func.txt $(EC
 $(ECO_RESULTS)/$(DESIGN)_%.lib: $(ECO_RESULTS)/6_final_%.spef eco/abstract.tcl flow/abstract.tcl
 	CORNER=$* $(ECO_ENV) $(ECO_TIMED) $(OPENROAD) eco/abstract.tcl > $(ECO_RESULTS)/logs/6_5_abstract_$*.log 2>&1 || (tail -20 $(ECO_RESULTS)/logs/6_5_abstract_$*.log; exit 1)
 
-# Hand the constraints off in one file each, the base's followed by the ECO's own lines, since
-# the ECO files source the base's by a path in the repository.
-$(ECO_RESULTS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc eco/$(DESIGN)_eco_%.sdc
-	(cat constraints/$(DESIGN)_$*.sdc; grep -v '^source constraints/' eco/$(DESIGN)_eco_$*.sdc) > $@
-
-eco-views: eco $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/$(DESIGN).lef $(ECO_RESULTS)/$(DESIGN)_slow.lib $(ECO_RESULTS)/$(DESIGN)_fast.lib \
-	$(ECO_RESULTS)/$(DESIGN)_func.sdc $(ECO_RESULTS)/$(DESIGN)_shift.sdc
+eco-views: eco $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/$(DESIGN).lef $(ECO_RESULTS)/6_final_typ.spef \
+	$(ECO_RESULTS)/$(DESIGN)_slow.lib $(ECO_RESULTS)/$(DESIGN)_typ.lib $(ECO_RESULTS)/$(DESIGN)_fast.lib
 
 # cells added, moved and resized against the routed base, and the frozen ones
 eco-check: $(ECO_RESULTS)/6_final.odb scripts/eco_check.py
