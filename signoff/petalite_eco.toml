@@ -13,10 +13,13 @@ odb = "build/petalite_eco/6_final.odb"
 gds = "build/petalite_eco/6_final.gds"
 
 # The ECO works on the routed base database and may only size cells and add buffers and
-# delay cells. New cells are legalized with every base cell locked, so no base cell moves.
+# delay cells. New cells are legalized with every other base cell locked, but a cell that setup
+# repair sizes up is legalized too and can shift by a site. The specification lets the ECO add or
+# move 3% of the cells, with the tree, flops and SRAMs in place, so placement is not kept here and
+# the own ECO check (scripts/eco_check.py) holds those bounds.
 [frozen]
 start = "build/petalite/$base_stage.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "hold uncertainty and core transition limit raised by the production lot after the netlist freeze"
 
 # The production lot's hold uncertainty. The 0.8 ns transition limit is the ECO constraints'
