@@ -249,19 +249,21 @@ foreach first $macros {
 }
 result macro_overlap [expr {[llength $overlaps] == 0}] [expr {[llength $overlaps] ? [join $overlaps ", "] : "no macros overlap"}]
 
-# scan flops only
+# Count scan flops of every drive strength, since sizing may choose within the family once scan
+# is in.
+set scan_family [regsub {_\d+$} $scan_flop {_*}]
 set plain {}
 set scan_count 0
 dict for {master count} $masters {
     if {[string match {sg13g2_df*} $master]} {
         lappend plain "$count $master"
     }
-    if {$master eq $scan_flop} {
-        set scan_count $count
+    if {[string match $scan_family $master]} {
+        incr scan_count $count
     }
 }
 result scan_flops [expr {[llength $plain] == 0 && $scan_count > 0}] \
-    [expr {[llength $plain] ? "plain flops left: [join $plain {, }]" : "$scan_count $scan_flop, no plain flop"}]
+    [expr {[llength $plain] ? "plain flops left: [join $plain {, }]" : "$scan_count $scan_family, no plain flop"}]
 
 # follow a net through buffers to the pins that it reaches
 proc reached {net pin} {
@@ -374,7 +376,7 @@ result chains [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [jo
 # scan enable reaches every scan flop
 set enabled 0
 foreach iterm [reached [$block findNet scan_en] SCE] {
-    if {[[[$iterm getInst] getMaster] getName] eq $scan_flop} {
+    if {[string match $scan_family [[[$iterm getInst] getMaster] getName]]} {
         incr enabled
     }
 }
