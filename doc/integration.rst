@@ -580,8 +580,8 @@ characterizes its SRAMs for the fast corner at -55 C, and the fast views use tho
 they are. The Liberty models cover only the ``func`` mode. Time the ``shift`` mode with the
 netlist, the SPEF and the ``shift`` constraints.
 
-The block's own constraints set port delays against a register's clock pin, through a sign-off
-helper that is not delivered. The standalone SDC of each mode and corner holds the same
+The block's own constraints set port delays against a register's clock pin, through SDC
+procedures of the sign-off installation that are not delivered. The standalone SDC of each mode and corner holds the same
 constraints with those delays turned into plain numbers against the clock at the block's pins,
 as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
 case analysis and exceptions are as in the source. Use the file of the corner that you time.

@@ -669,9 +669,14 @@ Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the block's registers of
-their clock, so the tree's insertion delay cancels. The tree keeps every port
-register within 2% of the period or 300 ps, whichever is larger, of that mean,
-and it has no early branch for port registers. The sample stream is the tightest
+their clock, so the tree's insertion delay cancels. Every port register must
+stay within 2% of the period or 300 ps, whichever is larger, of the mean of the
+port registers, and no port register hangs on an early branch. The tree stage
+and each repair round after routing delay a port register that arrives more
+than 0.20 ns early and move an ungated one that arrives more than 0.20 ns late
+onto an earlier tree buffer, and the own clock-insertion check fails outside
+the window. The scan ports count as ports, so each chain starts and ends on the
+ungated flip-flop nearest its own scan pin. The sample stream is the tightest
 port. The front end takes 65% of the period, which leaves::
 
     8.51 ns x 0.35 - 0.255 ns setup uncertainty = 2.72 ns inside the block
@@ -692,16 +697,17 @@ flip-flops, so no chain crosses a clock domain and no lockup latch is needed.
 Every clock gate takes ``scan_en`` on its test enable, and ``test_mode``
 bypasses both reset synchronizers so that the tester drives the resets
 directly. No chain ends on a synchronizer's first stage, so that a first
-stage never drives the long route to a scan-out pin. The chain lengths are set
+stage never drives the long route to a scan-out pin. Each chain starts and
+ends on the flip-flop nearest its scan pins that no clock gate drives. The chain lengths are set
 by the first scan insertion.
 
 
 Floorplan
 =========
 
-The outline is derived from the macro area and the cell area of the first
-synthesis with one butterfly. ``flow/floorplan.tcl`` repeats the same steps on
-every netlist.
+The outline is derived from the macro area and the cell area of synthesis with
+one butterfly, grown by the allowances measured on the first routed build.
+``flow/floorplan.tcl`` repeats the same steps on every netlist.
 
 .. list-table::
    :header-rows: 1
@@ -719,31 +725,43 @@ every netlist.
    * - Macros, A_m
      -
      - 1.850 mm2
+   * - Synthesized cells
+     - after ``remove_buffers``
+     - 0.608 mm2
+   * - Scan allowance
+     - 5,737 flops x 16.33 um2 (``sdfrbp_1`` over ``dfrbp_1``), 0.094 mm2
+     - x 1.154
+   * - Tree, repair and hold allowance
+     - 0.888 mm2 routed over 0.702 mm2 after scan, first routed build
+     - x 1.265
    * - Cells, A_c
-     - 0.593 mm2 synthesized, x 1.13 for scan, x 1.20 for tree and repair
-     - 0.805 mm2
+     - 0.608 x 1.154 x 1.265
+     - 0.888 mm2
    * - Core, A = (A_m + A_c) / 0.53
      - 53% utilization, cells and macros over the core
-     - 5.01 mm2
+     - 5.165 mm2
    * - Width, W = sqrt(1.5 x A)
      - 1.5:1 rectangle, snapped to sites
-     - 2,741 um
+     - 2,783.52 um
    * - Height, H = W / 1.5
      - snapped to rows
-     - 1,826 um
+     - 1,855.98 um
 
-The die adds 16.8 um at each side and 11.34 um at top and bottom. The
-floorplan run on a later netlist (``make flow-ci``, recorded in
-``runs/2026-12-25-floorplan.rst``) gave a core of 2,743.68 x 1,829.52 um and a
-die of 2,777.28 x 1,852.20 um at 53.0% planned utilization, and placement
-reached 52.0%.
+The die adds 16.8 um at each side and 11.34 um at top and bottom, which gives
+2,817.12 x 1,878.66 um, or 5.292 mm2 against the specification's 5.3 mm2. The
+first routed build, whose allowances were guessed (x 1.13 and x 1.20), reached
+54.3%. The allowances above come from it, and the build of
+``runs/2026-12-25-closure.rst`` reached 53.5% with 0.913 mm2 of cells. The
+own outline check holds the layout to 53% within 1 point.
 
 The SRAM pins all lie on one long edge, so every macro is placed R0 or MX with
 its pins facing the channel where its logic sits. Metal1 to Metal4 are blocked
-over the macros, so the channels and the gaps between macro columns carry all
-routing below Metal5. Every macro has a 10 um keep-out, and placement density
-in the 40 um in front of its pins is capped at 45%, to leave room for hold and
-transition fixes.
+over the macros and Metal5 runs horizontally, so no signal crosses a macro from
+south to north. A net whose driver and loads lie on both sides of a macro is
+split by a buffer at the macro's side before repair, so that its estimate
+follows the route round the macro. Every macro has a 10 um keep-out, and
+placement density in the 40 um in front of its pins is capped at 45%, to leave
+room for hold and transition fixes.
 
 .. list-table::
    :header-rows: 1
@@ -753,33 +771,34 @@ transition fixes.
      - x (um)
      - Contents
    * - West band
-     - 0 to 541.9
+     - 0 to 469.7
      - Ingress at mid-height by the west pins, with the trackers. Detector,
        registers, AXI slave and report queue in the north-west corner under
        the north pins. Test pins on the south edge below them.
    * - Column A
-     - 541.9 to 1,227.4
-     - Tone history 0 (MX, flush south) and 1 (R0) facing one 100 um channel.
+     - 469.7 to 1,155.2
+     - Tone history 0 (MX, flush south) and 1 (R0) facing one 140 um channel.
        Tone history 2 (R0, flush north) facing down.
    * - Column B
-     - 1,291.4 to 1,994.2
+     - 1,275.2 to 1,978.0
      - Bank 0 at the south and bank 2 at the north, each macro pair facing
-       its own 100 um channel with its update logic. Both transform macros at
+       its own 140 um channel with its update logic. Both transform macros at
        mid-height, MX below and R0 above, facing each other across the 260 um
        butterfly channel, which holds the butterfly and the search.
    * - Column C
-     - 2,058.2 to 2,743.7
+     - 2,098.0 to 2,783.5
      - Bank 1 at the south and bank 3 at the north, flush east.
 
-The x figures are those of the floorplan run, counted from the core's west
-edge. Column C is as wide as a bank macro and column B as wide as a transform
-macro, with 64 um between columns for vertical routes. The three columns take
-685.49 + 702.83 + 685.49 + 2 x 64 = 2,201.8 um from the east edge, and the west
-band takes the rest. The core is widened only if the west band would fall
-below 400 um, which still holds the 144 north pins at a 2 um pitch. Column B
-stacks 4 x 219.77 + 2 x 136.97 + 2 x 100 + 260 + 4 x 10 = 1,653 um, well inside
-the core height. With ``BUTTERFLIES = 2`` the second pair of transform macros
-goes to column C, which then takes the transform width.
+The x figures are counted from the core's west edge. Column C is as wide as a
+bank macro and column B as wide as a transform macro, with 120 um between
+columns, since every vertical route between the banks and the butterfly
+channel passes through the gaps. The three columns take 685.49 + 702.83 +
+685.49 + 2 x 120 = 2,313.8 um from the east edge, and the west band takes the
+rest. The core is widened only if the west band would fall below 400 um, which
+still holds the 144 north pins at a 2 um pitch. Column B stacks 4 x 219.77 + 2
+x 136.97 + 2 x 140 + 260 + 4 x 10 = 1,733 um, inside the core height. With
+``BUTTERFLIES = 2`` the second pair of transform macros goes to column C,
+which then takes the transform width.
 
 All 144 north pins sit on the north edge of the west band, about 500 um long,
 because the macro columns reach the north edge. The 49 west pins sit at

@@ -209,3 +209,39 @@ routing estimates.
      - 0
      - 887,889
      - 54%
+   * - 2026-12-25-closure, 250 um wire limit (4 threads)
+     - 3_place
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - failed, 3 repeaters on column C's banks
+   * - 2026-12-25-closure, 400 um wire limit (4 threads to 5_1_grt)
+     - 5_1_grt
+     - -0.111
+     - -0.201
+     - -0.030 / -0.078
+     - 0
+     - not run
+     - 902,847
+     - 53%
+   * - 2026-12-25-closure, first repair round
+     - 6_final (extracted)
+     - +0.020
+     - 0.000
+     - +0.202 / +0.019
+     - 0
+     - 0
+     - 911,750
+     - 53.5%
+   * - 2026-12-25-closure, strengthening round
+     - 6_final (extracted)
+     - +0.013
+     - 0.000
+     - +0.213 / +0.066
+     - 0
+     - 0
+     - 912,854
+     - 53.5%
