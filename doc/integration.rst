@@ -3,12 +3,16 @@ Petalite-NPD integration
 ========================
 
 Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port SRAM macros and
-39,821 cells from synthesis in a die of 2,784.96 x 1,855.98 um. The core is inset by 16.80 um at
+39,821 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
 Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Figures in this guide
-come from the routed base revision, as signed off in the run record of 25 December 2026 (Sign-off
-from a clean build, rebuilt from 5_route) and loaded from its views in the run record of the same
-day (Hand-off views).
+come from the routed base revision built in the run record of 25 December 2026 (Sign-off of both
+revisions from a clean checkout), which also loaded its views.
+
+Neither revision is signed off yet. In that run both ended in SIGNOFF FAIL. The base has 3 SRAM
+input pins over their own slew limit and 2 register clock pins over the clock slew limit of the
+typical corner, and the ECO revision has the same 2 clock pins over. These misses are recorded as
+pending items of the sign-off.
 
 
 Outline and pins
@@ -36,210 +40,210 @@ corner (y on the west edge, x on the north and south edges).
      - 32
      - in
      - Metal3
-     - 855.12 to 1000.44
+     - 866.04 to 1010.52
      - 0.72 x 0.20
    * - west
      - ``s_sample_tready``
      - 1
      - out
      - Metal3
-     - 879.48
+     - 890.40
      - 0.72 x 0.20
    * - west
      - ``s_sample_tuser[12:0]``
      - 13
      - in
      - Metal3
-     - 880.32 to 890.40
+     - 891.24 to 901.32
      - 0.72 x 0.20
    * - west
      - ``s_sample_tvalid``
      - 1
      - in
      - Metal3
-     - 891.24
-     - 0.72 x 0.20
-   * - west
-     - ``core_rst_n``
-     - 1
-     - in
-     - Metal3
-     - 992.04
+     - 902.16
      - 0.72 x 0.20
    * - west
      - ``core_clk``
      - 1
      - in
      - Metal3
-     - 1001.28
+     - 1011.36
+     - 0.72 x 0.20
+   * - west
+     - ``core_rst_n``
+     - 1
+     - in
+     - Metal3
+     - 1012.20
      - 0.72 x 0.20
    * - north
      - ``s_axi_rdata[31:0]``
      - 32
      - out
      - Metal2
-     - 37.44 to 431.04
+     - 187.20 to 453.12
      - 0.20 x 0.72
    * - north
      - ``s_axi_wdata[31:0]``
      - 32
      - in
      - Metal2
-     - 137.28 to 426.24
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_wready``
-     - 1
-     - out
-     - Metal2
-     - 173.76
-     - 0.20 x 0.72
-   * - north
-     - ``axi_rst_n``
-     - 1
-     - in
-     - Metal2
-     - 174.72
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_wvalid``
-     - 1
-     - in
-     - Metal2
-     - 175.68
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_awvalid``
-     - 1
-     - in
-     - Metal2
-     - 181.44
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_awready``
-     - 1
-     - out
-     - Metal2
-     - 182.40
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_bready``
-     - 1
-     - in
-     - Metal2
-     - 192.00
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_rready``
-     - 1
-     - in
-     - Metal2
-     - 192.96
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_arvalid``
-     - 1
-     - in
-     - Metal2
-     - 202.56
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_bvalid``
-     - 1
-     - out
-     - Metal2
-     - 210.24
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_arready``
-     - 1
-     - out
-     - Metal2
-     - 216.00
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_araddr[11:0]``
-     - 12
-     - in
-     - Metal2
-     - 216.96 to 287.04
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_awaddr[11:0]``
-     - 12
-     - in
-     - Metal2
-     - 217.92 to 286.08
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_rvalid``
-     - 1
-     - out
-     - Metal2
-     - 233.28
-     - 0.20 x 0.72
-   * - north
-     - ``occasion_strobe``
-     - 1
-     - in
-     - Metal2
-     - 255.36
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_bresp[1:0]``
-     - 2
-     - out
-     - Metal2
-     - 291.84 to 325.44
+     - 199.68 to 463.68
      - 0.20 x 0.72
    * - north
      - ``s_axi_wstrb[3:0]``
      - 4
      - in
      - Metal2
-     - 296.64 to 336.00
+     - 278.40 to 408.96
      - 0.20 x 0.72
    * - north
-     - ``s_axi_rresp[1:0]``
+     - ``axi_rst_n``
+     - 1
+     - in
+     - Metal2
+     - 290.88
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awaddr[11:0]``
+     - 12
+     - in
+     - Metal2
+     - 318.72 to 360.96
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_araddr[11:0]``
+     - 12
+     - in
+     - Metal2
+     - 319.68 to 361.92
+     - 0.20 x 0.72
+   * - north
+     - ``occasion_strobe``
+     - 1
+     - in
+     - Metal2
+     - 334.08
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bresp[1:0]``
      - 2
      - out
      - Metal2
-     - 360.00 to 388.80
+     - 354.24 to 412.80
      - 0.20 x 0.72
    * - north
-     - ``irq``
+     - ``s_axi_awvalid``
+     - 1
+     - in
+     - Metal2
+     - 364.80
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awready``
      - 1
      - out
      - Metal2
      - 368.64
      - 0.20 x 0.72
    * - north
+     - ``s_axi_wvalid``
+     - 1
+     - in
+     - Metal2
+     - 375.36
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_arvalid``
+     - 1
+     - in
+     - Metal2
+     - 378.24
+     - 0.20 x 0.72
+   * - north
+     - ``irq``
+     - 1
+     - out
+     - Metal2
+     - 379.20
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wready``
+     - 1
+     - out
+     - Metal2
+     - 387.84
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rready``
+     - 1
+     - in
+     - Metal2
+     - 393.60
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bready``
+     - 1
+     - in
+     - Metal2
+     - 394.56
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_arready``
+     - 1
+     - out
+     - Metal2
+     - 395.52
+     - 0.20 x 0.72
+   * - north
      - ``axi_clk``
      - 1
      - in
      - Metal2
-     - 381.12
+     - 396.48
      - 0.20 x 0.72
    * - north
      - ``m_report_tdata[31:0]``
      - 32
      - out
      - Metal2
-     - 384.00 to 432.96
+     - 405.12 to 465.60
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rresp[1:0]``
+     - 2
+     - out
+     - Metal2
+     - 409.92 to 411.84
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bvalid``
+     - 1
+     - out
+     - Metal2
+     - 417.60
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rvalid``
+     - 1
+     - out
+     - Metal2
+     - 419.52
      - 0.20 x 0.72
    * - north
      - ``m_report_tready``
      - 1
      - in
      - Metal2
-     - 416.64
+     - 425.28
      - 0.20 x 0.72
    * - north
      - ``m_report_tvalid``
      - 1
      - out
      - Metal2
-     - 433.92
+     - 456.00
      - 0.20 x 0.72
    * - south
      - ``scan_en``
@@ -256,18 +260,18 @@ corner (y on the west edge, x on the north and south edges).
      - 38.40 to 45.12
      - 0.20 x 0.72
    * - south
-     - ``test_mode``
-     - 1
-     - in
-     - Metal2
-     - 176.64
-     - 0.20 x 0.72
-   * - south
      - ``scan_out[7:0]``
      - 8
      - out
      - Metal2
-     - 308.16 to 421.44
+     - 276.48 to 448.32
+     - 0.20 x 0.72
+   * - south
+     - ``test_mode``
+     - 1
+     - in
+     - Metal2
+     - 291.84
      - 0.20 x 0.72
 
 Pin placement follows the logic, so the bits of a bus are not in order along the edge and
@@ -313,14 +317,15 @@ corners:
      - Allowed skew
      - Limited by
    * - Later
-     - 0.089 ns
+     - 0.067 ns
      - Hold from ``core_clk`` to ``axi_clk``, fast corner
    * - Earlier
-     - 0.193 ns
+     - 0.162 ns
      - Hold from ``axi_clk`` to ``core_clk``, fast corner
 
-Both figures already include the 40 ps hold uncertainty of the base revision. The production
-lot's 60 ps takes another 20 ps off each.
+Both figures are the hold slack between the domains in the base revision's views, and already
+include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.051 ns
+later and 0.144 ns earlier, also at the fast corner.
 
 The chip's tree must treat each clock port as a sink with the block's own insertion delay. The
 table gives the mean arrival at the block's registers of each clock, from the port.
@@ -334,17 +339,17 @@ table gives the mean arrival at the block's registers of each clock, from the po
      - Typical
      - Fast
    * - ``core_clk``, 5,609 registers
-     - 2.713 ns
-     - 1.706 ns
-     - 1.157 ns
+     - 2.827 ns
+     - 1.776 ns
+     - 1.201 ns
    * - ``axi_clk``, 128 registers
-     - 2.745 ns
-     - 1.772 ns
-     - 1.249 ns
+     - 2.976 ns
+     - 1.924 ns
+     - 1.359 ns
 
 The tree keeps every port register within 0.300 ns (``core_clk``) or 0.340 ns (``axi_clk``) of
-its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.226 ns of
-it and those of ``axi_clk`` within 0.013 ns. Both clocks must run while either reset is asserted.
+its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.228 ns of
+it and those of ``axi_clk`` within 0.010 ns. Both clocks must run while either reset is asserted.
 
 
 Port budgets
@@ -419,16 +424,17 @@ from every output delay, the late latency for ``-max`` and the early one for ``-
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.555 / 2.869
-     - 1.606 / 1.809
-     - 1.079 / 1.232
+     - 2.651 / 3.002
+     - 1.660 / 1.890
+     - 1.120 / 1.281
    * - ``axi_clk``
-     - 2.581 / 2.904
-     - 1.661 / 1.878
-     - 1.168 / 1.329
+     - 2.800 / 3.151
+     - 1.805 / 2.041
+     - 1.270 / 1.445
 
-For example, at the slow corner ``s_sample_tvalid`` may arrive up to 5.532 + 2.869 = 8.401 ns
-after the ``core_clk`` edge at the block's pin, and no earlier than 2.555 ns after it.
+For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.5334 ns (5.5319 +
+3.0015) after the ``core_clk`` edge at the block's pin, and no earlier than 2.6513 ns after it.
+The production lot's files carry their own latencies, which differ from these by at most 4 ps.
 
 
 Resets
@@ -479,7 +485,7 @@ Supplies
 ``VDD`` and ``VSS`` are the block's horizontal TopMetal2 straps, and the block has no ring. The
 SRAM array supply is tied to ``VDD`` inside the block. The supply is 1.20 V nominal, 1.08 V at
 the slow corner and 1.32 V at the fast one. The straps are 4 um wide and run from x = 16.80 um
-to 2,768.16 um, with ``VDD`` and ``VSS`` alternating every 50.40 um. The table is written by the
+to 2,800.32 um, with ``VDD`` and ``VSS`` alternating every 50.40 um. The table is written by the
 same script as the pin table.
 
 .. list-table::
@@ -498,17 +504,17 @@ same script as the pin table.
      - TopMetal2
      - 18
      - 4.00
-     - 16.80 to 2768.16
+     - 16.80 to 2800.32
      - 86.94
      - 1800.54
      - 100.80
    * - ``VSS``
      - TopMetal2
-     - 18
+     - 19
      - 4.00
-     - 16.80 to 2768.16
+     - 16.80 to 2800.32
      - 36.54
-     - 1750.14
+     - 1850.94
      - 100.80
 
 TopMetal2 is the top layer, so the chip cannot reach the straps by vias from above. Connect each
@@ -519,7 +525,7 @@ chip wire next to a strap must keep the kit's TopMetal2 spacing, and a wire wide
 
 The block's static drop budget is 2.5% of the supply, and the block takes all of it from these
 pins inward. The chip's grid must bring the supply to the straps with its own drop on top. The
-current sign-off measures 0.147% (1.76 mV) inside the block with the workload's activity.
+sign-off run measured 0.147% (1.77 mV) inside the block with the workload's activity.
 
 
 Routing keep-outs
@@ -527,7 +533,7 @@ Routing keep-outs
 
 The block uses every layer from Metal1 to TopMetal2, so no chip wire may cross it except the
 TopMetal2 supply connections. The LEF obstructs all seven routing layers from the origin to
-x = 2,774.02 um, which is the extent of the layout. The 10.94 um strip between there and the east
+x = 2,800.88 um, which is the extent of the layout. The 16.24 um strip between there and the east
 edge is open in the LEF and empty in the layout, so a chip router may use it as it would use
 space outside the block. Keep chip cells and wires clear of the pins' tracks just outside the
 west, north and south edges, which the pin connections need.
@@ -585,8 +591,10 @@ procedures of the sign-off installation that are not delivered. The standalone S
 constraints with those delays turned into plain numbers against the clock at the block's pins,
 as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
 case analysis and exceptions are as in the source. Use the file of the corner that you time.
-Timed flat with the netlist and the SPEF, every standalone file gives the same worst slack as its
-source, and the same slack on every port path, to within 0.1 ps.
+On the earlier build of the run record of 25 December 2026 (Hand-off views), every standalone
+file, timed flat with the netlist and the SPEF, gave the same worst slack as its source and the
+same slack on every port path, to within 0.1 ps. The sign-off run of both revisions did not
+repeat that comparison.
 
 ``make views-check`` loads the views of a revision as you would: the LEF after the kit's
 technology and cell LEFs, each Liberty against the ports of the netlist, and the netlist with
@@ -601,16 +609,17 @@ the SPEF and the standalone SDC of every mode and corner. With the base views it
      - Typical
      - Fast
    * - ``func``
-     - 0.119 / 0.180
-     - 1.713 / 0.097
-     - 2.070 / 0.046
+     - 0.034 / 0.203
+     - 1.649 / 0.122
+     - 2.036 / 0.059
    * - ``shift``
-     - 15.241 / 0.180
-     - 17.132 / 0.097
-     - 18.131 / 0.046
+     - 14.600 / 0.203
+     - 16.727 / 0.122
+     - 17.927 / 0.059
 
-Sign-off extracts its own parasitics and gives 0.134 / 0.211, 1.751 / 0.120 and 2.106 / 0.064 ns
-for ``func`` at the same corners.
+Sign-off extracts its own parasitics and gives 0.138 / 0.224, 1.696 / 0.140 and 2.073 / 0.089 ns
+for ``func`` at the same corners. The ECO revision's views give 0.034 / 0.178, 1.648 / 0.099 and
+2.035 / 0.050 ns in ``func``.
 
 
 Revisions and lots
@@ -640,9 +649,9 @@ Revisions and lots
      - ``build/petalite_eco``
 
 Both revisions have a setup uncertainty of 255 ps and 5% on-chip variation on cells and nets,
-early and late, and each is signed off at its own limits. The ECO revision is built on the
+early and late, and sign-off checks each against its own limits. The ECO revision is built on the
 routed base database by sizing cells and adding buffers and delay cells. Sign-off holds it to
-the base revision's ports, pins, pin order, outline, clock tree and placement, so you can
+the base revision's ports, pins, pin order, outline, clock tree and logic, so you can
 exchange the two without changing the chip floorplan. Use every view of a lot from its own
 revision, and never time one revision's netlist with the other's SPEF or constraints. Re-time
 the chip with the Liberty, the SPEF and the standalone constraints of the revision you build.
