@@ -118,9 +118,10 @@ placement) and are not yet signed off.
      - Not a fault once the budgets count from the mean clock arrival at the
        registers, where insertion delay cancels. Port registers stay within 2%
        of the period or 300 ps of that mean, with no early branch.
-     - Port-register offsets in the clock-tree report, sign-off timing
-     - Within +0.147 ns (``core_clk``) and +0.027 ns (``axi_clk``) at the
-       slow corner. Not signed off
+     - Own check clock_insertion, sign-off clocks
+     - Within 0.149 ns (``core_clk``) of the port registers' mean at the
+       slow corner in the last clean build, against 300 ps. Sign-off's
+       clocks check fails there on clock slew at the typical corner
    * - 10
      - The AXI tree is far smaller than the core tree, and the 1 to 2 ns
        difference in insertion delay becomes hold on every AXI-to-core bit.

@@ -245,3 +245,21 @@ routing estimates.
      - 0
      - 912,854
      - 53.5%
+   * - 2026-12-25-release, base (8 threads)
+     - 6_final (extracted)
+     - +0.034
+     - 0.000
+     - +0.203 / +0.059
+     - 0
+     - 0
+     - 913,498
+     - 53.5%
+   * - 2026-12-25-release, ECO
+     - 6_final (extracted)
+     - +0.034
+     - 0.000
+     - +0.178 / +0.050 (60 ps)
+     - 0
+     - 0
+     - 915,240
+     - 53.5%

@@ -10,35 +10,46 @@ stream. Configuration is over AXI4-Lite at half the core clock. The block is one
 
 ![Routed layout of the base revision (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
-The design is **not signed off**. The last whole `signoff run` ended in SIGNOFF FAIL on the
-electrical check alone (slew at the slow corner), with the two throughput goals open
-(runs/2026-12-25-signoff-2.rst).
+The design is **not signed off**. Two revisions are built: the base `petalite` for the
+engineering lot, at the base limits, and the ECO `petalite_eco` for the production lot, with
+60 ps of hold uncertainty and a 0.8 ns transition limit. In the last `make signoff`
+(runs/2026-12-25-release.rst) the base ended in SIGNOFF FAIL on two open items, 3 SRAM input pins
+over their own slew limit and 2 register clock pins over the clock slew limit at the typical
+corner, and the ECO ended in SIGNOFF FAIL on the same clock pins alone, since it keeps the base's clock tree. Both stand in `signoff/pending`.
 
 ## Targets and measured results
 
-Sign-off figures come from the whole `signoff run` on the routed database rebuilt with the scripts
-of commit 0d6e3c9 ("rebuilt" in runs/2026-12-25-signoff-2.rst), with extracted parasitics and 5% OCV.
+Figures come from the `make signoff` run of commit 49a5e35, whose ECO stage and sign-off ran with
+the ECO configuration of commit 84847bd (runs/2026-12-25-release.rst), with extracted parasitics
+and 5% OCV. Slack is the worst over both modes.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base `petalite` | ECO `petalite_eco` |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.134 ns slow, +1.751 typical, +2.106 fast (func); +15.230 ns slow (shift); TNS 0 | sign-off, rebuilt |
-| Hold, 40 ps uncertainty | slack 0 or more | +0.211 slow, +0.120 typical, +0.064 ns fast, the same in both modes | sign-off, rebuilt |
-| Placed WNS, slow corner, func | no worse than -0.43 ns | +0.370 ns (TNS 0) | `make place`, runs/2026-12-25-synth-bank.rst |
-| Setup uncertainty | 255 ps | in both SDCs | constraints/ |
-| Core-net transition | 1.2 ns (0.8 ns after the ECO) | **missed**: 129 pins over at the slow corner, worst 1.831 ns; typical and fast corners clean | sign-off, rebuilt; signoff/pending |
-| Pin capacitance | each pin's Liberty limit | **missed**: 1 SRAM read-data pin at 66.78 fF against 64 fF, slow corner | sign-off, rebuilt; signoff/pending |
-| Clock slew at register pins | sign-off's clock check | 0.230 ns slow, 0.163 ns typical; sign-off's clocks check passes | own check clock_slew, sign-off, rebuilt |
-| Hold buffers | under 10% of cell area | 6.06% (7,402 cells) | own check hold_buffers, rebuilt |
-| Outline | rectangle 1.5:1, 53% utilization | die 2,784.96 x 1,855.98 um (1.501:1), 54.3% | own check outline, rebuilt |
-| Static IR drop | 2.5% per rail | 0.147% (1.76 mV), static, with the supply pins as ideal sources | sign-off ir, rebuilt |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | sign-off drc, lvs, antenna, rebuilt |
-| Search cycles | 330 (two butterflies) | 448 with one butterfly (the requirements accept 560 for one) | bench workload run, pending row |
-| Response cycles | 48,000 (two butterflies) | 65,010 with one butterfly, inside the 1 ms (117,500-cycle) budget | bench workload run, pending row |
-| Cell count | about 31,000 | 39,829 synthesized without buffers (45,560 with two butterflies at the first synthesis) | `make synth` |
+| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.138 ns slow, +1.696 typical, +2.073 fast; TNS 0 | +0.131 ns slow, +1.695 typical, +2.072 fast; TNS 0 |
+| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.224 slow, +0.140 typical, +0.089 ns fast | +0.198 slow, +0.117 typical, +0.069 ns fast, with 60 ps |
+| Setup uncertainty | 255 ps | in both SDCs | in both SDCs |
+| Core-net transition | 1.2 ns base, 0.8 ns ECO | met on core nets; **missed** on 3 SRAM inputs against their own 0.595 ns (worst 0.834 ns) and one at typical | met: 0 pins over 0.8 ns or their own limit at any corner |
+| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 23.0 fF (flow extraction) | met |
+| Clock slew | sign-off's clock check | **missed**: 2 register clock pins at 205.75 ps against 150 ps, typical corner | **missed**: the same 2 pins at 205.76 ps |
+| Port registers from their mean | 2% of the period or 300 ps | within 0.149 ns slow, 0.083 ns fast (own check clock_insertion) | within 0.153 ns slow |
+| Hold buffers | under 10% of cell area | 4.10% (5,156 cells, own check hold_buffers) | 4.11% |
+| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 117 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check); tree, flops and SRAMs unchanged |
+| Outline | rectangle 1.5:1, 53% utilization, die at most 5.3 mm2 | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5% | the same outline, 53.5% |
+| Static IR drop | 2.5% per rail | 0.147% (1.77 mV), with the supply pins as ideal sources | 0.147% |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass |
+| Search cycles | at most 560 (one butterfly) | 448 (bench workload run) | RTL unchanged |
+| Response cycles | at most 117,500 (1 ms) | 65,010 (bench workload run) | RTL unchanged |
+| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,928 placed cells with buffers, tree and hold cells | 60,045 placed cells |
+| Power | | 35.7 mW on the workload | 35.7 mW |
 
-`BUTTERFLIES` was set to 1 because its cell count came nearer the planned 31,000. The locked
-throughput goals assume two butterflies, so they stand in `signoff/pending` until the limits are
-revised.
+The stage times of that run on 8 threads are in runs/2026-12-25-release.rst: 88 minutes from RTL to
+the base's views, 23 minutes for the ECO's two rounds and views, and about 31 minutes for each `signoff run`, most of it in drc.
+
+## Release
+
+No release has been made. Release 1.0 needs both revisions to pass `make signoff`, or only listed
+misses after three attempts each; the base's two open items have had one attempt each in the flow
+that produced them, and `signoff run --release` was not run.
 
 ## Building and testing
 
@@ -55,10 +66,12 @@ check and `signoff run --early` on the placed database. Other targets:
 | `make model` | reference-model property tests |
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ (`route` includes the repair on the extracted routes) |
-| `make views` | the hand-off views: GDS, LEF, netlist, SPEF and Liberty for each corner, SDC for each mode |
-| `make signoff` | every stage from a clean build, `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ (`route` includes two repair rounds on the extracted routes) |
+| `make views` | the base's hand-off views: GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, and a standalone SDC for each mode and corner |
+| `make views-check` | loads each view as chip integration would and prints its worst slack |
+| `make eco`, `eco-views`, `eco-check` | the ECO on the base's routed database in build/petalite_eco/, its views, and the count of changed cells against the base |
+| `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml and signoff/petalite_eco.toml, the views checks and the own checks of both (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk); `CHECK_DB` names another database |
 
 `build/` may be a link to a folder outside the checkout. The flow uses `THREADS` threads
 (default 4).
@@ -80,15 +93,12 @@ PDK under `$PDK_ROOT`.
 
 ## Status
 
-The base revision is routed and streamed at full size. The bench passes all 12 runs, with 99.3%
-line and 98.1% branch coverage, and 28 of 30 and 20 of 20 mutants are caught. `make signoff` ran
-from a clean build (69 minutes of flow on 8 threads, 37 of `signoff run`), and the database was
-then rebuilt from its detailed routes with the current repair script and signed off again. In both
-runs 27 of sign-off's checks passed, among them slack in both modes at all three corners, clocks,
-drc, lvs, ir, equiv and gatesim, and so did the project's own checks. The electrical check fails
-on slew at the slow corner, where 129 detailed routes came out longer than the repair's estimates,
-and on one SRAM pin's capacitance. The two throughput goals are open. Both stand in
-`signoff/pending` (runs/2026-12-25-signoff-2.rst).
-
 The RTL is frozen at commit 10dff30. A later RTL change needs a reason from a report, a review or a
-failing test, and is named in its commit message.
+failing test, and is named in its commit message. The bench passes all 12 runs with 99.3% line
+and 98.1% branch coverage, and 28 of 30 and 20 of 20 mutants are caught. The two survivors are
+shown in doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are asserted
+by a checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench
+does not accept `bind`.
+
+The base and the ECO are routed and streamed at full size. What keeps them from SIGNOFF PASS is
+listed in `signoff/pending`, with the cause of each item in runs/2026-12-25-release.rst.
