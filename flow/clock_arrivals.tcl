@@ -68,14 +68,15 @@ proc clock_taps {} {
 }
 
 # the tap with room for a load whose arrival comes nearest the target, with 20 ps per 100 um of
-# wire as a tie break
-proc best_tap {taps x y target} {
+# wire as a tie break, and within reach if a reach is given
+proc best_tap {taps x y target {reach 1e9}} {
     set best ""
     set best_cost 1e9
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
         if {[llength [$net getITerms]] > 8} continue
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        if {$distance > $reach} continue
         set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -103,8 +104,10 @@ proc gated {iterm} {
 
 # Put a buffer in front of each port register more than the window ahead of the mean of its
 # clock's port registers, and move each ungated core register more than the window behind it onto
-# the tap nearest that mean. Scan chains end on ungated registers anywhere in the core, and a bank
-# register that ended one came 0.40 ns late. Returns the number of registers changed.
+# the tap nearest that mean within 100 um. Scan chains end on ungated registers anywhere in the
+# core, and a bank register that ended one came 0.40 ns late. A tap 413 um away, whose wire ran
+# round tone history 1, left two registers at 206 ps of clock slew at the typical corner. Returns
+# the number of registers changed.
 proc align_port_registers {taps window delay_buffer} {
     set times [clock_arrivals 0]
     set port_pins [port_registers]
@@ -134,7 +137,7 @@ proc align_port_registers {taps window delay_buffer} {
         set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
         if {$iterm eq "NULL" || $iterm eq "" || [gated $iterm]} continue
         lassign [$iterm getAvgXY] found x y
-        set best [best_tap $taps $x $y $average]
+        set best [best_tap $taps $x $y $average 100]
         if {$best eq "" || [lindex $best 0] eq [$iterm getNet]} continue
         $iterm disconnect
         $iterm connect [lindex $best 0]

@@ -52,14 +52,13 @@ global_route -start_incremental
 source flow/clock_arrivals.tcl
 align_port_registers [clock_taps] $port_window $port_delay_buffer
 
-# repair slew and capacitance on the extracted wires
-repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-
-# Strengthen the driver of every net that the extracted routes still hold over a slew or
-# capacitance limit. repair_design judges its own fixes on Steiner estimates, which left a buf_1 driving 300 um to
-# an SRAM data pin at 0.62 ns against the pin's 0.595 ns, and an o21ai_1 at 1.25 ns on 193 um.
-# A buffer driver becomes buf_4, and any other driver gets a buf_4 beside it for all its loads.
+# Strengthen the driver of every net that the extracted routes hold over a slew or capacitance
+# limit, before repair_design, which judges its own fixes on Steiner estimates. Left to it, a
+# buf_1 that it put in front of bank 1's B_ADDR[8] drove 313 um at 0.834 ns against the pin's
+# 0.595 ns, and an o21ai_1 drove 193 um at 1.25 ns. A buffer driver becomes buf_4, and any other
+# driver gets a buf_4 beside it for all its loads.
 set strong_buffer sg13g2_buf_4
+set round [lindex [split $stage _] 1]
 set slew_report $reports/${stage}_slew_violators.txt
 report_check_types -max_slew -max_capacitance -violators > $slew_report
 set handle [open $slew_report]
@@ -75,6 +74,19 @@ while {[gets $handle line] >= 0} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
     dict set strengthened [$net getName] 1
+
+    # An SRAM input's own limit (0.595 ns) can't be met over a long wire from any driver: give
+    # the pin a buf_4 of its own beside it.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "" && $iterm ne "NULL" && [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        set box [[$iterm getInst] getBBox]
+        set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - [ord::microns_to_dbu 12] : [$box yMax] + [ord::microns_to_dbu 12]}]
+        insert_buffer -load_pins [list $pin] -buffer_cell $strong_buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name slew${round}_[dict size $strengthened] -net_name slew${round}_net_[dict size $strengthened]
+        continue
+    }
     set driver_inst [$driver getInst]
     if {[string match {sg13g2_buf_[12]} [[$driver_inst getMaster] getName]]} {
         $driver_inst swapMaster [[ord::get_db] findMaster $strong_buffer]
@@ -90,10 +102,13 @@ while {[gets $handle line] >= 0} {
     set net_args [expr {[llength $loads] > 1 ? [list -net [$net getName]] : {}}]
     insert_buffer {*}$net_args -load_pins $loads -buffer_cell $strong_buffer \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name slew_[dict size $strengthened] -net_name slew_net_[dict size $strengthened]
+        -buffer_name slew${round}_[dict size $strengthened] -net_name slew${round}_net_[dict size $strengthened]
 }
 close $handle
 puts "route repair: [dict size $strengthened] nets over a slew limit on the extracted routes strengthened"
+
+# repair what is left on the extracted wires
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose

@@ -148,3 +148,39 @@ Stage times on 8 threads, in seconds (``signoff run`` is its wall time, which en
    * - ``signoff run``
      - 1,847 (drc)
      - 1,834 (drc)
+
+Fixes after the run
+-------------------
+
+Three changes to the repair rounds address both misses:
+
+- A late port register is moved only onto a tap within 100 um of it
+  (``flow/clock_arrivals.tcl``).
+- The strengthening step runs before ``repair_design``, on the extracted wires, so that
+  ``repair_design`` no longer puts an estimated ``buf_1`` in front of a net that the routes hold
+  over its limit.
+- An SRAM input over its own limit gets a ``buf_4`` of its own beside the pin, since no driver
+  meets 0.595 ns over the 330 um from the column gap to bank 1's ``B_ADDR[8]``
+  (``flow/route_repair.tcl``).
+
+They were tried on the run's own ``5_route.odb`` and its extraction, copied to a trial folder:
+both repair rounds, fill, GDS, extraction and the final report, at ``THREADS=6`` and ``10``. The
+first try had only the first two changes and left ``B_ADDR[8]`` at 0.672 ns, since
+``repair_design`` then put a new ``buf_1`` behind the strengthened driver. The second round was
+then run again with all three, on the first try's ``5_3_repair.odb``:
+
+.. code-block:: text
+
+   clock tree: 0 port registers delayed and 3 moved to an earlier tap, of 6 late, by more than 0.20 ns
+   route repair: 10 nets over a slew limit on the extracted routes strengthened
+   route repair: 3 nets over a slew limit on the extracted routes strengthened
+   6_final slow: setup WNS 0.022 ns, TNS 0.000 ns, hold WNS 0.200 ns
+   6_final fast: setup WNS 2.017 ns, TNS 0.000 ns, hold WNS 0.070 ns
+   eco room: 151 pins at either corner between 0.8 and 1.2 ns of slew, 0 over their own limits;
+       hold endpoints under 20 ps: 0 slow, 0 fast
+
+Sign-off on that database (``--only corners,parasitics,slack,clocks,electrical,routing,placement,
+antenna``) passed all eight: setup +0.136 ns, hold +0.089 ns, 0 slew or capacitance pins over
+their limits, and clock slew within 150 ps at the typical corner. This is a trial from the
+release's detailed routes, not a clean build, and the ECO was not run on it. The next
+``make signoff`` from a clean checkout has to show both revisions with these changes.
