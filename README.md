@@ -101,4 +101,7 @@ by a checker bound to the bank, which `make own-checks` builds and runs, because
 does not accept `bind`.
 
 The base and the ECO are routed and streamed at full size. What keeps them from SIGNOFF PASS is
-listed in `signoff/pending`, with the cause of each item in runs/2026-12-25-release.rst.
+listed in `signoff/pending`, with the cause of each item in runs/2026-12-25-release.rst. Both
+misses came from the repair rounds after routing. Their fix (commit 683f6ec) was tried on the
+release's own detailed routes, where sign-off's timing, clock, electrical and layout checks
+passed, but it has not yet had a clean `make signoff`.
