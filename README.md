@@ -42,14 +42,14 @@ and 5% OCV. Slack is the worst over both modes.
 | Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,928 placed cells with buffers, tree and hold cells | 60,045 placed cells |
 | Power | | 35.7 mW on the workload | 35.7 mW |
 
-The stage times of that run on 8 threads are in runs/2026-12-25-release.rst: 88 minutes from RTL to
+The stage times of that run on 8 threads are in runs/2026-12-25-release.rst: 75 minutes from RTL to
 the base's views, 23 minutes for the ECO's two rounds and views, and about 31 minutes for each `signoff run`, most of it in drc.
 
 ## Release
 
-No release has been made. Release 1.0 needs both revisions to pass `make signoff`, or only listed
-misses after three attempts each; the base's two open items have had one attempt each in the flow
-that produced them, and `signoff run --release` was not run.
+No release has been made, and `signoff run --release` was not run. Release 1.0 needs both
+revisions to pass one `make signoff` from a clean checkout, or only listed misses after three
+attempts each. The base's two open items have had one fix each, shown on a trial only.
 
 ## Building and testing
 
