@@ -5,8 +5,8 @@ The base revision's views in build/petalite (the database that the rebuilt run o
 record of the same day was made from) were loaded as chip integration will load them, with the
 scripts of this commit. Outputs went to build/views_trial, where the views of build/petalite were
 linked, not copied. The constraints handed off so far were copies of constraints/petalite_*.sdc,
-which source the sign-off helper to set port delays against a register's clock pin. Chip
-integration has no such helper, so ``flow/write_sdc.tcl`` now writes a standalone SDC for each
+which source the sign-off SDC procedures to set port delays against a register's clock pin. Chip
+integration has no such procedures, so ``flow/write_sdc.tcl`` now writes a standalone SDC for each
 mode and corner with those delays turned into numbers against the clock at the block's pins.
 
 The mean clock arrival moves from 2.713 ns at the slow corner to 1.157 ns at the fast one, so
@@ -49,7 +49,7 @@ slack and the worst slack from or to every port.
 
 Every step passed. The standalone SDC matches its source in every mode and corner to 0.1 ps,
 the rounding of the written numbers. The source had first been timed in plain OpenSTA, where its
-worst slack came out up to 0.6 ps away from the standalone SDC's. There the helper can't see the
+worst slack came out up to 0.6 ps away from the standalone SDC's. There the procedures can't see the
 LEF masters, counts the SRAM clock pins into the mean and picks another reference register. Timed in
 OpenROAD after the LEFs, as in sign-off and in the generator, it picks the same register.
 

@@ -72,6 +72,6 @@ views-check: $(RESULTS)/6_final.gds $(CHECKED)
 	test -s $(RESULTS)/6_final.gds
 	VIEWS_STEP=summary VIEWS_OUT=$(VIEWS_OUT)/summary.txt tclsh scripts/views_check.tcl
 
-# the standalone constraints against their source, which needs the sign-off helper
+# the standalone constraints against their source, which needs the sign-off SDC procedures
 views-sdc-check: $(CHECKED) $(COMPARED)
 	VIEWS_STEP=summary VIEWS_OUT=$(VIEWS_OUT)/compare.txt tclsh scripts/views_check.tcl
