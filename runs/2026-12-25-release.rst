@@ -181,6 +181,20 @@ then run again with all three, on the first try's ``5_3_repair.odb``:
 
 Sign-off on that database (``--only corners,parasitics,slack,clocks,electrical,routing,placement,
 antenna``) passed all eight: setup +0.136 ns, hold +0.089 ns, 0 slew or capacitance pins over
-their limits, and clock slew within 150 ps at the typical corner. This is a trial from the
-release's detailed routes, not a clean build, and the ECO was not run on it. The next
-``make signoff`` from a clean checkout has to show both revisions with these changes.
+their limits, and clock slew within 150 ps at the typical corner. A whole ``signoff run`` on it
+then followed, under a copy of ``signoff/petalite.toml`` named ``petalite_r2`` that points at the
+trial folder:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1649 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for petalite_r2: run once with --record, and commit it
+   SIGNOFF FAIL petalite_r2 (not signed off): 29 passed; failed: record; not applicable: frozen,
+       rebuilt, levels, faults
+
+Every check of the design passed. ``record`` failed only because the copied configuration has a
+name of its own, with no row in ``runs/signoff.csv``. This is a trial from the release's detailed
+routes, not a clean build, and the ECO was not run on it. The next ``make signoff`` from a clean
+checkout has to show both revisions with these changes.
