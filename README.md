@@ -103,5 +103,6 @@ does not accept `bind`.
 The base and the ECO are routed and streamed at full size. What keeps them from SIGNOFF PASS is
 listed in `signoff/pending`, with the cause of each item in runs/2026-12-25-release.rst. Both
 misses came from the repair rounds after routing. Their fix (commit 683f6ec) was tried on the
-release's own detailed routes, where sign-off's timing, clock, electrical and layout checks
-passed, but it has not yet had a clean `make signoff`.
+release's own detailed routes, where a whole `signoff run` passed every check of the design and
+failed only `record`, for the trial configuration's own name. It has not yet had a clean
+`make signoff`, and the ECO has not been run on it.
