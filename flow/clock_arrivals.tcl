@@ -104,11 +104,13 @@ proc gated {iterm} {
 
 # Put a buffer in front of each port register more than the window ahead of the mean of its
 # clock's port registers, and move each ungated core register more than the window behind it onto
-# the tap nearest that mean within 100 um. Scan chains end on ungated registers anywhere in the
-# core, and a bank register that ended one came 0.40 ns late. A tap 413 um away, whose wire ran
-# round tone history 1, left two registers at 206 ps of clock slew at the typical corner. Returns
-# the number of registers changed.
-proc align_port_registers {taps window delay_buffer} {
+# the tap nearest that mean, within reach if a reach is given. Scan chains end on ungated registers
+# anywhere in the core, and a bank register that ended one came 0.40 ns late. After detailed
+# routing a move is routed round whatever stands in between: a tap 413 um away, whose wire ran round
+# tone history 1, left two registers at 206 ps of clock slew at the typical corner, so the route
+# repair rounds give a reach of 100 um. At the tree the moved leaves are routed with the rest, and no
+# reach is given. Returns the number of registers changed.
+proc align_port_registers {taps window delay_buffer {reach 1e9}} {
     set times [clock_arrivals 0]
     set port_pins [port_registers]
     set early {}
@@ -137,7 +139,7 @@ proc align_port_registers {taps window delay_buffer} {
         set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
         if {$iterm eq "NULL" || $iterm eq "" || [gated $iterm]} continue
         lassign [$iterm getAvgXY] found x y
-        set best [best_tap $taps $x $y $average 100]
+        set best [best_tap $taps $x $y $average $reach]
         if {$best eq "" || [lindex $best 0] eq [$iterm getNet]} continue
         $iterm disconnect
         $iterm connect [lindex $best 0]

@@ -50,7 +50,7 @@ global_route -start_incremental
 # global router follows the changes. The tree stage judges them on estimates, and two scan-chain
 # ends moved 0.2 ns from there on the routes.
 source flow/clock_arrivals.tcl
-align_port_registers [clock_taps] $port_window $port_delay_buffer
+align_port_registers [clock_taps] $port_window $port_delay_buffer 100
 
 # Strengthen the driver of every net that the extracted routes hold over a slew or capacitance
 # limit, before repair_design, which judges its own fixes on Steiner estimates. Left to it, a
