@@ -670,12 +670,14 @@ Port budgets
 
 Port delays count from the mean clock arrival at the block's registers of
 their clock, so the tree's insertion delay cancels. Every port register must
-stay within 2% of the period or 300 ps, whichever is larger, of the mean of the
-port registers, and no port register hangs on an early branch. The tree stage
-and each repair round after routing delay a port register that arrives more
-than 0.20 ns early and move an ungated one that arrives more than 0.20 ns late
-onto an earlier tree buffer, and the own clock-insertion check fails outside
-the window. The scan ports count as ports, so each chain starts and ends on the
+stay within 2% of the period or 300 ps, whichever is larger, of that mean, the
+mean arrival at all registers of its clock, and no port register hangs on an
+early branch. The tree stage and each repair round after routing delay a port
+register that arrives more than 0.20 ns before the port registers' own mean and
+move an ungated one that arrives more than 0.20 ns after it onto an earlier tree
+buffer. After routing, such a move takes only a tree buffer within 150 um, with
+no macro in the box between, that comes at least 50 ps nearer the mean than the
+register's own arrival. The own clock-insertion check fails outside the window. The scan ports count as ports, so each chain starts and ends on the
 ungated flip-flop nearest its own scan pin. The sample stream is the tightest
 port. The front end takes 65% of the period, which leaves::
 

@@ -67,16 +67,46 @@ proc clock_taps {} {
     return $taps
 }
 
+# boxes of the macros, in database units
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# whether the box spanned by two points overlaps a macro
+proc crosses_macro {boxes x1 y1 x2 y2} {
+    set low_x [expr {min($x1, $x2)}]
+    set high_x [expr {max($x1, $x2)}]
+    set low_y [expr {min($y1, $y2)}]
+    set high_y [expr {max($y1, $y2)}]
+    foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$low_x < $x_max && $high_x > $x_min && $low_y < $y_max && $high_y > $y_min} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # the tap with room for a load whose arrival comes nearest the target, with 20 ps per 100 um of
-# wire as a tie break, and within reach if a reach is given
+# wire as a tie break. If a reach is given, the tap lies within it and no macro stands in the box
+# between the tap and the load, so that the new wire can't run round a macro.
 proc best_tap {taps x y target {reach 1e9}} {
     set best ""
     set best_cost 1e9
+    set boxes [expr {$reach < 1e9 ? [macro_boxes] : {}}]
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
         if {[llength [$net getITerms]] > 8} continue
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
         if {$distance > $reach} continue
+        if {[llength $boxes] && [crosses_macro $boxes $x $y $tap_x $tap_y]} continue
         set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -104,12 +134,14 @@ proc gated {iterm} {
 
 # Put a buffer in front of each port register more than the window ahead of the mean of its
 # clock's port registers, and move each ungated core register more than the window behind it onto
-# the tap nearest that mean, within reach if a reach is given. Scan chains end on ungated registers
-# anywhere in the core, and a bank register that ended one came 0.40 ns late. After detailed
-# routing a move is routed round whatever stands in between: a tap 413 um away, whose wire ran round
-# tone history 1, left two registers at 206 ps of clock slew at the typical corner, so the route
-# repair rounds give a reach of 100 um. At the tree the moved leaves are routed with the rest, and no
-# reach is given. Returns the number of registers changed.
+# the tap nearest that mean, within reach if a reach is given, where that tap comes at least 50 ps
+# nearer the mean than the register's own arrival. Scan chains end on ungated registers anywhere in
+# the core, and a bank register that ended one came 0.40 ns late. After detailed routing a move is
+# routed round whatever stands in between: a tap 413 um away, whose wire ran round tone history 1,
+# left two registers at 206 ps of clock slew at the typical corner, so the route repair rounds give
+# a reach. At the tree the moved leaves are routed with the rest, and no reach is given. Without
+# the 50 ps rule a register 0.21 ns late moved onto a tap 0.19 ns early, which the extracted wires
+# then made 0.39 ns early. Returns the number of registers changed.
 proc align_port_registers {taps window delay_buffer {reach 1e9}} {
     set times [clock_arrivals 0]
     set port_pins [port_registers]
@@ -127,7 +159,7 @@ proc align_port_registers {taps window delay_buffer {reach 1e9}} {
             if {$arrival < $average - $window} {
                 lappend early [sta::find_pin $name]
             } elseif {$clock eq "core_clk" && $arrival > $average + $window} {
-                lappend late $name $average
+                lappend late $name $average $arrival
             }
         }
     }
@@ -135,16 +167,17 @@ proc align_port_registers {taps window delay_buffer {reach 1e9}} {
         insert_buffer -load_pins [list $pin] -buffer_cell $delay_buffer -buffer_name port_clock_delay
     }
     set moved 0
-    foreach {name average} $late {
+    foreach {name average arrival} $late {
         set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
         if {$iterm eq "NULL" || $iterm eq "" || [gated $iterm]} continue
         lassign [$iterm getAvgXY] found x y
         set best [best_tap $taps $x $y $average $reach]
         if {$best eq "" || [lindex $best 0] eq [$iterm getNet]} continue
+        if {abs([lindex $best 1] - $average) > abs($arrival - $average) - 0.050} continue
         $iterm disconnect
         $iterm connect [lindex $best 0]
         incr moved
     }
-    puts "clock tree: [llength $early] port registers delayed and $moved moved to an earlier tap, of [expr {[llength $late] / 2}] late, by more than $window ns"
+    puts "clock tree: [llength $early] port registers delayed and $moved moved to an earlier tap, of [expr {[llength $late] / 3}] late, by more than $window ns"
     return [expr {[llength $early] + $moved}]
 }

@@ -48,9 +48,11 @@ global_route -start_incremental
 
 # Bring the port registers back within the port window on the extracted clock wires, once the
 # global router follows the changes. The tree stage judges them on estimates, and two scan-chain
-# ends moved 0.2 ns from there on the routes.
+# ends moved 0.2 ns from there on the routes. A register moves only onto a tap within 150 um with no
+# macro in the box between: five bank 0 registers 0.40 ns late found their nearest earlier taps 115
+# to 136 um away.
 source flow/clock_arrivals.tcl
-align_port_registers [clock_taps] $port_window $port_delay_buffer 100
+align_port_registers [clock_taps] $port_window $port_delay_buffer 150
 
 # Strengthen the driver of every net that the extracted routes hold over a slew or capacitance
 # limit, before repair_design, which judges its own fixes on Steiner estimates. Left to it, a

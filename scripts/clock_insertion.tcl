@@ -199,6 +199,7 @@ foreach corner [dict keys $corners] {
         set period [expr {$period > 1e-6 ? $period : 1e9 * $period}]
         set all [dict keys [dict get $insertion $clock $corner]]
         lassign [figures $clock $corner $all] count mean low high deviation
+        set budget_mean $mean
         puts [format "clock_insertion: %s %s: all %d registers, mean %.3f ns, %.3f to %.3f ns" \
             $corner $clock $count $mean $low $high]
 
@@ -218,12 +219,14 @@ foreach corner [dict keys $corners] {
             incr failures
             continue
         }
-        # Hold the port registers to 2% of the period or 300 ps of their mean, whichever is
-        # larger. Sign-off allows a design with macros 3% or 500 ps, but the port budgets assume this.
+        # Hold the port registers to 2% of the period or 300 ps, whichever is larger, of the mean
+        # arrival at all registers of their clock, which the port budgets count from. Sign-off
+        # allows a design with macros 3% or 500 ps, but the port budgets assume this.
         lassign $group count mean low high deviation
+        set deviation [expr {max($high - $budget_mean, $budget_mean - $low)}]
         set window [expr {max($port_share * $period, $port_floor)}]
         set verdict [expr {$deviation <= $window ? "ok" : "FAIL"}]
-        puts [format "clock_insertion: %s %s: port %d registers, mean %.3f ns, %.3f to %.3f ns, within %.3f ns of the mean (window %.3f ns): %s" \
+        puts [format "clock_insertion: %s %s: port %d registers, mean %.3f ns, %.3f to %.3f ns, within %.3f ns of the mean of all registers (window %.3f ns): %s" \
             $corner $clock $count $mean $low $high $deviation $window $verdict]
         if {$verdict ne "ok"} {
             incr failures
