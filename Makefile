@@ -151,8 +151,8 @@ signoff:
 	$(MAKE) views-check || status=1; \
 	wait; tail -3 build/signoff/$(DESIGN).log; \
 	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
-	($(MAKE) own-checks > build/signoff/own_checks.log 2>&1; echo $$? > build/signoff/own_checks.status; \
-		$(MAKE) own-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks_eco \
+	($(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1; echo $$? > build/signoff/own_checks.status; \
+		$(MAKE) -k own-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks_eco \
 		> build/signoff/own_checks_eco.log 2>&1; echo $$? > build/signoff/own_checks_eco.status) & \
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-check || status=1; \

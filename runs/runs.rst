@@ -263,3 +263,21 @@ routing estimates.
      - 0
      - 915,240
      - 53.5%
+   * - 2026-12-25-release-2, base (8 threads)
+     - 6_final (extracted)
+     - +0.062
+     - 0.000
+     - +0.201 / +0.067
+     - 0
+     - 0
+     - 913,498
+     - 53.5%
+   * - 2026-12-25-release-2, ECO
+     - 6_final (extracted)
+     - +0.064
+     - 0.000
+     - +0.181 / +0.050 (60 ps)
+     - 0
+     - 0
+     - 915,221
+     - 53.5%
