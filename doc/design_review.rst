@@ -119,9 +119,10 @@ placement) and are not yet signed off.
        registers, where insertion delay cancels. Port registers stay within 2%
        of the period or 300 ps of that mean, with no early branch.
      - Own check clock_insertion, sign-off clocks
-     - Within 0.149 ns (``core_clk``) of the port registers' mean at the
-       slow corner in the last clean build, against 300 ps. Sign-off's
-       clocks check fails there on clock slew at the typical corner
+     - Within 0.233 ns (``core_clk``) of the mean of all its registers at
+       the slow corner in the third clean build (run record of 25 December
+       2026, Third sign-off of both revisions from a clean checkout),
+       against 300 ps; sign-off's clocks check passes
    * - 10
      - The AXI tree is far smaller than the core tree, and the 1 to 2 ns
        difference in insertion delay becomes hold on every AXI-to-core bit.

@@ -6,13 +6,8 @@ Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port
 39,821 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
 Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Figures in this guide
-come from the routed base revision built in the run record of 25 December 2026 (Sign-off of both
-revisions from a clean checkout), which also loaded its views.
-
-Neither revision is signed off yet. In that run both ended in SIGNOFF FAIL. The base has 3 SRAM
-input pins over their own slew limit and 2 register clock pins over the clock slew limit of the
-typical corner, and the ECO revision has the same 2 clock pins over. These misses are recorded as
-pending items of the sign-off.
+come from the routed base revision built in the run record of 25 December 2026 (Third sign-off
+of both revisions from a clean checkout), which also loaded its views.
 
 
 Outline and pins
@@ -317,15 +312,15 @@ corners:
      - Allowed skew
      - Limited by
    * - Later
-     - 0.067 ns
+     - 0.068 ns
      - Hold from ``core_clk`` to ``axi_clk``, fast corner
    * - Earlier
-     - 0.162 ns
+     - 0.166 ns
      - Hold from ``axi_clk`` to ``core_clk``, fast corner
 
 Both figures are the hold slack between the domains in the base revision's views, and already
-include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.051 ns
-later and 0.144 ns earlier, also at the fast corner.
+include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.050 ns
+later and 0.151 ns earlier, also at the fast corner.
 
 The chip's tree must treat each clock port as a sink with the block's own insertion delay. The
 table gives the mean arrival at the block's registers of each clock, from the port.
@@ -339,16 +334,16 @@ table gives the mean arrival at the block's registers of each clock, from the po
      - Typical
      - Fast
    * - ``core_clk``, 5,609 registers
-     - 2.827 ns
-     - 1.776 ns
-     - 1.201 ns
+     - 2.831 ns
+     - 1.778 ns
+     - 1.202 ns
    * - ``axi_clk``, 128 registers
-     - 2.976 ns
-     - 1.924 ns
-     - 1.359 ns
+     - 2.982 ns
+     - 1.929 ns
+     - 1.363 ns
 
 The tree keeps every port register within 0.300 ns (``core_clk``) or 0.340 ns (``axi_clk``) of
-its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.228 ns of
+its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.233 ns of
 it and those of ``axi_clk`` within 0.010 ns. Both clocks must run while either reset is asserted.
 
 
@@ -424,17 +419,17 @@ from every output delay, the late latency for ``-max`` and the early one for ``-
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.651 / 3.002
-     - 1.660 / 1.890
-     - 1.120 / 1.281
+     - 2.655 / 3.006
+     - 1.662 / 1.892
+     - 1.121 / 1.282
    * - ``axi_clk``
-     - 2.800 / 3.151
-     - 1.805 / 2.041
-     - 1.270 / 1.445
+     - 2.805 / 3.156
+     - 1.809 / 2.046
+     - 1.271 / 1.453
 
-For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.5334 ns (5.5319 +
-3.0015) after the ``core_clk`` edge at the block's pin, and no earlier than 2.6513 ns after it.
-The production lot's files carry their own latencies, which differ from these by at most 4 ps.
+For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.5383 ns (5.5319 +
+3.0064) after the ``core_clk`` edge at the block's pin, and no earlier than 2.6549 ns after it.
+The production lot's files carry their own latencies, which differ from these by at most 8 ps.
 
 
 Resets
@@ -591,10 +586,10 @@ procedures of the sign-off installation that are not delivered. The standalone S
 constraints with those delays turned into plain numbers against the clock at the block's pins,
 as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
 case analysis and exceptions are as in the source. Use the file of the corner that you time.
-On the earlier build of the run record of 25 December 2026 (Hand-off views), every standalone
-file, timed flat with the netlist and the SPEF, gave the same worst slack as its source and the
-same slack on every port path, to within 0.1 ps. The sign-off run of both revisions did not
-repeat that comparison.
+On the build of the run record of 25 December 2026 (Third sign-off of both revisions from a
+clean checkout), ``make -f scripts/views.mk views-sdc-check`` timed every standalone file of both
+revisions flat with the netlist and the SPEF, beside its source: each gave the same worst setup
+and hold slack as its source and the same slack on every port path, to within 0.1 ps.
 
 ``make views-check`` loads the views of a revision as you would: the LEF after the kit's
 technology and cell LEFs, each Liberty against the ports of the netlist, and the netlist with
@@ -609,16 +604,16 @@ the SPEF and the standalone SDC of every mode and corner. With the base views it
      - Typical
      - Fast
    * - ``func``
-     - 0.034 / 0.203
-     - 1.649 / 0.122
-     - 2.036 / 0.059
+     - 0.070 / 0.204
+     - 1.648 / 0.122
+     - 2.035 / 0.068
    * - ``shift``
-     - 14.600 / 0.203
-     - 16.727 / 0.122
-     - 17.927 / 0.059
+     - 14.599 / 0.204
+     - 16.726 / 0.122
+     - 17.926 / 0.068
 
-Sign-off extracts its own parasitics and gives 0.138 / 0.224, 1.696 / 0.140 and 2.073 / 0.089 ns
-for ``func`` at the same corners. The ECO revision's views give 0.034 / 0.178, 1.648 / 0.099 and
+Sign-off extracts its own parasitics and gives 0.164 / 0.225, 1.694 / 0.140 and 2.072 / 0.086 ns
+for ``func`` at the same corners. The ECO revision's views give 0.102 / 0.188, 1.648 / 0.104 and
 2.035 / 0.050 ns in ``func``.
 
 

@@ -281,3 +281,21 @@ routing estimates.
      - 0
      - 915,221
      - 53.5%
+   * - 2026-12-25-release-3, base (8 threads)
+     - 6_final (extracted)
+     - +0.070
+     - 0.000
+     - +0.204 / +0.068
+     - 0
+     - 0
+     - 913,469
+     - 53.5%
+   * - 2026-12-25-release-3, ECO
+     - 6_final (extracted)
+     - +0.102
+     - 0.000
+     - +0.188 / +0.050 (60 ps)
+     - 0
+     - 0
+     - 915,203
+     - 53.5%
