@@ -40,6 +40,19 @@ stayed on the repeater ``wire22924`` at 0.19 ns after the port registers' mean, 
 ``imag_word[0]``, ``[1]``, ``[3]`` and ``[4]`` hung on ``clknet_7_64_0`` at 3.006 ns, 0.27 ns after
 it (from 3.14 ns on ``clknet_leaf_547``).
 
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME`` ran on both
+configurations in the same clone, against the runs/signoff.csv that this run had recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed on both (17 of 17 figures within 2% of the record).
+
 Figures
 -------
 
