@@ -166,6 +166,22 @@ signoff:
 clean-flow:
 	rm -rf $(RESULTS)
 
+# workload activity of the RTL, and a power estimate of one stage from it
+# (POWER_SPEF names extracted parasitics to read instead of the estimate)
+.PHONY: activity power
+
+ACTIVITY    ?= build/activity/workload.saif
+POWER_STAGE ?= 4_cts
+POWER_SPEF  ?=
+
+$(ACTIVITY): $(RTL_FILES) tb/petalite_tb.sv tb/models/sg13g2_slgcp_1.sv scripts/workload_activity.py scripts/workload_activity.sv
+	python3 scripts/workload_activity.py --saif $@ --threads $(THREADS)
+
+activity: $(ACTIVITY)
+
+power: $(ACTIVITY)
+	STAGE=$(POWER_STAGE) ACTIVITY=$(ACTIVITY) SPEF=$(POWER_SPEF) $(OPENROAD) flow/power_estimate.tcl
+
 # reference model and bench
 .PHONY: model cases bench ci
 
