@@ -84,7 +84,7 @@ close $handle
 puts "power: [expr {[llength $cells] / 3}] cells sorted into classes, $classes_file"
 
 # Rename the RTL nets to this netlist's pins, then read them. Flops are found by their register
-# bit and clock gates and SRAMs by their RTL instance; everything else is propagated by the timer.
+# bit, clock gates and SRAMs by their RTL instance, and the timer propagates the rest.
 set stage_activity $results/${stage}_workload.saif
 if {[catch {exec python3 scripts/netlist_saif.py --saif $activity --classes $classes_file \
         --scope $activity_scope --out $stage_activity >@ stdout} message]} {
@@ -133,6 +133,28 @@ if {$flop_share < $least_flop_share} {
     fail "only [format %.1f [expr {100.0 * $flop_share}]]% of flop Q pins took activity from $activity"
 }
 
+# Bound each gate's propagated activity by its busiest input. On release 1.0 the timer alone put
+# multiplier nodes at 1 GHz, and its logic at six times the activity of sign-off's gate-level run.
+set pins_file $results/${stage}_power_pins.tsv
+set handle [open $pins_file w]
+foreach {inst cell class} $cells {
+    foreach pin [get_pins -of_objects $inst] {
+        set net [$pin net]
+        if {$net eq "NULL"} continue
+        puts $handle [join [list [get_full_name $inst] $class [get_full_name $pin] [get_property $pin direction] \
+            [get_full_name $net] {*}[get_property $pin activity]] \t]
+    }
+}
+close $handle
+set bounds_file $results/${stage}_power_bounds.tcl
+if {[catch {exec python3 scripts/activity_bound.py --pins $pins_file --out $bounds_file >@ stdout} message]} {
+    fail "bounding the activity: $message"
+}
+source $bounds_file
+set handle [open $bounds_file]
+set bounded [regexp -all -line {^set_power_activity} [read $handle]]
+close $handle
+
 # write the power of every cell and add it up by class
 set names {clock "clock tree" flop flops repeater repeaters hold "hold cells" sram SRAMs logic logic}
 foreach {class name} $names {
@@ -165,6 +187,7 @@ puts $handle "database     $database"
 puts $handle "activity     $activity"
 puts $handle "parasitics   $parasitics"
 puts $handle "annotated    $coverage"
+puts $handle "bounded      $bounded gate outputs held to their busiest input"
 puts $handle ""
 puts $handle [format "%-12s %9s %12s %12s %12s %12s %7s" class cells "internal mW" "switching mW" \
     "leakage mW" "total mW" share]
