@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict, deque
 
 GATE_CLASSES = {"logic", "repeater", "hold"}
+ORIGINS = {"global", "input", "user", "vcd", "saif", "propagated", "clock", "constant", "defaulted", "unknown"}
 
 
 def fail(message):
@@ -31,6 +32,8 @@ def main():
             if len(fields) != 8:
                 fail(f"{args.pins}:{number}: expected 8 columns, found {len(fields)}")
             instance, kind, pin, direction, net, density, duty, origin = fields
+            if origin not in ORIGINS:
+                fail(f"{args.pins}:{number}: unknown activity origin '{origin}' of {pin}")
             try:
                 entry = (pin, float(density), float(duty), origin, net)
             except ValueError:
