@@ -89,6 +89,15 @@ check and `signoff run --early` on the placed database. Other targets:
 | `make eco`, `eco-views`, `eco-check` | the ECO on the base's routed database in build/petalite_eco/, its views, and the count of changed cells against the base |
 | `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml and signoff/petalite_eco.toml, the views checks and the own checks of both (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk); `CHECK_DB` names another database |
+| `make activity` | the workload test on the RTL in Verilator, its SAIF in build/activity/workload.saif |
+| `make power` | the power of `POWER_STAGE` (default `4_cts`) at the typical corner from that SAIF, in reports/<stage>_power.txt and .tsv; `POWER_SPEF` reads extracted parasitics instead of the estimate |
+
+The power estimate splits the power into clock tree, flops, repeaters, hold cells, SRAMs and
+logic. To split sign-off's figure the same way, run the estimate on 6_final and give its class list
+to `python3 scripts/power_breakdown.py --instances <sign-off>/power/instances.tsv --classes
+build/petalite/reports/6_final_power_classes.tsv`, adding `--estimate` with an estimate's .tsv to
+set them side by side. On release 1.0 the estimate was within 0.2% of sign-off's 35.68 mW at 4_cts
+and 0.8% at 6_final (runs/2026-12-26-power.rst).
 
 `build/` may be a link to a folder outside the checkout. The flow uses `THREADS` threads
 (default 4).
