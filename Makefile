@@ -54,7 +54,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb flow/detail_place.tcl flow/blo
 place: $(RESULTS)/3_place.odb
 
 # clock tree with timing repair
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/report_clocks.tcl flow/report_timing.tcl constraints/petalite_func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl flow/report_clocks.tcl flow/report_tree.tcl flow/report_timing.tcl constraints/petalite_func.sdc
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(RESULTS)/logs/4_cts.log 2>&1 || (tail -20 $(RESULTS)/logs/4_cts.log; exit 1)
 	cat $(RESULTS)/reports/4_cts_clocks.txt $(RESULTS)/reports/4_cts_timing.txt
 

@@ -58,6 +58,9 @@ proc clock_taps {} {
             set driven [$output getNet]
             if {$driven eq "NULL"} continue
             lappend nets $driven
+
+            # a delay chain's inner nets would slow the whole subtree behind it
+            if {[string match {clock_balance_delay*} [$inst getName]]} continue
             set pin [sta::find_pin "[$inst getName]/X"]
             set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
             lassign [$output getAvgXY] found tap_x tap_y

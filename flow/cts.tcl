@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/clock_arrivals.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 read_db $results/3_place.odb
 set ::scan_controls_free 1
@@ -48,15 +49,14 @@ detailed_placement -max_displacement {600 200}
 puts "clock tree: $gates clock gates moved to their registers"
 
 # Build both trees from their ports. The Liberty fanout limit of 8 holds on clock nets too, so
-# leaf clusters stay at 8 sinks, and every branch point gets a buffer, since a compact gated subtree
-# would otherwise drive 32 buffers from its root. Repeaters every 400 um keep the trunk short in
-# delay, and the clock gates are clustered within 200 um so that no gate hangs on a long wire.
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+# leaf clusters stay at 8 sinks. Repeaters every 800 um keep the trunk to few levels, and the clock
+# gates are clustered within 200 um so that no gate hangs on a long wire. Dummy loads are left out,
+# since the tree is balanced by delay buffers below.
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -tree_buf $tree_branch_buffer \
     -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
     -sink_clustering_max_diameter $tree_cluster_diameter \
     -macro_clustering_size $tree_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
-    -distance_between_buffers $tree_buffer_distance -branching_point_buffers_distance $tree_branch_distance \
-    -repair_clock_nets
+    -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load -repair_clock_nets
 report_cts
 
 # Pull every tree buffer that stands more than 100 um from the middle of its pins back to that
@@ -134,12 +134,34 @@ foreach {port offset} {core_clk {20 0} axi_clk {0 -20}} {
         [expr {[ord::dbu_to_microns [$box yMin]] + [lindex $offset 1]}]]
     insert_buffer -net $port -buffer_cell $tree_root_buffer -location $location -buffer_name ${port}_port_buffer
 }
-repair_clock_nets -max_wire_length $tree_buffer_distance
+repair_clock_nets -max_wire_length $tree_repair_distance
 
 # legalize the tree
 detailed_placement -max_displacement {600 200}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts [format "clock tree: built, core registers at %.3f ns mean, %.3f to %.3f, spread %.3f ns" {*}[core_spread]]
+
+# Size the tree by level, then balance it. Clock gates whose registers come late move to an
+# earlier tap, and subtrees that come early get delay buffers ahead of them.
+split_clock_fanout $tree_cluster_size $tree_branch_buffer
+size_clock_tree $tree_leaf_buffer $tree_branch_buffer
+detailed_placement -max_displacement {600 200}
+estimate_parasitics -placement
+set values [lsort -real [dict values [dict get [clock_arrivals 0] core_clk slow]]]
+set balance_target [lindex $values [expr {[llength $values] / 2}]]
+for {set round 1} {$round <= 2} {incr round} {
+    balance_clock_units $balance_target $balance_window $balance_reach 0.0003 $balance_delay_buffer gates
+    detailed_placement -max_displacement {600 200}
+    estimate_parasitics -placement
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set added [delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer]
+    detailed_placement -max_displacement {600 200}
+    estimate_parasitics -placement
+    if {!$added} break
+}
+puts [format "clock tree: balanced, core registers at %.3f ns mean, %.3f to %.3f, spread %.3f ns" {*}[core_spread]]
 
 # taps for the SRAMs: outputs of core tree buffers ahead of any clock gate
 set core_mean [mean [dict values [dict get [clock_arrivals 0] core_clk slow]]]
@@ -184,6 +206,12 @@ foreach {inst pins} $sram_clock_pins {
 }
 detailed_placement -max_displacement {600 200}
 estimate_parasitics -placement
+
+# balance again, since each SRAM buffer slows the tap that it hangs on
+delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer
+detailed_placement -max_displacement {600 200}
+estimate_parasitics -placement
+puts [format "clock tree: SRAMs hung, core registers at %.3f ns mean, %.3f to %.3f, spread %.3f ns" {*}[core_spread]]
 
 # registers of one clock fed by registers of the other
 set crossing [dict create]

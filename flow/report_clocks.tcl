@@ -76,3 +76,4 @@ set line [format "%s: largest clock fanout %d at %s" $stage $largest $largest_pi
 puts $line
 puts $handle $line
 close $handle
+source flow/report_tree.tcl

@@ -84,13 +84,20 @@ set first_stage_pattern {*first_stage*}
 # clock tree
 set func_sdc constraints/petalite_func.sdc
 set shift_sdc constraints/petalite_shift.sdc
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_16
+set tree_branch_buffer sg13g2_buf_8
+set tree_leaf_buffer sg13g2_buf_4
 set tree_cluster_size 8
-set tree_cluster_diameter 40
-set tree_buffer_distance 400
-set tree_branch_distance 50
+set tree_cluster_diameter 60
+set tree_buffer_distance 800
+set tree_repair_distance 400
 set gate_cluster_diameter 200
+set balance_window 0.15
+set balance_reach 200
+set balance_spread 0.25
+set balance_step 0.09
+set balance_delay_buffer sg13g2_buf_2
 set sram_clock_lead {*u_bank* 0.0 * 0.6}
 set root_delay_span 200.0
 set port_window 0.20
