@@ -138,6 +138,8 @@ module petalite_search #(
     logic [4:0]                        transform_exponent;
     logic [4:0]                        transform_shift;
     logic                              transform_any;
+    logic                              candidate_enable;
+    logic                              candidate_clk;
 
     logic [7:0]                        control_valid;
     logic [7:0][2:0]                   control_stage;
@@ -186,12 +188,14 @@ module petalite_search #(
     logic [18:0]                       cycle_noise_next;
     logic signed [15:0]                best_value;
     logic [6:0]                        best_timing;
+    logic                              best_clk;
     logic [23:0]                       noise_sum;
     logic                              peak_final;
     logic [1:0]                        peak_sector;
     logic [5:0]                        peak_candidate;
     logic [4:0]                        peak_exponent;
     logic                              peak_any;
+    logic                              result_clk;
 
     // bins in, divided and scaled
     petalite_bin_normalizer u_normalizer (
@@ -257,8 +261,20 @@ module petalite_search #(
         end
     end
 
+    // Clock the candidate details only while bins wait or the last stage starts. The enable
+    // covers every load below, so each register keeps its own load condition.
+    assign candidate_enable = bins_ready
+                            || (issue_running && issue_stage == LAST_STAGE && issue_count == '0);
+
+    petalite_clock_gate u_candidate_gate (
+        .clk         (clk),
+        .enable      (candidate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (candidate_clk)
+    );
+
     // hold the candidate while it is transformed
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge candidate_clk or negedge rst_n) begin
         if (!rst_n) begin
             transform_sector <= '0;
             transform_candidate <= '0;
@@ -513,7 +529,7 @@ module petalite_search #(
     end
 
     // candidate details follow the last stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge candidate_clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_sector <= '0;
             peak_candidate <= '0;
@@ -530,20 +546,31 @@ module petalite_search #(
     // Running peak and noise sum, held until the result register is free. The noise sum restarts
     // when the result register takes it, so the first output of a candidate needs no clear in front
     // of the adder. The next candidate's last stage is issued only after that.
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (cycle_valid),
+        .test_enable (test_enable),
+        .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk or negedge rst_n) begin
         if (!rst_n) begin
             best_value <= '0;
             best_timing <= '0;
+        end else if (!occasion_start && (cycle_first || better(cycle_value, cycle_timing, best_value, best_timing))) begin
+            best_value <= cycle_value;
+            best_timing <= cycle_timing;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             noise_sum <= '0;
             peak_final <= 1'b0;
         end else if (occasion_start) begin
             noise_sum <= '0;
             peak_final <= 1'b0;
         end else if (cycle_valid) begin
-            if (cycle_first || better(cycle_value, cycle_timing, best_value, best_timing)) begin
-                best_value <= cycle_value;
-                best_timing <= cycle_timing;
-            end
             noise_sum <= noise_sum + 24'(cycle_noise);
             peak_final <= cycle_last;
         end else if (!result_valid) begin
@@ -556,6 +583,24 @@ module petalite_search #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+        end else if (occasion_start) begin
+            result_valid <= 1'b0;
+        end else if (peak_final && !result_valid) begin
+            result_valid <= 1'b1;
+        end else if (result_ready) begin
+            result_valid <= 1'b0;
+        end
+    end
+
+    petalite_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (peak_final && !result_valid && !occasion_start),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_sector <= '0;
             result_candidate <= '0;
             result_timing <= '0;
@@ -563,10 +608,7 @@ module petalite_search #(
             result_noise <= '0;
             result_exponent <= '0;
             result_any <= 1'b0;
-        end else if (occasion_start) begin
-            result_valid <= 1'b0;
-        end else if (peak_final && !result_valid) begin
-            result_valid <= 1'b1;
+        end else begin
             result_sector <= peak_sector;
             result_candidate <= peak_candidate;
             result_timing <= best_timing;
@@ -574,8 +616,6 @@ module petalite_search #(
             result_noise <= noise_sum[23:7];
             result_exponent <= peak_exponent;
             result_any <= peak_any;
-        end else if (result_ready) begin
-            result_valid <= 1'b0;
         end
     end
 
