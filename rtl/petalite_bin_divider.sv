@@ -3,6 +3,7 @@
 module petalite_bin_divider (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
     input  logic               clear,
     input  logic               start,
     input  logic signed [26:0] real_sum,
@@ -38,6 +39,8 @@ module petalite_bin_divider (
     logic [26:0] imag_magnitude;
     logic [11:0] real_next;
     logic [11:0] imag_next;
+    logic        work_enable;
+    logic        work_clk;
 
     // One radix-4 restoring step, returns {remainder, quotient bits}. The three trial subtractions
     // run side by side, so the step is one subtraction deep rather than two in a row. A trial stays
@@ -82,8 +85,44 @@ module petalite_bin_divider (
             busy <= 1'b0;
             restore_pending <= 1'b0;
             restore_high <= 1'b0;
-            step <= '0;
             result_valid <= 1'b0;
+        end else if (clear) begin
+            busy <= 1'b0;
+            restore_pending <= 1'b0;
+            restore_high <= 1'b0;
+            result_valid <= 1'b0;
+        end else if (start) begin
+            busy <= 1'b1;
+            result_valid <= 1'b0;
+        end else if (busy) begin
+            if (step == LAST_STEP) begin
+                busy <= 1'b0;
+                restore_pending <= 1'b1;
+            end
+        end else if (restoring) begin
+            restore_pending <= 1'b0;
+            restore_high <= 1'b1;
+        end else if (restore_high) begin
+            restore_high <= 1'b0;
+            result_valid <= 1'b1;
+        end else if (result_accept) begin
+            result_valid <= 1'b0;
+        end
+    end
+
+    // clock the operands and quotients only while a division runs
+    assign work_enable = !clear && (start || busy || restoring || restore_high);
+
+    petalite_clock_gate u_work_gate (
+        .clk         (clk),
+        .enable      (work_enable),
+        .test_enable (test_enable),
+        .gated_clk   (work_clk)
+    );
+
+    always_ff @(posedge work_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step <= '0;
             divisor <= '0;
             divisor_triple <= '0;
             count_nonzero <= 1'b0;
@@ -93,15 +132,8 @@ module petalite_bin_divider (
             imag_work <= '0;
             real_remainder <= '0;
             imag_remainder <= '0;
-        end else if (clear) begin
-            busy <= 1'b0;
-            restore_pending <= 1'b0;
-            restore_high <= 1'b0;
-            result_valid <= 1'b0;
         end else if (start) begin
-            busy <= 1'b1;
             step <= '0;
-            result_valid <= 1'b0;
             divisor <= first_divisor;
             divisor_triple <= 12'(first_divisor) + {1'b0, first_divisor, 1'b0};
             count_nonzero <= count != 10'd0;
@@ -112,27 +144,17 @@ module petalite_bin_divider (
             real_remainder <= '0;
             imag_remainder <= '0;
         end else if (busy) begin
+            step <= step + 4'd1;
             real_work <= {real_work[25:0], real_next[1:0]};
             imag_work <= {imag_work[25:0], imag_next[1:0]};
             real_remainder <= real_next[11:2];
             imag_remainder <= imag_next[11:2];
-            step <= step + 4'd1;
-            if (step == LAST_STEP) begin
-                busy <= 1'b0;
-                restore_pending <= 1'b1;
-            end
         end else if (restoring) begin
-            restore_pending <= 1'b0;
-            restore_high <= 1'b1;
             real_work[13:0] <= real_negative ? 14'(-real_work[13:0]) : real_work[13:0];
             imag_work[13:0] <= imag_negative ? 14'(-imag_work[13:0]) : imag_work[13:0];
-        end else if (restore_high) begin
-            restore_high <= 1'b0;
-            result_valid <= 1'b1;
+        end else begin
             real_work[26:14] <= real_negative ? ~real_work[26:14] + 13'(real_work[13:0] == 14'd0) : real_work[26:14];
             imag_work[26:14] <= imag_negative ? ~imag_work[26:14] + 13'(imag_work[13:0] == 14'd0) : imag_work[26:14];
-        end else if (result_accept) begin
-            result_valid <= 1'b0;
         end
     end
 

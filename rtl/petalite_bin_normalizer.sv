@@ -139,6 +139,7 @@ module petalite_bin_normalizer (
     petalite_bin_divider u_divider (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .clear          (occasion_start),
         .start          (divider_start),
         .real_sum       (buffer_real),
