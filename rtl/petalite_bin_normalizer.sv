@@ -40,6 +40,7 @@ module petalite_bin_normalizer (
     logic signed [26:0]       buffer_real;
     logic signed [26:0]       buffer_imag;
     logic [9:0]               buffer_count;
+    logic                     buffer_clock;
     logic                     divider_ready;
     logic                     divider_start;
     logic                     quotient_restoring;
@@ -51,6 +52,7 @@ module petalite_bin_normalizer (
     logic                     quotient_nonzero;
     logic [3:0]               write_index;
     logic [26:0]              magnitude_bits;
+    logic                     magnitude_clock;
     logic                     bins_clock;
     logic [BINS-1:0][26:0]    bin_real;
     logic [BINS-1:0][26:0]    bin_imag;
@@ -118,18 +120,31 @@ module petalite_bin_normalizer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_valid <= 1'b0;
-            buffer_real <= '0;
-            buffer_imag <= '0;
-            buffer_count <= '0;
         end else if (occasion_start) begin
             buffer_valid <= 1'b0;
         end else if (response_accepted) begin
             buffer_valid <= 1'b1;
+        end else if (divider_start) begin
+            buffer_valid <= 1'b0;
+        end
+    end
+
+    petalite_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (response_accepted && !occasion_start),
+        .test_enable (test_enable),
+        .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_real <= '0;
+            buffer_imag <= '0;
+            buffer_count <= '0;
+        end else begin
             buffer_real <= bin_response_real;
             buffer_imag <= bin_response_imag;
             buffer_count <= bin_response_count;
-        end else if (divider_start) begin
-            buffer_valid <= 1'b0;
         end
     end
 
@@ -192,12 +207,19 @@ module petalite_bin_normalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (occasion_start || bins_release || quotient_restoring),
+        .test_enable (test_enable),
+        .gated_clk   (magnitude_clock)
+    );
+
+    always_ff @(posedge magnitude_clock or negedge rst_n) begin
         if (!rst_n) begin
             magnitude_bits <= '0;
         end else if (occasion_start || bins_release) begin
             magnitude_bits <= '0;
-        end else if (quotient_restoring) begin
+        end else begin
             magnitude_bits <= magnitude_bits | quotient_magnitude;
         end
     end
