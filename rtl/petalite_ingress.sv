@@ -57,6 +57,10 @@ module petalite_ingress (
     logic [42:0]      head_entry;
     logic             pin_accepted;
     logic             pop;
+    logic             head_enable;
+    logic             head_clock;
+    logic             skid_enable;
+    logic             skid_clock;
 
     // An occasion start comes two cycles after the strobe's pin cycle. The skid entries were then
     // transferred up to the strobe's pin cycle and are dropped with the old occasion, while the pin
@@ -69,18 +73,46 @@ module petalite_ingress (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_entry <= '0;
             skid_count <= '0;
         end else begin
             skid_count <= skid_count_next;
-            if (skid_push && skid_count_next == 2'd1) begin
-                skid_entry[0] <= {pin_user, pin_data};
-            end else if (skid_pop) begin
-                skid_entry[0] <= skid_entry[1];
-            end
-            if (skid_push && skid_count_next == 2'd2) begin
-                skid_entry[1] <= {pin_user, pin_data};
-            end
+        end
+    end
+
+    // Clock entry 0 and the sample counts only while a sample is at the head, and entry 1 only
+    // while a sample arrives behind a full entry 0. Each register keeps its own load condition.
+    assign head_enable = pin_accepted | (skid_count != 2'd0) | occasion_start;
+    assign skid_enable = pin_accepted & (skid_count != 2'd0);
+
+    petalite_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_enable),
+        .test_enable (test_enable),
+        .gated_clk   (head_clock)
+    );
+
+    petalite_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_enable),
+        .test_enable (test_enable),
+        .gated_clk   (skid_clock)
+    );
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_entry[0] <= '0;
+        end else if (skid_push && skid_count_next == 2'd1) begin
+            skid_entry[0] <= {pin_user, pin_data};
+        end else if (skid_pop) begin
+            skid_entry[0] <= skid_entry[1];
+        end
+    end
+
+    always_ff @(posedge skid_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_entry[1] <= '0;
+        end else if (skid_push && skid_count_next == 2'd2) begin
+            skid_entry[1] <= {pin_user, pin_data};
         end
     end
 
@@ -192,22 +224,19 @@ module petalite_ingress (
     logic [9:0] group_final;
     logic [2:0] group_end;
     logic [2:0] tracker_done;
+    logic       group_clock;
 
     assign group_final = (10'd4 << log2_repetitions) - 10'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
-            sample_count <= '0;
-            group_count <= '0;
             group_end <= '0;
             sector_complete <= '0;
             tracking <= '0;
             job_request <= '0;
         end else if (occasion_start) begin
             active <= 1'b1;
-            sample_count <= '0;
-            group_count <= '0;
             group_end <= '0;
             sector_complete <= '0;
             tracking <= '0;
@@ -215,17 +244,9 @@ module petalite_ingress (
         end else begin
             for (int s = 0; s < SECTORS; s++) begin
                 group_end[s] <= issue & issue_last & (head_sector == 2'(s));
-                if (group_end[s]) begin
-                    group_count[s] <= group_count[s] + 10'd1;
-                end
-                if (issue && head_sector == 2'(s)) begin
-                    if (issue_last) begin
-                        sample_count[s] <= '0;
-                        sector_complete[s] <= group_count[s] == group_final;
-                        tracking[s] <= 1'b1;
-                    end else begin
-                        sample_count[s] <= sample_count[s] + 10'd1;
-                    end
+                if (issue && head_sector == 2'(s) && issue_last) begin
+                    sector_complete[s] <= group_count[s] == group_final;
+                    tracking[s] <= 1'b1;
                 end
                 if (job_done[s]) begin
                     job_request[s] <= 1'b0;
@@ -233,6 +254,45 @@ module petalite_ingress (
                 if (tracker_done[s]) begin
                     tracking[s] <= 1'b0;
                     job_request[s] <= group_count[s] != 10'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_count <= '0;
+        end else if (occasion_start) begin
+            sample_count <= '0;
+        end else begin
+            for (int s = 0; s < SECTORS; s++) begin
+                if (issue && head_sector == 2'(s)) begin
+                    if (issue_last) begin
+                        sample_count[s] <= '0;
+                    end else begin
+                        sample_count[s] <= sample_count[s] + 10'd1;
+                    end
+                end
+            end
+        end
+    end
+
+    petalite_clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (occasion_start | (group_end != 3'd0)),
+        .test_enable (test_enable),
+        .gated_clk   (group_clock)
+    );
+
+    always_ff @(posedge group_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            group_count <= '0;
+        end else if (occasion_start) begin
+            group_count <= '0;
+        end else begin
+            for (int s = 0; s < SECTORS; s++) begin
+                if (group_end[s]) begin
+                    group_count[s] <= group_count[s] + 10'd1;
                 end
             end
         end
