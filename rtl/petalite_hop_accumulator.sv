@@ -116,6 +116,7 @@ module petalite_hop_accumulator (
     // bin clear sweep
     logic       sweep_active;
     logic [8:0] sweep_address;
+    logic       sweep_clk;
 
     // hopping offsets
     logic       hopping_ready;
@@ -132,6 +133,8 @@ module petalite_hop_accumulator (
     logic [1:0]      request_sector;
     logic [8:0]      last_job_number;
     logic            jobs_allowed;
+    logic            job_start;
+    logic            job_clk;
 
     // candidate evaluation
     logic       eval_valid;
@@ -162,6 +165,7 @@ module petalite_hop_accumulator (
     logic       issue_marker;
     logic       cand_finish;
     logic       cand_load;
+    logic       cand_clk;
     logic [2:0] buffer_antenna_previous;
     logic [2:0] buffer_antenna_current;
 
@@ -176,6 +180,7 @@ module petalite_hop_accumulator (
     logic [9:0]      slot_final;
     logic [9:0][1:0] slot_sector;
     logic            bank_hole;
+    logic            final_clk;
 
     // products
     logic [4:0]                shift_amount;
@@ -215,6 +220,7 @@ module petalite_hop_accumulator (
     logic       hold_valid;
     logic [1:0] hold_bank;
     logic [8:0] hold_address;
+    logic       hold_clk;
     logic       search_grant;
     logic       search_blocked;
     logic [1:0] request_bank;
@@ -234,15 +240,27 @@ module petalite_hop_accumulator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
-            sweep_address <= '0;
         end else if (occasion_start) begin
             sweep_active <= 1'b1;
+        end else if (sweep_active && sweep_address == 9'd511) begin
+            sweep_active <= 1'b0;
+        end
+    end
+
+    petalite_clock_gate u_sweep_gate (
+        .clk         (clk),
+        .enable      (occasion_start | sweep_active),
+        .test_enable (test_enable),
+        .gated_clk   (sweep_clk)
+    );
+
+    always_ff @(posedge sweep_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sweep_address <= '0;
-        end else if (sweep_active) begin
+        end else if (occasion_start) begin
+            sweep_address <= '0;
+        end else begin
             sweep_address <= sweep_address + 9'd1;
-            if (sweep_address == 9'd511) begin
-                sweep_active <= 1'b0;
-            end
         end
     end
 
@@ -276,25 +294,20 @@ module petalite_hop_accumulator (
     assign last_job_number = 9'((11'd4 << log2_repetitions) - 11'd1);
 
     // The rest state keeps the finished sector out of arbitration until its request has fallen.
+    assign job_start = (job_state == IDLE) && jobs_allowed && (job_request != 3'd0);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             job_state <= IDLE;
-            job_count <= '0;
-            job_sector <= '0;
-            job_number <= '0;
             job_final <= 1'b0;
             rest_count <= '0;
         end else if (occasion_start) begin
             job_state <= IDLE;
-            job_count <= '0;
         end else begin
             case (job_state)
                 IDLE: begin
-                    if (jobs_allowed && (job_request != 3'd0)) begin
+                    if (job_start) begin
                         job_state <= SETUP;
-                        job_sector <= request_sector;
-                        job_number <= job_count[request_sector] + 9'd1;
-                        job_count[request_sector] <= job_count[request_sector] + 9'd1;
                     end
                 end
                 SETUP: begin
@@ -317,6 +330,28 @@ module petalite_hop_accumulator (
                     end
                 end
             endcase
+        end
+    end
+
+    // count and pick jobs only at an occasion start or a job start
+    petalite_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (occasion_start | job_start),
+        .test_enable (test_enable),
+        .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_count <= '0;
+            job_sector <= '0;
+            job_number <= '0;
+        end else if (occasion_start) begin
+            job_count <= '0;
+        end else begin
+            job_sector <= request_sector;
+            job_number <= job_count[request_sector] + 9'd1;
+            job_count[request_sector] <= job_count[request_sector] + 9'd1;
         end
     end
 
@@ -378,13 +413,6 @@ module petalite_hop_accumulator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cand_valid <= 1'b0;
-            cand_bank <= '0;
-            cand_tone_previous <= '0;
-            cand_tone_current <= '0;
-            cand_address <= '0;
-            cand_falling <= 1'b0;
-            cand_keep <= 1'b0;
-            cand_last <= 1'b0;
             antenna <= '0;
         end else if (occasion_start) begin
             cand_valid <= 1'b0;
@@ -392,19 +420,41 @@ module petalite_hop_accumulator (
         end else begin
             if (cand_load) begin
                 cand_valid <= 1'b1;
-                cand_bank <= eval_bank;
-                cand_tone_previous <= eval_tone_previous;
-                cand_tone_current <= eval_tone_current;
-                cand_address <= bin_address(job_sector, eval_local, eval_distance);
-                cand_falling <= eval_hop[4];
-                cand_keep <= eval_keep;
-                cand_last <= (eval_bank == 2'd3) && (eval_local == 4'd11);
             end else if (cand_finish) begin
                 cand_valid <= 1'b0;
             end
             if (issue_update) begin
                 antenna <= antenna + 2'd1;
             end
+        end
+    end
+
+    // A candidate loads only while candidates are evaluated, which keeps the issue logic off
+    // the gate's enable.
+    petalite_clock_gate u_candidate_gate (
+        .clk         (clk),
+        .enable      (eval_valid),
+        .test_enable (test_enable),
+        .gated_clk   (cand_clk)
+    );
+
+    always_ff @(posedge cand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cand_bank <= '0;
+            cand_tone_previous <= '0;
+            cand_tone_current <= '0;
+            cand_address <= '0;
+            cand_falling <= 1'b0;
+            cand_keep <= 1'b0;
+            cand_last <= 1'b0;
+        end else if (cand_load && !occasion_start) begin
+            cand_bank <= eval_bank;
+            cand_tone_previous <= eval_tone_previous;
+            cand_tone_current <= eval_tone_current;
+            cand_address <= bin_address(job_sector, eval_local, eval_distance);
+            cand_falling <= eval_hop[4];
+            cand_keep <= eval_keep;
+            cand_last <= (eval_bank == 2'd3) && (eval_local == 4'd11);
         end
     end
 
@@ -474,12 +524,19 @@ module petalite_hop_accumulator (
     end
 
     // a candidate is final once its last bin write has taken place
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_final_gate (
+        .clk         (clk),
+        .enable      (occasion_start | slot_final[9]),
+        .test_enable (test_enable),
+        .gated_clk   (final_clk)
+    );
+
+    always_ff @(posedge final_clk or negedge rst_n) begin
         if (!rst_n) begin
             final_candidates <= '0;
         end else if (occasion_start) begin
             final_candidates <= '0;
-        end else if (slot_final[9]) begin
+        end else begin
             final_candidates[slot_sector[9]] <= final_candidates[slot_sector[9]] + 7'd1;
         end
     end
@@ -644,16 +701,29 @@ module petalite_hop_accumulator (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_valid <= 1'b0;
-            hold_bank <= '0;
-            hold_address <= '0;
         end else if (occasion_start) begin
             hold_valid <= 1'b0;
         end else if (bin_request_valid && bin_request_ready) begin
             hold_valid <= 1'b1;
-            hold_bank <= request_bank;
-            hold_address <= bin_address(bin_request_sector, request_local, bin_request_distance);
         end else if (search_grant) begin
             hold_valid <= 1'b0;
+        end
+    end
+
+    petalite_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (bin_request_valid && bin_request_ready && !occasion_start),
+        .test_enable (test_enable),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_bank <= '0;
+            hold_address <= '0;
+        end else begin
+            hold_bank <= request_bank;
+            hold_address <= bin_address(bin_request_sector, request_local, bin_request_distance);
         end
     end
 

@@ -28,6 +28,9 @@ module petalite_hopping (
     logic [7:0] warmup_count;
     logic       warmup_last;
     logic       warmup_finish;
+    logic       warmup_clk;
+    logic       offset_clk;
+    logic       pair_clk;
 
     logic [1:0]  step_sector;
     logic [30:0] step_first;
@@ -56,20 +59,17 @@ module petalite_hopping (
         if (!rst_n) begin
             init_pending <= 1'b0;
             warmup <= 1'b0;
-            warmup_count <= '0;
             warmup_finish <= 1'b0;
             ready <= 1'b0;
         end else if (occasion_start) begin
             init_pending <= 1'b1;
             warmup <= 1'b0;
-            warmup_count <= '0;
             warmup_finish <= 1'b0;
             ready <= 1'b0;
         end else if (init_pending) begin
             init_pending <= 1'b0;
             warmup <= 1'b1;
         end else if (warmup) begin
-            warmup_count <= warmup_count + 8'd1;
             if (warmup_last) begin
                 warmup <= 1'b0;
                 warmup_finish <= 1'b1;
@@ -81,6 +81,25 @@ module petalite_hopping (
     end
 
     assign warmup_last = (warmup_count == 8'(WARMUP_CYCLES));
+
+    // Clock the warm-up count only while it is cleared or counts. The enable keeps the
+    // initialization ahead of the warm-up, as the sequence above does.
+    petalite_clock_gate u_warmup_gate (
+        .clk         (clk),
+        .enable      (occasion_start | (warmup & ~init_pending)),
+        .test_enable (test_enable),
+        .gated_clk   (warmup_clk)
+    );
+
+    always_ff @(posedge warmup_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            warmup_count <= '0;
+        end else if (occasion_start) begin
+            warmup_count <= '0;
+        end else begin
+            warmup_count <= warmup_count + 8'd1;
+        end
+    end
 
     // one shared stepper, fed by sector 0 during the warm-up
     assign repetition = job[8:2];
@@ -131,6 +150,14 @@ module petalite_hopping (
     assign offset_sum = {1'b0, last_offset[finish_sector]} + {1'b0, remainder} + 5'd1;
     assign next_offset = (offset_sum >= 5'd12) ? 4'(offset_sum - 5'd12) : offset_sum[3:0];
 
+    // clock the offsets only when one of the sectors takes a new one
+    petalite_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (init_pending | warmup_finish | (finish_pending & finish_boundary)),
+        .test_enable (test_enable),
+        .gated_clk   (offset_clk)
+    );
+
     // per-sector sequence state
     for (genvar s = 0; s < 3; s++) begin : g_sector
         assign state_load[s] = init_pending | warmup | (sector_step & (sector == 2'(s)));
@@ -159,7 +186,7 @@ module petalite_hopping (
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge offset_clk or negedge rst_n) begin
             if (!rst_n) begin
                 offset_register <= '0;
             end else if (init_pending) begin
@@ -175,18 +202,23 @@ module petalite_hopping (
     end
 
     // offsets of the two groups of a pair, zero in repetition 0
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (finish_pending),
+        .test_enable (test_enable),
+        .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
             offset_previous <= '0;
             offset_current <= '0;
-        end else if (finish_pending) begin
-            if (finish_boundary) begin
-                offset_previous <= (finish_repetition == 7'd1) ? 4'd0 : last_offset[finish_sector];
-                offset_current <= next_offset;
-            end else begin
-                offset_previous <= (finish_repetition == 7'd0) ? 4'd0 : last_offset[finish_sector];
-                offset_current <= (finish_repetition == 7'd0) ? 4'd0 : last_offset[finish_sector];
-            end
+        end else if (finish_boundary) begin
+            offset_previous <= (finish_repetition == 7'd1) ? 4'd0 : last_offset[finish_sector];
+            offset_current <= next_offset;
+        end else begin
+            offset_previous <= (finish_repetition == 7'd0) ? 4'd0 : last_offset[finish_sector];
+            offset_current <= (finish_repetition == 7'd0) ? 4'd0 : last_offset[finish_sector];
         end
     end
 
