@@ -40,6 +40,8 @@ module petalite_tracker (
     logic [2:0][5:0] energy_next_tone;
     logic [2:0]      group_buffer;
     logic [2:0]      group_first;
+    logic            read_clock_enable;
+    logic            read_clock;
 
     // energy reads, one tone (four antennas) at a time, lowest sector first
     logic       energy_read;
@@ -107,9 +109,6 @@ module petalite_tracker (
             energy_antenna <= '0;
             energy_tone <= '0;
             energy_pending <= '0;
-            energy_next_tone <= '0;
-            group_buffer <= '0;
-            group_first <= '0;
         end else if (occasion_start) begin
             energy_read <= 1'b0;
             energy_pending <= '0;
@@ -121,14 +120,27 @@ module petalite_tracker (
             for (int s = 0; s < SECTORS; s++) begin
                 if (start[s]) begin
                     energy_pending[s] <= 1'b1;
+                end else if (!tone_open && energy_pick_valid && energy_pick == 2'(s)
+                             && energy_next_tone[s] == 6'd47) begin
+                    energy_pending[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge read_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_next_tone <= '0;
+            group_buffer <= '0;
+            group_first <= '0;
+        end else begin
+            for (int s = 0; s < SECTORS; s++) begin
+                if (start[s] && !occasion_start) begin
                     energy_next_tone[s] <= '0;
                     group_buffer[s] <= buffer[s];
                     group_first[s] <= first_group[s];
-                end else if (!tone_open && energy_pick_valid && energy_pick == 2'(s)) begin
+                end else if (!tone_open && energy_pick_valid && energy_pick == 2'(s) && !occasion_start) begin
                     energy_next_tone[s] <= energy_next_tone[s] + 6'd1;
-                    if (energy_next_tone[s] == 6'd47) begin
-                        energy_pending[s] <= 1'b0;
-                    end
                 end
             end
         end
@@ -145,21 +157,44 @@ module petalite_tracker (
     assign flag_start = flag_phase == PRODUCT_HIGH;
     assign flag_next_tone = flag_start ? 6'd0 : flag_read_tone + 6'd1;
 
+    // Clock the read addresses, the sector context and the flag read count only while energy or
+    // flag reads are pending or running.
+    assign read_clock_enable = (start != 3'd0) | (energy_pending != 3'd0) | energy_read
+                             | (flag_phase == LOAD) | flag_start | flag_read;
+
+    petalite_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_clock_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clock)
+    );
+
     // drive each macro's port A from the energy or the flag reads
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_enable <= '0;
-            read_address <= '0;
         end else begin
             for (int s = 0; s < SECTORS; s++) begin
                 if (energy_next_read && energy_next_sector == 2'(s) && !occasion_start) begin
                     read_enable[s] <= 1'b1;
-                    read_address[s] <= energy_next_address;
                 end else if (flag_sector == 2'(s) && (flag_start || (flag_read && flag_read_tone != 6'd47)) && !occasion_start) begin
                     read_enable[s] <= 1'b1;
-                    read_address[s] <= ENERGY_BASE + 9'(flag_next_tone);
                 end else begin
                     read_enable[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge read_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            read_address <= '0;
+        end else begin
+            for (int s = 0; s < SECTORS; s++) begin
+                if (energy_next_read && energy_next_sector == 2'(s) && !occasion_start) begin
+                    read_address[s] <= energy_next_address;
+                end else if (flag_sector == 2'(s) && (flag_start || (flag_read && flag_read_tone != 6'd47)) && !occasion_start) begin
+                    read_address[s] <= ENERGY_BASE + 9'(flag_next_tone);
                 end
             end
         end
@@ -566,7 +601,7 @@ module petalite_tracker (
 
     assign product_pair = carry_save(product_rows, 8);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clock or negedge rst_n) begin
         if (!rst_n) begin
             threshold_bits <= '0;
         end else if (flag_phase == LOAD) begin
@@ -631,17 +666,22 @@ module petalite_tracker (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flag_read <= 1'b0;
-            flag_read_tone <= '0;
         end else if (occasion_start) begin
             flag_read <= 1'b0;
         end else if (flag_start) begin
             flag_read <= 1'b1;
+        end else if (flag_read && flag_read_tone == 6'd47) begin
+            flag_read <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge read_clock or negedge rst_n) begin
+        if (!rst_n) begin
             flag_read_tone <= '0;
-        end else if (flag_read) begin
+        end else if (flag_start && !occasion_start) begin
+            flag_read_tone <= '0;
+        end else if (flag_read && !occasion_start) begin
             flag_read_tone <= flag_read_tone + 6'd1;
-            if (flag_read_tone == 6'd47) begin
-                flag_read <= 1'b0;
-            end
         end
     end
 
