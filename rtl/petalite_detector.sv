@@ -41,6 +41,7 @@ module petalite_detector (
     logic [2:0]             stale_count;
     logic [2:0]             remaining_count;
     logic [7:0]             report_count;
+    logic                   count_clock;
 
     // Detection: P * 16 > T_d * N, with T_d in Q4.4. The product is registered to keep the multiply
     // and the compare in separate cycles. A result is taken only after it has been offered for a
@@ -125,7 +126,14 @@ module petalite_detector (
     assign report_transferred = pop && stale_count == 3'd0;
     assign occasion_complete = report_transferred && report_count == LAST_REPORT;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (occasion_start | pop),
+        .test_enable (test_enable),
+        .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
         if (!rst_n) begin
             stale_count <= '0;
             report_count <= '0;

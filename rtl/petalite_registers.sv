@@ -165,6 +165,7 @@ module petalite_registers (
     logic        abandon;
     logic [15:0] abandoned;
     logic [7:0]  reports;
+    logic        count_clk;
     logic [15:0] flagged;
     logic [1:0]  flagged_increment;
     logic [16:0] flagged_sum;
@@ -263,8 +264,16 @@ module petalite_registers (
         end
     end
 
+    // clock the counters only at an occasion start or a transferred report
+    petalite_clock_gate u_count_gate (
+        .clk         (core_clk),
+        .enable      (occasion_start | report_transferred),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
     // count abandoned occasions, saturating
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             abandoned <= '0;
         end else if (abandon && (abandoned != 16'hFFFF)) begin
@@ -273,12 +282,12 @@ module petalite_registers (
     end
 
     // count transferred reports
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always_ff @(posedge count_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             reports <= '0;
         end else if (occasion_start) begin
             reports <= '0;
-        end else if (report_transferred) begin
+        end else begin
             reports <= reports + 8'd1;
         end
     end
