@@ -254,6 +254,7 @@ module petalite #(
     petalite_axi_slave u_axi_slave (
         .clk                 (axi_clk),
         .rst_n               (axi_reset_n),
+        .test_enable         (scan_en),
         .s_axi_awvalid       (s_axi_awvalid),
         .s_axi_awready       (s_axi_awready),
         .s_axi_awaddr        (s_axi_awaddr),

@@ -3,6 +3,7 @@
 module petalite_axi_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        s_axi_awvalid,
     output logic        s_axi_awready,
@@ -54,6 +55,8 @@ module petalite_axi_slave (
     logic        have_data;
     logic        access_cycle;
     logic        write_pending;
+    logic        capture_clk;
+    logic        response_clk;
 
     assign address_handshake = s_axi_awvalid & s_axi_awready;
     assign data_handshake = s_axi_wvalid & s_axi_wready;
@@ -140,8 +143,16 @@ module petalite_axi_slave (
         end
     end
 
+    // clock the address and data registers only in a handshake cycle
+    petalite_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (address_handshake | read_handshake | data_handshake),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
     // capture the address of either channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             access_word <= '0;
             byte_offset <= 2'b00;
@@ -155,7 +166,7 @@ module petalite_axi_slave (
     end
 
     // capture the write data
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             access_write_data <= '0;
             access_write_strobe <= '0;
@@ -166,18 +177,23 @@ module petalite_axi_slave (
     end
 
     // register the response of the access cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (access_cycle),
+        .test_enable (test_enable),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk or negedge rst_n) begin
         if (!rst_n) begin
             s_axi_bresp <= RESPONSE_OKAY;
             s_axi_rresp <= RESPONSE_OKAY;
             s_axi_rdata <= '0;
-        end else if (access_cycle) begin
-            if (access_write) begin
-                s_axi_bresp <= (misaligned || access_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-            end else begin
-                s_axi_rresp <= (misaligned || access_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
-                s_axi_rdata <= (misaligned || access_error) ? '0 : access_read_data;
-            end
+        end else if (access_write) begin
+            s_axi_bresp <= (misaligned || access_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        end else begin
+            s_axi_rresp <= (misaligned || access_error) ? RESPONSE_SLVERR : RESPONSE_OKAY;
+            s_axi_rdata <= (misaligned || access_error) ? '0 : access_read_data;
         end
     end
 
