@@ -36,6 +36,8 @@ module petalite_bin_normalizer (
     logic                     response_accepted;
     logic                     request_issue;
     logic [6:0]               final_count;
+    logic                     walk_enable;
+    logic                     walk_clock;
     logic                     buffer_valid;
     logic signed [26:0]       buffer_real;
     logic signed [26:0]       buffer_imag;
@@ -76,21 +78,12 @@ module petalite_bin_normalizer (
     assign request_issue = !bin_request_valid && !response_expected && (!buffer_valid || divider_start)
                         && !requests_finished && final_count > {1'b0, bin_request_candidate};
 
-    // walk sectors, candidates and distances
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_request_valid <= 1'b0;
-            bin_request_sector <= '0;
-            bin_request_candidate <= '0;
-            bin_request_distance <= 4'd1;
-            requests_finished <= 1'b0;
             response_expected <= 1'b0;
         end else if (occasion_start) begin
             bin_request_valid <= 1'b0;
-            bin_request_sector <= '0;
-            bin_request_candidate <= '0;
-            bin_request_distance <= 4'd1;
-            requests_finished <= 1'b0;
             response_expected <= 1'b0;
         end else begin
             if (request_issue) begin
@@ -99,19 +92,46 @@ module petalite_bin_normalizer (
             if (request_accepted) begin
                 bin_request_valid <= 1'b0;
                 response_expected <= 1'b1;
-                bin_request_distance <= 4'd1;
-                if (bin_request_distance != 4'(BINS)) begin
-                    bin_request_distance <= bin_request_distance + 4'd1;
-                end else if (bin_request_candidate != 6'd47) begin
-                    bin_request_candidate <= bin_request_candidate + 6'd1;
-                end else begin
-                    bin_request_candidate <= '0;
-                    bin_request_sector <= bin_request_sector + 2'd1;
-                    requests_finished <= bin_request_sector == 2'd2;
-                end
             end
             if (response_accepted) begin
                 response_expected <= 1'b0;
+            end
+        end
+    end
+
+    // Clock the request walk and the bin bookkeeping only when one of them moves. The enable
+    // covers every load of both blocks, so each keeps its own conditions.
+    assign walk_enable = occasion_start || request_accepted || bins_release || quotient_accept;
+
+    petalite_clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_enable),
+        .test_enable (test_enable),
+        .gated_clk   (walk_clock)
+    );
+
+    // walk sectors, candidates and distances
+    always_ff @(posedge walk_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_request_sector <= '0;
+            bin_request_candidate <= '0;
+            bin_request_distance <= 4'd1;
+            requests_finished <= 1'b0;
+        end else if (occasion_start) begin
+            bin_request_sector <= '0;
+            bin_request_candidate <= '0;
+            bin_request_distance <= 4'd1;
+            requests_finished <= 1'b0;
+        end else if (request_accepted) begin
+            bin_request_distance <= 4'd1;
+            if (bin_request_distance != 4'(BINS)) begin
+                bin_request_distance <= bin_request_distance + 4'd1;
+            end else if (bin_request_candidate != 6'd47) begin
+                bin_request_candidate <= bin_request_candidate + 6'd1;
+            end else begin
+                bin_request_candidate <= '0;
+                bin_request_sector <= bin_request_sector + 2'd1;
+                requests_finished <= bin_request_sector == 2'd2;
             end
         end
     end
@@ -175,7 +195,7 @@ module petalite_bin_normalizer (
     // magnitudes are taken in the first cycle of the sign restore, two cycles before the accept.
     assign quotient_accept = quotient_valid && !bins_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge walk_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= '0;
             bins_ready <= 1'b0;
