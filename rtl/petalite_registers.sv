@@ -165,7 +165,8 @@ module petalite_registers (
     logic        abandon;
     logic [15:0] abandoned;
     logic [7:0]  reports;
-    logic        count_clk;
+    logic        abandoned_clk;
+    logic        reports_clk;
     logic [15:0] flagged;
     logic [1:0]  flagged_increment;
     logic [16:0] flagged_sum;
@@ -264,25 +265,32 @@ module petalite_registers (
         end
     end
 
-    // clock the counters only at an occasion start or a transferred report
-    petalite_clock_gate u_count_gate (
+    // Count abandoned occasions, saturating. The count is clocked only when it counts, which
+    // keeps the report handshake of the completion check off the incrementer.
+    petalite_clock_gate u_abandoned_gate (
         .clk         (core_clk),
-        .enable      (occasion_start | report_transferred),
+        .enable      (abandon && (abandoned != 16'hFFFF)),
         .test_enable (test_enable),
-        .gated_clk   (count_clk)
+        .gated_clk   (abandoned_clk)
     );
 
-    // count abandoned occasions, saturating
-    always_ff @(posedge count_clk or negedge core_rst_n) begin
+    always_ff @(posedge abandoned_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             abandoned <= '0;
-        end else if (abandon && (abandoned != 16'hFFFF)) begin
+        end else begin
             abandoned <= abandoned + 16'd1;
         end
     end
 
     // count transferred reports
-    always_ff @(posedge count_clk or negedge core_rst_n) begin
+    petalite_clock_gate u_reports_gate (
+        .clk         (core_clk),
+        .enable      (occasion_start | report_transferred),
+        .test_enable (test_enable),
+        .gated_clk   (reports_clk)
+    );
+
+    always_ff @(posedge reports_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             reports <= '0;
         end else if (occasion_start) begin
