@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
         lappend macro_boxes [$inst getBBox]
     }
 }
+set core [$block getCoreArea]
 set detour_buffers 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -94,6 +95,13 @@ foreach net [$block getNets] {
         }
         if {![llength $far]} continue
         set side [detour_side $box $driver_x $far_xs]
+
+        # take the other side of a macro that sits against the core edge, where no row is left
+        if {$side eq "east" && [$box xMax] + 2 * $halo > [$core xMax]} {
+            set side west
+        } elseif {$side eq "west" && [$box xMin] - 2 * $halo < [$core xMin]} {
+            set side east
+        }
         set detour [expr {2 * ($side eq "west" ? $driver_x - [$box xMin] : [$box xMax] - $driver_x)}]
         if {$detour < [ord::microns_to_dbu $detour_least]} continue
         set x [expr {$side eq "west" ? [$box xMin] - 2 * $halo : [$box xMax] + 2 * $halo}]
