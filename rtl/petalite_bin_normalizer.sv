@@ -36,10 +36,13 @@ module petalite_bin_normalizer (
     logic                     response_accepted;
     logic                     request_issue;
     logic [6:0]               final_count;
+    logic                     walk_enable;
+    logic                     walk_clock;
     logic                     buffer_valid;
     logic signed [26:0]       buffer_real;
     logic signed [26:0]       buffer_imag;
     logic [9:0]               buffer_count;
+    logic                     buffer_clock;
     logic                     divider_ready;
     logic                     divider_start;
     logic                     quotient_restoring;
@@ -51,6 +54,7 @@ module petalite_bin_normalizer (
     logic                     quotient_nonzero;
     logic [3:0]               write_index;
     logic [26:0]              magnitude_bits;
+    logic                     magnitude_clock;
     logic                     bins_clock;
     logic [BINS-1:0][26:0]    bin_real;
     logic [BINS-1:0][26:0]    bin_imag;
@@ -74,21 +78,12 @@ module petalite_bin_normalizer (
     assign request_issue = !bin_request_valid && !response_expected && (!buffer_valid || divider_start)
                         && !requests_finished && final_count > {1'b0, bin_request_candidate};
 
-    // walk sectors, candidates and distances
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_request_valid <= 1'b0;
-            bin_request_sector <= '0;
-            bin_request_candidate <= '0;
-            bin_request_distance <= 4'd1;
-            requests_finished <= 1'b0;
             response_expected <= 1'b0;
         end else if (occasion_start) begin
             bin_request_valid <= 1'b0;
-            bin_request_sector <= '0;
-            bin_request_candidate <= '0;
-            bin_request_distance <= 4'd1;
-            requests_finished <= 1'b0;
             response_expected <= 1'b0;
         end else begin
             if (request_issue) begin
@@ -97,19 +92,46 @@ module petalite_bin_normalizer (
             if (request_accepted) begin
                 bin_request_valid <= 1'b0;
                 response_expected <= 1'b1;
-                bin_request_distance <= 4'd1;
-                if (bin_request_distance != 4'(BINS)) begin
-                    bin_request_distance <= bin_request_distance + 4'd1;
-                end else if (bin_request_candidate != 6'd47) begin
-                    bin_request_candidate <= bin_request_candidate + 6'd1;
-                end else begin
-                    bin_request_candidate <= '0;
-                    bin_request_sector <= bin_request_sector + 2'd1;
-                    requests_finished <= bin_request_sector == 2'd2;
-                end
             end
             if (response_accepted) begin
                 response_expected <= 1'b0;
+            end
+        end
+    end
+
+    // Clock the request walk and the bin bookkeeping only when one of them moves. The enable
+    // covers every load of both blocks, so each keeps its own conditions.
+    assign walk_enable = occasion_start || request_accepted || bins_release || quotient_accept;
+
+    petalite_clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_enable),
+        .test_enable (test_enable),
+        .gated_clk   (walk_clock)
+    );
+
+    // walk sectors, candidates and distances
+    always_ff @(posedge walk_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_request_sector <= '0;
+            bin_request_candidate <= '0;
+            bin_request_distance <= 4'd1;
+            requests_finished <= 1'b0;
+        end else if (occasion_start) begin
+            bin_request_sector <= '0;
+            bin_request_candidate <= '0;
+            bin_request_distance <= 4'd1;
+            requests_finished <= 1'b0;
+        end else if (request_accepted) begin
+            bin_request_distance <= 4'd1;
+            if (bin_request_distance != 4'(BINS)) begin
+                bin_request_distance <= bin_request_distance + 4'd1;
+            end else if (bin_request_candidate != 6'd47) begin
+                bin_request_candidate <= bin_request_candidate + 6'd1;
+            end else begin
+                bin_request_candidate <= '0;
+                bin_request_sector <= bin_request_sector + 2'd1;
+                requests_finished <= bin_request_sector == 2'd2;
             end
         end
     end
@@ -118,18 +140,31 @@ module petalite_bin_normalizer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_valid <= 1'b0;
-            buffer_real <= '0;
-            buffer_imag <= '0;
-            buffer_count <= '0;
         end else if (occasion_start) begin
             buffer_valid <= 1'b0;
         end else if (response_accepted) begin
             buffer_valid <= 1'b1;
+        end else if (divider_start) begin
+            buffer_valid <= 1'b0;
+        end
+    end
+
+    petalite_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (response_accepted && !occasion_start),
+        .test_enable (test_enable),
+        .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_real <= '0;
+            buffer_imag <= '0;
+            buffer_count <= '0;
+        end else begin
             buffer_real <= bin_response_real;
             buffer_imag <= bin_response_imag;
             buffer_count <= bin_response_count;
-        end else if (divider_start) begin
-            buffer_valid <= 1'b0;
         end
     end
 
@@ -139,6 +174,7 @@ module petalite_bin_normalizer (
     petalite_bin_divider u_divider (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_enable    (test_enable),
         .clear          (occasion_start),
         .start          (divider_start),
         .real_sum       (buffer_real),
@@ -159,7 +195,7 @@ module petalite_bin_normalizer (
     // magnitudes are taken in the first cycle of the sign restore, two cycles before the accept.
     assign quotient_accept = quotient_valid && !bins_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge walk_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= '0;
             bins_ready <= 1'b0;
@@ -191,12 +227,19 @@ module petalite_bin_normalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    petalite_clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (occasion_start || bins_release || quotient_restoring),
+        .test_enable (test_enable),
+        .gated_clk   (magnitude_clock)
+    );
+
+    always_ff @(posedge magnitude_clock or negedge rst_n) begin
         if (!rst_n) begin
             magnitude_bits <= '0;
         end else if (occasion_start || bins_release) begin
             magnitude_bits <= '0;
-        end else if (quotient_restoring) begin
+        end else begin
             magnitude_bits <= magnitude_bits | quotient_magnitude;
         end
     end

@@ -165,6 +165,8 @@ module petalite_registers (
     logic        abandon;
     logic [15:0] abandoned;
     logic [7:0]  reports;
+    logic        abandoned_clk;
+    logic        reports_clk;
     logic [15:0] flagged;
     logic [1:0]  flagged_increment;
     logic [16:0] flagged_sum;
@@ -263,22 +265,37 @@ module petalite_registers (
         end
     end
 
-    // count abandoned occasions, saturating
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    // Count abandoned occasions, saturating. The count is clocked only when it counts, which
+    // keeps the report handshake of the completion check off the incrementer.
+    petalite_clock_gate u_abandoned_gate (
+        .clk         (core_clk),
+        .enable      (abandon && (abandoned != 16'hFFFF)),
+        .test_enable (test_enable),
+        .gated_clk   (abandoned_clk)
+    );
+
+    always_ff @(posedge abandoned_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             abandoned <= '0;
-        end else if (abandon && (abandoned != 16'hFFFF)) begin
+        end else begin
             abandoned <= abandoned + 16'd1;
         end
     end
 
     // count transferred reports
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    petalite_clock_gate u_reports_gate (
+        .clk         (core_clk),
+        .enable      (occasion_start | report_transferred),
+        .test_enable (test_enable),
+        .gated_clk   (reports_clk)
+    );
+
+    always_ff @(posedge reports_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             reports <= '0;
         end else if (occasion_start) begin
             reports <= '0;
-        end else if (report_transferred) begin
+        end else begin
             reports <= reports + 8'd1;
         end
     end
