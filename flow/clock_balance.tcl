@@ -184,6 +184,7 @@ proc size_clock_tree {leaf_cell branch_cell} {
     set branch_master [$db findMaster $branch_cell]
     set leaves 0
     set branches 0
+    set centred 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match {clkbuf_*} [$inst getName]] && ![string match {delaybuf_*} [$inst getName]]} continue
         set net [[$inst findITerm X] getNet]
@@ -197,12 +198,31 @@ proc size_clock_tree {leaf_cell branch_cell} {
         if {$leaf} {
             $inst swapMaster $leaf_master
             incr leaves
+
+            # put a leaf among its registers, so that its long wire is the input, driven by a branch
+            set x 0
+            set y 0
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+                incr count
+            }
+            lassign [$inst getLocation] inst_x inst_y
+            set x [expr {$x / max(1, $count)}]
+            set y [expr {$y / max(1, $count)}]
+            if {$count && abs($x - $inst_x) + abs($y - $inst_y) > [ord::microns_to_dbu 30]} {
+                $inst setLocation $x $y
+                incr centred
+            }
         } else {
             $inst swapMaster $branch_master
             incr branches
         }
     }
-    puts "clock tree: $leaves leaf buffers sized to $leaf_cell, $branches branch buffers to $branch_cell"
+    puts "clock tree: $leaves leaf buffers sized to $leaf_cell, $centred of them moved among their registers, $branches branch buffers to $branch_cell"
 }
 
 # earliest and latest register arrival behind each clock cell, by instance name

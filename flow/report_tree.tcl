@@ -88,8 +88,10 @@ dict for {clock pins} [dict get $times] {
             set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
         }
         set iterm [$inst findITerm [string range $name [expr {$index + 1}] end]]
-        if {[[$inst getMaster] isBlock]} {
-            set group {SRAM clock pins}
+        if {[[$inst getMaster] isBlock] && [string match {*g_bank*} $inst_name]} {
+            set group {bank SRAM clock pins}
+        } elseif {[[$inst getMaster] isBlock]} {
+            set group {history and transform SRAM clock pins}
         } else {
             set group [sink_group $inst_name]
         }
