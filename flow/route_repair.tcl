@@ -16,6 +16,7 @@ set_dont_use $layout_dont_use
 foreach corner {slow fast} {
     read_spef -corner $corner $results/${source_stage}_$corner.spef
 }
+limit_sram_inputs $sram_input_slew_limit $sram_input_slew_margin
 puts [format "route repair: before, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
