@@ -6,6 +6,8 @@ set crossing_limit 0.150
 set port_share 0.02
 set port_floor 0.300
 set tree_fanout 32
+set spread_limit 0.50
+set spread_corner slow
 set clocks {core_clk axi_clk}
 
 # read the kit views of both corners
@@ -120,6 +122,9 @@ foreach pin [sta::all_registers -clock_pins] {
         }
         $paths finish
     }
+    if {[string match {RM_*} [get_property [$pin instance] ref_name]]} {
+        set macros([get_full_name [$pin instance]]) 1
+    }
     dict for {key values} $times {
         lassign $key clock corner
         set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
@@ -202,6 +207,36 @@ foreach corner [dict keys $corners] {
         set budget_mean $mean
         puts [format "clock_insertion: %s %s: all %d registers, mean %.3f ns, %.3f to %.3f ns" \
             $corner $clock $count $mean $low $high]
+
+        # Judge the spread of the flip-flops alone. The SRAM clock pins are skewed on purpose and
+        # reported as a group of their own.
+        set flops {}
+        set srams {}
+        foreach name $all {
+            if {[info exists macros($name)]} {
+                lappend srams $name
+            } else {
+                lappend flops $name
+            }
+        }
+        lassign [figures $clock $corner $flops] count flop_mean low high deviation
+        set spread [expr {$high - $low}]
+        if {$corner eq $spread_corner} {
+            set verdict [expr {$spread <= $spread_limit ? "ok" : "FAIL"}]
+            if {$verdict ne "ok"} {
+                incr failures
+            }
+            set judged [format " (limit %.3f ns): %s" $spread_limit $verdict]
+        } else {
+            set judged ""
+        }
+        puts [format "clock_insertion: %s %s: flip-flops %d, mean %.3f ns, %.3f to %.3f ns, spread %.3f ns%s" \
+            $corner $clock $count $flop_mean $low $high $spread $judged]
+        if {[llength $srams]} {
+            lassign [figures $clock $corner $srams] count mean low high deviation
+            puts [format "clock_insertion: %s %s: SRAMs %d, mean %.3f ns, %.3f to %.3f ns, %+.3f ns from the flip-flops' mean" \
+                $corner $clock $count $mean $low $high [expr {$mean - $flop_mean}]]
+        }
 
         set group [figures $clock $corner [dict get $crossing $clock]]
         if {[llength $group] == 0} {
