@@ -10,23 +10,48 @@ proc move_out_of_blockages {} {
     foreach blockage [$block getBlockages] {
         set density [$blockage getMaxDensity]
         if {![$blockage isSoft] && ($density == 0 || $density >= 100)} {
-            lappend boxes [$blockage getBBox]
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+
+    # A macro counts with its halo at its ends and its back, which face no channel. The pin side is
+    # left out, where the SRAM read-data buffers stand in the halo. A macro that stops short of the
+    # core edge leaves a strip with no row, which repair can fill (bank 1 and bank 3 end 0.35 um
+    # from the east edge), so the strip counts as the macro's too.
+    set halo [ord::microns_to_dbu $::macro_halo]
+    set strip [ord::microns_to_dbu 5]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend boxes [$inst getBBox]
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x_min [expr {[$box xMin] - $halo}]
+        set x_max [expr {[$box xMax] + $halo}]
+        set y_min [expr {[$inst getOrient] eq "MX" ? [$box yMin] - $halo : [$box yMin]}]
+        set y_max [expr {[$inst getOrient] eq "MX" ? [$box yMax] : [$box yMax] + $halo}]
+        if {$x_min - [$core xMin] < $strip} {
+            set x_min [$core xMin]
         }
+        if {[$core xMax] - $x_max < $strip} {
+            set x_max [$core xMax]
+        }
+        if {$y_min - [$core yMin] < $strip} {
+            set y_min [$core yMin]
+        }
+        if {[$core yMax] - $y_max < $strip} {
+            set y_max [$core yMax]
+        }
+        lappend boxes [list $x_min $y_min $x_max $y_max]
     }
     set moved 0
     foreach box $boxes {
+        lassign $box x_min y_min x_max y_max
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} continue
             lassign [$inst getLocation] x y
-            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+            if {$x < $x_min || $x >= $x_max || $y < $y_min || $y >= $y_max} continue
             set width [[$inst getMaster] getWidth]
-            set left [expr {[$box xMin] - $width}]
-            set right [$box xMax]
+            set left [expr {$x_min - $width}]
+            set right $x_max
             if {$right + $width > [$core xMax] || ($left >= [$core xMin] && $x - $left < $right - $x)} {
                 $inst setLocation $left $y
             } else {

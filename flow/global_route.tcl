@@ -37,7 +37,10 @@ move_out_of_blockages
 repair_timing -setup -sequence $setup_moves -setup_margin 0.0 -repair_tns 100 -verbose
 global_route -start_incremental
 move_out_of_blockages
-detailed_placement -max_displacement {600 200}
+if {[catch {detailed_placement -max_displacement {600 200}} message]} {
+    write_db $results/5_1_grt_failed.odb
+    error "global route: $message"
+}
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 
 # protect long nets with diodes, routed again in place
