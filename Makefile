@@ -72,7 +72,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/antenn
 $(RESULTS)/5_route_%.spef: $(RESULTS)/5_route.odb flow/extract.tcl
 	STAGE=5_route CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_3_extract_$*.log; exit 1)
 
-REPAIR_SCRIPTS = flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl flow/clock_arrivals.tcl
+REPAIR_SCRIPTS = flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl
 
 $(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef $(REPAIR_SCRIPTS)
 	SOURCE_STAGE=5_route STAGE=5_3_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)

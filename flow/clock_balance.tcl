@@ -268,9 +268,34 @@ proc delay_early_subtrees {spread step delay_buffer} {
     set pending [list [list $root 0.0]]
     set inserted 0
     set pins {}
+    set groups {}
     while {[llength $pending]} {
         lassign [lindex $pending 0] net added
         set pending [lrange $pending 1 end]
+
+        # Registers that share a net with clock cells can only be delayed by a buffer of their own.
+        set registers {}
+        set cells 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $arrivals $name]} {
+                lappend registers $name [dict get $arrivals $name]
+            } else {
+                incr cells
+            }
+        }
+        if {$cells && [llength $registers]} {
+            set values [dict values $registers]
+            set need [expr {$floor - [tcl::mathfunc::min {*}$values] - $added}]
+            set room [expr {$high - [tcl::mathfunc::max {*}$values] - $added}]
+            set count [expr {int(floor(min($need, $room) / $step))}]
+            if {$count > 0} {
+                lappend groups [list [dict keys $registers] $count]
+                incr inserted $count
+            }
+        }
+
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set name [[$iterm getInst] getName]
@@ -294,8 +319,15 @@ proc delay_early_subtrees {spread step delay_buffer} {
                 -buffer_name clock_balance_delay
         }
     }
-    puts [format "clock balance: registers from %.3f to %.3f ns, %d delay buffers ahead of %d subtrees" \
-        $low $high $inserted [llength $pins]]
+    foreach entry $groups {
+        lassign $entry names count
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -load_pins [lmap name $names {sta::find_pin $name}] -buffer_cell $delay_buffer \
+                -buffer_name clock_balance_delay
+        }
+    }
+    puts [format "clock balance: registers from %.3f to %.3f ns, %d delay buffers ahead of %d subtrees and %d register groups" \
+        $low $high $inserted [llength $pins] [llength $groups]]
     return $inserted
 }
 

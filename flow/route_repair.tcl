@@ -16,7 +16,6 @@ set_dont_use $layout_dont_use
 foreach corner {slow fast} {
     read_spef -corner $corner $results/${source_stage}_$corner.spef
 }
-limit_sram_inputs $sram_input_slew_limit $sram_input_slew_margin
 puts [format "route repair: before, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
@@ -55,6 +54,11 @@ global_route -start_incremental
 source flow/clock_arrivals.tcl
 align_port_registers [clock_taps] $port_window $port_delay_buffer 150
 
+# Balance the core tree again on the extracted clock wires. The tree stage balances on placement
+# estimates, and the routed clock nets spread the registers from 0.36 to 0.55 ns at global routing.
+source flow/clock_balance.tcl
+delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer
+
 # Strengthen the driver of every net that the extracted routes hold over a slew or capacitance
 # limit, before repair_design, which judges its own fixes on Steiner estimates. Left to it, a
 # buf_1 that it put in front of bank 1's B_ADDR[8] drove 313 um at 0.834 ns against the pin's
@@ -65,9 +69,16 @@ set round [lindex [split $stage _] 1]
 set slew_report $reports/${stage}_slew_violators.txt
 report_check_types -max_slew -max_capacitance -violators > $slew_report
 set handle [open $slew_report]
-set strengthened [dict create]
+set names {}
 while {[gets $handle line] >= 0} {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend names $name
+    }
+}
+close $handle
+lappend names {*}[sram_inputs_over $sram_input_slew_limit $sram_input_slew_margin]
+set strengthened [dict create]
+foreach name [lsort -unique $names] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         error "route repair: no pin $name in the slew report"
@@ -107,7 +118,6 @@ while {[gets $handle line] >= 0} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name slew${round}_[dict size $strengthened] -net_name slew${round}_net_[dict size $strengthened]
 }
-close $handle
 puts "route repair: [dict size $strengthened] nets over a slew limit on the extracted routes strengthened"
 
 # repair what is left on the extracted wires
