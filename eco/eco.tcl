@@ -153,7 +153,6 @@ proc outside_keepouts {x y} {
 # since a load near the driver can be routed the long way too, and a driver slower than 1.0 ns
 # gets sg13g2_buf_8.
 set_max_transition [expr {0.8 * (1.0 - $eco_slew_margin / 100.0)}] [current_design]
-limit_sram_inputs $sram_input_slew_limit $sram_input_slew_margin
 
 proc over_limit_pins {} {
     set pins {}
@@ -169,6 +168,7 @@ proc over_limit_pins {} {
             }
         }
     }
+    lappend pins {*}[sram_inputs_over $::sram_input_slew_limit $::sram_input_slew_margin]
     return [lsort -unique $pins]
 }
 

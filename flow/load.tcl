@@ -7,18 +7,22 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 
-# Hold every SRAM data, address and control input a margin under its own transition limit, so that
-# repair mends it before an extraction shows it over.
-proc limit_sram_inputs {limit margin} {
-    set count 0
+# SRAM data, address and control inputs whose transition comes within a margin of their own limit,
+# so that repair mends them before an extraction shows them over. OpenSTA takes no transition
+# limit on a pin, so the margin is judged here.
+proc sram_inputs_over {limit margin} {
+    set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
-            set_max_transition [expr {$limit - $margin}] [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-            incr count
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[get_property [sta::find_pin $name] slew_max] > $limit - $margin} {
+                lappend pins $name
+            }
         }
     }
-    puts [format "sram inputs: %d pins held to %.3f ns" $count [expr {$limit - $margin}]]
+    puts [format "sram inputs: %d pins over %.3f ns" [llength $pins] [expr {$limit - $margin}]]
+    return $pins
 }
