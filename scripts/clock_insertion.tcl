@@ -232,10 +232,13 @@ foreach corner [dict keys $corners] {
         }
         puts [format "clock_insertion: %s %s: flip-flops %d, mean %.3f ns, %.3f to %.3f ns, spread %.3f ns%s" \
             $corner $clock $count $flop_mean $low $high $spread $judged]
-        if {[llength $srams]} {
-            lassign [figures $clock $corner $srams] count mean low high deviation
-            puts [format "clock_insertion: %s %s: SRAMs %d, mean %.3f ns, %.3f to %.3f ns, %+.3f ns from the flip-flops' mean" \
-                $corner $clock $count $mean $low $high [expr {$mean - $flop_mean}]]
+        foreach {kind pattern} {{bank SRAMs} {*g_bank*} {other SRAMs} {*}} {
+            set members [lsearch -all -inline -glob $srams $pattern]
+            set srams [lsearch -all -inline -not -glob $srams $pattern]
+            if {![llength $members]} continue
+            lassign [figures $clock $corner $members] count mean low high deviation
+            puts [format "clock_insertion: %s %s: %s %d, mean %.3f ns, %.3f to %.3f ns, %+.3f ns from the flip-flops' mean" \
+                $corner $clock $kind $count $mean $low $high [expr {$mean - $flop_mean}]]
         }
 
         set group [figures $clock $corner [dict get $crossing $clock]]
