@@ -255,13 +255,18 @@ proc subtree_bounds {net arrivals bounds_name} {
 # clock lands within the spread of the latest one. A subtree is delayed only as far as its own
 # latest register allows, and the rest is left to the subtrees below it. Returns the number of
 # delay buffers.
-proc delay_early_subtrees {spread step delay_buffer} {
+proc delay_early_subtrees {spread step delay_buffer {quantile 1.0}} {
     set arrivals [dict create]
     dict for {name time} [dict get [clock_arrivals 0] core_clk slow] {
         dict set arrivals [string map {[ \\[ ] \\]} $name] $time
     }
     set root [[[ord::get_db_block] findBTerm core_clk] getNet]
     lassign [subtree_bounds $root $arrivals bounds] low high
+
+    # A quantile under 1 leaves the latest few registers out of the reference, so that one late
+    # branch does not pull the whole tree after it.
+    set sorted [lsort -real [dict values $arrivals]]
+    set high [lindex $sorted [expr {min([llength $sorted] - 1, int($quantile * [llength $sorted]))}]]
     set floor [expr {$high - $spread}]
 
     # walk the tree from the root with the delay already added above each cell
@@ -333,7 +338,8 @@ proc delay_early_subtrees {spread step delay_buffer} {
 
 # Split clock nets with more loads than the fanout limit. The tree builder gives a compact gated
 # subtree one root that drives all its branch buffers (32 on the hop accumulator's tree gate).
-# Loads are taken in order of x and handed out in groups, each behind a buffer of its own.
+# Loads are taken in order along the longer side of their bounding box and handed out in groups,
+# each behind a buffer at the group's centroid, so that no group spans the whole subtree.
 proc split_clock_fanout {limit buffer_cell} {
     set split 0
     foreach net [[ord::get_db_block] getNets] {
@@ -346,15 +352,41 @@ proc split_clock_fanout {limit buffer_cell} {
             }
         }
         if {[llength $loads] <= $limit} continue
+        set xs [lmap load $loads {lindex $load 0}]
+        set ys [lmap load $loads {lindex $load 1}]
+        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
         set groups [expr {int(ceil([llength $loads] / double($limit)))}]
         set size [expr {int(ceil([llength $loads] / double($groups)))}]
-        set loads [lsort -integer -index 0 $loads]
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
-            set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {sta::find_pin [lindex $load 2]}]
-            insert_buffer -load_pins $pins -buffer_cell $buffer_cell -buffer_name clock_fanout
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            insert_buffer -load_pins [lmap load $group {sta::find_pin [lindex $load 2]}] -buffer_cell $buffer_cell \
+                -buffer_name clock_fanout -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
         incr split
     }
     puts "clock tree: $split clock nets split to $limit loads or fewer"
     return $split
+}
+
+# Give a buf_16 to every tree buffer whose net holds more than the limit, since a long branch to
+# leaves spread over a channel slowed its far leaf by 0.7 ns once routed.
+proc strengthen_heavy_clock_nets {limit cell} {
+    set master [[ord::get_db] findMaster $cell]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![clock_buffer_cell $inst] || [[$inst getMaster] getName] eq $cell} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq ""} continue
+        if {1e12 * [$sta_net capacitance [sta::cmd_scene] max] > $limit} {
+            $inst swapMaster $master
+            incr count
+        }
+    }
+    puts "clock tree: $count tree buffers driving more than $limit pF sized to $cell"
+    return $count
 }

@@ -148,6 +148,8 @@ split_clock_fanout $tree_cluster_size $tree_branch_buffer
 size_clock_tree $tree_leaf_buffer $tree_branch_buffer
 detailed_placement -max_displacement {600 200}
 estimate_parasitics -placement
+strengthen_heavy_clock_nets $tree_heavy_net $tree_root_buffer
+estimate_parasitics -placement
 set values [lsort -real [dict values [dict get [clock_arrivals 0] core_clk slow]]]
 set balance_target [lindex $values [expr {[llength $values] / 2}]]
 for {set round 1} {$round <= 2} {incr round} {

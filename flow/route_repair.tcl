@@ -54,10 +54,16 @@ global_route -start_incremental
 source flow/clock_arrivals.tcl
 align_port_registers [clock_taps] $port_window $port_delay_buffer 150
 
-# Balance the core tree again on the extracted clock wires. The tree stage balances on placement
-# estimates, and the routed clock nets spread the registers from 0.36 to 0.55 ns at global routing.
-source flow/clock_balance.tcl
-delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer
+# Balance the core tree again on the first extracted clock wires, against the latest registers
+# but the last 0.5%. The tree stage balances on placement estimates, and the routed clock nets
+# spread the registers from 0.35 to 0.63 ns. A second round against the very latest register, which
+# one slow branch had put 0.5 ns after the rest, delayed the whole tree by 0.4 ns and added 1,070
+# hold buffers, so the second round leaves the tree alone.
+if {$source_stage eq "5_route"} {
+    source flow/clock_balance.tcl
+    strengthen_heavy_clock_nets $tree_heavy_net $tree_root_buffer
+    delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer $balance_quantile
+}
 
 # Strengthen the driver of every net that the extracted routes hold over a slew or capacitance
 # limit, before repair_design, which judges its own fixes on Steiner estimates. Left to it, a

@@ -98,6 +98,8 @@ set balance_reach 200
 set balance_spread 0.25
 set balance_step 0.09
 set balance_delay_buffer sg13g2_buf_2
+set balance_quantile 0.995
+set tree_heavy_net 0.20
 set sram_clock_lead {*u_bank* 0.0 * 0.6}
 set root_delay_span 200.0
 set port_window 0.20
