@@ -299,3 +299,48 @@ routing estimates.
      - 0
      - 915,203
      - 53.5%
+   * - 2026-12-26-clock-tree, RTL of release 1.0
+     - 5_1_grt
+     - +0.029
+     - 0.000
+     - -0.134 / -0.040
+     - 0
+     - not run
+     - 853,980
+     - 52.3%
+   * - 2026-12-26-gating, gated RTL, first global route
+     - 5_1_grt (failed, DPL-0036)
+     - +0.315 (4_cts)
+     - 0.000
+     - +0.043 / +0.040 (4_cts)
+     - not reached
+     - not run
+     - not measured
+     - not measured
+   * - 2026-12-26-first-build, base (8 threads)
+     - 6_final (extracted)
+     - +0.055
+     - 0.000
+     - -0.378 / -0.399
+     - 0
+     - 0
+     - 882,883
+     - 52.9%
+   * - 2026-12-26-release-1.1, base (8 threads)
+     - 6_final (extracted)
+     - +0.127
+     - 0.000
+     - +0.191 / +0.069
+     - 0
+     - 0
+     - 869,778
+     - 52.7%
+   * - 2026-12-26-release-1.1, ECO
+     - 6_final (extracted)
+     - +0.135
+     - 0.000
+     - +0.171 / +0.050 (60 ps)
+     - 0
+     - 0
+     - 871,030
+     - 52.7%
