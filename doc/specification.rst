@@ -621,18 +621,149 @@ every crossing between the domains is timed as a synchronous path. Shadow
 registers carry the configuration into the core, immediate controls cross as a
 one-cycle pulse, and the AXI slave reads core status directly.
 
-The clock tree hangs the two clock pins of each tone-history and transform
-SRAM on a buffer fed from a tree tap about 0.6 ns ahead of the registers' mean
-arrival at the slow corner. Their inputs then need less hold delay, and the
-read data reach their capture flip-flops earlier in the cycle. The bank SRAMs
-are clocked at the mean instead, because a bank writes back in the cycle that
-it reads, so its inputs have no setup to spare. A clock gate that drives a
-buffered subtree is placed next to the subtree's root buffer, so that the
-gate's own output drives no long wire. The ``axi_clk`` root carries a chain of delay buffers
-that matches its mean insertion to that of ``core_clk`` at the crossing
-registers, so that a difference in insertion does not become hold on the
-crossing paths. The insertion delays of the
-built tree are given in ``integration.rst``.
+Clock tree
+----------
+
+The core tree is planned from the floorplan's sink groups and built by ``flow/cts.tcl``. The tree
+builder places the trunk and the first levels, and the flow then sizes, splits and balances the
+result. Every clock net drives at most 8 loads, the Liberty fanout limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Level
+     - Cells
+     - Placement
+   * - Port
+     - one buf_16 at each clock port
+     - 20 um inside the pin
+   * - Trunk
+     - buf_8 every 300 to 400 um, the tree builder's segments with repeaters on any wire over 400 um
+     - from the west port to the middle of the registers
+   * - Branches
+     - buf_8, the tree builder's H-tree over the register clusters
+     - at the branch points, or the middle of their pins where that lies within 100 um
+   * - Clock gates
+     - 76 ``sg13g2_slgcp_1``, each with its own subtree of buf_8 branches and buf_4 leaves
+     - at the median of the registers that they gate
+   * - Leaves
+     - buf_4, each driving up to 8 flip-flops within 60 um
+     - at the centroid of their flip-flops
+   * - Balance
+     - buf_2 delay buffers
+     - in front of early subtrees
+
+The sink groups follow the floorplan. Counts and insertion delays below come from the build of
+commit 5d267dd (runs/2026-12-26-release-1.1.rst), as ``flow/report_tree.tcl`` writes them: the
+estimate at the tree stage (``reports/4_cts_tree.txt``, placement parasitics) and the final
+layout (``reports/6_final_tree.txt``, extracted), both at the slow corner. Levels count the clock
+cells between the port and a sink on the final layout, delay buffers included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 7 7 9 22 22
+
+   * - Group
+     - Region
+     - Sinks
+     - Gated
+     - Levels
+     - Tree stage, mean (min to max)
+     - Final layout, mean (min to max)
+   * - Ingress
+     - west, A
+     - 618
+     - 338
+     - 15 to 19
+     - 2.547 ns (2.385 to 2.715)
+     - 2.503 ns (2.332 to 2.639)
+   * - Interferer trackers
+     - west, A
+     - 1,101
+     - 967
+     - 16 to 19
+     - 2.497 ns (2.365 to 2.714)
+     - 2.479 ns (2.354 to 2.645)
+   * - Detector and registers
+     - west, A
+     - 257
+     - 196
+     - 17 to 20
+     - 2.517 ns (2.404 to 2.647)
+     - 2.462 ns (2.344 to 2.609)
+   * - Hop accumulator
+     - west, A, B
+     - 964
+     - 749
+     - 17 to 21
+     - 2.563 ns (2.380 to 2.720)
+     - 2.507 ns (2.312 to 2.649)
+   * - Banks 0 to 3, in their channels
+     - B, C
+     - 818
+     - 520
+     - 16 to 20
+     - 2.570 ns (2.373 to 2.728)
+     - 2.533 ns (2.349 to 2.670)
+   * - Search, butterfly and normalizer
+     - A, B, C
+     - 1,851
+     - 926
+     - 16 to 21
+     - 2.523 ns (2.371 to 2.694)
+     - 2.480 ns (2.311 to 2.650)
+   * - SRAM clock pins, banks
+     - B, C
+     - 16
+     - 0
+     - 17 to 18
+     - 2.563 ns (2.475 to 2.605)
+     - 2.510 ns (2.446 to 2.568)
+   * - SRAM clock pins, tone history and transform
+     - west, B
+     - 10
+     - 0
+     - 13 to 15
+     - 1.992 ns (1.957 to 2.029)
+     - 1.946 ns (1.914 to 1.980)
+   * - AXI slave and configuration (``axi_clk``)
+     - west
+     - 128
+     - 102
+     - 20 to 22
+     - 2.586 ns (2.536 to 2.643)
+     - 2.426 ns (2.382 to 2.483)
+
+At the tree stage the tree holds 22 buf_16, 405 buf_8, 1,024 buf_4 and 114 buf_2, which with the
+76 clock gates makes 1,641 clock cells, and the final layout 1,649 (28 buf_16, 399 buf_8, 1,024
+buf_4, 122 buf_2). The same stage of release 1.0 held 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and
+buf_4, 349 inverters as dummy loads and 52 gates).
+
+The tree builder's own result is not balanced. It builds the register tree, the clock gates' tree
+and each gated subtree apart, so gated registers came later than free ones, and the depth at which
+it reaches a register varied from 12 to 18 cells. The flow therefore measures every register at
+the slow corner and balances in two steps. A clock gate whose registers come more than 0.15 ns
+after the median moves to an earlier tap within 200 um, with no macro between. Then, from the root
+down, every subtree whose registers come early gets buf_2 delay buffers in front of it, as many as
+its own latest register allows, until every register lies within 0.25 ns of the latest. One
+buffer high in the tree thus serves many registers. The first repair round after routing gives a
+buf_16 to every tree buffer that drives more than 0.2 pF on the extracted wires and repeats the
+delay step against the latest registers but the last 0.5%, so that one branch made slow by
+routing does not delay the whole tree. The target is a spread of at most 0.50 ns at the slow
+corner on the final layout, which the own clock-insertion check judges.
+
+Two groups are skewed on purpose and are judged apart from the flip-flops. The clock pins of each
+tone-history and transform SRAM hang on a buf_8 fed from a tree tap about 0.6 ns ahead of the
+registers' mean arrival at the slow corner. Their inputs then need less hold delay, and the read
+data reach their capture flip-flops earlier in the cycle. The bank SRAMs are clocked at the mean
+instead, because a bank writes back in the cycle that it reads, so its inputs have no setup to
+spare. On the final layout of the release 1.1 build the tone-history and transform SRAMs come
+0.547 ns before the flip-flops' mean at the slow corner and the bank SRAMs 0.016 ns after it (own
+clock-insertion check). The ``axi_clk`` root carries a chain of delay buffers that matches its mean insertion to
+that of ``core_clk`` at the crossing registers, so that a difference in insertion does not become
+hold on the crossing paths. The insertion delays of the built tree are given in
+``integration.rst``.
 
 Each reset is asserted asynchronously and released through
 ``petalite_reset_sync`` (two flops) in its own domain. The in-reset state of
@@ -821,24 +952,38 @@ supply pins ``VDD`` and ``VSS`` are its TopMetal2 straps, and it has no ring.
 ``VDDARRAY!`` is tied to ``VDD``. At 4 um the straps stay below the 5 um width
 from which TopMetal2 needs 5 um to a parallel neighbour.
 
-The static drop budget is 2.5% per rail, 30 mV at 1.20 V, and the grid is
-sized against 27 mV, 2.5% of the slow corner's 1.08 V. The design load is an
-estimated 100 mW, about 60 mW in the macros (the kit's typical-corner figure of
-47.6 uW per MHz and active port, with the transform and bank ports busy) and
-40 mW of logic and clock, or 83 mA at 1.2 V. Over the floorplan run's core of
-5.02 mm2 that is J = 16.5 nA/um2. A TopMetal2 strap pair at pitch p = 100.8 um,
-fed at the east and west edges, carries this over half the die width,
-L = 1,389 um, and drops::
+The static drop budget is 2.5% per rail, 30 mV at 1.20 V, and the grid is sized against 27 mV, 2.5%
+of the slow corner's 1.08 V. The grid was sized for an estimated 100 mW before the design existed,
+about 60 mW in the macros (the kit's typical-corner figure of 47.6 uW per MHz and active port, with
+the transform and bank ports busy) and 40 mW of logic and clock, or 83 mA at 1.2 V. Over the
+floorplan run's core of 5.02 mm2 that is J = 16.5 nA/um2. A TopMetal2 strap pair at pitch
+p = 100.8 um, fed at the east and west edges, carries this over half the die width, L = 1,389 um,
+and drops::
 
     J x p x (0.0145 ohm/sq / 4 um) x L^2 / 2
       = 16.5 nA/um2 x 100.8 um x 0.00363 ohm/um x 1,389^2 / 2 = 5.8 mV
 
-A TopMetal1 strap between TopMetal2 straps adds about 0.01 mV and a Metal1 rail
-between TopMetal1 straps under 0.1 mV, so these terms stay under a quarter of
-the budget. The Metal5 stripes over the SRAMs and the via stacks have not
-been estimated for this grid, and the sign-off IR check, which measures the
-drop with the workload's activity, has not been run.
+A TopMetal1 strap between TopMetal2 straps adds about 0.01 mV and a Metal1 rail between TopMetal1
+straps under 0.1 mV, so these terms stay under a quarter of the budget. The Metal5 stripes over
+the SRAMs and the via stacks were not estimated by hand.
 
+Sign-off measures the power on the bench's workload, at the typical corner with the final layout's
+parasitics, and the static drop at that power with the supply pins as ideal sources. The measured
+load is far under the design load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Build
+     - Power on the workload
+     - Static drop, worse rail
+   * - Release 1.0 base, runs/2026-12-25-release-3.rst
+     - 35.68 mW
+     - 0.148% (1.77 mV)
+   * - Release 1.1 base, build of 5d267dd, runs/2026-12-26-release-1.1.rst
+     - 23.84 mW
+     - 0.090% (1.08 mV)
 
 Levels
 ======
@@ -854,4 +999,5 @@ raised to 60 ps and the transition limit tightened to 0.8 ns. Its clock tree,
 flip-flops and SRAMs stay in place, so the base clock tree is built to a slew
 well under 0.8 ns at the slow corner, with a bounded fanout on every clock
 gate. After the tree, with parasitics estimated from placement, the worst clock
-slew is 0.302 ns and the largest clock fanout 8 (``make cts``).
+slew is 0.238 ns and the largest clock fanout 8 (``make cts`` in the build of
+runs/2026-12-26-release-1.1.rst).
