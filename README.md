@@ -8,42 +8,55 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells (`BUTTERFLIES = 1`).
 
-![Routed layout of the base revision in the release build of d92e8c2 (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of the base revision in the release 1.1 build of 5d267dd (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
-Both revisions are **signed off**. The base `petalite` is for the engineering lot, at the base
-limits, and the ECO `petalite_eco` for the production lot, with 60 ps of hold uncertainty and a
-0.8 ns transition limit. One `make signoff` from a clean checkout of commit d92e8c2
-(runs/2026-12-25-release-3.rst) gave SIGNOFF PASS for both, every own check passed on both
-databases, and `signoff/pending` is empty.
+The base `petalite` is for the engineering lot, at the base limits, and the ECO `petalite_eco` for
+the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. Release 1.0
+(commit d92e8c2) is **signed off** for both. Release 1.1 (commit 5d267dd) lowers the workload's
+power from 35.68 to 23.84 mW with a planned, balanced clock tree and clock gating. In its build the base gave SIGNOFF PASS, every check of the ECO that had finished passed, and every own check passed on both, but `signoff run --release` has not run and the die is 1.92 um narrower than release 1.0's, so release 1.1 is not yet complete.
 
 ## Targets and measured results
 
-Figures come from the `make signoff` run of commit d92e8c2 (runs/2026-12-25-release-3.rst), with
-sign-off's own extraction and 5% OCV, unless a row names another source. Slack is the worst over
-both modes.
+Figures come from the `make signoff` runs named in the column heads, with sign-off's own
+extraction and 5% OCV, unless a row names another source. Slack is the worst over both modes.
+Release 1.0 is the build of commit d92e8c2 (runs/2026-12-25-release-3.rst). The release 1.1 columns
+are the build of commit 5d267dd (runs/2026-12-26-release-1.1.rst).
 
-| Target | Specification | Base `petalite` | ECO `petalite_eco` |
-|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0 | +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0 |
-| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.225 slow, +0.140 typical, +0.086 ns fast | +0.209 slow, +0.120 typical, +0.066 ns fast, with 60 ps |
-| Setup uncertainty | 255 ps | in both SDCs | in both SDCs |
-| Core-net transition | 1.2 ns base, 0.8 ns ECO | met: 0 pins over at any corner; worst against its own limit an SRAM input at 0.5931 ns (at most 0.5952) | met: 0 pins over 0.8 ns or their own limit at any corner |
-| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 22.2 fF (at most 64) | met |
-| Clock slew | sign-off's clock check | met: 100.70 ps at most, typical corner (at most 150) | met: 100.57 ps |
-| Port registers from the mean of all registers | 2% of the period or 300 ps | within 0.233 ns slow, 0.105 ns fast (own check clock_insertion) | within 0.231 ns slow, 0.104 ns fast |
-| Hold buffers | under 10% of cell area | 4.08% (5,139 cells, own check hold_buffers) | 4.10% (5,151 cells) |
-| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 116 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check); tree, flops and SRAMs unchanged |
-| Outline | rectangle 1.5:1, 53% utilization, die at most 5.3 mm2 | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5% | the same outline, 53.5% |
-| Static IR drop | 2.5% per rail | 0.148% (1.77 mV), with the supply pins as ideal sources | 0.148% |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass |
-| Search cycles | at most 560 (one butterfly) | 448 (bench workload run) | RTL unchanged |
-| Response cycles | at most 117,500 (1 ms) | 65,010 (bench workload run) | RTL unchanged |
-| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed cells with buffers, tree and hold cells | 60,036 placed cells |
-| Power | | 35.7 mW on the workload | 35.7 mW |
+| Target | Specification | 1.0 base `petalite` | 1.0 ECO `petalite_eco` | 1.1 base `petalite` | 1.1 ECO `petalite_eco` |
+|---|---|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0 | +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0 | +0.299 ns slow, +1.505 typical, +1.977 fast; TNS 0 | slack check passed; +0.135 ns slow, +1.946 fast in the flow's report |
+| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.225 slow, +0.140 typical, +0.086 ns fast | +0.209 slow, +0.120 typical, +0.066 ns fast | +0.220 slow, +0.139 typical, +0.085 ns fast | slack check passed, with 60 ps; +0.171 slow, +0.050 ns fast in the flow's report |
+| Setup uncertainty | 255 ps | in both SDCs | in both SDCs | in both SDCs | in both SDCs |
+| Core-net transition | 1.2 ns base, 0.8 ns ECO | 0 pins over at any corner | 0 pins over 0.8 ns or their own limit | 0 pins over at any corner; worst wire27377/A at 1.11 ns, slow | electrical check passed; 0 pins over 0.8 ns in the flow's report |
+| SRAM input transition | each pin's own 0.5952 ns, 0.10 ns kept in hand by the flow from 1.1 on | least margin 2 ps (bank 3 `B_DIN[4]`, 0.5931 ns) | | least margin 0.111 ns at the slow corner (bank 0 `B_DIN[4]`, flow report of 6_final); at the typical corner 0.2894 ns against 0.476 (sign-off) | electrical check passed |
+| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 22.2 fF (at most 64) | met | met; largest SRAM output load 27.72 fF (at most 64) | electrical check passed |
+| Clock slew | sign-off's clock check | 100.70 ps at most, typical corner (at most 150) | 100.57 ps | 112.58 ps at most, typical corner (at most 150) | clocks check passed |
+| Core register insertion, slow | spread at most 0.50 ns from 1.1 on (own check clock_insertion) | mean 2.830 ns, spread 1.640 ns | mean 2.828 ns, spread 1.647 ns | mean 2.494 ns, 2.311 to 2.670 ns, spread 0.360 ns (own check clock_insertion) | mean 2.493 ns, spread 0.360 ns |
+| Core register insertion, fast | | mean 1.202 ns, spread 0.737 ns | mean 1.201 ns, spread 0.739 ns | mean 1.031 ns, spread 0.178 ns | mean 1.031 ns, spread 0.178 ns |
+| Port registers from the mean of all registers | 2% of the period or 300 ps | within 0.233 ns slow, 0.105 ns fast (own check clock_insertion) | within 0.231 ns slow, 0.104 ns fast | within 0.151 ns slow, 0.098 ns fast; crossing means 0.048 ns apart | within 0.146 ns slow, 0.098 ns fast |
+| Clock cells | | 2,616 (120 buf_16, 2,086 buf_8, 9 buf_4 and buf_2, 349 inverters, 52 gates) | the base's | 1,649 (28 buf_16, 399 buf_8, 1,024 buf_4, 122 buf_2, 76 gates) | the base's |
+| Hold buffers | under 10% of cell area | 4.08% (5,139 cells, own check hold_buffers) | 4.10% (5,151 cells) | 2.59% (3,104 cells) | 2.59% (3,108 cells) |
+| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 116 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check) | | 87 cells added, none resized or moved, 0.15% (own check eco_check); tree, flops and SRAMs unchanged |
+| Outline | rectangle 1.5:1, 53% utilization within 1 point, die at most 5.3 mm2 | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5% | the same outline, 53.5% | die 2,815.20 x 1,878.66 um (5.289 mm2, 1.499:1), 52.7% | the same outline, 52.7% |
+| Static IR drop | 2.5% per rail | 0.148% (1.77 mV), with the supply pins as ideal sources | 0.148% | 0.090% (1.08 mV) | ir check passed |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | LVS match, antennas pass; DRC had not finished at the time of writing |
+| Search cycles | at most 560 (one butterfly) | 448 (bench workload run) | RTL unchanged | 448 (bench workload run) | RTL unchanged |
+| Response cycles | at most 117,500 (1 ms) | 65,010 (bench workload run) | RTL unchanged | 65,010 (bench workload run) | RTL unchanged |
+| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 56,687 placed | 87 cells more than the base |
+| Power on the workload | at most 30.0 mW from 1.1 on | 35.68 mW | 35.68 mW | 23.84 mW (goal met) | 23.84 mW (goal met) |
 
-The stage times of that run on 8 threads are in runs/2026-12-25-release-3.rst: 69 minutes from RTL
-to the base's views, 20 minutes for the ECO's two rounds and views, and about 30 minutes for each
-`signoff run`, most of it in drc.
+Power by cell class, from sign-off's `power/instances.tsv` split by `scripts/power_breakdown.py`
+with the class list of each revision's final database, in mW:
+
+| Class | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO |
+|---|---|---|---|---|
+| Clock tree (clock gates, and buffers and inverters with a clock on their output) | 16.867 | 16.863 | 8.198 | 8.199 |
+| Flip-flops | 14.464 | 14.464 | 11.360 | 11.356 |
+| Repeaters | 1.461 | 1.473 | 1.435 | 1.457 |
+| Hold cells | 0.126 | 0.126 | 0.088 | 0.089 |
+| SRAMs | 1.980 | 1.980 | 1.979 | 1.979 |
+| Logic | 0.784 | 0.776 | 0.776 | 0.763 |
+| Total | 35.681 | 35.681 | 23.836 | 23.844 |
 
 ## Release
 
@@ -61,12 +74,32 @@ configurations against the runs/signoff.csv that this run recorded:
     SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Both passed every release bar, the check `record` included, with nothing open.
+Both passed every release bar, the check `record` included, with nothing open. To rebuild release
+1.0, check out d92e8c2 and run `make signoff THREADS=8` in an empty build folder. The limits of that
+commit have no power goal; with the limits of today's checkout, its 35.68 mW misses the 30 mW goal.
 
-Later commits change documents, run records, runs/signoff.csv and one Makefile line: the
-`signoff` target now runs the own checks with `make -k`, so that a failing check no longer stops
-the ones after it. The release run used the earlier line; every own check passed there, so all of
-them ran.
+Release 1.1 is the build of commit 5d267dd (runs/2026-12-26-release-1.1.rst). It builds the core
+clock tree by plan, with buf_4 leaves, buf_8 branches and delay balancing, and gates 780 idle
+flip-flops, which brings the workload's power from 35.68 to 23.84 mW, under the 30 mW goal. The
+build was a `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout, stopped by
+mistake after detailed routing and finished by hand with the same steps, as the record says:
+
+    SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    petalite_eco: 28 checks passed, drc still running when this was written
+    eco_check: 87 added, 0 removed, 0 resized, 0 moved; 0.15%, limit 3.00%; PASS
+
+Every own check passed on both databases, and the views checks of both revisions passed.
+
+`signoff run --release` has not yet been run on this build, and the outline differs from release
+1.0's by 1.92 um of width (listed in `signoff/pending`), so release 1.1 is not yet complete. Its
+first build, of commit e5c8897, failed sign-off on transition and hold in the banks
+(runs/2026-12-26-first-build.rst). The tree plan is in the specification's clocking section, the
+gated registers in runs/2026-12-26-gating.rst, and the clock-tree work in
+runs/2026-12-26-clock-tree.rst.
+
+The power estimate before routing (`make power`, runs/2026-12-26-power.rst) read 23.77 mW at the
+tree stage of this build, 0.3% under sign-off's figure, and 23.98 mW on the final database with the
+flow's typical extraction.
 
 ## Building and testing
 
@@ -119,21 +152,26 @@ PDK under `$PDK_ROOT`.
 
 ## Status
 
-The RTL is frozen at commit 10dff30. A later RTL change needs a reason from a report, a review or a
-failing test, and is named in its commit message. The bench passes all 12 runs with 99.3% line
-and 98.1% branch coverage, and 28 of 30 and 20 of 20 mutants are caught. The two survivors are
-shown in doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are asserted
-by a checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench
-does not accept `bind`.
+The RTL was frozen at commit 10dff30. A later RTL change needs a reason from a report, a review or
+a failing test, and is named in its commit message. Release 1.1 gates 780 idle flip-flops behind
+24 new clock gates, each commit citing release 1.0's sign-off power report
+(runs/2026-12-26-gating.rst). The bench passes all 12 runs with 99.3% line and 98.2% branch
+coverage, and 28 of 30 and 20 of 20 mutants are caught. The two survivors are shown in
+doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are asserted by a
+checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench does
+not accept `bind`.
 
-The base and the ECO are routed and streamed at full size and signed off, with nothing in
-`signoff/pending`. Two clean runs before the release failed: the first on SRAM input slew and two
-clock pins (runs/2026-12-25-release.rst), the second on the own clock-insertion check alone, with
-SIGNOFF PASS for both revisions (runs/2026-12-25-release-2.rst). Known weaknesses:
+Release 1.0 is signed off with nothing open. In the release 1.1 build of 5d267dd the base gave SIGNOFF PASS and every own check passed on both revisions. The ECO's sign-off passed every check but DRC, which was still running when this was written.
+`signoff/pending` lists the one open item, the changed outline. The figures in doc/integration.rst
+are still release 1.0's.
 
-- The worst SRAM input, bank 3's `B_DIN[4]`, sits 2 ps inside its own 0.595 ns limit at the slow
-  corner. The repair rounds mend an SRAM input only once an extraction shows it over the limit, so
-  a changed route can take it over.
+Known weaknesses:
+
+- The flow balances the core tree on placement estimates and once more on the first extraction,
+  by delay only. A branch that routing makes slow can still set the spread, and the whole tree is
+  then delayed towards it in the next build of the tree.
+- The butterfly, search and bank read-word pipelines (1,093 flip-flops, 5.7 mW in release 1.0)
+  stay on the free clock, since the RTL gives them no enable.
 - Sign-off's bench does not accept `bind`, so the bank's forwarding assertions run as an own check
   and not in sign-off's bench.
 - The 0.8 ns transition limit of the ECO reaches sign-off only through the ECO constraints'
