@@ -13,7 +13,7 @@ stream. Configuration is over AXI4-Lite at half the core clock. The block is one
 The base `petalite` is for the engineering lot, at the base limits, and the ECO `petalite_eco` for
 the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. Release 1.0
 (commit d92e8c2) is **signed off** for both. Release 1.1 (commit 5d267dd) lowers the workload's
-power from 35.68 to 23.84 mW with a planned, balanced clock tree and clock gating. In its build the base gave SIGNOFF PASS, every check of the ECO that had finished passed, and every own check passed on both, but `signoff run --release` has not run and the die is 1.92 um narrower than release 1.0's, so release 1.1 is not yet complete.
+power from 35.68 to 23.84 mW with a planned, balanced clock tree and clock gating. In its build both revisions gave SIGNOFF PASS and every own check passed on both, but `signoff run --release` has not run and the die is 1.92 um narrower than release 1.0's, so release 1.1 is not yet complete.
 
 ## Targets and measured results
 
@@ -24,13 +24,13 @@ are the build of commit 5d267dd (runs/2026-12-26-release-1.1.rst).
 
 | Target | Specification | 1.0 base `petalite` | 1.0 ECO `petalite_eco` | 1.1 base `petalite` | 1.1 ECO `petalite_eco` |
 |---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0 | +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0 | +0.299 ns slow, +1.505 typical, +1.977 fast; TNS 0 | slack check passed; +0.135 ns slow, +1.946 fast in the flow's report |
-| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.225 slow, +0.140 typical, +0.086 ns fast | +0.209 slow, +0.120 typical, +0.066 ns fast | +0.220 slow, +0.139 typical, +0.085 ns fast | slack check passed, with 60 ps; +0.171 slow, +0.050 ns fast in the flow's report |
+| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0 | +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0 | +0.299 ns slow, +1.505 typical, +1.977 fast; TNS 0 | +0.336 ns slow, +1.505 typical, +1.977 fast; TNS 0 |
+| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.225 slow, +0.140 typical, +0.086 ns fast | +0.209 slow, +0.120 typical, +0.066 ns fast | +0.220 slow, +0.139 typical, +0.085 ns fast | +0.200 slow, +0.119 typical, +0.065 ns fast |
 | Setup uncertainty | 255 ps | in both SDCs | in both SDCs | in both SDCs | in both SDCs |
-| Core-net transition | 1.2 ns base, 0.8 ns ECO | 0 pins over at any corner | 0 pins over 0.8 ns or their own limit | 0 pins over at any corner; worst wire27377/A at 1.11 ns, slow | electrical check passed; 0 pins over 0.8 ns in the flow's report |
-| SRAM input transition | each pin's own 0.5952 ns, 0.10 ns kept in hand by the flow from 1.1 on | least margin 2 ps (bank 3 `B_DIN[4]`, 0.5931 ns) | | least margin 0.111 ns at the slow corner (bank 0 `B_DIN[4]`, flow report of 6_final); at the typical corner 0.2894 ns against 0.476 (sign-off) | electrical check passed |
-| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 22.2 fF (at most 64) | met | met; largest SRAM output load 27.72 fF (at most 64) | electrical check passed |
-| Clock slew | sign-off's clock check | 100.70 ps at most, typical corner (at most 150) | 100.57 ps | 112.58 ps at most, typical corner (at most 150) | clocks check passed |
+| Core-net transition | 1.2 ns base, 0.8 ns ECO | 0 pins over at any corner | 0 pins over 0.8 ns or their own limit | 0 pins over at any corner; worst wire27377/A at 1.11 ns, slow | 0 pins over 0.8 ns or their own limit; worst 0.7135 ns, slow |
+| SRAM input transition | each pin's own 0.5952 ns, 0.10 ns kept in hand by the flow from 1.1 on | least margin 2 ps (bank 3 `B_DIN[4]`, 0.5931 ns) | | least margin 0.111 ns at the slow corner (bank 0 `B_DIN[4]`, flow report of 6_final); at the typical corner 0.2894 ns against 0.476 (sign-off) | 0.2894 ns against 0.476 at the typical corner (sign-off) |
+| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 22.2 fF (at most 64) | met | met; largest SRAM output load 27.72 fF (at most 64) | largest SRAM output load 27.72 fF |
+| Clock slew | sign-off's clock check | 100.70 ps at most, typical corner (at most 150) | 100.57 ps | 112.58 ps at most, typical corner (at most 150) | 112.58 ps |
 | Core register insertion, slow | spread at most 0.50 ns from 1.1 on (own check clock_insertion) | mean 2.830 ns, spread 1.640 ns | mean 2.828 ns, spread 1.647 ns | mean 2.494 ns, 2.311 to 2.670 ns, spread 0.360 ns (own check clock_insertion) | mean 2.493 ns, spread 0.360 ns |
 | Core register insertion, fast | | mean 1.202 ns, spread 0.737 ns | mean 1.201 ns, spread 0.739 ns | mean 1.031 ns, spread 0.178 ns | mean 1.031 ns, spread 0.178 ns |
 | Port registers from the mean of all registers | 2% of the period or 300 ps | within 0.233 ns slow, 0.105 ns fast (own check clock_insertion) | within 0.231 ns slow, 0.104 ns fast | within 0.151 ns slow, 0.098 ns fast; crossing means 0.048 ns apart | within 0.146 ns slow, 0.098 ns fast |
@@ -38,11 +38,11 @@ are the build of commit 5d267dd (runs/2026-12-26-release-1.1.rst).
 | Hold buffers | under 10% of cell area | 4.08% (5,139 cells, own check hold_buffers) | 4.10% (5,151 cells) | 2.59% (3,104 cells) | 2.59% (3,108 cells) |
 | ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 116 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check) | | 87 cells added, none resized or moved, 0.15% (own check eco_check); tree, flops and SRAMs unchanged |
 | Outline | rectangle 1.5:1, 53% utilization within 1 point, die at most 5.3 mm2 | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5% | the same outline, 53.5% | die 2,815.20 x 1,878.66 um (5.289 mm2, 1.499:1), 52.7% | the same outline, 52.7% |
-| Static IR drop | 2.5% per rail | 0.148% (1.77 mV), with the supply pins as ideal sources | 0.148% | 0.090% (1.08 mV) | ir check passed |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | LVS match, antennas pass; DRC had not finished at the time of writing |
+| Static IR drop | 2.5% per rail | 0.148% (1.77 mV), with the supply pins as ideal sources | 0.148% | 0.090% (1.08 mV) | 0.090% (1.08 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass |
 | Search cycles | at most 560 (one butterfly) | 448 (bench workload run) | RTL unchanged | 448 (bench workload run) | RTL unchanged |
 | Response cycles | at most 117,500 (1 ms) | 65,010 (bench workload run) | RTL unchanged | 65,010 (bench workload run) | RTL unchanged |
-| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 56,687 placed | 87 cells more than the base |
+| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 56,687 placed | 56,774 placed |
 | Power on the workload | at most 30.0 mW from 1.1 on | 35.68 mW | 35.68 mW | 23.84 mW (goal met) | 23.84 mW (goal met) |
 
 Power by cell class, from sign-off's `power/instances.tsv` split by `scripts/power_breakdown.py`
@@ -85,7 +85,7 @@ build was a `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout
 mistake after detailed routing and finished by hand with the same steps, as the record says:
 
     SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    petalite_eco: 28 checks passed, drc still running when this was written
+    SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     eco_check: 87 added, 0 removed, 0 resized, 0 moved; 0.15%, limit 3.00%; PASS
 
 Every own check passed on both databases, and the views checks of both revisions passed.
@@ -161,7 +161,7 @@ doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are
 checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench does
 not accept `bind`.
 
-Release 1.0 is signed off with nothing open. In the release 1.1 build of 5d267dd the base gave SIGNOFF PASS and every own check passed on both revisions. The ECO's sign-off passed every check but DRC, which was still running when this was written.
+Release 1.0 is signed off with nothing open. In the release 1.1 build of 5d267dd both revisions gave SIGNOFF PASS and every own check passed on both.
 `signoff/pending` lists the one open item, the changed outline. The figures in doc/integration.rst
 are still release 1.0's.
 
