@@ -107,6 +107,28 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
+if {[llength $die_outline] == 2} {
+    # hold the fixed outline; the derived core is only reported
+    lassign $die_outline fixed_die_width fixed_die_height
+    set fixed_width [expr {$fixed_die_width - 2 * $core_margin_x}]
+    set fixed_height [expr {$fixed_die_height - 2 * $core_margin_y}]
+    foreach {value grid what} [list $fixed_width $site_width "core width" $fixed_height $row_height "core height"] {
+        set steps [expr {$value / $grid}]
+        if {abs($steps - round($steps)) > 1e-6} {
+            error [format "floorplan: the fixed outline's %s %.2f um is not a whole number of %.2f um steps" $what $value $grid]
+        }
+    }
+    if {$fixed_width < $least_width - 1e-6} {
+        error [format "floorplan: the fixed core width %.2f um is under the %.2f um that the west band and macro columns need" \
+            $fixed_width $least_width]
+    }
+    puts [format "floorplan: derived core %.2f x %.2f um, held at the fixed outline's %.2f x %.2f um" \
+        $core_width $core_height $fixed_width $fixed_height]
+    set core_width $fixed_width
+    set core_height $fixed_height
+} elseif {[llength $die_outline] != 0} {
+    error "floorplan: die_outline must be empty or a width and a height"
+}
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]

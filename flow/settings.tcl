@@ -40,6 +40,11 @@ set scan_allowance 0.154
 set repair_allowance 0.265
 set core_margin_x 16.80
 set core_margin_y 11.34
+# The block's outline is fixed at release 1.0's, 2,817.12 x 1,878.66 um, so that the chip's
+# floorplan keeps its footprint from release to release. The floorplan still derives a core from
+# the netlist's area and prints it beside the fixed one; it stops if the fixed core is narrower
+# than the macro columns and the least west band need. Empty derives the outline from the netlist.
+set die_outline {2817.12 1878.66}
 set least_west_band 400.0
 set column_gap 120.0
 set history_channel 140.0

@@ -1,6 +1,8 @@
 # Core outline and utilization
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/petalite/6_final.odb"}]
 set aspect_target 1.5
+# the die is held at release 1.0's outline, to the database unit
+set die_target {2817.12 1878.66}
 set aspect_tolerance 0.02
 set utilization_target 53.0
 set utilization_tolerance 1.0
@@ -27,6 +29,19 @@ if {$core_width <= 0 || $core_height <= 0} {
 }
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" \
     [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $core_width $core_height]
+
+# check the die against the fixed outline
+lassign $die_target die_target_width die_target_height
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+if {abs($die_width - $die_target_width) < 0.0005 && abs($die_height - $die_target_height) < 0.0005} {
+    puts [format "outline: die ok, %.2f x %.2f um (fixed outline %.2f x %.2f um)" \
+        $die_width $die_height $die_target_width $die_target_height]
+} else {
+    puts [format "outline: die FAIL, %.2f x %.2f um (fixed outline %.2f x %.2f um)" \
+        $die_width $die_height $die_target_width $die_target_height]
+    incr failures
+}
 
 # check the aspect ratio, width over height
 set aspect [expr {$core_width / $core_height}]
@@ -68,7 +83,7 @@ if {abs($utilization - $utilization_target) <= $utilization_tolerance} {
 }
 
 if {$failures} {
-    puts "outline: FAIL ($failures of 2 checks)"
+    puts "outline: FAIL ($failures of 3 checks)"
     exit 1
 }
 puts "outline: PASS"
