@@ -87,7 +87,7 @@ $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair_slow.spef $(RESULTS)/5_3_repair
 route: $(RESULTS)/5_4_repair.odb
 
 # fill, final database, DEF, netlist and abstract
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_repair.odb flow/finish.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_repair.odb flow/finish.tcl flow/antenna_lef.tcl
 	$(TIMED) $(OPENROAD) flow/finish.tcl > $(RESULTS)/logs/6_1_finish.log 2>&1 || (tail -20 $(RESULTS)/logs/6_1_finish.log; exit 1)
 
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/$(DESIGN).lef: $(RESULTS)/6_final.odb

@@ -17,5 +17,11 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog -remove_cells $fill_cells $results/6_final.v
 
-# abstract for the top level
+# abstract for the top level, with the antenna areas behind each signal pin
 write_abstract_lef -bloat_occupied_layers $results/$design.lef
+source flow/antenna_lef.tcl
+set antenna_lefs [list $cell_lef]
+foreach master $sram_masters {
+    lappend antenna_lefs $kit_srams/lef/$master.lef
+}
+annotate_antennas $results/$design.lef $antenna_lefs

@@ -28,7 +28,7 @@ $(ECO_RESULTS)/$(ECO_STAGE).odb: $(ECO_RESULTS)/eco_1_slow.spef $(ECO_RESULTS)/e
 	grep -E '^eco' $(ECO_RESULTS)/logs/5_7_eco_2.log
 
 # fill, final database, DEF, netlist and abstract by the base's own script
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/$(ECO_STAGE).odb flow/finish.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/$(ECO_STAGE).odb flow/finish.tcl flow/antenna_lef.tcl
 	$(ECO_ENV) $(ECO_TIMED) $(OPENROAD) flow/finish.tcl > $(ECO_RESULTS)/logs/6_1_finish.log 2>&1 || (tail -20 $(ECO_RESULTS)/logs/6_1_finish.log; exit 1)
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/$(DESIGN).lef: $(ECO_RESULTS)/6_final.odb
