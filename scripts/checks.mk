@@ -11,7 +11,10 @@ PYTHON_EXE     ?= python3
 
 CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF="$(CHECK_SPEF)"
 
-.PHONY: own-checks check-scan-shift check-four-state check-hold-buffers check-outline \
+# ANTENNA_LIMIT turns the antenna probe into a check
+ANTENNA_LIMIT  ?=
+
+.PHONY: antenna-probe own-checks check-scan-shift check-four-state check-hold-buffers check-outline \
 	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding
 
 own-checks: check-scan-shift check-four-state check-hold-buffers check-outline \
@@ -27,6 +30,11 @@ check-four-state:
 # the bank's forwarding assertions, bound in by a bench build of their own
 check-bank-forwarding:
 	python3 tb/bank_checks.py --work $(CHECK_WORK)/bank_checks
+
+# the kit's antenna deck, made stricter, on the GDS (about 15 minutes); not part of own-checks
+antenna-probe:
+	$(PYTHON_EXE) scripts/antenna_probe.py --gds "$(CHECK_GDS)" --work $(CHECK_WORK)/antenna_probe \
+		$(if $(ANTENNA_LIMIT),--limit $(ANTENNA_LIMIT))
 
 check-hold-buffers:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
