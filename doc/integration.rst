@@ -35,7 +35,7 @@ corner (y on the west edge, x on the north and south edges).
      - 32
      - in
      - Metal3
-     - 866.04 to 1010.52
+     - 866.04 to 1011.36
      - 0.72 x 0.20
    * - west
      - ``s_sample_tready``
@@ -59,214 +59,214 @@ corner (y on the west edge, x on the north and south edges).
      - 902.16
      - 0.72 x 0.20
    * - west
-     - ``core_clk``
+     - ``core_rst_n``
      - 1
      - in
      - Metal3
-     - 1011.36
+     - 957.60
      - 0.72 x 0.20
    * - west
-     - ``core_rst_n``
+     - ``core_clk``
      - 1
      - in
      - Metal3
      - 1012.20
      - 0.72 x 0.20
    * - north
-     - ``s_axi_rdata[31:0]``
-     - 32
-     - out
-     - Metal2
-     - 187.20 to 453.12
-     - 0.20 x 0.72
-   * - north
      - ``s_axi_wdata[31:0]``
      - 32
      - in
      - Metal2
-     - 199.68 to 463.68
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_wstrb[3:0]``
-     - 4
-     - in
-     - Metal2
-     - 278.40 to 408.96
+     - 201.60 to 431.04
      - 0.20 x 0.72
    * - north
      - ``axi_rst_n``
      - 1
      - in
      - Metal2
-     - 290.88
+     - 223.68
      - 0.20 x 0.72
    * - north
-     - ``s_axi_awaddr[11:0]``
-     - 12
-     - in
-     - Metal2
-     - 318.72 to 360.96
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_araddr[11:0]``
-     - 12
-     - in
-     - Metal2
-     - 319.68 to 361.92
-     - 0.20 x 0.72
-   * - north
-     - ``occasion_strobe``
-     - 1
-     - in
-     - Metal2
-     - 334.08
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_bresp[1:0]``
-     - 2
-     - out
-     - Metal2
-     - 354.24 to 412.80
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_awvalid``
-     - 1
-     - in
-     - Metal2
-     - 364.80
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_awready``
-     - 1
-     - out
-     - Metal2
-     - 368.64
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_wvalid``
-     - 1
-     - in
-     - Metal2
-     - 375.36
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_arvalid``
-     - 1
-     - in
-     - Metal2
-     - 378.24
-     - 0.20 x 0.72
-   * - north
-     - ``irq``
-     - 1
-     - out
-     - Metal2
-     - 379.20
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_wready``
-     - 1
-     - out
-     - Metal2
-     - 387.84
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_rready``
-     - 1
-     - in
-     - Metal2
-     - 393.60
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_bready``
-     - 1
-     - in
-     - Metal2
-     - 394.56
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_arready``
-     - 1
-     - out
-     - Metal2
-     - 395.52
-     - 0.20 x 0.72
-   * - north
-     - ``axi_clk``
-     - 1
-     - in
-     - Metal2
-     - 396.48
-     - 0.20 x 0.72
-   * - north
-     - ``m_report_tdata[31:0]``
+     - ``s_axi_rdata[31:0]``
      - 32
      - out
      - Metal2
-     - 405.12 to 465.60
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_rresp[1:0]``
-     - 2
-     - out
-     - Metal2
-     - 409.92 to 411.84
-     - 0.20 x 0.72
-   * - north
-     - ``s_axi_bvalid``
-     - 1
-     - out
-     - Metal2
-     - 417.60
+     - 231.36 to 449.28
      - 0.20 x 0.72
    * - north
      - ``s_axi_rvalid``
      - 1
      - out
      - Metal2
-     - 419.52
+     - 237.12
      - 0.20 x 0.72
    * - north
-     - ``m_report_tready``
+     - ``s_axi_wstrb[3:0]``
+     - 4
+     - in
+     - Metal2
+     - 240.96 to 308.16
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bvalid``
+     - 1
+     - out
+     - Metal2
+     - 252.48
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rready``
      - 1
      - in
      - Metal2
-     - 425.28
+     - 255.36
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bready``
+     - 1
+     - in
+     - Metal2
+     - 257.28
+     - 0.20 x 0.72
+   * - north
+     - ``occasion_strobe``
+     - 1
+     - in
+     - Metal2
+     - 260.16
+     - 0.20 x 0.72
+   * - north
+     - ``irq``
+     - 1
+     - out
+     - Metal2
+     - 268.80
+     - 0.20 x 0.72
+   * - north
+     - ``axi_clk``
+     - 1
+     - in
+     - Metal2
+     - 273.60
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_arready``
+     - 1
+     - out
+     - Metal2
+     - 278.40
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_arvalid``
+     - 1
+     - in
+     - Metal2
+     - 279.36
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_bresp[1:0]``
+     - 2
+     - out
+     - Metal2
+     - 280.32 to 281.28
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wready``
+     - 1
+     - out
+     - Metal2
+     - 282.24
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_wvalid``
+     - 1
+     - in
+     - Metal2
+     - 283.20
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awready``
+     - 1
+     - out
+     - Metal2
+     - 284.16
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_araddr[11:0]``
+     - 12
+     - in
+     - Metal2
+     - 285.12 to 320.64
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awaddr[11:0]``
+     - 12
+     - in
+     - Metal2
+     - 286.08 to 318.72
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_awvalid``
+     - 1
+     - in
+     - Metal2
+     - 288.00
+     - 0.20 x 0.72
+   * - north
+     - ``s_axi_rresp[1:0]``
+     - 2
+     - out
+     - Metal2
+     - 306.24 to 442.56
+     - 0.20 x 0.72
+   * - north
+     - ``m_report_tdata[31:0]``
+     - 32
+     - out
+     - Metal2
+     - 432.00 to 465.60
      - 0.20 x 0.72
    * - north
      - ``m_report_tvalid``
      - 1
      - out
      - Metal2
-     - 456.00
+     - 438.72
      - 0.20 x 0.72
-   * - south
-     - ``scan_en``
+   * - north
+     - ``m_report_tready``
      - 1
      - in
      - Metal2
-     - 37.44
-     - 0.20 x 0.72
-   * - south
-     - ``scan_in[7:0]``
-     - 8
-     - in
-     - Metal2
-     - 38.40 to 45.12
+     - 450.24
      - 0.20 x 0.72
    * - south
      - ``scan_out[7:0]``
      - 8
      - out
      - Metal2
-     - 276.48 to 448.32
+     - 37.44 to 44.16
+     - 0.20 x 0.72
+   * - south
+     - ``scan_en``
+     - 1
+     - in
+     - Metal2
+     - 45.12
+     - 0.20 x 0.72
+   * - south
+     - ``scan_in[7:0]``
+     - 8
+     - in
+     - Metal2
+     - 46.08 to 52.80
      - 0.20 x 0.72
    * - south
      - ``test_mode``
      - 1
      - in
      - Metal2
-     - 291.84
+     - 229.44
      - 0.20 x 0.72
 
 Pin placement follows the logic, so the bits of a bus are not in order along the edge and
@@ -534,6 +534,26 @@ space outside the block. Keep chip cells and wires clear of the pins' tracks jus
 west, north and south edges, which the pin connections need.
 
 
+Antennas
+========
+
+The LEF gives each signal pin the antenna areas of the cells behind it inside the block, written
+by ``flow/antenna_lef.tcl`` from the kit's LEFs: ``ANTENNAGATEAREA`` for the 118 inputs that
+reach a gate (0.18 to 1.45 um2, each an input buffer or a first register) and ``ANTENNADIFFAREA``
+for the 84 outputs (0.30 to 0.71 um2, the output buffers' drains). The nine inputs that the logic
+does not read (``s_axi_wdata[31:25]``, ``s_sample_tdata[0]`` and ``s_sample_tdata[16]``) end at
+their pins and carry no area. The LEF has no partial metal areas: the block's wire from each pin
+to its first cell is not counted, so let the chip's antenna repair keep some margin on nets that
+reach the block.
+
+Inside the block, sign-off's antenna check passes. The kit's antenna deck counts a net as
+protected once any diffusion joins it, even through a higher metal only; ``make antenna-probe``
+runs a copy of it that protects a level only where a diode joins there. On the release 1.1 GDS it
+flags four gates, all inside SRAM macros at their input pins, with cumulative ratios of 201.6 to
+216.0 against 200 (figures and run below in Views). Run the same deck on the chip's GDS, where
+the block's nets join the chip's.
+
+
 Views
 =====
 
@@ -556,7 +576,7 @@ follows:
      - ``petalite.lef``
      - revision
      - OpenROAD abstract of the final database, with every used layer obstructed over the
-       layout's extent
+       layout's extent, and the antenna areas behind each signal pin
    * - Netlist
      - ``6_final.v``
      - revision

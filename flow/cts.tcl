@@ -216,35 +216,8 @@ estimate_parasitics -placement
 puts [format "clock tree: SRAMs hung, core registers at %.3f ns mean, %.3f to %.3f, spread %.3f ns" {*}[core_spread]]
 
 # registers of one clock fed by registers of the other
-set crossing [dict create]
-foreach {from to} {core_clk axi_clk axi_clk core_clk} {
-    foreach path_end [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
-            -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        dict lappend crossing $to [sta::find_pin "[get_full_name [get_cells -of_objects [$path_end pin]]]/CLK"]
-    }
-}
-
-# difference of the mean arrivals at the crossing registers, axi_clk less core_clk, by corner
-proc crossing_difference {} {
-    sta::worst_slack_cmd max
-    set times [dict create]
-    dict for {clock pins} $::crossing {
-        foreach pin [lsort -unique $pins] {
-            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-            dict for {corner time} [dict get $arrivals $clock] {
-                dict lappend times $clock,$corner [expr {1e9 * $time}]
-            }
-        }
-    }
-    set difference [dict create]
-    foreach corner {slow fast} {
-        set means($corner) [list [mean [dict get $times core_clk,$corner]] [mean [dict get $times axi_clk,$corner]]]
-        dict set difference $corner [expr {[lindex $means($corner) 1] - [lindex $means($corner) 0]}]
-        puts [format "clock tree: crossing registers at the %s corner, core_clk %.3f ns, axi_clk %.3f ns" \
-            $corner {*}$means($corner)]
-    }
-    return $difference
-}
+source flow/axi_root.tcl
+set crossing [crossing_registers]
 
 # Delay the AXI root with a chain of buffers that runs back and forth over a span of wire, so that
 # wire and cell delay mix as in the core tree and the match holds at both corners. Each buffer goes

@@ -65,6 +65,19 @@ if {$source_stage eq "5_route"} {
     delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer $balance_quantile
 }
 
+# Trim the AXI root's delay chain on the extracted wires of the first round, which include its
+# core tree delays. The tree stage matched the crossing registers' means on placement estimates
+# to -0.056 ns slow and +0.066 ns fast, and the routed core tree then ran 0.178 ns behind axi_clk
+# at the slow corner, over the 0.150 ns that the own clock-insertion check allows.
+if {$source_stage eq "5_3_repair"} {
+    source flow/axi_root.tcl
+    set ::crossing [crossing_registers]
+    rebalance_axi_root $tree_root_buffer $root_delay_span
+    set ::crossing [crossing_registers]
+    set difference [crossing_difference]
+    puts [format "axi root: difference %+.3f ns slow, %+.3f ns fast" [dict get $difference slow] [dict get $difference fast]]
+}
+
 # Strengthen the driver of every net that the extracted routes hold over a slew or capacitance
 # limit, before repair_design, which judges its own fixes on Steiner estimates. Left to it, a
 # buf_1 that it put in front of bank 1's B_ADDR[8] drove 313 um at 0.834 ns against the pin's
