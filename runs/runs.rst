@@ -344,3 +344,21 @@ routing estimates.
      - 0
      - 871,030
      - 52.7%
+   * - 2026-12-26-second-build, base (8 threads)
+     - 6_final (extracted)
+     - +0.055
+     - 0.000
+     - +0.090 / +0.063
+     - 0
+     - 0
+     - 873,224
+     - 52.7%
+   * - 2026-12-26-second-build, ECO
+     - 6_final (extracted)
+     - +0.055
+     - 0.000
+     - +0.072 / +0.050 (60 ps)
+     - 0
+     - 0
+     - 874,916
+     - 52.7%
