@@ -762,7 +762,10 @@ spare. On the final layout of the release 1.1 build the tone-history and transfo
 0.547 ns before the flip-flops' mean at the slow corner and the bank SRAMs 0.016 ns after it (own
 clock-insertion check). The ``axi_clk`` root carries a chain of delay buffers that matches its mean insertion to
 that of ``core_clk`` at the crossing registers, so that a difference in insertion does not become
-hold on the crossing paths. The insertion delays of the built tree are given in
+hold on the crossing paths. The tree stage builds the chain on placement estimates, and the second
+repair round adds or takes off buffers on the extracted wires, judging each by the chain's own
+stage delay, so that the larger of the two corners' differences is least. The own
+clock-insertion check allows 0.150 ns at each corner. The insertion delays of the built tree are given in
 ``integration.rst``.
 
 Each reset is asserted asynchronously and released through

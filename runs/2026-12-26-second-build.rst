@@ -65,8 +65,10 @@ becomes hold on the crossing bits.
 Commit 301c1d1 trims the chain in the second repair round on the extracted wires. Read on this
 build's final database, the chain's stage delay is 0.111 ns slow and 0.050 ns fast, and one more
 buffer predicts -0.064 ns slow and +0.058 ns fast. A trial of the second round on this build's
-``5_3_repair.odb`` (4 threads, in a scratch folder, not routed to the end) added that one buffer
-and read -0.092 ns slow and +0.040 ns fast before the new nets were routed.
+``5_3_repair.odb`` (4 threads, in a scratch folder) added that one buffer and read -0.092 ns slow
+and +0.040 ns fast before the new nets were routed. Routed, filled and extracted there, the own
+clock-insertion check passed on it: crossing means -0.079 ns apart at the slow corner and
++0.052 ns at the fast one, core register spread 0.411 ns at slow.
 
 Antenna probe
 -------------
