@@ -87,7 +87,10 @@ placement) and are not yet signed off.
      - The base tree is built to a slew well under 0.8 ns at the slow corner,
        with bounded fanout on every clock gate.
      - Clock slew in the clock-tree report, ECO sign-off
-     - Worst clock slew 0.302 ns, fanout at most 8. Not signed off
+     - Release 1.1 build (run record of 26 December 2026, Third build of
+       release 1.1): worst clock slew 0.242 ns after the tree and 0.304 ns
+       on the final layout at the slow corner, fanout at most 8; the ECO
+       revision passes sign-off with the 0.8 ns limit
    * - 7
      - Refusing every AXI transfer while either domain was in reset stalls a
        master that programs the block during a core reset. Core status was
@@ -119,9 +122,9 @@ placement) and are not yet signed off.
        registers, where insertion delay cancels. Port registers stay within 2%
        of the period or 300 ps of that mean, with no early branch.
      - Own check clock_insertion, sign-off clocks
-     - Within 0.233 ns (``core_clk``) of the mean of all its registers at
-       the slow corner in the third clean build (run record of 25 December
-       2026, Third sign-off of both revisions from a clean checkout),
+     - Within 0.124 ns (``core_clk``) and 0.063 ns (``axi_clk``) of the
+       mean of all its registers at the slow corner in the release 1.1
+       build (run record of 26 December 2026, Third build of release 1.1),
        against 300 ps; sign-off's clocks check passes
    * - 10
      - The AXI tree is far smaller than the core tree, and the 1 to 2 ns
@@ -129,9 +132,13 @@ placement) and are not yet signed off.
      - medium
      - The AXI tree gets a root delay that matches the core tree's mean
        insertion at the crossing registers.
-     - Mean insertion of both trees in the clock-tree report, hold
-     - 3.120 against 3.155 ns slow, 1.533 against 1.493 ns fast, hold WNS
-       +0.126 and +0.045 ns. Not signed off
+     - Own check clock_insertion (crossing means within 0.150 ns at each
+       corner), hold
+     - The tree stage matches the means on estimates and the second repair
+       round trims the AXI root chain on the extracted wires. Release 1.1
+       build: crossing means 0.079 ns apart at slow and 0.052 ns at fast;
+       sign-off hold +0.224 and +0.084 ns (base). The build before the trim
+       failed the check at 0.178 ns
    * - 11
      - At R = 1 only bins 1 and 6 are filled, and the magnitude repeats every
        25.6 points. For a delay of 10.4 points, point 36 (2.000) beats point

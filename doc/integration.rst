@@ -3,11 +3,10 @@ Petalite-NPD integration
 ========================
 
 Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port SRAM macros and
-39,821 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
+39,306 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
 Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Figures in this guide
-come from the routed base revision built in the run record of 25 December 2026 (Third sign-off
-of both revisions from a clean checkout), which also loaded its views.
+come from the routed base revision of release 1.1, built from commit 301c1d1 in the run record of 26 December 2026 (Third build of release 1.1), which also loaded its views.
 
 
 Outline and pins
@@ -312,15 +311,15 @@ corners:
      - Allowed skew
      - Limited by
    * - Later
-     - 0.068 ns
+     - 0.115 ns
      - Hold from ``core_clk`` to ``axi_clk``, fast corner
    * - Earlier
-     - 0.166 ns
+     - 0.118 ns
      - Hold from ``axi_clk`` to ``core_clk``, fast corner
 
 Both figures are the hold slack between the domains in the base revision's views, and already
-include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.050 ns
-later and 0.151 ns earlier, also at the fast corner.
+include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.095 ns
+later and 0.098 ns earlier, also at the fast corner.
 
 The chip's tree must treat each clock port as a sink with the block's own insertion delay. The
 table gives the mean arrival at the block's registers of each clock, from the port.
@@ -334,17 +333,17 @@ table gives the mean arrival at the block's registers of each clock, from the po
      - Typical
      - Fast
    * - ``core_clk``, 5,609 registers
-     - 2.831 ns
-     - 1.778 ns
-     - 1.202 ns
+     - 2.702 ns
+     - 1.678 ns
+     - 1.119 ns
    * - ``axi_clk``, 128 registers
-     - 2.982 ns
-     - 1.929 ns
-     - 1.363 ns
+     - 2.646 ns
+     - 1.691 ns
+     - 1.179 ns
 
 The tree keeps every port register within 0.300 ns (``core_clk``) or 0.340 ns (``axi_clk``) of
-its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.233 ns of
-it and those of ``axi_clk`` within 0.010 ns. Both clocks must run while either reset is asserted.
+its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.124 ns of
+it and those of ``axi_clk`` within 0.063 ns. Both clocks must run while either reset is asserted.
 
 
 Port budgets
@@ -419,17 +418,17 @@ from every output delay, the late latency for ``-max`` and the early one for ``-
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.655 / 3.006
-     - 1.662 / 1.892
-     - 1.121 / 1.282
+     - 2.543 / 2.858
+     - 1.575 / 1.781
+     - 1.048 / 1.189
    * - ``axi_clk``
-     - 2.805 / 3.156
-     - 1.809 / 2.046
-     - 1.271 / 1.453
+     - 2.488 / 2.804
+     - 1.585 / 1.795
+     - 1.102 / 1.254
 
-For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.5383 ns (5.5319 +
-3.0064) after the ``core_clk`` edge at the block's pin, and no earlier than 2.6549 ns after it.
-The production lot's files carry their own latencies, which differ from these by at most 8 ps.
+For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.3903 ns (5.5319 +
+2.8584) after the ``core_clk`` edge at the block's pin, and no earlier than 2.5432 ns after it.
+The production lot's files carry their own latencies, which differ from these by at most 3.3 ps.
 
 
 Resets
@@ -520,7 +519,8 @@ chip wire next to a strap must keep the kit's TopMetal2 spacing, and a wire wide
 
 The block's static drop budget is 2.5% of the supply, and the block takes all of it from these
 pins inward. The chip's grid must bring the supply to the straps with its own drop on top. The
-sign-off run measured 0.147% (1.77 mV) inside the block with the workload's activity.
+sign-off run measured 0.104% (1.25 mV) inside the block with the workload's activity
+(23.79 mW).
 
 
 Routing keep-outs
@@ -528,7 +528,7 @@ Routing keep-outs
 
 The block uses every layer from Metal1 to TopMetal2, so no chip wire may cross it except the
 TopMetal2 supply connections. The LEF obstructs all seven routing layers from the origin to
-x = 2,800.88 um, which is the extent of the layout. The 16.24 um strip between there and the east
+x = 2,800.32 um, which is the extent of the layout. The 16.80 um strip between there and the east
 edge is open in the LEF and empty in the layout, so a chip router may use it as it would use
 space outside the block. Keep chip cells and wires clear of the pins' tracks just outside the
 west, north and south edges, which the pin connections need.
@@ -548,10 +548,11 @@ reach the block.
 
 Inside the block, sign-off's antenna check passes. The kit's antenna deck counts a net as
 protected once any diffusion joins it, even through a higher metal only; ``make antenna-probe``
-runs a copy of it that protects a level only where a diode joins there. On the release 1.1 GDS it
-flags four gates, all inside SRAM macros at their input pins, with cumulative ratios of 201.6 to
-216.0 against 200 (figures and run below in Views). Run the same deck on the chip's GDS, where
-the block's nets join the chip's.
+runs a copy of it that protects a level only where a diode joins there. On the base revision's
+GDS of the release 1.1 build (run record of 26 December 2026, Third build of release 1.1) it
+flags six gates, all inside SRAM macros at their input pins, with cumulative ratios of 201.9 to
+238.4 against 200; the worst is on transform memory 0. They stand open. Run the same deck on the
+chip's GDS, where the block's nets join the chip's.
 
 
 Views
@@ -606,8 +607,8 @@ procedures of the sign-off installation that are not delivered. The standalone S
 constraints with those delays turned into plain numbers against the clock at the block's pins,
 as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
 case analysis and exceptions are as in the source. Use the file of the corner that you time.
-On the build of the run record of 25 December 2026 (Third sign-off of both revisions from a
-clean checkout), ``make -f scripts/views.mk views-sdc-check`` timed every standalone file of both
+On the release 1.1 build (run record of 26 December 2026, Third build of release 1.1),
+``make -f scripts/views.mk views-sdc-check`` timed every standalone file of both
 revisions flat with the netlist and the SPEF, beside its source: each gave the same worst setup
 and hold slack as its source and the same slack on every port path, to within 0.1 ps.
 
@@ -624,17 +625,23 @@ the SPEF and the standalone SDC of every mode and corner. With the base views it
      - Typical
      - Fast
    * - ``func``
-     - 0.070 / 0.204
-     - 1.648 / 0.122
-     - 2.035 / 0.068
+     - -0.073 / 0.172
+     - 1.551 / 0.105
+     - 2.016 / 0.068
    * - ``shift``
-     - 14.599 / 0.204
-     - 16.726 / 0.122
-     - 17.926 / 0.068
+     - 14.328 / 0.172
+     - 16.569 / 0.105
+     - 17.832 / 0.068
 
-Sign-off extracts its own parasitics and gives 0.164 / 0.225, 1.694 / 0.140 and 2.072 / 0.086 ns
-for ``func`` at the same corners. The ECO revision's views give 0.102 / 0.188, 1.648 / 0.104 and
-2.035 / 0.050 ns in ``func``.
+Sign-off extracts its own parasitics and gives 0.027 / 0.224, 1.595 / 0.143 and 2.050 / 0.084 ns
+for ``func`` at the same corners, and signs the base revision off. The flow's extraction, which
+the SPEF views carry, has read the worst setup slack 0.01 to 0.17 ns below sign-off's in the
+builds of this block, and with the base views of this build one path misses setup at the slow
+corner by 0.073 ns: ``u_hop_accumulator.sweep_active`` to bank 3's ``u_real`` ``A_MEN``, which sign-off
+reads at +0.027 ns. The ECO revision repairs that path, and its views give 0.055 / 0.165,
+1.548 / 0.100 and 2.015 / 0.049 ns in ``func``. Time the engineering lot's block with sign-off's
+margin in mind, or use the production lot's views where the chip's timing is judged on the
+delivered SPEF.
 
 
 Revisions and lots

@@ -654,8 +654,8 @@ result. Every clock net drives at most 8 loads, the Liberty fanout limit.
      - buf_2 delay buffers
      - in front of early subtrees
 
-The sink groups follow the floorplan. Counts and insertion delays below come from the build of
-commit 5d267dd (runs/2026-12-26-release-1.1.rst), as ``flow/report_tree.tcl`` writes them: the
+The sink groups follow the floorplan. Counts and insertion delays below come from the release
+build of commit 301c1d1 (runs/2026-12-26-third-build.rst), as ``flow/report_tree.tcl`` writes them: the
 estimate at the tree stage (``reports/4_cts_tree.txt``, placement parasitics) and the final
 layout (``reports/6_final_tree.txt``, extracted), both at the slow corner. Levels count the clock
 cells between the port and a sink on the final layout, delay buffers included.
@@ -675,69 +675,69 @@ cells between the port and a sink on the final layout, delay buffers included.
      - west, A
      - 618
      - 338
-     - 15 to 19
-     - 2.547 ns (2.385 to 2.715)
-     - 2.503 ns (2.332 to 2.639)
+     - 18 to 22
+     - 2.700 ns (2.551 to 2.813)
+     - 2.716 ns (2.576 to 2.872)
    * - Interferer trackers
      - west, A
      - 1,101
      - 967
-     - 16 to 19
-     - 2.497 ns (2.365 to 2.714)
-     - 2.479 ns (2.354 to 2.645)
+     - 18 to 21
+     - 2.664 ns (2.549 to 2.817)
+     - 2.655 ns (2.524 to 2.872)
    * - Detector and registers
      - west, A
      - 257
      - 196
-     - 17 to 20
-     - 2.517 ns (2.404 to 2.647)
-     - 2.462 ns (2.344 to 2.609)
+     - 20 to 23
+     - 2.718 ns (2.549 to 2.883)
+     - 2.693 ns (2.607 to 2.872)
    * - Hop accumulator
      - west, A, B
      - 964
      - 749
-     - 17 to 21
-     - 2.563 ns (2.380 to 2.720)
-     - 2.507 ns (2.312 to 2.649)
+     - 18 to 22
+     - 2.690 ns (2.546 to 2.889)
+     - 2.688 ns (2.554 to 2.834)
    * - Banks 0 to 3, in their channels
      - B, C
      - 818
      - 520
-     - 16 to 20
-     - 2.570 ns (2.373 to 2.728)
-     - 2.533 ns (2.349 to 2.670)
+     - 17 to 21
+     - 2.698 ns (2.531 to 2.875)
+     - 2.741 ns (2.551 to 2.935)
    * - Search, butterfly and normalizer
      - A, B, C
      - 1,851
      - 926
-     - 16 to 21
-     - 2.523 ns (2.371 to 2.694)
-     - 2.480 ns (2.311 to 2.650)
+     - 18 to 23
+     - 2.692 ns (2.539 to 2.854)
+     - 2.713 ns (2.554 to 2.879)
    * - SRAM clock pins, banks
      - B, C
      - 16
      - 0
-     - 17 to 18
-     - 2.563 ns (2.475 to 2.605)
-     - 2.510 ns (2.446 to 2.568)
+     - 20 to 21
+     - 2.748 ns (2.631 to 2.829)
+     - 2.793 ns (2.696 to 2.915)
    * - SRAM clock pins, tone history and transform
      - west, B
      - 10
      - 0
-     - 13 to 15
-     - 1.992 ns (1.957 to 2.029)
-     - 1.946 ns (1.914 to 1.980)
+     - 15 to 17
+     - 2.140 ns (2.030 to 2.208)
+     - 2.111 ns (2.046 to 2.151)
    * - AXI slave and configuration (``axi_clk``)
      - west
      - 128
      - 102
-     - 20 to 22
-     - 2.586 ns (2.536 to 2.643)
-     - 2.426 ns (2.382 to 2.483)
+     - 22 to 24
+     - 2.730 ns (2.678 to 2.788)
+     - 2.646 ns (2.592 to 2.708)
 
-At the tree stage the tree holds 22 buf_16, 405 buf_8, 1,024 buf_4 and 114 buf_2, which with the
-76 clock gates makes 1,641 clock cells, and the final layout 1,649 (28 buf_16, 399 buf_8, 1,024
-buf_4, 122 buf_2). The same stage of release 1.0 held 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and
+At the tree stage the tree holds 24 buf_16, 382 buf_8, 1,025 buf_4 and 150 buf_2, which with the
+76 clock gates makes 1,657 clock cells, and the final layout 1,675 (28 buf_16, 379 buf_8, 1,025
+buf_4, 167 buf_2). The same stage of release 1.0 held 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and
 buf_4, 349 inverters as dummy loads and 52 gates).
 
 The tree builder's own result is not balanced. It builds the register tree, the clock gates' tree
@@ -759,8 +759,8 @@ registers' mean arrival at the slow corner. Their inputs then need less hold del
 data reach their capture flip-flops earlier in the cycle. The bank SRAMs are clocked at the mean
 instead, because a bank writes back in the cycle that it reads, so its inputs have no setup to
 spare. On the final layout of the release 1.1 build the tone-history and transform SRAMs come
-0.547 ns before the flip-flops' mean at the slow corner and the bank SRAMs 0.016 ns after it (own
-clock-insertion check). The ``axi_clk`` root carries a chain of delay buffers that matches its mean insertion to
+0.590 ns before the flip-flops' mean at the slow corner and the bank SRAMs 0.092 ns after it (own
+clock-insertion check, runs/2026-12-26-third-build.rst). The ``axi_clk`` root carries a chain of delay buffers that matches its mean insertion to
 that of ``core_clk`` at the crossing registers, so that a difference in insertion does not become
 hold on the crossing paths. The tree stage builds the chain on placement estimates, and the second
 repair round adds or takes off buffers on the extracted wires, judging each by the chain's own
@@ -984,9 +984,9 @@ load is far under the design load:
    * - Release 1.0 base, runs/2026-12-25-release-3.rst
      - 35.68 mW
      - 0.148% (1.77 mV)
-   * - Release 1.1 base, build of 5d267dd, runs/2026-12-26-release-1.1.rst
-     - 23.84 mW
-     - 0.090% (1.08 mV)
+   * - Release 1.1 base, build of 301c1d1, runs/2026-12-26-third-build.rst
+     - 23.79 mW
+     - 0.104% (1.25 mV)
 
 Levels
 ======
@@ -1002,5 +1002,5 @@ raised to 60 ps and the transition limit tightened to 0.8 ns. Its clock tree,
 flip-flops and SRAMs stay in place, so the base clock tree is built to a slew
 well under 0.8 ns at the slow corner, with a bounded fanout on every clock
 gate. After the tree, with parasitics estimated from placement, the worst clock
-slew is 0.238 ns and the largest clock fanout 8 (``make cts`` in the build of
-runs/2026-12-26-release-1.1.rst).
+slew is 0.242 ns and the largest clock fanout 8 (``make cts`` in the build of
+runs/2026-12-26-third-build.rst).

@@ -362,3 +362,21 @@ routing estimates.
      - 0
      - 874,916
      - 52.7%
+   * - 2026-12-26-third-build, base (8 threads)
+     - 6_final (extracted)
+     - -0.073
+     - -0.073
+     - +0.172 / +0.068
+     - 0
+     - 0
+     - 873,303
+     - 52.7%
+   * - 2026-12-26-third-build, ECO
+     - 6_final (extracted)
+     - +0.055
+     - 0.000
+     - +0.165 / +0.049 (60 ps)
+     - 0
+     - 0
+     - 875,060
+     - 52.7%

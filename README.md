@@ -8,55 +8,56 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells (`BUTTERFLIES = 1`).
 
-![Routed layout of the base revision in the release 1.1 build of 5d267dd (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of the base revision in the release 1.1 build of 301c1d1 (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
 The base `petalite` is for the engineering lot, at the base limits, and the ECO `petalite_eco` for
 the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. Release 1.0
-(commit d92e8c2) is **signed off** for both. Release 1.1 (commit 5d267dd) lowers the workload's
-power from 35.68 to 23.84 mW with a planned, balanced clock tree and clock gating. In its build both revisions gave SIGNOFF PASS and every own check passed on both, but `signoff run --release` has not run and the die is 1.92 um narrower than release 1.0's, so release 1.1 is not yet complete.
+(commit d92e8c2) is **signed off** for both. Release 1.1 (commit 301c1d1) lowers the workload's
+power from 35.68 to 23.79 mW with a planned, balanced clock tree and clock gating, at release
+1.0's outline. RELEASE_STATUS
 
 ## Targets and measured results
 
 Figures come from the `make signoff` runs named in the column heads, with sign-off's own
 extraction and 5% OCV, unless a row names another source. Slack is the worst over both modes.
 Release 1.0 is the build of commit d92e8c2 (runs/2026-12-25-release-3.rst). The release 1.1 columns
-are the build of commit 5d267dd (runs/2026-12-26-release-1.1.rst).
+are the build of commit 301c1d1 (runs/2026-12-26-third-build.rst).
 
 | Target | Specification | 1.0 base `petalite` | 1.0 ECO `petalite_eco` | 1.1 base `petalite` | 1.1 ECO `petalite_eco` |
 |---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0 | +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0 | +0.299 ns slow, +1.505 typical, +1.977 fast; TNS 0 | +0.336 ns slow, +1.505 typical, +1.977 fast; TNS 0 |
-| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.225 slow, +0.140 typical, +0.086 ns fast | +0.209 slow, +0.120 typical, +0.066 ns fast | +0.220 slow, +0.139 typical, +0.085 ns fast | +0.200 slow, +0.119 typical, +0.065 ns fast |
+| Core clock, slow corner (1.08 V, 125 C) | 8.5106 ns | setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0 | +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0 | +0.027 ns slow, +1.595 typical, +2.050 fast; TNS 0 | +0.066 ns slow, +1.595 typical, +2.050 fast; TNS 0 |
+| Hold | slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.225 slow, +0.140 typical, +0.086 ns fast | +0.209 slow, +0.120 typical, +0.066 ns fast | +0.224 slow, +0.143 typical, +0.084 ns fast | +0.223 slow, +0.127 typical, +0.064 ns fast |
 | Setup uncertainty | 255 ps | in both SDCs | in both SDCs | in both SDCs | in both SDCs |
-| Core-net transition | 1.2 ns base, 0.8 ns ECO | 0 pins over at any corner | 0 pins over 0.8 ns or their own limit | 0 pins over at any corner; worst wire27377/A at 1.11 ns, slow | 0 pins over 0.8 ns or their own limit; worst 0.7135 ns, slow |
-| SRAM input transition | each pin's own 0.5952 ns, 0.10 ns kept in hand by the flow from 1.1 on | least margin 2 ps (bank 3 `B_DIN[4]`, 0.5931 ns) | | least margin 0.111 ns at the slow corner (bank 0 `B_DIN[4]`, flow report of 6_final); at the typical corner 0.2894 ns against 0.476 (sign-off) | 0.2894 ns against 0.476 at the typical corner (sign-off) |
-| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 22.2 fF (at most 64) | met | met; largest SRAM output load 27.72 fF (at most 64) | largest SRAM output load 27.72 fF |
-| Clock slew | sign-off's clock check | 100.70 ps at most, typical corner (at most 150) | 100.57 ps | 112.58 ps at most, typical corner (at most 150) | 112.58 ps |
-| Core register insertion, slow | spread at most 0.50 ns from 1.1 on (own check clock_insertion) | mean 2.830 ns, spread 1.640 ns | mean 2.828 ns, spread 1.647 ns | mean 2.494 ns, 2.311 to 2.670 ns, spread 0.360 ns (own check clock_insertion) | mean 2.493 ns, spread 0.360 ns |
-| Core register insertion, fast | | mean 1.202 ns, spread 0.737 ns | mean 1.201 ns, spread 0.739 ns | mean 1.031 ns, spread 0.178 ns | mean 1.031 ns, spread 0.178 ns |
-| Port registers from the mean of all registers | 2% of the period or 300 ps | within 0.233 ns slow, 0.105 ns fast (own check clock_insertion) | within 0.231 ns slow, 0.104 ns fast | within 0.151 ns slow, 0.098 ns fast; crossing means 0.048 ns apart | within 0.146 ns slow, 0.098 ns fast |
-| Clock cells | | 2,616 (120 buf_16, 2,086 buf_8, 9 buf_4 and buf_2, 349 inverters, 52 gates) | the base's | 1,649 (28 buf_16, 399 buf_8, 1,024 buf_4, 122 buf_2, 76 gates) | the base's |
-| Hold buffers | under 10% of cell area | 4.08% (5,139 cells, own check hold_buffers) | 4.10% (5,151 cells) | 2.59% (3,104 cells) | 2.59% (3,108 cells) |
-| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 116 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check) | | 87 cells added, none resized or moved, 0.15% (own check eco_check); tree, flops and SRAMs unchanged |
-| Outline | rectangle 1.5:1, 53% utilization within 1 point, die at most 5.3 mm2 | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5% | the same outline, 53.5% | die 2,815.20 x 1,878.66 um (5.289 mm2, 1.499:1), 52.7% | the same outline, 52.7% |
-| Static IR drop | 2.5% per rail | 0.148% (1.77 mV), with the supply pins as ideal sources | 0.148% | 0.090% (1.08 mV) | 0.090% (1.08 mV) |
+| Core-net transition | 1.2 ns base, 0.8 ns ECO | 0 pins over at any corner | 0 pins over 0.8 ns or their own limit | 0 pins over at any corner | 0 pins over 0.8 ns or their own limit; worst wire26219/A at 0.7126 ns, slow |
+| SRAM input transition | each pin's own 0.5952 ns, 0.10 ns kept in hand by the flow from 1.1 on | least margin 2 ps (bank 3 `B_DIN[4]`, 0.5931 ns) | | least margin 0.108 ns at the slow corner (bank 1 `u_real` `B_DIN[6]`, flow report of 6_final); at sign-off 0.4873 ns against 0.5952 at slow and 0.2868 against 0.476 at typical | 0.4873 ns against 0.5952 at slow, 0.2868 against 0.476 at typical (sign-off) |
+| Pin capacitance | each pin's Liberty limit | met; largest SRAM output load 22.2 fF (at most 64) | met | met; largest SRAM output load 26 fF (at most 64) | largest SRAM output load 26 fF |
+| Clock slew | sign-off's clock check | 100.70 ps at most, typical corner (at most 150) | 100.57 ps | 108.62 ps at most, typical corner (at most 150) | 108.35 ps |
+| Core register insertion, slow | spread at most 0.50 ns from 1.1 on (own check clock_insertion) | mean 2.830 ns, spread 1.640 ns | mean 2.828 ns, spread 1.647 ns | mean 2.701 ns, 2.524 to 2.935 ns, spread 0.411 ns (own check clock_insertion) | mean 2.702 ns, spread 0.407 ns |
+| Core register insertion, fast | | mean 1.202 ns, spread 0.737 ns | mean 1.201 ns, spread 0.739 ns | mean 1.118 ns, spread 0.218 ns | mean 1.118 ns, spread 0.218 ns |
+| Port registers from the mean of all registers | 2% of the period or 300 ps | within 0.233 ns slow, 0.105 ns fast (own check clock_insertion) | within 0.231 ns slow, 0.104 ns fast | within 0.124 ns slow, 0.090 ns fast; crossing means 0.079 ns apart slow, 0.052 ns fast (limit 0.150) | within 0.124 ns slow, 0.090 ns fast; crossing means 0.077 and 0.052 ns apart |
+| Clock cells | | 2,616 (120 buf_16, 2,086 buf_8, 9 buf_4 and buf_2, 349 inverters, 52 gates) | the base's | 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167 buf_2, 76 gates) | the base's |
+| Hold buffers | under 10% of cell area | 4.08% (5,139 cells, own check hold_buffers) | 4.10% (5,151 cells) | 2.99% (3,600 cells) | 3.00% (3,607 cells) |
+| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 116 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check) | | 122 cells added, none resized or moved, 0.21% (own check eco_check); tree, flops and SRAMs unchanged |
+| Outline | rectangle 1.5:1, 53% utilization within 1 point, die at most 5.3 mm2 | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5% | the same outline, 53.5% | die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 52.7% | the same outline, 52.7% |
+| Static IR drop | 2.5% per rail | 0.148% (1.77 mV), with the supply pins as ideal sources | 0.148% | 0.104% (1.25 mV) | 0.104% (1.25 mV) |
 | DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass |
 | Search cycles | at most 560 (one butterfly) | 448 (bench workload run) | RTL unchanged | 448 (bench workload run) | RTL unchanged |
 | Response cycles | at most 117,500 (1 ms) | 65,010 (bench workload run) | RTL unchanged | 65,010 (bench workload run) | RTL unchanged |
-| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 56,687 placed | 56,774 placed |
-| Power on the workload | at most 30.0 mW from 1.1 on | 35.68 mW | 35.68 mW | 23.84 mW (goal met) | 23.84 mW (goal met) |
+| Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 57,315 placed | 57,437 placed |
+| Power on the workload | at most 30.0 mW from 1.1 on | 35.68 mW | 35.68 mW | 23.79 mW (goal met) | 23.79 mW (goal met) |
 
 Power by cell class, from sign-off's `power/instances.tsv` split by `scripts/power_breakdown.py`
 with the class list of each revision's final database, in mW:
 
 | Class | 1.0 base | 1.0 ECO | 1.1 base | 1.1 ECO |
 |---|---|---|---|---|
-| Clock tree (clock gates, and buffers and inverters with a clock on their output) | 16.867 | 16.863 | 8.198 | 8.199 |
-| Flip-flops | 14.464 | 14.464 | 11.360 | 11.356 |
-| Repeaters | 1.461 | 1.473 | 1.435 | 1.457 |
-| Hold cells | 0.126 | 0.126 | 0.088 | 0.089 |
+| Clock tree (clock gates, and buffers and inverters with a clock on their output) | 16.867 | 16.863 | 8.125 | 8.119 |
+| Flip-flops | 14.464 | 14.464 | 11.311 | 11.309 |
+| Repeaters | 1.461 | 1.473 | 1.485 | 1.509 |
+| Hold cells | 0.126 | 0.126 | 0.106 | 0.106 |
 | SRAMs | 1.980 | 1.980 | 1.979 | 1.979 |
-| Logic | 0.784 | 0.776 | 0.776 | 0.763 |
-| Total | 35.681 | 35.681 | 23.836 | 23.844 |
+| Logic | 0.784 | 0.776 | 0.780 | 0.765 |
+| Total | 35.681 | 35.681 | 23.785 | 23.787 |
 
 ## Release
 
@@ -78,28 +79,31 @@ Both passed every release bar, the check `record` included, with nothing open. T
 1.0, check out d92e8c2 and run `make signoff THREADS=8` in an empty build folder. The limits of that
 commit have no power goal; with the limits of today's checkout, its 35.68 mW misses the 30 mW goal.
 
-Release 1.1 is the build of commit 5d267dd (runs/2026-12-26-release-1.1.rst). It builds the core
+Release 1.1 is the build of commit 301c1d1 (runs/2026-12-26-third-build.rst). It builds the core
 clock tree by plan, with buf_4 leaves, buf_8 branches and delay balancing, and gates 780 idle
-flip-flops, which brings the workload's power from 35.68 to 23.84 mW, under the 30 mW goal. The
-build was a `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout, stopped by
-mistake after detailed routing and finished by hand with the same steps, as the record says:
+flip-flops, which brings the workload's power from 35.68 to 23.79 mW, under the 30 mW goal. The
+die is held at release 1.0's outline. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
+clean checkout of that commit, in an empty build folder, ended with exit status 0:
 
     SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    eco_check: 87 added, 0 removed, 0 resized, 0 moved; 0.15%, limit 3.00%; PASS
+    eco_check: 122 added, 0 removed, 0 resized, 0 moved; 0.21%, limit 3.00%; PASS
 
-Every own check passed on both databases, and the views checks of both revisions passed.
+and every own check and the views checks of both revisions passed. RELEASE_RUNS
 
-`signoff run --release` has not yet been run on this build, and the outline differs from release
-1.0's by 1.92 um of width (listed in `signoff/pending`), so release 1.1 is not yet complete. Its
-first build, of commit e5c8897, failed sign-off on transition and hold in the banks
+To rebuild release 1.1, check out 301c1d1 and run `make signoff THREADS=8` in an empty build
+folder. Two earlier builds of release 1.1 did not make the release: that of 5d267dd passed sign-off
+and every own check, but with a die 1.92 um narrower than release 1.0's
+(runs/2026-12-26-release-1.1.rst), and that of a568a5d, at the fixed outline, failed the own
+clock-insertion check on the two clocks' crossing registers (runs/2026-12-26-second-build.rst).
+The first, of e5c8897, failed sign-off on transition and hold in the banks
 (runs/2026-12-26-first-build.rst). The tree plan is in the specification's clocking section, the
 gated registers in runs/2026-12-26-gating.rst, and the clock-tree work in
 runs/2026-12-26-clock-tree.rst.
 
-The power estimate before routing (`make power`, runs/2026-12-26-power.rst) read 23.77 mW at the
-tree stage of this build, 0.3% under sign-off's figure, and 23.98 mW on the final database with the
-flow's typical extraction.
+The power estimate before routing (`make power`) read 23.73 mW at the tree stage of the release
+build, 0.2% under sign-off's 23.79 mW, and 23.94 mW (+0.7%) on the final database with the flow's
+typical extraction.
 
 ## Building and testing
 
@@ -122,6 +126,7 @@ check and `signoff run --early` on the placed database. Other targets:
 | `make eco`, `eco-views`, `eco-check` | the ECO on the base's routed database in build/petalite_eco/, its views, and the count of changed cells against the base |
 | `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml and signoff/petalite_eco.toml, the views checks and the own checks of both (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk); `CHECK_DB` names another database |
+| `make antenna-probe` | the kit's antenna deck, made stricter, on `CHECK_GDS` (about 15 minutes); lists flagged gates, and fails above `ANTENNA_LIMIT` if that is set |
 | `make activity` | the workload test on the RTL in Verilator, its SAIF in build/activity/workload.saif |
 | `make power` | the power of `POWER_STAGE` (default `4_cts`) at the typical corner from that SAIF, in reports/<stage>_power.txt and .tsv; `POWER_SPEF` reads extracted parasitics instead of the estimate |
 
@@ -161,9 +166,8 @@ doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are
 checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench does
 not accept `bind`.
 
-Release 1.0 is signed off with nothing open. In the release 1.1 build of 5d267dd both revisions gave SIGNOFF PASS and every own check passed on both.
-`signoff/pending` lists the one open item, the changed outline. The figures in doc/integration.rst
-are still release 1.0's.
+Release 1.0 is signed off with nothing open. RELEASE_STATUS2 `signoff/pending` is empty.
+doc/integration.rst gives release 1.1's figures.
 
 Known weaknesses:
 
@@ -176,3 +180,13 @@ Known weaknesses:
   and not in sign-off's bench.
 - The 0.8 ns transition limit of the ECO reaches sign-off only through the ECO constraints'
   `set_max_transition`, since the locked limits fix `max_slew_ns` at 1.2.
+- The base revision's setup slack at the slow corner is +0.027 ns at sign-off, on
+  `u_hop_accumulator.sweep_active` to bank 3's `u_real` `A_MEN`. The flow's own extraction, which
+  the SPEF views carry, reads that path at -0.073 ns, so the base views show a setup miss at the
+  slow corner that sign-off does not; the ECO revision repairs the path (+0.055 ns in its views,
+  +0.066 ns at sign-off).
+- `make antenna-probe` (the kit's antenna deck, made stricter) flags six gates inside SRAMs at
+  their input pins in the release 1.1 GDS, cumulative ratios 201.9 to 238.4 against 200, worst on
+  transform memory 0. Sign-off's antenna check passes; no diode has been added for them.
+- The abstract gives each pin the gate and diffusion areas behind it, but no partial metal area
+  for the block's own wire from the pin to its first cell.
