@@ -26,7 +26,20 @@ cells (2.99% base with 3,600 cells, 3.00% ECO with 3,607), outline (die 2,817.12
 case reached). The views checks of both revisions passed, and ``views-sdc-check`` matched all six
 standalone files of each revision to their source within 0.1 ps. ``signoff/pending`` is empty.
 
-RELEASE_RUNS
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff_release/NAME`` ran on both
+configurations in the same clone, side by side, against the runs/signoff.csv that this run had
+recorded (committed as it stands):
+
+.. code-block:: text
+
+   SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both passed every release bar, ``goals`` (power at most 30 mW) and ``record`` (17 of 17 figures
+each) included.
 
 The flow
 --------

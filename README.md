@@ -14,7 +14,7 @@ The base `petalite` is for the engineering lot, at the base limits, and the ECO 
 the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. Release 1.0
 (commit d92e8c2) is **signed off** for both. Release 1.1 (commit 301c1d1) lowers the workload's
 power from 35.68 to 23.79 mW with a planned, balanced clock tree and clock gating, at release
-1.0's outline. RELEASE_STATUS
+1.0's outline, and is **signed off** for both revisions: its build gave SIGNOFF PASS on both, every own check passed, and `signoff run --release` passed on both configurations.
 
 ## Targets and measured results
 
@@ -89,7 +89,15 @@ clean checkout of that commit, in an empty build folder, ended with exit status 
     SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     eco_check: 122 added, 0 removed, 0 resized, 0 moved; 0.21%, limit 3.00%; PASS
 
-and every own check and the views checks of both revisions passed. RELEASE_RUNS
+and every own check and the views checks of both revisions passed. `signoff run --release` then
+ran on both configurations, in the same clone, against the runs/signoff.csv that this run
+recorded:
+
+    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both passed every release bar, the checks `goals` (power at most 30 mW) and `record` included,
+with nothing open.
 
 To rebuild release 1.1, check out 301c1d1 and run `make signoff THREADS=8` in an empty build
 folder. Two earlier builds of release 1.1 did not make the release: that of 5d267dd passed sign-off
@@ -166,7 +174,7 @@ doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are
 checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench does
 not accept `bind`.
 
-Release 1.0 is signed off with nothing open. RELEASE_STATUS2 `signoff/pending` is empty.
+Releases 1.0 and 1.1 are signed off with nothing open, and `signoff/pending` is empty.
 doc/integration.rst gives release 1.1's figures.
 
 Known weaknesses:
