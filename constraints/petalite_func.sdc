@@ -1,7 +1,8 @@
 # Petalite functional mode
 
 # core clock
-set core_period 8.5106
+# The 125 MHz grade passes CORE_PERIOD (8.0 ns), as a sign-off mode variable or from the flow.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.5106}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # AXI clock, divided by two outside the block with its rising edges on core_clk's
@@ -40,32 +41,40 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set axi_reference [at_mean_arrival axi_clk]
 
+# port budgets
+# These are 65%, 45%, 50% and 40% of the 117.5 MHz periods, kept in ns at the faster grade
+# because the front end's delay outside the block does not scale with its clock.
+set sample_budget 5.532
+set report_budget 3.830
+set strobe_budget 4.256
+set axi_budget 6.809
+
 # sample stream, west
 set sample_inputs [get_ports {s_sample_tvalid s_sample_tdata[*] s_sample_tuser[*]}]
-set_input_delay {*}$core_reference -max [expr {0.65 * $core_period}] $sample_inputs
+set_input_delay {*}$core_reference -max $sample_budget $sample_inputs
 set_input_delay {*}$core_reference -min 0.0 $sample_inputs
-set_output_delay {*}$core_reference -max [expr {0.65 * $core_period}] [get_ports s_sample_tready]
+set_output_delay {*}$core_reference -max $sample_budget [get_ports s_sample_tready]
 set_output_delay {*}$core_reference -min 0.0 [get_ports s_sample_tready]
 
 # report stream, north
-set_input_delay {*}$core_reference -max [expr {0.45 * $core_period}] [get_ports m_report_tready]
+set_input_delay {*}$core_reference -max $report_budget [get_ports m_report_tready]
 set_input_delay {*}$core_reference -min 0.0 [get_ports m_report_tready]
 set report_outputs [get_ports {m_report_tvalid m_report_tdata[*]}]
-set_output_delay {*}$core_reference -max [expr {0.45 * $core_period}] $report_outputs
+set_output_delay {*}$core_reference -max $report_budget $report_outputs
 set_output_delay {*}$core_reference -min 0.0 $report_outputs
 
 # occasion strobe and interrupt, north
-set_input_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports occasion_strobe]
+set_input_delay {*}$core_reference -max $strobe_budget [get_ports occasion_strobe]
 set_input_delay {*}$core_reference -min 0.0 [get_ports occasion_strobe]
-set_output_delay {*}$core_reference -max [expr {0.50 * $core_period}] [get_ports irq]
+set_output_delay {*}$core_reference -max $strobe_budget [get_ports irq]
 set_output_delay {*}$core_reference -min 0.0 [get_ports irq]
 
 # AXI4-Lite, north
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay {*}$axi_reference -max [expr {0.40 * $axi_period}] $axi_inputs
+set_input_delay {*}$axi_reference -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_reference -min 0.0 $axi_inputs
-set_output_delay {*}$axi_reference -max [expr {0.40 * $axi_period}] $axi_outputs
+set_output_delay {*}$axi_reference -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_reference -min 0.0 $axi_outputs
 
 # scan ports, live only in shift but timed here like any port: chains 0 to 6 on core_clk, 7 on axi_clk
