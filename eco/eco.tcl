@@ -10,6 +10,7 @@ set round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
 read_db $base/$base_stage.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
+set ::env(CORE_PERIOD) $repair_period
 read_sdc eco/petalite_eco_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 

@@ -60,6 +60,21 @@ proc axi_root_chain {} {
     return [list $chain $net]
 }
 
+# Take the last buffer off a delay chain: its loads move to its input net, and the buffer and
+# the net that it drove are destroyed. Returns the input net.
+proc remove_chain_end {buffer output_net} {
+    set input_net [[$buffer findITerm A] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    return $input_net
+}
+
 # slow and fast arrival of axi_clk at a pin, in ns
 proc axi_arrival {inst pin_name} {
     set pin [sta::find_pin "[$inst getName]/$pin_name"]
@@ -105,17 +120,7 @@ proc rebalance_axi_root {buffer_cell span} {
         lappend chain [[$root_net getFirstOutput] getInst]
     }
     for {set index 0} {$index > $best} {incr index -1} {
-        set last [lindex $chain end]
-        set input_net [[$last findITerm A] getNet]
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm getInst] ne $last} {
-                $iterm disconnect
-                $iterm connect $input_net
-            }
-        }
-        odb::dbInst_destroy $last
-        odb::dbNet_destroy $root_net
-        set root_net $input_net
+        set root_net [remove_chain_end [lindex $chain end] $root_net]
         set chain [lrange $chain 0 end-1]
     }
     return $best

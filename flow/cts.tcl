@@ -6,6 +6,7 @@ source flow/clock_balance.tcl
 set_thread_count $threads
 read_db $results/3_place.odb
 set ::scan_controls_free 1
+set ::env(CORE_PERIOD) $repair_period
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $layout_dont_use
@@ -255,15 +256,7 @@ while {[llength $chain] < 40} {
     set next_error [tcl::mathfunc::max {*}[lmap value [dict values $difference] {expr {abs($value)}}]]
     puts [format "clock tree: %d root delay buffers on axi_clk, largest difference %.3f ns" [llength $chain] $next_error]
     if {$next_error >= $error} {
-        set input_net [[$added findITerm A] getNet]
-        foreach iterm [$chain_net getITerms] {
-            if {[$iterm getInst] ne $added} {
-                $iterm disconnect
-                $iterm connect $input_net
-            }
-        }
-        odb::dbInst_destroy $added
-        odb::dbNet_destroy $chain_net
+        remove_chain_end $added $chain_net
         set chain [lrange $chain 0 end-1]
         estimate_parasitics -placement
         break

@@ -3,7 +3,8 @@ source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $threads
 read_db $results/3_3_resize.odb
-read_sdc constraints/petalite_func.sdc
+set ::env(CORE_PERIOD) $repair_period
+read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Remove the density caps in front of the macro pins before legalizing. They steer global

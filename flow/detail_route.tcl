@@ -5,6 +5,7 @@ set_thread_count $threads
 read_db $results/5_1_grt.odb
 set ::scan_controls_free 1
 set ::clock_tree_built 1
+set ::env(CORE_PERIOD) $repair_period
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 

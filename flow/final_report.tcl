@@ -7,6 +7,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $results/6_final_$corner.spef
 }
 set ::clock_tree_built 1
+set ::env(CORE_PERIOD) $repair_period
 read_sdc $func_sdc
 
 set stage 6_final

@@ -6,7 +6,8 @@ read_db $results/2_floorplan.odb
 
 # leave the test controls free, so that shift paths are buffered too
 set ::scan_controls_free 1
-read_sdc constraints/petalite_func.sdc
+set ::env(CORE_PERIOD) $repair_period
+read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -43,6 +44,29 @@ foreach port [$block getBTerms] {
     }
 }
 puts "global placement: $moved sample port flops moved to their pins"
+
+# Pull each register that an SRAM read-data pin drives up to that pin, in the channel in front of
+# the macro. The read leaves under a nanosecond of the 8.0 ns period after the macro's access
+# time, and the placer had put half of bank 2's imaginary word 920 um away, by the adders that
+# read it.
+set halo [ord::microns_to_dbu $macro_halo]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2 * $halo : [$box yMax] + 2 * $halo}]
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {![$load isInputSignal] || ![[$register getMaster] isSequential]} continue
+            $register setLocation $pin_x $y
+            incr moved
+        }
+    }
+}
+puts "global placement: $moved SRAM read registers moved to their read-data pins"
 
 write_db $results/3_1_global_place.odb
 

@@ -4,7 +4,8 @@ source flow/load.tcl
 set_thread_count $threads
 read_db $results/3_2_scan_chains.odb
 set ::scan_controls_free 1
-read_sdc constraints/petalite_func.sdc
+set ::env(CORE_PERIOD) $repair_period
+read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $layout_dont_use
 estimate_parasitics -placement

@@ -22,8 +22,13 @@ set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/petal
 set reports $results/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# timing target
+# Placement, the tree and repair time the layout at the 125 MHz grade's period. The port budgets
+# are fixed in ns, so a layout that meets it also meets 117.5 MHz. Views and sign-off take the
+# period of the grade that they are for.
+set repair_period 8.0
+
 # synthesis
-set clock_period_ps 8510.6
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
 set scan_flop sg13g2_sdfrbp_1
 
