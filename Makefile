@@ -134,29 +134,40 @@ include scripts/checks.mk
 # the hold and transition ECO on the routed base
 include scripts/eco.mk
 
-# Rebuild the base and the ECO from clean build folders, with their views, then run both sign-off
-# configurations and the project's own checks on both. Sign-off of the base runs while the ECO is
-# built. Every part runs even if one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Rebuild the base and the ECO from clean build folders, with their views, then run the three
+# sign-off configurations and the project's own checks on both databases. The ECO's views are
+# also timed at the 125 MHz grade. Sign-off of the base runs while the ECO is built, and both ECO
+# configurations run side by side. Every part runs even if one fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 ECO_SDCS     = eco/$(DESIGN)_eco_func.sdc eco/$(DESIGN)_eco_shift.sdc
+GRADE        = 125
+GRADE_PERIOD = 8.0
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco
+	rm -rf $(RESULTS) $(ECO_RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco build/signoff/$(DESIGN)_eco_$(GRADE)
 	mkdir -p build/signoff
 	$(MAKE) views
 	status=0; \
 	(signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1; \
 		echo $$? > build/signoff/$(DESIGN).status) & \
 	$(MAKE) eco-views || status=1; \
-	$(MAKE) -f scripts/views.mk views-sdc views-check RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" || status=1; \
+	$(MAKE) -f scripts/views.mk views-sdc views-check RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
+		GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) || status=1; \
 	$(MAKE) views-check || status=1; \
 	wait; tail -3 build/signoff/$(DESIGN).log; \
 	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
+	$(MAKE) -f scripts/views.mk views-correlation || status=1; \
 	($(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1; echo $$? > build/signoff/own_checks.status; \
 		$(MAKE) -k own-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks_eco \
 		> build/signoff/own_checks_eco.log 2>&1; echo $$? > build/signoff/own_checks_eco.status) & \
+	(signoff run signoff/$(DESIGN)_eco_$(GRADE).toml --out build/signoff/$(DESIGN)_eco_$(GRADE) $(SIGNOFF_ARGS) \
+		> build/signoff/$(DESIGN)_eco_$(GRADE).log 2>&1; echo $$? > build/signoff/$(DESIGN)_eco_$(GRADE).status) & \
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -f scripts/views.mk views-correlation RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
+		SIGNOFF_OUT=build/signoff/$(DESIGN)_eco || status=1; \
 	$(MAKE) eco-check || status=1; \
-	wait; \
+	wait; tail -3 build/signoff/$(DESIGN)_eco_$(GRADE).log; \
+	[ "$$(cat build/signoff/$(DESIGN)_eco_$(GRADE).status)" = 0 ] || status=1; \
 	for part in own_checks own_checks_eco; do \
 		grep -E "(FAIL|PASS)" build/signoff/$$part.log; \
 		[ "$$(cat build/signoff/$$part.status)" = 0 ] || status=1; \

@@ -384,13 +384,23 @@ if {$step eq "timing"} {
     finish $lines
 }
 
-# tabulate every mode and corner, with the source constraints beside the standalone ones
+# Tabulate every mode and corner, with the source constraints beside the standalone ones. A view
+# fails on a negative worst setup or hold slack against its own constraints.
 if {$step eq "summary"} {
     set directory [file dirname $out_file]
     set lines {}
     set compared 0
-    foreach file_name [lsort [glob -nocomplain -directory $directory timing_*.txt]] {
+    if {[info exists ::env(VIEWS_SCENARIOS)]} {
+        set timing_files [lmap scenario $::env(VIEWS_SCENARIOS) {file join $directory timing_$scenario.txt}]
+    } else {
+        set timing_files [lsort [glob -nocomplain -directory $directory timing_*.txt]]
+    }
+    foreach file_name $timing_files {
         set scenario [string range [file rootname [file tail $file_name]] 7 end]
+        if {![file exists $file_name]} {
+            fail "$scenario view: $file_name is missing"
+            continue
+        }
         set figures [dict create]
         foreach row [read_table $file_name] {
             if {[lindex $row 0] in {setup hold}} {
@@ -403,6 +413,10 @@ if {$step eq "summary"} {
             if {![dict exists $figures $name]} {
                 fail "$file_name has no $name slack"
                 dict set figures $name ?
+            } elseif {![string is double -strict [dict get $figures $name]]} {
+                fail "$scenario view: worst $name slack [dict get $figures $name] in $file_name is no number"
+            } elseif {[dict get $figures $name] < 0.0} {
+                fail "$scenario view: worst $name slack [dict get $figures $name] ns is below zero in $file_name"
             }
         }
         set line [format "%-16s setup %9s  hold %9s" $scenario [dict get $figures setup] [dict get $figures hold]]
