@@ -26,7 +26,7 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.
 synth: $(RESULTS)/1_synth.v
 
 # floorplan, scan replacement and power grid
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/settings.tcl flow/load.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/sram_antennas.tcl flow/settings.tcl flow/load.tcl
 	$(TIMED) $(OPENROAD) flow/floorplan.tcl > $(RESULTS)/logs/2_1_floorplan.log 2>&1 || (tail -20 $(RESULTS)/logs/2_1_floorplan.log; exit 1)
 
 $(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan.tcl constraints/petalite_func.sdc

@@ -6,8 +6,12 @@ set_thread_count $threads
 # read the netlist
 read_lef $tech_lef
 read_lef $cell_lef
+
+# Read the SRAMs from run-time copies whose input gate areas leave room for the metal inside the
+# macro, which the antenna checker does not count. The abstract still takes the kit's values.
+source flow/sram_antennas.tcl
 foreach master $sram_masters {
-    read_lef $kit_srams/lef/$master.lef
+    read_lef [sram_antenna_lef $kit_srams/lef/$master.lef $results/sram_lef]
 }
 read_verilog $results/1_synth.v
 link_design $design

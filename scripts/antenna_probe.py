@@ -78,8 +78,12 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=float, help="fail above this cumulative ratio")
     parser.add_argument("--report", help="read this report instead of running the deck")
+    parser.add_argument("--threads", type=int, help="KLayout's threads (default: every core)")
     args = parser.parse_args()
 
+    # KLayout takes a relative report path from the GDS's folder, so every path is made absolute
+    args.gds = os.path.abspath(args.gds) if args.gds else ""
+    args.work = os.path.abspath(args.work)
     report = args.report
     if report is None:
         if not os.path.isfile(args.gds):
@@ -93,10 +97,13 @@ def main():
         report = os.path.join(args.work, "antenna.lyrdb")
         if os.path.exists(report):
             os.remove(report)
+        command = ["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}",
+                   "-rd", f"topcell={args.top}", "-rd", f"report={report}"]
+        if args.threads:
+            command += ["-rd", f"threads={args.threads}"]
+        print(f"antenna probe: running the deck on {args.gds}")
         with open(os.path.join(args.work, "klayout.log"), "w") as log:
-            run = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}",
-                                  "-rd", f"topcell={args.top}", "-rd", f"report={report}"],
-                                 stdout=log, stderr=subprocess.STDOUT)
+            run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         if run.returncode != 0:
             fail(f"klayout exited with {run.returncode}, see {args.work}/klayout.log")
 

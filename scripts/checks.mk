@@ -15,10 +15,10 @@ CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF="$(CHECK_SPEF)"
 ANTENNA_LIMIT  ?=
 
 .PHONY: antenna-probe own-checks check-scan-shift check-four-state check-hold-buffers check-outline \
-	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding
+	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding check-antenna-probe
 
 own-checks: check-scan-shift check-four-state check-hold-buffers check-outline \
-	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding
+	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding check-antenna-probe
 
 check-scan-shift:
 	python3 scripts/scan_shift.py --database $(CHECK_DB) --chains $(CHECK_CHAINS) \
@@ -35,6 +35,12 @@ check-bank-forwarding:
 antenna-probe:
 	$(PYTHON_EXE) scripts/antenna_probe.py --gds "$(CHECK_GDS)" --work $(CHECK_WORK)/antenna_probe \
 		$(if $(ANTENNA_LIMIT),--limit $(ANTENNA_LIMIT))
+
+# the probe as a check at the kit's cumulative ratio of 200; a database without its GDS fails
+check-antenna-probe:
+	@test -n "$(CHECK_GDS)" || { echo "antenna probe: FAIL (no GDS beside $(CHECK_DB))"; exit 1; }
+	$(PYTHON_EXE) scripts/antenna_probe.py --gds "$(CHECK_GDS)" --work $(CHECK_WORK)/antenna_check \
+		--threads $(CHECK_THREADS) --limit 200
 
 check-hold-buffers:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
