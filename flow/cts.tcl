@@ -27,6 +27,70 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $sram_clock_pins] SRAMs taken off core_clk"
 
+# Give a clock gate a copy for each group of its registers that lies far from the rest. The bank
+# forwarding gates each held a few address registers 700 um from the bank and a few count
+# registers at the die's east edge, and their subtrees, a nanosecond deep, set the latest arrival
+# that the whole tree is balanced to. A group is split while any of its registers lies farther
+# than the reach from the group's median.
+proc median_of {values} {
+    return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+proc split_far {loads reach} {
+    set middle_x [median_of [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]]
+    set middle_y [median_of [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]]
+    set near {}
+    set far {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $middle_x) + abs($y - $middle_y) > $reach} {
+            lappend far $iterm
+        } else {
+            lappend near $iterm
+        }
+    }
+    return [list $near $far]
+}
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match {sg13g2_*lgcp_*} [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set groups {}
+    set rest $loads
+    while {[llength $rest] >= 2 && [llength $groups] < 4} {
+        lassign [split_far $rest [ord::microns_to_dbu $gate_split_reach]] near far
+        if {[llength $near] == 0} break
+        lappend groups $near
+        set rest $far
+    }
+    if {[llength $rest]} {
+        lappend groups $rest
+    }
+    if {[llength $groups] < 2} continue
+    foreach group [lrange $groups 1 end] {
+        incr copies
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$copies]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block gated_clock_copy_$copies]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+    }
+    puts "clock tree: [$inst getName] copied for [llength $groups] groups of [join [lmap group $groups {llength $group}] {, }] registers"
+}
+puts "clock tree: $copies clock gate copies"
+
 # Move every clock gate to the median of the registers that it gates, so that the gated clock
 # leaves it on a short wire. Global placement puts a gate by its enable logic, and a bank's gate
 # stood in the butterfly channel, 460 um and a macro away from most of its registers.
@@ -59,6 +123,14 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -tree_b
     -macro_clustering_size $tree_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
     -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load -repair_clock_nets
 report_cts
+
+# Take off the tree builder's latency-balancing buffers, which pad the register tree's root to the
+# clock gates' subtrees. The balancing below pads only the subtrees that come early.
+set delay_buffers [lmap inst [$block getInsts] {expr {[string match delaybuf_* [$inst getName]] ? [$inst getName] : [continue]}}]
+if {[llength $delay_buffers]} {
+    remove_buffers {*}$delay_buffers
+}
+puts "clock tree: [llength $delay_buffers] latency-balancing buffers taken off"
 
 # Pull every tree buffer that stands more than 100 um from the middle of its pins back to that
 # middle. The tree builder legalizes a buffer that falls on a macro to the nearest row, which can

@@ -103,6 +103,7 @@ set tree_cluster_diameter 60
 set tree_buffer_distance 800
 set tree_repair_distance 400
 set gate_cluster_diameter 200
+set gate_split_reach 400
 set balance_window 0.15
 set balance_reach 200
 set balance_spread 0.25

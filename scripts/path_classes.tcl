@@ -1,4 +1,4 @@
-# Failing setup endpoints by class
+# Setup endpoints by class
 source flow/settings.tcl
 set_thread_count $threads
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -6,6 +6,7 @@ set database $::env(CHECK_DB)
 set spef $::env(CHECK_SPEF)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $func_sdc}]
 set out_file $::env(CLASSES_OUT)
+set slack_limit [expr {[info exists ::env(CLASSES_SLACK)] ? $::env(CLASSES_SLACK) : 0.0}]
 set far_distance 600.0
 set heavy_fanout 24
 
@@ -37,8 +38,8 @@ proc is_port {pin} {
 }
 proc location {pin} {
     if {[is_port $pin]} {
-        set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
-        return [lrange [$bterm getBBox] 0 1]
+        set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+        return [list [$box xMin] [$box yMin]]
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     return [$inst getLocation]
@@ -49,8 +50,8 @@ proc is_macro {pin} {
     return [[$inst getMaster] isBlock]
 }
 
-# classify each failing endpoint by its worst path
-set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+# classify each endpoint below the slack limit by its worst path
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_limit]
 set counts [dict create]
 set worst [dict create]
 set rows {}
@@ -109,8 +110,8 @@ foreach end $ends {
 
 # write the table and the summary
 set handle [open $out_file w]
-puts $handle [format "# %s, %s corner, period %.4f ns, %d failing endpoints" $database $corner \
-    [get_property [get_clocks core_clk] period] [llength $ends]]
+puts $handle [format "# %s, %s corner, period %.4f ns, %d endpoints below %.3f ns" $database $corner \
+    [get_property [get_clocks core_clk] period] [llength $ends] $slack_limit]
 foreach class [lsort [dict keys $counts]] {
     set line [format "class %-13s %5d endpoints, worst %7.3f ns" $class [dict get $counts $class] [dict get $worst $class]]
     puts $handle $line
@@ -120,7 +121,7 @@ foreach row [lsort -real -index 1 $rows] {
     puts $handle $row
 }
 close $handle
-puts "path classes: [llength $ends] failing endpoints, table in $out_file"
+puts [format "path classes: %d endpoints below %.3f ns, table in %s" [llength $ends] $slack_limit $out_file]
 
 # OCV cost of the clock paths on the worst 100 endpoints: the late derate on the launch latency
 # and the early one on the capture latency, less the reconvergence credit
