@@ -297,6 +297,10 @@ Clocks
      - 40 ns (25 MHz)
      - Tester, in the ``shift`` mode, same edge on both ports
 
+The production revision also comes as a 125 MHz grade: ``core_clk`` at 8.0 ns and ``axi_clk`` at
+16.0 ns in the ``func`` mode, with the same shift clock and the same port budgets in ns. It is the
+same layout, signed off a second time with these periods (``signoff/petalite_eco_125.toml``).
+
 The constraints declare ``axi_clk`` as a clock generated from ``core_clk`` on its own port, so
 every path between the two domains is timed as a synchronous path with both ports at the same
 arrival. Any skew that the chip adds between the two ports therefore comes off the slack of
@@ -349,7 +353,8 @@ it and those of ``axi_clk`` within 0.063 ns. Both clocks must run while either r
 Port budgets
 ============
 
-Each budget is the external delay allowed at the port, as a share of its clock's period. In the
+Each budget is the external delay allowed at the port, as a share of its clock's period at
+117.5 MHz. The 125 MHz grade keeps the same budgets in ns. In the
 block's own constraints it counts from the mean clock arrival at the registers of that clock,
 so the insertion delay cancels. Every minimum external delay is 0. The constraints assume a
 sg13g2_buf_4 driving each input and 20 fF on each output.

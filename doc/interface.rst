@@ -30,7 +30,7 @@ is 0 for every port. ``integration.rst`` gives them in nanoseconds.
      - 1
      -
      - west
-     - Core clock, 117.5 MHz
+     - Core clock, 117.5 MHz, or 125 MHz in the production revision's faster grade
    * - ``core_rst_n``
      - in
      - 1
@@ -66,7 +66,8 @@ is 0 for every port. ``integration.rst`` gives them in nanoseconds.
      - 1
      -
      - north
-     - AXI clock, 58.75 MHz, ``core_clk`` divided by 2, rising edges aligned
+     - AXI clock, 58.75 MHz (62.5 MHz at the 125 MHz grade), ``core_clk`` divided by 2, rising
+       edges aligned
    * - ``axi_rst_n``
      - in
      - 1

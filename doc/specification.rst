@@ -7,6 +7,7 @@ sectors, each with four receive antennas and 48 preamble candidates. Before it
 searches, it removes single 3.75 kHz tones that a narrowband interferer has
 hit. It is one flat block in IHP SG13G2, timed at 117.5 MHz at the slow
 corner (1.08 V, 125 C), with about 39,000 cells and 13 two-port SRAM macros.
+The production revision also has a 125 MHz grade.
 
 You feed it the front end's sample stream, program it over AXI4-Lite and start
 each occasion with a strobe. For every occasion it returns 144 reports, one per
@@ -615,6 +616,11 @@ Clocks, resets and modes
      - 17.0213 ns (58.75 MHz)
      - AXI slave and configuration registers
 
+The production revision (the hold and transition ECO) is also signed off as a 125 MHz grade,
+with ``core_clk`` at 8.0 ns and ``axi_clk`` at 16.0 ns in the functional mode and the same 25 MHz
+scan shift. Its port budgets keep the 117.5 MHz values in ns (see Port budgets). The layout is
+repaired for 8.0 ns from placement on, so one layout serves both grades.
+
 ``axi_clk`` is divided by 2 from ``core_clk`` outside the block, with rising
 edges aligned. The constraints declare it as a generated clock on its port, so
 every crossing between the domains is timed as a synchronous path. Shadow
@@ -813,15 +819,99 @@ buffer. After routing, such a move takes only a tree buffer within 150 um, with
 no macro in the box between, that comes at least 50 ps nearer the mean than the
 register's own arrival. The own clock-insertion check fails outside the window. The scan ports count as ports, so each chain starts and ends on the
 ungated flip-flop nearest its own scan pin. The sample stream is the tightest
-port. The front end takes 65% of the period, which leaves::
+port. The front end takes 65% of the 117.5 MHz period, 5.532 ns, which leaves::
 
-    8.51 ns x 0.35 - 0.255 ns setup uncertainty = 2.72 ns inside the block
+    8.51 ns - 5.532 ns - 0.255 ns setup uncertainty = 2.72 ns inside the block
+    8.00 ns - 5.532 ns - 0.255 ns setup uncertainty = 2.21 ns at the 125 MHz grade
+
+The external delays are fixed in ns (5.532 ns sample stream, 3.830 ns report stream, 4.256 ns
+strobe and interrupt, 6.809 ns AXI), because the front end's rounding and the wire from the far
+side of the die take the same time when the block's clock is faster.
 
 That time also covers the input buffer, 5% on-chip variation and the scan
 flop's extra delay of about 0.2 ns. The sample and ready flip-flops are
 therefore placed next to the west pins, with at most a gate or a multiplexer
 between the pin and the flop. The tone-history macros sit further
 in. Every budget in percent and nanoseconds is listed in ``integration.rst``.
+
+Timing at 125 MHz
+-----------------
+
+Release 1.1's layout, timed at 8.0 ns with the flow's extraction at the slow corner, failed on 32
+endpoints in two classes (runs/2026-12-26-125-plan.rst). The classes and how each is closed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Class
+     - Failing in 1.1
+     - Worst in 1.1
+     - Closed by
+   * - SRAM read capture
+     - 21
+     - -0.456 ns
+     - Floorplan and placement. Each register that an SRAM read-data pin drives is moved into the
+       channel in front of that pin after global placement, since the placer had put half of bank
+       2's and bank 3's read words 900 um away by the adders that read them.
+   * - Within a unit
+     - 11
+     - -0.341 ns
+     - Repair. Placement, the tree stage, global routing, both repair rounds after routing and the
+       ECO time the layout at 8.0 ns.
+   * - Ports
+     - 0
+     - +0.208 ns
+     - Nothing further. The port registers already sit at their pins.
+   * - SRAM enable, address and data, clock-gate enables, controls of high fanout, paths between
+       units or across the die
+     - 0
+     - above +0.3 ns
+     - Nothing further.
+
+No class needed an RTL change, so the RTL and the synthesized netlist are those of release 1.1.
+The search and the normalizer keep their place between the banks. The only path that crosses the
+die, the configuration's threshold into the detector, closed by repair.
+
+The SRAM paths at 8.0 ns take their budgets from the kit's slow-corner Liberty, with 5% OCV on the
+macro's own delay and 0.255 ns of setup uncertainty. The bank SRAMs are clocked at the registers'
+mean and the tone-history and transform SRAMs about 0.6 ns earlier (Clock tree).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Path
+     - Macro figure at slow
+     - Left for launch, wire and logic
+   * - Read capture
+     - clock to ``DOUT`` 6.56 to 6.86 ns on the 512-word macros by clock slew and load, 6.89 to
+       7.20 ns with OCV; 5.25 to 5.57 ns on the 256-word transform memories
+     - 0.55 to 0.86 ns on the 512-word macros for the wire, the capture register's setup and any
+       skew, so the capture register sits in front of the pin
+   * - Enable (``MEN``, ``WEN``, ``REN``)
+     - setup 0.32 to 0.85 ns by input slew
+     - about 6.9 ns from the launching clock edge
+   * - Address
+     - setup below zero (-1.27 to -0.07 ns); hold 0.17 to 1.38 ns binds instead
+     - about 7.8 ns
+   * - Data
+     - setup below zero (-1.08 to -0.34 ns); hold 0.45 to 1.20 ns binds instead
+     - about 8.1 ns
+
+A bank reads and writes back the same word in one cycle, so its enable and address come from the
+update's own registers. No stage may go between read capture and write-back, and a stage in front
+of the enable and address would need the product and count delayed with it.
+
+The flow's slack and sign-off's differ because sign-off times with the flow platform's copy of the
+standard-cell Liberty (revision 0.1.3) and the flow, like chip integration with the delivered
+views, with the kit's (revision 0.1.4), which is up to 1% slower. The parasitics agree to 0.1 ps.
+``make views-correlation`` records, for each corner, the flow's slack minus sign-off's on the 100
+endpoints that sign-off makes worst. On release 1.1's base it was -0.070 ns on average at slow and
+-0.268 ns at most. Both 117.5 MHz revisions must therefore keep at least 0.27 ns of setup slack at
+the slow corner in sign-off, and every delivered view, each revision's netlist and SPEF with its
+standalone SDC at each corner and the grade's SDC on the production revision, must show setup and
+hold at zero or more. The views check fails otherwise.
 
 Scan
 ----
