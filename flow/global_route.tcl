@@ -32,7 +32,12 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 estimate_parasitics -global_routing
 puts [format "global route: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+
+# Repeat long wires with buf_4 or larger. Two buf_1 repeaters that repair put on the route from
+# sweep_active to bank 2's A_MEN drove 190 fF each at 1.1 to 1.2 ns at the slow corner once routed.
+set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+unset_dont_use $weak_repeaters
 source flow/blockages.tcl
 move_out_of_blockages
 repair_timing -setup -sequence $setup_moves -setup_margin 0.0 -repair_tns 100 -verbose

@@ -140,8 +140,11 @@ foreach name [lsort -unique $names] {
 }
 puts "route repair: [dict size $strengthened] nets over a slew limit on the extracted routes strengthened"
 
-# repair what is left on the extracted wires
+# Repair what is left on the extracted wires, with no buf_1 or buf_2 as a repeater (see
+# flow/global_route.tcl).
+set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+unset_dont_use $weak_repeaters
 
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
@@ -149,8 +152,13 @@ repair_timing -hold -hold_margin $route_hold_margin -verbose
 # Repair slew and capacitance once more, then hold. A hold buffer put in front of a whole net left
 # a buf_1 driving 366 fF and a bank's B_ADDR[7] at 3.1 ns of slew. The new nets have no extracted
 # wires, and without estimates for them repair_design found 134 slew misses and mended none.
+# Size up for setup again after that repair: in the first round it put seven buf_1 repeaters on
+# the route from sweep_active to bank 2's A_MEN, which took the path from +0.449 to -1.727 ns.
 estimate_parasitics -placement
+set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+unset_dont_use $weak_repeaters
+repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 
 # count hold buffers by what they drive

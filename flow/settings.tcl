@@ -79,6 +79,7 @@ set macro_strap_pitch 20.0
 # placement
 set place_density 0.60
 set max_wire_length 400
+set weak_repeaters {sg13g2_buf_1 sg13g2_buf_2}
 set sram_output_buffer sg13g2_buf_2
 set sram_output_reach 100
 set detour_buffer sg13g2_buf_4
