@@ -542,22 +542,25 @@ west, north and south edges, which the pin connections need.
 Antennas
 ========
 
-The LEF gives each signal pin the antenna areas of the cells behind it inside the block, written
-by ``flow/antenna_lef.tcl`` from the kit's LEFs: ``ANTENNAGATEAREA`` for the 118 inputs that
-reach a gate (0.18 to 1.45 um2, each an input buffer or a first register) and ``ANTENNADIFFAREA``
-for the 84 outputs (0.30 to 0.71 um2, the output buffers' drains). The nine inputs that the logic
-does not read (``s_axi_wdata[31:25]``, ``s_sample_tdata[0]`` and ``s_sample_tdata[16]``) end at
-their pins and carry no area. The LEF has no partial metal areas: the block's wire from each pin
-to its first cell is not counted, so let the chip's antenna repair keep some margin on nets that
-reach the block.
+The LEF gives each signal pin the antenna areas behind it inside the block, written by
+``flow/antenna_lef.tcl``. ``ANTENNAGATEAREA`` is the gate area of the cells that the pin's net
+reaches (the 118 inputs that reach a gate, 0.18 to 1.45 um2, each an input buffer or a first
+register), taken from the kit's LEFs, and ``ANTENNADIFFAREA`` the diffusion of the 84 outputs'
+drivers (0.30 to 0.71 um2). ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give, layer
+by layer, the metal and cut area of the pin's routed net inside the block, so that your antenna
+check can add the block's own wire to the chip's. The metal area sums the wire's segments, patches
+and via pads, so overlaps are counted twice and the figure is slightly above the drawn area. The
+nine inputs that the logic does not read (``s_axi_wdata[31:25]``, ``s_sample_tdata[0]`` and
+``s_sample_tdata[16]``) end at their pins and carry no area.
 
-Inside the block, sign-off's antenna check passes. The kit's antenna deck counts a net as
-protected once any diffusion joins it, even through a higher metal only; ``make antenna-probe``
-runs a copy of it that protects a level only where a diode joins there. On the base revision's
-GDS of the release 1.1 build (run record of 26 December 2026, Third build of release 1.1) it
-flags six gates, all inside SRAM macros at their input pins, with cumulative ratios of 201.9 to
-238.4 against 200; the worst is on transform memory 0. They stand open. Run the same deck on the
-chip's GDS, where the block's nets join the chip's.
+Inside the block, sign-off's antenna check passes. The kit's SRAM inputs already hold 4.7 to 87
+times their gate area in metal inside the macro, which the router's antenna check does not count,
+so the flow reads the SRAMs from run-time copies of their LEFs whose input gate areas are lowered
+to leave that share free (``flow/sram_antennas.tcl``), and its antenna repair puts diodes where the
+routed metal would take a gate over the limit. The own check ``check-antenna-probe`` runs a
+stricter copy of the kit's antenna deck, in which a diode protects a metal level only where it
+joins the net at that level, on each revision's GDS, and fails above a cumulative ratio of 200.
+Run the same deck on the chip's GDS, where the block's nets join the chip's.
 
 
 Views
@@ -674,6 +677,12 @@ Revisions and lots
      - 60 ps
      - 0.8 ns
      - ``build/petalite_eco``
+   * - Production, 125 MHz
+     - ``petalite_eco``
+     - ``petalite_eco_func`` with ``CORE_PERIOD=8.0``, ``petalite_eco_shift``
+     - 60 ps
+     - 0.8 ns
+     - ``build/petalite_eco``, with the ``petalite_func125_*`` standalone SDCs
 
 Both revisions have a setup uncertainty of 255 ps and 5% on-chip variation on cells and nets,
 early and late, and sign-off checks each against its own limits. The ECO revision is built on the

@@ -651,7 +651,8 @@ result. Every clock net drives at most 8 loads, the Liberty fanout limit.
      - buf_8, the tree builder's H-tree over the register clusters
      - at the branch points, or the middle of their pins where that lies within 100 um
    * - Clock gates
-     - 76 ``sg13g2_slgcp_1``, each with its own subtree of buf_8 branches and buf_4 leaves
+     - 76 ``sg13g2_slgcp_1`` and 19 copies, each with its own subtree of buf_8 branches and buf_4
+       leaves
      - at the median of the registers that they gate
    * - Leaves
      - buf_4, each driving up to 8 flip-flops within 60 um
@@ -661,7 +662,7 @@ result. Every clock net drives at most 8 loads, the Liberty fanout limit.
      - in front of early subtrees
 
 The sink groups follow the floorplan. Counts and insertion delays below come from the release
-build of commit 301c1d1 (runs/2026-12-26-third-build.rst), as ``flow/report_tree.tcl`` writes them: the
+build of commit c19c530 (runs/2026-12-26-release-1.2.rst), as ``flow/report_tree.tcl`` writes them: the
 estimate at the tree stage (``reports/4_cts_tree.txt``, placement parasitics) and the final
 layout (``reports/6_final_tree.txt``, extracted), both at the slow corner. Levels count the clock
 cells between the port and a sink on the final layout, delay buffers included.
@@ -681,75 +682,81 @@ cells between the port and a sink on the final layout, delay buffers included.
      - west, A
      - 618
      - 338
-     - 18 to 22
-     - 2.700 ns (2.551 to 2.813)
-     - 2.716 ns (2.576 to 2.872)
+     - 16 to 19
+     - 2.499 ns (2.332 to 2.605)
+     - 2.500 ns (2.297 to 2.664)
    * - Interferer trackers
      - west, A
      - 1,101
      - 967
-     - 18 to 21
-     - 2.664 ns (2.549 to 2.817)
-     - 2.655 ns (2.524 to 2.872)
+     - 16 to 19
+     - 2.489 ns (2.328 to 2.615)
+     - 2.471 ns (2.343 to 2.670)
    * - Detector and registers
      - west, A
      - 257
      - 196
-     - 20 to 23
-     - 2.718 ns (2.549 to 2.883)
-     - 2.693 ns (2.607 to 2.872)
+     - 17 to 20
+     - 2.529 ns (2.331 to 2.603)
+     - 2.478 ns (2.308 to 2.551)
    * - Hop accumulator
      - west, A, B
      - 964
      - 749
-     - 18 to 22
-     - 2.690 ns (2.546 to 2.889)
-     - 2.688 ns (2.554 to 2.834)
+     - 17 to 21
+     - 2.471 ns (2.351 to 2.658)
+     - 2.468 ns (2.320 to 2.800)
    * - Banks 0 to 3, in their channels
      - B, C
      - 818
      - 520
-     - 17 to 21
-     - 2.698 ns (2.531 to 2.875)
-     - 2.741 ns (2.551 to 2.935)
+     - 15 to 20
+     - 2.520 ns (2.352 to 2.674)
+     - 2.569 ns (2.305 to 2.860)
    * - Search, butterfly and normalizer
      - A, B, C
      - 1,851
      - 926
-     - 18 to 23
-     - 2.692 ns (2.539 to 2.854)
-     - 2.713 ns (2.554 to 2.879)
+     - 16 to 21
+     - 2.488 ns (2.337 to 2.662)
+     - 2.436 ns (2.293 to 2.643)
    * - SRAM clock pins, banks
      - B, C
      - 16
      - 0
-     - 20 to 21
-     - 2.748 ns (2.631 to 2.829)
-     - 2.793 ns (2.696 to 2.915)
+     - 17 to 20
+     - 2.536 ns (2.483 to 2.577)
+     - 2.503 ns (2.487 to 2.544)
    * - SRAM clock pins, tone history and transform
      - west, B
      - 10
      - 0
-     - 15 to 17
-     - 2.140 ns (2.030 to 2.208)
-     - 2.111 ns (2.046 to 2.151)
+     - 13 to 14
+     - 1.934 ns (1.908 to 1.947)
+     - 1.908 ns (1.805 to 2.043)
    * - AXI slave and configuration (``axi_clk``)
      - west
      - 128
      - 102
-     - 22 to 24
-     - 2.730 ns (2.678 to 2.788)
-     - 2.646 ns (2.592 to 2.708)
+     - 18 to 20
+     - 2.405 ns (2.129 to 2.496)
+     - 2.351 ns (2.070 to 2.440)
 
-At the tree stage the tree holds 24 buf_16, 382 buf_8, 1,025 buf_4 and 150 buf_2, which with the
-76 clock gates makes 1,657 clock cells, and the final layout 1,675 (28 buf_16, 379 buf_8, 1,025
-buf_4, 167 buf_2). The same stage of release 1.0 held 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and
-buf_4, 349 inverters as dummy loads and 52 gates).
+At the tree stage the tree holds 22 buf_16, 325 buf_8, 1,052 buf_4 and 155 buf_2, which with the
+95 clock gates makes 1,649 clock cells, and the final layout 1,663 (29 buf_16, 319 buf_8, 1,052
+buf_4, 168 buf_2). Release 1.1's final layout held 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167
+buf_2, 76 gates), and release 1.0's tree stage 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and buf_4,
+349 inverters as dummy loads and 52 gates).
 
 The tree builder's own result is not balanced. It builds the register tree, the clock gates' tree
 and each gated subtree apart, so gated registers came later than free ones, and the depth at which
-it reaches a register varied from 12 to 18 cells. The flow therefore measures every register at
-the slow corner and balances in two steps. A clock gate whose registers come more than 0.15 ns
+it reaches a register varied from 12 to 18 cells. Two steps keep the latest register early, since
+every other register is balanced to it. Before the tree is built, a clock gate gets a copy for each
+group of its registers that lies more than 400 um from the rest (19 copies of 13 gates; a bank's
+forwarding gate had address registers 700 um away in the middle of the die and count registers at
+the east edge). After it is built, the tree builder's own latency buffers on the register tree's
+root are taken off. The flow then measures every register at the slow corner and balances in two
+steps. A clock gate whose registers come more than 0.15 ns
 after the median moves to an earlier tap within 200 um, with no macro between. Then, from the root
 down, every subtree whose registers come early gets buf_2 delay buffers in front of it, as many as
 its own latest register allows, until every register lies within 0.25 ns of the latest. One
@@ -758,6 +765,17 @@ buf_16 to every tree buffer that drives more than 0.2 pF on the extracted wires 
 delay step against the latest registers but the last 0.5%, so that one branch made slow by
 routing does not delay the whole tree. The target is a spread of at most 0.50 ns at the slow
 corner on the final layout, which the own clock-insertion check judges.
+
+The worst paths of release 1.1's layout at 8.0 ns shared about 0.73 ns of their clock paths and
+paid 0.20 ns of setup on average for on-chip variation on the rest (runs/2026-12-26-125-plan.rst),
+so each nanosecond of insertion that launch and capture do not share costs about 0.1 ns. The tree
+is therefore held to a mean core register insertion of at most 2.60 ns at the slow corner and at
+most 21 clock cells from port to register on the final layout, against release 1.1's 2.70 ns and
+24. The release 1.2 build meets that budget with 2.477 ns and 15 to 21 levels (``axi_clk``
+2.351 ns, 18 to 20). Its spread of 0.568 ns (2.293 to 2.860 ns) misses the 0.50 ns target. After
+routing, bank 2's read-word registers in the channel between its two macros came at 2.86 ns, and
+bank 3's product registers and the accumulator's final candidates at 2.79 to 2.80 ns, where the
+tree stage had every register within 0.347 ns.
 
 Two groups are skewed on purpose and are judged apart from the flip-flops. The clock pins of each
 tone-history and transform SRAM hang on a buf_8 fed from a tree tap about 0.6 ns ahead of the

@@ -11,7 +11,10 @@ stream. Configuration is over AXI4-Lite at half the core clock. The block is one
 ![Routed layout of the base revision in the release 1.1 build of 301c1d1 (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
 The base `petalite` is for the engineering lot, at the base limits, and the ECO `petalite_eco` for
-the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. Release 1.0
+the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. From release 1.2
+the production revision is also signed off as a 125 MHz grade, `petalite_eco_125`: the same
+database, judged with an 8.0 ns core clock, a 16.0 ns AXI clock and the port budgets of 117.5 MHz
+in ns. Release 1.0
 (commit d92e8c2) is **signed off** for both. Release 1.1 (commit 301c1d1) lowers the workload's
 power from 35.68 to 23.79 mW with a planned, balanced clock tree and clock gating, at release
 1.0's outline, and is **signed off** for both revisions: its build gave SIGNOFF PASS on both, every own check passed, and `signoff run --release` passed on both configurations.
@@ -130,10 +133,11 @@ check and `signoff run --early` on the placed database. Other targets:
 | `make bench` | lock, design, bench, coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ (`route` includes two repair rounds on the extracted routes) |
 | `make views` | the base's hand-off views: GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, and a standalone SDC for each mode and corner |
-| `make views-check` | loads each view as chip integration would and prints its worst slack |
+| `make views-check` | loads each view as chip integration would, prints its worst slack and fails on a negative one |
+| `make -f scripts/views.mk views-correlation` | the flow's slack on the delivered views against sign-off's own slack, per corner, over the 100 endpoints that sign-off makes worst (after a sign-off run) |
 | `make eco`, `eco-views`, `eco-check` | the ECO on the base's routed database in build/petalite_eco/, its views, and the count of changed cells against the base |
-| `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml and signoff/petalite_eco.toml, the views checks and the own checks of both (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk); `CHECK_DB` names another database |
+| `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml, signoff/petalite_eco.toml and signoff/petalite_eco_125.toml, the views checks (the ECO's also at 125 MHz), the correlation and the own checks of both databases (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk), the antenna probe at a ratio of 200 among them; `CHECK_DB` names another database |
 | `make antenna-probe` | the kit's antenna deck, made stricter, on `CHECK_GDS` (about 15 minutes); lists flagged gates, and fails above `ANTENNA_LIMIT` if that is set |
 | `make activity` | the workload test on the RTL in Verilator, its SAIF in build/activity/workload.saif |
 | `make power` | the power of `POWER_STAGE` (default `4_cts`) at the typical corner from that SAIF, in reports/<stage>_power.txt and .tsv; `POWER_SPEF` reads extracted parasitics instead of the estimate |
