@@ -1,6 +1,6 @@
 # Petalite sign-off configuration for the hold and transition ECO at 125 MHz
 include = "signoff/petalite_eco_125.limits.toml"
-design = "design.json"
+design = "design_125.json"
 
 # the base's routed database before fill, which flow/finish.tcl reads (-D base_stage=... for another)
 [vars]
