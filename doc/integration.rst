@@ -5,8 +5,11 @@ Petalite-NPD integration
 Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port SRAM macros and
 39,306 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
-Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Figures in this guide
-come from the routed base revision of release 1.1, built from commit 301c1d1 in the run record of 26 December 2026 (Third build of release 1.1), which also loaded its views.
+Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. The Views section gives
+the figures of release 1.2, built from commit c19c530 (run record of 26 December 2026, Release
+build of release 1.2). The other figures in this guide, the clock latencies and pin tables among
+them, come from the routed base revision of release 1.1, built from commit 301c1d1 (run record of
+26 December 2026, Third build of release 1.1), and were not measured again on release 1.2.
 
 
 Outline and pins
@@ -615,14 +618,12 @@ procedures of the sign-off installation that are not delivered. The standalone S
 constraints with those delays turned into plain numbers against the clock at the block's pins,
 as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
 case analysis and exceptions are as in the source. Use the file of the corner that you time.
-On the release 1.1 build (run record of 26 December 2026, Third build of release 1.1),
-``make -f scripts/views.mk views-sdc-check`` timed every standalone file of both
-revisions flat with the netlist and the SPEF, beside its source: each gave the same worst setup
-and hold slack as its source and the same slack on every port path, to within 0.1 ps.
-
-``make views-check`` loads the views of a revision as you would: the LEF after the kit's
-technology and cell LEFs, each Liberty against the ports of the netlist, and the netlist with
-the SPEF and the standalone SDC of every mode and corner. With the base views it gave:
+On the release 1.2 build (run record of 26 December 2026, Release build of release 1.2),
+``make views-check`` loaded the views of each revision as you would: the LEF after the kit's
+technology and cell LEFs, each Liberty against the ports of the netlist, and the netlist with the
+SPEF and the standalone SDC of every mode and corner. It fails on a negative worst setup or hold
+slack. The production revision's views are also timed with the 125 MHz grade's standalone SDCs
+(``petalite_func125_slow.sdc`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -632,24 +633,37 @@ the SPEF and the standalone SDC of every mode and corner. With the base views it
      - Slow
      - Typical
      - Fast
-   * - ``func``
-     - -0.073 / 0.172
-     - 1.551 / 0.105
-     - 2.016 / 0.068
-   * - ``shift``
-     - 14.328 / 0.172
-     - 16.569 / 0.105
-     - 17.832 / 0.068
+   * - Base, ``func``
+     - 0.638 / 0.201
+     - 1.616 / 0.118
+     - 2.018 / 0.068
+   * - Base, ``shift``
+     - 14.587 / 0.201
+     - 16.716 / 0.118
+     - 17.928 / 0.068
+   * - Production, ``func``
+     - 0.686 / 0.187
+     - 1.616 / 0.104
+     - 2.018 / 0.051
+   * - Production, ``shift``
+     - 14.588 / 0.187
+     - 16.717 / 0.104
+     - 17.928 / 0.051
+   * - Production, ``func`` at 125 MHz
+     - 0.175 / 0.187
+     - 1.105 / 0.104
+     - 1.507 / 0.051
 
-Sign-off extracts its own parasitics and gives 0.027 / 0.224, 1.595 / 0.143 and 2.050 / 0.084 ns
-for ``func`` at the same corners, and signs the base revision off. The flow's extraction, which
-the SPEF views carry, has read the worst setup slack 0.01 to 0.17 ns below sign-off's in the
-builds of this block, and with the base views of this build one path misses setup at the slow
-corner by 0.073 ns: ``u_hop_accumulator.sweep_active`` to bank 3's ``u_real`` ``A_MEN``, which sign-off
-reads at +0.027 ns. The ECO revision repairs that path, and its views give 0.055 / 0.165,
-1.548 / 0.100 and 2.015 / 0.049 ns in ``func``. Time the engineering lot's block with sign-off's
-margin in mind, or use the production lot's views where the chip's timing is judged on the
-delivered SPEF.
+Sign-off gives 0.759 / 0.247, 1.662 / 0.144 and 2.053 / 0.085 ns for the base's ``func`` at the
+same corners, 0.759 / 0.237, 1.662 / 0.124 and 2.053 / 0.065 ns for the production revision, and
+0.249 ns of setup at the slow corner for the grade. The views read worse than sign-off because the
+views are timed with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
+platform's copy (revision 0.1.3), which is up to 1% faster; the parasitics agree. Over the 100
+setup endpoints that sign-off makes worst at the slow corner, the views read 0.017 ns worse on
+average and 0.144 ns at most on the base, and 0.008 and 0.032 ns on the production revision
+(``make -f scripts/views.mk views-correlation``). Both revisions keep more setup slack at 117.5 MHz
+than that difference in every view. ``make -f scripts/views.mk views-sdc-check``, which times each
+standalone SDC beside its source, was not run on the release 1.2 build.
 
 
 Revisions and lots

@@ -887,6 +887,12 @@ endpoints in two classes (runs/2026-12-26-125-plan.rst). The classes and how eac
      - above +0.3 ns
      - Nothing further.
 
+On the release 1.2 build (runs/2026-12-26-release-1.2.rst) no endpoint fails at 8.0 ns. The worst
+SRAM read is +0.217 ns and the worst path within a unit +0.175 ns with the flow's extraction, and
+sign-off reads +0.249 ns at the slow corner. One more class showed up during the builds: the
+enable of every bank SRAM comes from ``sweep_active`` across the die, and buf_1 repeaters that
+repair had put on that route made it -2.188 ns. Repair now uses buf_4 or larger as a repeater.
+
 No class needed an RTL change, so the RTL and the synthesized netlist are those of release 1.1.
 The search and the normalizer keep their place between the banks. The only path that crosses the
 die, the configuration's threshold into the detector, closed by repair.

@@ -380,3 +380,57 @@ routing estimates.
      - 0
      - 875,060
      - 52.7%
+   * - 2026-12-26-125-plan, build/t1 at 8.0 ns
+     - 5_1_grt
+     - -0.093
+     - -0.503
+     - -0.094 / -0.125
+     - 0
+     - not run
+     - not read
+     - not read
+   * - 2026-12-26-125-plan, build/t3 at 8.0 ns (4 threads)
+     - 4_cts
+     - +0.123
+     - 0.000
+     - +0.042 / +0.036
+     - not run
+     - not run
+     - not read
+     - not read
+   * - 2026-12-26-125-builds, 0b1d0e1 base at 8.0 ns
+     - 6_final (flow extraction)
+     - -2.188
+     - -5.325
+     - +0.194 / +0.062
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 2026-12-26-125-builds, 49531cd base at 8.0 ns
+     - 5_route (extracted), stopped
+     - -0.619
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 2026-12-26-release-1.2, base at 8.0 ns (12 threads)
+     - 6_final (flow extraction)
+     - +0.127
+     - 0.000
+     - +0.201 / +0.068
+     - 0
+     - 0
+     - 880,175
+     - 52.8%
+   * - 2026-12-26-release-1.2, ECO at 8.5106 ns
+     - 6_final (flow extraction)
+     - +0.686
+     - 0.000
+     - +0.187 / +0.051 (60 ps)
+     - 0
+     - 0
+     - 881,178
+     - 52.9%

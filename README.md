@@ -8,7 +8,7 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells (`BUTTERFLIES = 1`).
 
-![Routed layout of the base revision in the release 1.1 build of 301c1d1 (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of the base revision in the release 1.2 build of c19c530 (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
 The base `petalite` is for the engineering lot, at the base limits, and the ECO `petalite_eco` for
 the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. From release 1.2
@@ -18,6 +18,12 @@ in ns. Release 1.0
 (commit d92e8c2) is **signed off** for both. Release 1.1 (commit 301c1d1) lowers the workload's
 power from 35.68 to 23.79 mW with a planned, balanced clock tree and clock gating, at release
 1.0's outline, and is **signed off** for both revisions: its build gave SIGNOFF PASS on both, every own check passed, and `signoff run --release` passed on both configurations.
+Release 1.2 (build of commit c19c530) repairs the layout for 8.0 ns and adds the 125 MHz grade. It
+is **not signed off**: `petalite` and `petalite_eco` gave SIGNOFF PASS at 117.5 MHz with +0.759 ns
+of setup slack at the slow corner, and `petalite_eco_125` met timing at 8.0 ns (+0.249 ns), but the
+own clock-insertion check fails on both databases (core spread 0.568 ns against 0.50 ns, listed in
+signoff/pending), and the grade's sign-off in that build failed on its power check until it was
+given its own design description (see Release 1.2).
 
 ## Targets and measured results
 
@@ -48,6 +54,31 @@ are the build of commit 301c1d1 (runs/2026-12-26-third-build.rst).
 | Response cycles | at most 117,500 (1 ms) | 65,010 (bench workload run) | RTL unchanged | 65,010 (bench workload run) | RTL unchanged |
 | Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 57,315 placed | 57,437 placed |
 | Power on the workload | at most 30.0 mW from 1.1 on | 35.68 mW | 35.68 mW | 23.79 mW (goal met) | 23.79 mW (goal met) |
+
+Release 1.2 is the build of commit c19c530 (runs/2026-12-26-release-1.2.rst), one column per
+sign-off configuration. Figures are sign-off's unless a row names another source. The views rows
+are the delivered netlist, SPEF and standalone SDC timed by `make views-check`.
+
+| Target | Specification | 1.2 base `petalite` | 1.2 ECO `petalite_eco` | 1.2 ECO at 125 MHz `petalite_eco_125` |
+|---|---|---|---|---|
+| Core clock | 8.5106 ns; 8.0 ns for the grade | setup slack +0.759 ns slow, +1.662 typical, +2.053 fast; TNS 0 | +0.759 / +1.662 / +2.053 ns | at 8.0 ns: +0.249 / +1.151 / +1.543 ns |
+| Setup in the delivered views | 0 or more; at 117.5 MHz at least the flow-to-sign-off difference | func +0.638 / +1.616 / +2.018 ns | func +0.686 / +1.616 / +2.018 ns | func125 +0.175 / +1.105 / +1.507 ns |
+| Flow minus sign-off, worst 100 setup endpoints at slow | recorded (`views-correlation`) | mean -0.017 ns, largest -0.144 ns | mean -0.008 ns, largest -0.032 ns | not computed |
+| Hold | 0 or more with 40 ps (base) or 60 ps (ECO) | +0.247 / +0.144 / +0.085 ns | +0.237 / +0.124 / +0.065 ns | +0.237 / +0.124 / +0.065 ns |
+| Hold in the delivered views | 0 or more | +0.201 / +0.118 / +0.068 ns | +0.187 / +0.104 / +0.051 ns | +0.187 / +0.104 / +0.051 ns |
+| Core register insertion, slow | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.477 ns, 15 to 21 levels, spread **0.568 ns** (2.293 to 2.860 ns): own check clock_insertion **fails** | mean 2.478 ns, spread **0.568 ns**: fails | the ECO's database |
+| Port registers, crossing means | within 300 ps of the mean; crossing means within 0.150 ns | within 0.098 ns slow, 0.057 ns fast; crossing means 0.024 and 0.054 ns apart | the same | the same |
+| Clock slew | at most 150 ps at typical | 105.3 ps | 105.3 ps | 105.3 ps |
+| Clock cells | | 1,663 (29 buf_16, 319 buf_8, 1,052 buf_4, 168 buf_2, 95 gates) | the base's | the base's |
+| Hold buffers | under 10% of cell area | 2.25% (own check hold_buffers) | 2.25% | the ECO's |
+| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12% (own check eco_check) | the same database |
+| SRAM input transition | 0.5952 ns, 0.10 ns kept in hand | least margin 0.131 ns (bank 1 `u_real` `B_DIN[1]`, flow report of 6_final) | | |
+| Outline | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.9% | 52.9% |
+| Static IR drop | 2.5% | 0.108% (1.30 mV) | 0.108% | see Release 1.2 |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass; antenna probe at 200: no gate flagged | the same | the same GDS |
+| Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | RTL unchanged | 448 and 65,010 |
+| Power on the workload | at most 30.0 mW | 24.02 mW (clock 8.31, flip-flops 11.32, logic 2.41, SRAMs 1.98) | 24.02 mW | see Release 1.2 |
+| Cells | | 39,306 synthesized, 56,484 placed | 56,552 placed | the same |
 
 Power by cell class, from sign-off's `power/instances.tsv` split by `scripts/power_breakdown.py`
 with the class list of each revision's final database, in mW:
@@ -111,6 +142,33 @@ The first, of e5c8897, failed sign-off on transition and hold in the banks
 (runs/2026-12-26-first-build.rst). The tree plan is in the specification's clocking section, the
 gated registers in runs/2026-12-26-gating.rst, and the clock-tree work in
 runs/2026-12-26-clock-tree.rst.
+
+Release 1.2 is the build of commit c19c530 (runs/2026-12-26-release-1.2.rst). Every stage from
+placement to the ECO repairs the layout for 8.0 ns, SRAM read registers sit at their read-data pins,
+clock gates are copied for far groups of their registers, and SRAM inputs are protected against
+the metal inside the macro. The RTL and the synthesized netlist are release 1.1's. One
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of that commit, in an empty
+build folder, ended with exit status 2:
+
+    SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL petalite_eco_125 (not signed off): 27 passed; failed: power, ir, goals
+    eco_check: 68 added, 0 removed, 0 resized, 0 moved; 0.12%, limit 3.00%; PASS
+    clock_insertion: slow core_clk: flip-flops 5609, mean 2.477 ns, 2.293 to 2.860 ns, spread 0.568 ns (limit 0.500 ns): FAIL
+
+Every other own check passed on both databases (the antenna probe at 200 among them), and the
+views checks passed on both revisions, the ECO's at 125 MHz included. The grade's power check
+failed because sign-off took the generated `axi_clk`'s period from design.json (17.021 ns) while
+the workload ran it at 16 ns; its IR drop and power goal follow from that power. Commit 8a67806
+gives the grade a design description of its own, design_125.json, and the grade's configuration
+was run again on the same databases. RESULT_125
+
+To rebuild release 1.2, check out c19c530 and run `make signoff THREADS=12` in an empty build
+folder, then run `signoff run signoff/petalite_eco_125.toml` from commit 8a67806 or later, whose
+flow files are c19c530's. The first two builds of release 1.2, of 0b1d0e1 and 49531cd, were
+stopped after the repair rounds put weak repeaters on the bank enables
+(runs/2026-12-26-125-builds.rst), and the timing plan at 8.0 ns is in
+runs/2026-12-26-125-plan.rst.
 
 The power estimate before routing (`make power`) read 23.73 mW at the tree stage of the release
 build, 0.2% under sign-off's 23.79 mW, and 23.94 mW (+0.7%) on the final database with the flow's
@@ -178,8 +236,10 @@ doc/test_plan.rst to be equivalent at the ports. The bank's forwarding cases are
 checker bound to the bank, which `make own-checks` builds and runs, because sign-off's bench does
 not accept `bind`.
 
-Releases 1.0 and 1.1 are signed off with nothing open, and `signoff/pending` is empty.
-doc/integration.rst gives release 1.1's figures.
+Releases 1.0 and 1.1 are signed off with nothing open. Release 1.2 is not signed off:
+`signoff/pending` lists the own clock-insertion check's spread of 0.568 ns on both revisions.
+doc/integration.rst gives release 1.2's figures. No RTL changed for release 1.2, so the freeze
+of release 1.1 stands for both of its revisions.
 
 Known weaknesses:
 
@@ -192,13 +252,15 @@ Known weaknesses:
   and not in sign-off's bench.
 - The 0.8 ns transition limit of the ECO reaches sign-off only through the ECO constraints'
   `set_max_transition`, since the locked limits fix `max_slew_ns` at 1.2.
-- The base revision's setup slack at the slow corner is +0.027 ns at sign-off, on
-  `u_hop_accumulator.sweep_active` to bank 3's `u_real` `A_MEN`. The flow's own extraction, which
-  the SPEF views carry, reads that path at -0.073 ns, so the base views show a setup miss at the
-  slow corner that sign-off does not; the ECO revision repairs the path (+0.055 ns in its views,
-  +0.066 ns at sign-off).
-- `make antenna-probe` (the kit's antenna deck, made stricter) flags six gates inside SRAMs at
-  their input pins in the release 1.1 GDS, cumulative ratios 201.9 to 238.4 against 200, worst on
-  transform memory 0. Sign-off's antenna check passes; no diode has been added for them.
-- The abstract gives each pin the gate and diffusion areas behind it, but no partial metal area
-  for the block's own wire from the pin to its first cell.
+- The core tree of release 1.2 spreads over 0.568 ns at the slow corner on the final layout
+  (2.293 to 2.860 ns), over the 0.50 ns target, although the tree stage had 0.347 ns. Routing made
+  bank 2's read-word registers, bank 3's product registers and the accumulator's final candidates
+  late, and the first repair round balances against all registers but the latest 0.5%.
+- Sign-off times with the flow platform's copy of the standard-cell Liberty (revision 0.1.3), the
+  flow and the views with the kit's (revision 0.1.4). The views therefore read setup up to
+  0.144 ns worse than sign-off on one endpoint at the slow corner (base, release 1.2).
+- The correlation is recorded for the two 117.5 MHz revisions only, not for the grade's views.
+- The 125 MHz grade is judged with design_125.json, written after the release build; its
+  sign-off in that build failed on power until then.
+- The LEF's partial metal areas count every shape of a pin's net on each layer, even pieces that
+  reach the pin only through a higher layer, and overlaps twice.
