@@ -28,7 +28,20 @@ Sign-off takes the generated clock's period from the design description (design.
 power goal need that power and failed with it. Commit 8a67806 adds design_125.json with the grade's
 8.0 and 16.0 ns, which ``signoff/petalite_eco_125.toml`` names. ``signoff run --only power`` on the
 build's ECO database then passed at 25.549 mW, and the whole configuration was run again on the
-same databases, from a checkout of 8a67806 in the build's clone (RERUN_RESULT).
+same databases, from a checkout of 8a67806 in the build's clone, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS petalite_eco_125: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: power_mw=25.549, ir_drop_pct=0.115, setup_slack_ns=0.24883, hold_slack_ns=0.065347
+
+``signoff run --release`` in the same clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+   RELEASE_125
 
 Every other own check passed on both databases: scan shift (8 chains, 5,737 flops), four-state,
 hold cells (2.25% of the standard-cell area on both), outline, TopMetal2 spacing, clock slew, bank

@@ -74,10 +74,10 @@ are the delivered netlist, SPEF and standalone SDC timed by `make views-check`.
 | ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12% (own check eco_check) | the same database |
 | SRAM input transition | 0.5952 ns, 0.10 ns kept in hand | least margin 0.131 ns (bank 1 `u_real` `B_DIN[1]`, flow report of 6_final) | | |
 | Outline | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.9% | 52.9% |
-| Static IR drop | 2.5% | 0.108% (1.30 mV) | 0.108% | see Release 1.2 |
+| Static IR drop | 2.5% | 0.108% (1.30 mV) | 0.108% | 0.115% (1.38 mV), rerun with design_125.json |
 | DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass; antenna probe at 200: no gate flagged | the same | the same GDS |
 | Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | RTL unchanged | 448 and 65,010 |
-| Power on the workload | at most 30.0 mW | 24.02 mW (clock 8.31, flip-flops 11.32, logic 2.41, SRAMs 1.98) | 24.02 mW | see Release 1.2 |
+| Power on the workload | at most 30.0 mW | 24.02 mW (clock 8.31, flip-flops 11.32, logic 2.41, SRAMs 1.98) | 24.02 mW | 25.55 mW at 8.0 ns (clock 8.84, flip-flops 12.04), rerun with design_125.json |
 | Cells | | 39,306 synthesized, 56,484 placed | 56,552 placed | the same |
 
 Power by cell class, from sign-off's `power/instances.tsv` split by `scripts/power_breakdown.py`
@@ -161,7 +161,16 @@ views checks passed on both revisions, the ECO's at 125 MHz included. The grade'
 failed because sign-off took the generated `axi_clk`'s period from design.json (17.021 ns) while
 the workload ran it at 16 ns; its IR drop and power goal follow from that power. Commit 8a67806
 gives the grade a design description of its own, design_125.json, and the grade's configuration
-was run again on the same databases. RESULT_125
+was run again on the same databases with `--record`, in the build's clone at 8a67806:
+
+    SIGNOFF PASS petalite_eco_125: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 25.55 mW on the workload at 8.0 ns and 0.115% of IR drop. `signoff run --release` then ran on
+all three configurations against the runs/signoff.csv that these runs recorded:
+
+    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+    RELEASE_125
 
 To rebuild release 1.2, check out c19c530 and run `make signoff THREADS=12` in an empty build
 folder, then run `signoff run signoff/petalite_eco_125.toml` from commit 8a67806 or later, whose
