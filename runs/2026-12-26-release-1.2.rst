@@ -41,7 +41,7 @@ same databases, from a checkout of 8a67806 in the build's clone, with ``--record
 
    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
-   RELEASE_125
+   SIGNOFF PASS petalite_eco_125: 31 passed; not applicable: rebuilt, levels, faults
 
 Every other own check passed on both databases: scan shift (8 chains, 5,737 flops), four-state,
 hold cells (2.25% of the standard-cell area on both), outline, TopMetal2 spacing, clock slew, bank

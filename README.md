@@ -170,7 +170,7 @@ all three configurations against the runs/signoff.csv that these runs recorded:
 
     SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
-    RELEASE_125
+    SIGNOFF PASS petalite_eco_125: 31 passed; not applicable: rebuilt, levels, faults
 
 To rebuild release 1.2, check out c19c530 and run `make signoff THREADS=12` in an empty build
 folder, then run `signoff run signoff/petalite_eco_125.toml` from commit 8a67806 or later, whose
@@ -179,7 +179,7 @@ stopped after the repair rounds put weak repeaters on the bank enables
 (runs/2026-12-26-125-builds.rst), and the timing plan at 8.0 ns is in
 runs/2026-12-26-125-plan.rst.
 
-The power estimate before routing (`make power`) read 23.73 mW at the tree stage of the release
+The power estimate before routing (`make power`) read 23.73 mW at the tree stage of the release 1.1
 build, 0.2% under sign-off's 23.79 mW, and 23.94 mW (+0.7%) on the final database with the flow's
 typical extraction.
 
