@@ -273,3 +273,7 @@ Known weaknesses:
   sign-off in that build failed on power until then.
 - The LEF's partial metal areas count every shape of a pin's net on each layer, even pieces that
   reach the pin only through a higher layer, and overlaps twice.
+- Code repeats itself in two places that the release build ran (duplicates D1 and D2): the
+  parasitics-annotation check of scripts/correlation.tcl copies that of scripts/views_check.tcl,
+  and the loop over SRAM read-data pins in flow/global_place.tcl has the shape of the one in
+  flow/resize.tcl. Both were left as built, so that release 1.2's files stay those of its build.
