@@ -38,13 +38,13 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_2_scan.odb flow/pdn.tcl
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/report_timing.tcl
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sram_reads.tcl flow/report_timing.tcl
 	$(TIMED) $(OPENROAD) flow/global_place.tcl > $(RESULTS)/logs/3_1_global_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_1_global_place.log; exit 1)
 
 $(RESULTS)/3_2_scan_chains.odb: $(RESULTS)/3_1_global_place.odb flow/scan_chains.tcl
 	$(TIMED) $(OPENROAD) flow/scan_chains.tcl > $(RESULTS)/logs/3_2_scan_chains.log 2>&1 || (tail -20 $(RESULTS)/logs/3_2_scan_chains.log; exit 1)
 
-$(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_scan_chains.odb flow/resize.tcl
+$(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_scan_chains.odb flow/resize.tcl flow/sram_reads.tcl
 	$(TIMED) $(OPENROAD) flow/resize.tcl > $(RESULTS)/logs/3_3_resize.log 2>&1 || (tail -20 $(RESULTS)/logs/3_3_resize.log; exit 1)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb flow/detail_place.tcl flow/blockages.tcl flow/report_timing.tcl
@@ -151,9 +151,9 @@ signoff:
 	(signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1; \
 		echo $$? > build/signoff/$(DESIGN).status) & \
 	$(MAKE) eco-views || status=1; \
-	$(MAKE) -f scripts/views.mk views-sdc views-check RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
+	$(MAKE) -k -f scripts/views.mk views-sdc views-check views-sdc-check RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
 		GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(MAKE) -k views-check views-sdc-check || status=1; \
 	wait; tail -3 build/signoff/$(DESIGN).log; \
 	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
 	$(MAKE) -f scripts/views.mk views-correlation || status=1; \
@@ -168,6 +168,9 @@ signoff:
 	$(MAKE) eco-check || status=1; \
 	wait; tail -3 build/signoff/$(DESIGN)_eco_$(GRADE).log; \
 	[ "$$(cat build/signoff/$(DESIGN)_eco_$(GRADE).status)" = 0 ] || status=1; \
+	$(MAKE) -f scripts/views.mk views-correlation RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
+		GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) CORRELATION_MODE=$(MAIN_MODE)$(GRADE) \
+		SIGNOFF_OUT=build/signoff/$(DESIGN)_eco_$(GRADE) || status=1; \
 	for part in own_checks own_checks_eco; do \
 		grep -E "(FAIL|PASS)" build/signoff/$$part.log; \
 		[ "$$(cat build/signoff/$$part.status)" = 0 ] || status=1; \

@@ -49,21 +49,15 @@ puts "global placement: $moved sample port flops moved to their pins"
 # the macro. The read leaves under a nanosecond of the 8.0 ns period after the macro's access
 # time, and the placer had put half of bank 2's imaginary word 920 um away, by the adders that
 # read it.
-set halo [ord::microns_to_dbu $macro_halo]
+source flow/sram_reads.tcl
 set moved 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2 * $halo : [$box yMax] + 2 * $halo}]
-        foreach load [[$iterm getNet] getITerms] {
-            set register [$load getInst]
-            if {![$load isInputSignal] || ![[$register getMaster] isSequential]} continue
-            $register setLocation $pin_x $y
-            incr moved
-        }
+foreach pin [sram_read_pins] {
+    lassign $pin iterm pin_x pin_y y
+    foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {![$load isInputSignal] || ![[$register getMaster] isSequential]} continue
+        $register setLocation $pin_x $y
+        incr moved
     }
 }
 puts "global placement: $moved SRAM read registers moved to their read-data pins"

@@ -19,28 +19,23 @@ set halo [ord::microns_to_dbu $macro_halo]
 # Buffer each SRAM read-data pin whose loads lie farther than the reach, at the pin, so that no
 # macro output drives a long wire. One such pin read 66.78 fF against its own 64 fF limit on the
 # detailed routes, though repair had judged it on estimates.
+source flow/sram_reads.tcl
 set sram_buffers 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || ![string match {*_DOUT*} [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set reach 0
-        foreach load [$net getITerms] {
-            if {$load eq $iterm} continue
-            lassign [$load getAvgXY] found x y
-            set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
-        }
-        if {$reach <= [ord::microns_to_dbu $sram_output_reach]} continue
-        set y [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2 * $halo : [$box yMax] + 2 * $halo}]
-        incr sram_buffers
-        insert_buffer -net [$net getName] -buffer_cell $sram_output_buffer \
-            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $y]] \
-            -buffer_name sram_output_$sram_buffers -net_name sram_output_net_$sram_buffers
+foreach pin [sram_read_pins] {
+    lassign $pin iterm pin_x pin_y front_y
+    if {![string match {*_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    set reach 0
+    foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
     }
+    if {$reach <= [ord::microns_to_dbu $sram_output_reach]} continue
+    incr sram_buffers
+    insert_buffer -net [$net getName] -buffer_cell $sram_output_buffer \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $front_y]] \
+        -buffer_name sram_output_$sram_buffers -net_name sram_output_net_$sram_buffers
 }
 puts "resize: $sram_buffers SRAM read-data pins buffered at the pin"
 

@@ -44,6 +44,7 @@ proc checked {label args} {
 # time one corner with one set of parasitics and list the slack of every endpoint
 if {$step eq "slacks"} {
     source flow/settings.tcl
+    source scripts/annotation.tcl
     sta::set_thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREADS) : 1}]
     set corner $::env(CORNER)
     set netlist $::env(NETLIST)
@@ -78,23 +79,7 @@ if {$step eq "slacks"} {
     if {$partial} {
         fail "parasitics: $partial drivers partially annotated from $spef"
     }
-    set loaded 0
-    foreach line [split $annotation \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
-        if {[get_pins -quiet $name] ne ""} {
-            set net [get_nets -quiet -of_objects [get_pins $name]]
-        } elseif {[get_ports -quiet $name] ne ""} {
-            set net [get_nets -quiet $name]
-        } else {
-            fail "parasitics: no driver $name in the netlist"
-            continue
-        }
-        if {$net in {"" NULL}} continue
-        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            incr loaded
-        }
-    }
+    set loaded [unannotated_loads $annotation 0]
     if {$loaded} {
         fail "parasitics: $loaded drivers with a load have none in $spef"
     }

@@ -79,12 +79,12 @@ $(VIEWS_OUT)/lef.txt: $(RESULTS)/$(DESIGN).lef $(VIEWS_OUT)/ports.txt scripts/vi
 	@! grep -E "^\[(WARNING|ERROR)" $(VIEWS_OUT)/lef.log || (echo "views: the LEF read with warnings"; rm $@; exit 1)
 
 define timing_check
-$(VIEWS_OUT)/timing_$(1)_$(2).txt: $(RESULTS)/$(DESIGN)_$(1)_$(2).sdc $(RESULTS)/6_final.v $(RESULTS)/6_final_$(2).spef $(VIEWS_OUT)/ports.txt scripts/views_check.tcl
+$(VIEWS_OUT)/timing_$(1)_$(2).txt: $(RESULTS)/$(DESIGN)_$(1)_$(2).sdc $(RESULTS)/6_final.v $(RESULTS)/6_final_$(2).spef $(VIEWS_OUT)/ports.txt scripts/views_check.tcl scripts/annotation.tcl
 	VIEWS_STEP=timing VIEWS_OUT=$$@ CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final_$(2).spef SDC=$$< \
 		$(STA) scripts/views_check.tcl > $(VIEWS_OUT)/timing_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/timing_$(1)_$(2).log; exit 1)
 	grep -h "^views:" $(VIEWS_OUT)/timing_$(1)_$(2).log
 
-$(VIEWS_OUT)/source_$(1)_$(2).txt: $(3) $(RESULTS)/6_final.v $(RESULTS)/6_final_$(2).spef $(VIEWS_OUT)/ports.txt scripts/views_check.tcl $(5)
+$(VIEWS_OUT)/source_$(1)_$(2).txt: $(3) $(RESULTS)/6_final.v $(RESULTS)/6_final_$(2).spef $(VIEWS_OUT)/ports.txt scripts/views_check.tcl scripts/annotation.tcl $(5)
 	$(4) VIEWS_STEP=timing VIEWS_OUT=$$@ CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final_$(2).spef SDC=$(3) \
 		$(OPENROAD) scripts/views_check.tcl > $(VIEWS_OUT)/source_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/source_$(1)_$(2).log; exit 1)
 	grep -h "^views:" $(VIEWS_OUT)/source_$(1)_$(2).log
@@ -116,32 +116,34 @@ views-sdc-check: $(CHECKED) $(COMPARED)
 
 # Time the functional mode's standalone constraints on the netlist with the flow's parasitics, one
 # session per corner, and compare the endpoints that sign-off's own timing makes worst with
-# sign-off's slacks.
+# sign-off's slacks. CORRELATION_MODE=func125 takes the grade's functional mode instead, against
+# the grade's own sign-off run, which names that mode as the main one.
 SIGNOFF_OUT         ?= build/signoff/$(notdir $(RESULTS))
+CORRELATION_MODE    ?= $(MAIN_MODE)
 CORRELATION_COUNT   ?= 100
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ  := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
 define correlation_slacks
-$(VIEWS_OUT)/slacks_$(MAIN_MODE)_$(1)_$(2).txt: $(RESULTS)/6_final.v $(3) $(RESULTS)/$(DESIGN)_$(MAIN_MODE)_$(1).sdc scripts/correlation.tcl
+$(VIEWS_OUT)/slacks_$(CORRELATION_MODE)_$(1)_$(2).txt: $(RESULTS)/6_final.v $(3) $(RESULTS)/$(DESIGN)_$(CORRELATION_MODE)_$(1).sdc scripts/correlation.tcl scripts/annotation.tcl
 	mkdir -p $(VIEWS_OUT)
-	CORRELATION_STEP=slacks CORRELATION_OUT=$$@ CORNER=$(1) NETLIST=$(RESULTS)/6_final.v SPEF=$(3) SDC=$(RESULTS)/$(DESIGN)_$(MAIN_MODE)_$(1).sdc \
-		$(STA) scripts/correlation.tcl > $(VIEWS_OUT)/slacks_$(MAIN_MODE)_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/slacks_$(MAIN_MODE)_$(1)_$(2).log; exit 1)
-	grep -h "^correlation:" $(VIEWS_OUT)/slacks_$(MAIN_MODE)_$(1)_$(2).log
+	CORRELATION_STEP=slacks CORRELATION_OUT=$$@ CORNER=$(1) NETLIST=$(RESULTS)/6_final.v SPEF=$(3) SDC=$(RESULTS)/$(DESIGN)_$(CORRELATION_MODE)_$(1).sdc \
+		$(STA) scripts/correlation.tcl > $(VIEWS_OUT)/slacks_$(CORRELATION_MODE)_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/slacks_$(CORRELATION_MODE)_$(1)_$(2).log; exit 1)
+	grep -h "^correlation:" $(VIEWS_OUT)/slacks_$(CORRELATION_MODE)_$(1)_$(2).log
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call correlation_slacks,$(corner),flow,$(RESULTS)/6_final_$(corner).spef)))
 
 # sign-off's own slacks of the same mode and corner
 define signoff_slacks
-$(VIEWS_OUT)/slacks_$(MAIN_MODE)_$(1)_signoff.txt: $(SIGNOFF_OUT)/timing/$(MAIN_MODE)/$(SIGNOFF_CORNER_$(1))/sta.tsv scripts/correlation.tcl
+$(VIEWS_OUT)/slacks_$(CORRELATION_MODE)_$(1)_signoff.txt: $(SIGNOFF_OUT)/timing/$(MAIN_MODE)/$(SIGNOFF_CORNER_$(1))/sta.tsv scripts/correlation.tcl
 	mkdir -p $(VIEWS_OUT)
 	CORRELATION_STEP=signoff CORRELATION_OUT=$$@ SIGNOFF_FACTS=$$< tclsh scripts/correlation.tcl
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call signoff_slacks,$(corner))))
 
-CORRELATION_SLACKS := $(foreach corner,$(VIEW_CORNERS),$(foreach side,flow signoff,$(VIEWS_OUT)/slacks_$(MAIN_MODE)_$(corner)_$(side).txt))
+CORRELATION_SLACKS := $(foreach corner,$(VIEW_CORNERS),$(foreach side,flow signoff,$(VIEWS_OUT)/slacks_$(CORRELATION_MODE)_$(corner)_$(side).txt))
 
 views-correlation: $(CORRELATION_SLACKS)
-	CORRELATION_STEP=compare CORRELATION_OUT=$(VIEWS_OUT)/correlation_$(MAIN_MODE).txt MODE=$(MAIN_MODE) \
+	CORRELATION_STEP=compare CORRELATION_OUT=$(VIEWS_OUT)/correlation_$(CORRELATION_MODE).txt MODE=$(CORRELATION_MODE) \
 		CORNERS="$(VIEW_CORNERS)" COUNT=$(CORRELATION_COUNT) tclsh scripts/correlation.tcl

@@ -313,6 +313,7 @@ if {$step eq "liberty"} {
 # time the netlist with its parasitics and one mode's constraints at one corner
 if {$step eq "timing"} {
     source flow/settings.tcl
+    source scripts/annotation.tcl
     sta::set_thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREADS) : 2}]
     set corner $::env(CORNER)
     set netlist $::env(NETLIST)
@@ -329,24 +330,7 @@ if {$step eq "timing"} {
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial} {
         fail "parasitics: [lrange [split [string trim $annotation] \n] 0 5]"
     }
-    set loaded 0
-    foreach line [split $annotation \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
-        if {[get_pins -quiet $name] ne ""} {
-            set net [get_nets -quiet -of_objects [get_pins $name]]
-        } elseif {[get_ports -quiet $name] ne ""} {
-            set net [get_nets -quiet $name]
-        } else {
-            fail "parasitics: no driver $name in the netlist"
-            continue
-        }
-        if {$net in {"" NULL}} continue
-        if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            fail "parasitics: $name drives a load but has none"
-            incr loaded
-        }
-    }
+    set loaded [unannotated_loads $annotation 1]
     puts "views: $unannotated drivers without parasitics, $loaded of them with a load"
 
     # The source constraints measure the tree, and need to be told it is built.
