@@ -61,7 +61,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/blockages.tcl flo
 cts: $(RESULTS)/4_cts.odb
 
 # global routing with antenna repair, then detailed routing
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/blockages.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/blockages.tcl flow/clock_balance.tcl
 	$(TIMED) $(OPENROAD) flow/global_route.tcl > $(RESULTS)/logs/5_1_grt.log 2>&1 || (tail -20 $(RESULTS)/logs/5_1_grt.log; exit 1)
 	cat $(RESULTS)/reports/5_1_grt_timing.txt
 
@@ -72,7 +72,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/antenn
 $(RESULTS)/5_route_%.spef: $(RESULTS)/5_route.odb flow/extract.tcl
 	STAGE=5_route CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_3_extract_$*.log; exit 1)
 
-REPAIR_SCRIPTS = flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl
+REPAIR_SCRIPTS = flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl \
+	flow/clock_routes.tcl flow/report_clocks.tcl flow/report_tree.tcl
 
 $(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef $(REPAIR_SCRIPTS)
 	SOURCE_STAGE=5_route STAGE=5_3_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)
@@ -103,7 +104,7 @@ $(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb flow/extract.tcl
 
 $(RESULTS)/reports/6_final_timing.txt: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef flow/final_report.tcl flow/eco_room.tcl flow/sram_outputs.tcl
 	$(TIMED) $(OPENROAD) flow/final_report.tcl > $(RESULTS)/logs/6_4_report.log 2>&1 || (tail -20 $(RESULTS)/logs/6_4_report.log; exit 1)
-	cat $(RESULTS)/reports/6_final_clocks.txt $(RESULTS)/reports/6_final_timing.txt
+	cat $(RESULTS)/reports/6_final_clocks.txt $(RESULTS)/reports/clock_spread.txt $(RESULTS)/reports/6_final_timing.txt
 
 $(RESULTS)/$(DESIGN)_%.lib: $(RESULTS)/6_final_%.spef flow/abstract.tcl
 	CORNER=$* $(TIMED) $(OPENROAD) flow/abstract.tcl > $(RESULTS)/logs/6_5_abstract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/6_5_abstract_$*.log; exit 1)

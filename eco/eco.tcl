@@ -105,7 +105,7 @@ foreach net [$block getNets] {
 }
 
 # routing layers as in the base
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -390,3 +390,239 @@ proc strengthen_heavy_clock_nets {limit cell} {
     puts "clock tree: $count tree buffers driving more than $limit pF sized to $cell"
     return $count
 }
+
+# x intervals of the core that no macro covers over the rows from y1 to y2, in database units
+proc free_columns {y1 y2} {
+    if {![info exists ::macro_box_list]} {
+        set ::macro_box_list [macro_boxes]
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    set covered {}
+    foreach box $::macro_box_list {
+        lassign $box x_min y_min x_max y_max
+        if {$low < $y_max && $high > $y_min} {
+            lappend covered [list $x_min $x_max]
+        }
+    }
+    set free {}
+    set start [$core xMin]
+    foreach span [lsort -integer -index 0 $covered] {
+        lassign $span x_min x_max
+        if {$x_min > $start} {
+            lappend free [list $start $x_min]
+        }
+        set start [expr {max($start, $x_max)}]
+    }
+    if {$start < [$core xMax]} {
+        lappend free [list $start [$core xMax]]
+    }
+    return $free
+}
+
+# whether a vertical wire at x from y1 to y2 would run over a macro
+proc column_blocked {x y1 y2} {
+    foreach span [free_columns $y1 $y2] {
+        lassign $span low high
+        if {$x >= $low && $x <= $high} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the x of a free column that joins x1 to x2 by the shortest path, kept off the macros' edges
+proc detour_column {x1 x2 y1 y2} {
+    set best ""
+    set best_cost 1e18
+    set margin [ord::microns_to_dbu 20]
+    foreach span [free_columns $y1 $y2] {
+        lassign $span low high
+        set inner_low [expr {min($low + $margin, ($low + $high) / 2)}]
+        set inner_high [expr {max($high - $margin, ($low + $high) / 2)}]
+        set x [expr {max($inner_low, min($inner_high, ($x1 + $x2) / 2))}]
+        set cost [expr {abs($x1 - $x) + abs($x - $x2)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $x
+        }
+    }
+    return $best
+}
+
+# loads of a clock net that no wire from its driver can reach without running over a macro. The
+# SRAMs block Metal1 to Metal4 and Metal5 runs horizontally, so both L-shaped paths to such a load
+# cross a macro, and the route runs round it.
+proc blocked_loads {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {[column_blocked $driver_x $driver_y $y] && [column_blocked $x $driver_y $y]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# nets behind a clock buffer, itself included
+proc nets_behind {inst} {
+    set found {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set cell [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {![clock_buffer_cell $cell]} continue
+        set net [[$cell findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pending [$iterm getInst]
+            }
+        }
+    }
+    return $found
+}
+
+# Hang a clock load on the latest tap within reach, outside the excluded nets, that comes no later
+# than its present arrival with 20 ps per 100 um of wire and has no macro in the box between.
+# Returns the tap's net, or nothing.
+proc hang_on_tap {iterm taps boxes reach excluded} {
+    set needed [slow_arrival $iterm]
+    if {$needed eq ""} {
+        return ""
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_room 1e9
+    foreach tap $taps {
+        lassign $tap tap_net arrival tap_x tap_y
+        if {$tap_net eq [$iterm getNet] || [dict exists $excluded $tap_net]} continue
+        if {[llength [$tap_net getITerms]] > 8} continue
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        if {$distance > $reach} continue
+        set room [expr {$needed - $arrival - 0.0002 * $distance}]
+        if {$room < 0.0 || $room >= $best_room} continue
+        if {[crosses_macro $boxes $x $y $tap_x $tap_y]} continue
+        set best_room $room
+        set best $tap_net
+    }
+    if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "clock tree: %s/%s hung on %s, %.3f ns early" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$best getName] $best_room]
+    }
+    return $best
+}
+
+# Hang a blocked load on a tap on its side, or else each load behind it, down to four levels of
+# buffers. Returns the pins that stay where they were.
+proc hang_blocked {iterm taps boxes reach excluded idle_name {depth 0}} {
+    upvar 1 $idle_name idle
+    if {[hang_on_tap $iterm $taps $boxes $reach $excluded] ne ""} {
+        return {}
+    }
+    set inst [$iterm getInst]
+    if {$depth >= 4 || ![clock_buffer_cell $inst]} {
+        return [list $iterm]
+    }
+    set output [[$inst findITerm X] getNet]
+    set left {}
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            lappend left {*}[hang_blocked $load $taps $boxes $reach $excluded idle [expr {$depth + 1}]]
+        }
+    }
+    if {[llength $left]} {
+        return [list $iterm]
+    }
+    dict set idle $output 1
+    return {}
+}
+
+# Hang every clock load that its driver reaches only round a macro on a tap of the core tree on
+# its own side of the macros. The tree is built on straight-line estimates, and two branches from
+# the search channel into bank 2's channel routed 955 to 2,285 um against 484 to 728 um estimated,
+# so their registers came 0.3 to 0.4 ns after the mean. A load that needs an earlier tap than
+# its side has is taken apart, and the loads behind it are hung one by one. The balancing below
+# delays each by what is left. A load with no such tap keeps its driver. Where the way round is
+# longer than two repeater spans, it gets a buffer at the corner of a free column on its own rows,
+# fed from a second one on the driver's rows, so that every wire is straight and the estimates see
+# its length. Two such buffers on a 630 um way round to the history channel cost 0.3 ns, which the
+# rest of the tree was then padded to.
+proc rehang_blocked_loads {reach buffer_cell} {
+    set taps [clock_taps]
+    set boxes [macro_boxes]
+    set idle [dict create]
+    set detours {}
+    set blocked_count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set loads [blocked_loads $net]
+        if {![llength $loads]} continue
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set groups [dict create]
+        foreach iterm $loads {
+            incr blocked_count
+            set excluded [nets_behind [$iterm getInst]]
+            dict set excluded $net 1
+            if {![llength [hang_blocked $iterm $taps $boxes $reach $excluded idle]]} continue
+            lassign [$iterm getAvgXY] found x y
+            set column [detour_column $driver_x $x $driver_y $y]
+            if {$column eq ""} {
+                error "clock tree: no free column between [[$iterm getInst] getName] and its driver"
+            }
+            set side [expr {$y > $driver_y ? "up" : "down"}]
+            dict lappend groups "$column $side" [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        dict for {key group} $groups {
+            lappend detours [list [$net getName] $driver_x $driver_y $group]
+        }
+    }
+    set removed 0
+    foreach net [dict keys $idle] {
+        incr removed [remove_idle_clock_buffers $net]
+    }
+    estimate_parasitics -placement
+
+    # route what is left round the macros
+    set buffers 0
+    set left_count 0
+    foreach detour $detours {
+        lassign $detour name driver_x driver_y group
+        set count [llength $group]
+        incr left_count $count
+        set sink_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / $count}]
+        set sink_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $count}]
+        set column [detour_column $driver_x $sink_x $driver_y $sink_y]
+        set straight [ord::dbu_to_microns [expr {abs($driver_x - $sink_x) + abs($driver_y - $sink_y)}]]
+        set length [ord::dbu_to_microns [expr {abs($driver_x - $column) + abs($driver_y - $sink_y) + abs($column - $sink_x)}]]
+        if {$length <= 2 * $reach} {
+            puts [format "clock tree: %d loads of %s left to the router, %.0f um round the macros for %.0f um straight" \
+                $count $name $length $straight]
+            continue
+        }
+        insert_buffer -load_pins [lmap load $group {sta::find_pin [lindex $load 2]}] -buffer_cell $buffer_cell \
+            -location [list [ord::dbu_to_microns $column] [ord::dbu_to_microns $sink_y]] -buffer_name clock_detour
+        incr buffers
+        set first [sta::sta_to_db_pin [sta::find_pin [lindex $group 0 2]]]
+        set corner [[[$first getNet] getFirstOutput] getInst]
+        if {abs($driver_x - $column) > [ord::microns_to_dbu 30]} {
+            insert_buffer -load_pins [list [sta::find_pin "[$corner getName]/A"]] -buffer_cell $buffer_cell \
+                -location [list [ord::dbu_to_microns $column] [ord::dbu_to_microns $driver_y]] -buffer_name clock_detour
+            incr buffers
+        }
+        puts [format "clock tree: %d loads of %s routed round the macros at x %.0f um, %.0f um for %.0f um straight" \
+            $count $name [ord::dbu_to_microns $column] $length $straight]
+    }
+    puts "clock tree: $blocked_count clock loads behind macros, $left_count routed round them with $buffers detour buffers, $removed idle buffers removed"
+    return $blocked_count
+}

@@ -207,6 +207,11 @@ foreach {port offset} {core_clk {20 0} axi_clk {0 -20}} {
         [expr {[ord::dbu_to_microns [$box yMin]] + [lindex $offset 1]}]]
     insert_buffer -net $port -buffer_cell $tree_root_buffer -location $location -buffer_name ${port}_port_buffer
 }
+
+# hang clock loads behind macros on their own side, then repeat long wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+rehang_blocked_loads $tree_repair_distance $tree_branch_buffer
 repair_clock_nets -max_wire_length $tree_repair_distance
 
 # legalize the tree

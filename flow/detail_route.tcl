@@ -10,7 +10,7 @@ read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # route on the global guides, Metal1 to Metal5
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_args [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

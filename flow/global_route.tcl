@@ -10,9 +10,10 @@ read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $layout_dont_use
 
-# Route on Metal1 to Metal5 only. Metal2 and Metal3 lose most capacity to cell pins and vias, and
-# a light Metal4 and Metal5 adjustment keeps the long nets across the macros up there.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+# Route on Metal1 to Metal5 only, clocks from Metal2. Metal2 and Metal3 lose most capacity to cell
+# pins and vias, and a light Metal4 and Metal5 adjustment keeps the long nets across the macros up
+# there.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -32,6 +33,14 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $repo
 estimate_parasitics -global_routing
 puts [format "global route: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+
+# Strengthen the drivers of heavy clock nets here, where a resized driver's nets are routed again
+# with the rest. In a repair round after detailed routing they were routed again round what the
+# signal nets had left, and two branches into bank 2's channel grew from 955 and 1,087 um to 2,285
+# and 2,162 um, 0.2 ns slower each.
+source flow/clock_balance.tcl
+strengthen_heavy_clock_nets $tree_heavy_net $tree_root_buffer
+estimate_parasitics -global_routing
 
 # Repeat long wires with buf_4 or larger. Two buf_1 repeaters that repair put on the route from
 # sweep_active to bank 2's A_MEN drove 190 fF each at 1.1 to 1.2 ns at the slow corner once routed.

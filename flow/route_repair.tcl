@@ -20,6 +20,11 @@ foreach corner {slow fast} {
 puts [format "route repair: before, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
+# record the tree on the extracted wires of the stage repaired here
+set stage $source_stage
+source flow/report_clocks.tcl
+set stage $::env(STAGE)
+
 # note every cell's master and every net's pins
 proc net_pins {net} {
     set pins {}
@@ -41,10 +46,12 @@ foreach net [$block getNets] {
 
 # Repair with the extracted wires. Slew and capacitance keep the margin of global routing, and hold
 # takes its margin here, where the clock arrivals are those that sign-off will see.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source flow/clock_routes.tcl
+set held_routes [hold_clock_routes]
 global_route -start_incremental
 
 # Bring the port registers back within the port window on the extracted clock wires, once the
@@ -62,7 +69,6 @@ align_port_registers [clock_taps] $port_window $port_delay_buffer 150
 # hold buffers, so the second round leaves the tree alone.
 if {$source_stage eq "5_route"} {
     source flow/clock_balance.tcl
-    strengthen_heavy_clock_nets $tree_heavy_net $tree_root_buffer
     delay_early_subtrees $balance_spread $balance_step $balance_delay_buffer $balance_quantile
 }
 
@@ -205,7 +211,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved, and route those nets again.
-set rerouted 0
+set rerouted [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -223,11 +229,12 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr rerouted
+        dict set rerouted $name 1
     }
 }
-puts "route repair: [dict size $changed] cells added or resized, $rerouted nets routed again"
+puts "route repair: [dict size $changed] cells added or resized, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+restore_clock_routes $held_routes rerouted
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

@@ -59,6 +59,11 @@ set macro_halo 10.0
 set pin_density_radius 40.0
 set pin_density_cap 0.45
 set signal_layers {Metal1 Metal5}
+
+# Keep clock nets off Metal1, the most resistive layer and the one that cell pins crowd. A clock
+# branch routed again in a repair round put 1,280 um of its 2,285 um there.
+set clock_layers {Metal2 Metal5}
+
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set track_pitch_x 0.48

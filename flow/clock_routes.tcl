@@ -1,0 +1,53 @@
+# Clock routes through a repair round
+
+# Copy the wires and guides of every routed clock net, the wires to copies that belong to no net.
+# In a repair round the incremental global router tears up nets that nobody changed where the
+# round's new cells crowd the gcells, and routes them again round what is left: bank 3's
+# forward-clock root went from 454 to 2,424 um, and its registers came 0.6 ns after the mean.
+proc hold_clock_routes {} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        set guides [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+        }]
+        lappend held [list [$net getName] $copy $guides]
+    }
+    puts "clock routes: [llength $held] clock nets held"
+    return $held
+}
+
+# Give every held net that lost its wire to the global router the wire and guides it had, unless
+# the round changed its pins, and drop the copies.
+proc restore_clock_routes {held changed_name} {
+    upvar 1 $changed_name changed
+    suppress_message ODB 62
+    set block [ord::get_db_block]
+    set restored 0
+    foreach entry $held {
+        lassign $entry name copy guides
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $changed $name]} {
+            set wire [odb::dbWire_create $net]
+            $wire append $copy
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+            foreach guide $guides {
+                lassign $guide layer via_layer x_min y_min x_max y_max congested to_term jumper
+                set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+                $new setIsConnectedToTerm $to_term
+                $new setIsJumper $jumper
+            }
+            incr restored
+        }
+        odb::dbWire_destroy $copy
+    }
+    puts "clock routes: $restored clock nets torn up by the global router given their routes back"
+    return $restored
+}
