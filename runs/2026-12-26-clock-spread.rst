@@ -78,4 +78,86 @@ than they take once routed, and the first repair round, which balances against a
 latest 0.5% of registers, cannot pull in 198 registers that come after 2.75 ns.
 
 The other late group, the interferer trackers' ``tone_save`` and ``tone_carry`` at 2.67 ns, has
-no long or detoured net. It lies within the limit once the two branches are mended.
+no long or detoured net.
+
+First attempt: the tree on its own side of the macros
+------------------------------------------------------
+
+Trial build ``t4`` from release 1.2's 3_place.odb, with the flow scripts of this change and 12
+threads. Three changes went in together:
+
+- The tree stage finds every clock load that its driver reaches only over a macro
+  (``blocked_loads``) and hangs it on the latest core-tree tap on its own side within 400 um
+  that comes no later than its present arrival (``rehang_blocked_loads``). A load that needs an
+  earlier tap than its side has is taken apart and the loads behind it are hung one by one. What
+  is left keeps its driver, with two buffers at the corner of a free column where the way round
+  is longer than 800 um.
+- Clock nets are routed on Metal2 to Metal5 only.
+- Heavy clock nets are strengthened at global routing, where a resized driver's nets are routed
+  again with the rest, and no longer in the first repair round.
+
+The tree stage hung 14 loads, among them leaves 248 and 249 and the gates that
+``clkbuf_3_6__f_core_clk`` fed, on taps in bank 2's channel and the gap east of it. Two loads got
+detour buffers (1,148 and 1,070 um round for 766 and 606 um straight) and one, 649 um round, was
+left to the router. A first version with detour buffers on every blocked load put two buffers on
+the 649 um way to the history channel, whose 0.3 ns the rest of the tree was padded to (mean 2.712
+ns at the tree stage), so short ways round are now left to the router.
+
+=========  =====  =====  =====  ======  =======================
+stage      mean   min    max    spread  release 1.2 (c19c530)
+=========  =====  =====  =====  ======  =======================
+4_cts      2.487  2.323  2.662  0.339   0.347
+5_1_grt    2.596  2.348  2.845  0.497   0.483
+5_route    2.367  2.152  2.621  0.468   0.574
+5_3_repair 2.447  2.249  3.044  0.795   (not recorded)
+6_final    2.448  2.252  3.034  0.782   0.568
+=========  =====  =====  =====  ======  =======================
+
+Up to detailed routing the late branches are gone (5_route 0.468 against 0.574). The first repair
+round then made one branch 0.6 ns late::
+
+  g_bank[3].forward_real[13]: late arrival 3.220 ns, midway 3.044 ns, +0.597 ns from the mean
+    clkbuf_0_u_hop_accumulator.g_bank[3].u_bank.forward_clk (sg13g2_buf_8) at 2092 1467:
+      cell 0.184, wire 0.320, fanout 8, 2424 um (wires), M4 483, M2 118, M3 1708, M5 115,
+      Steiner 459, detour 5.28
+    clkbuf_3_6__f_u_hop_accumulator.g_bank[3].u_bank.forward_clk (sg13g2_buf_4): cell 0.417
+
+The round changed none of that net's pins or cells, so its wire was not dropped by the round
+itself. A probe of the round printed the net with its wire and 42 guides before
+``global_route -end_incremental`` and without a wire and with 84 guides after it: the incremental
+global router tore it up and routed it again round the gap between banks 2 and 3, where the
+round's hold buffers had taken the tracks. After it, 23 clock nets had no wire, those that the
+round changed among them, and 259 clock nets changed length in the round. The next latest register was at 2.624 ns, so without that net
+the spread would have been 0.375 ns.
+
+Second attempt: clock routes kept through the repair rounds
+-----------------------------------------------------------
+
+``flow/clock_routes.tcl`` copies the wire and guides of every routed clock net at the start of
+each repair round, to wires that belong to no net. After ``global_route -end_incremental`` every
+clock net that the round did not change and that has lost its wire gets its wire and guides back,
+before detailed routing. A first version kept the copies on nets of their own. The round counted
+those nets as changed and dropped their wires, and once they were left out of that count, the
+restore crashed in ``dbWire::append`` on them, so the copies now belong to no net.
+
+Trial ``t4`` was run again from its 5_route database with this change (12 threads). The first
+round held 1,688 clock nets and gave 2 back, bank 3's forward-clock root among them. The second
+round held 1,698 and gave none back. Detailed routing ended with 0 violations in both rounds.
+
+=========  =====  =====  =====  ======
+stage      mean   min    max    spread
+=========  =====  =====  =====  ======
+4_cts      2.487  2.323  2.662  0.339
+5_1_grt    2.596  2.348  2.845  0.497
+5_route    2.367  2.152  2.621  0.468
+5_3_repair 2.444  2.249  2.623  0.374
+6_final    2.444  2.249  2.639  0.390
+=========  =====  =====  =====  ======
+
+On 6_final the core registers span 14 to 20 levels, the port registers lie within +0.139 ns of
+their mean, the worst clock slew is 0.243 ns (``clkbuf_leaf_30_core_clk/A``, the load left to
+the router on its 649 um way round the history macros), and the tree has 1,697 cells (22
+buf_16, 326 buf_8, 1,052 buf_4, 202 buf_2, 95 gates). The flow's own timing at 8.0 ns reads
++0.159 ns setup at the slow corner and +0.201 / +0.063 ns hold (slow / fast), against +0.127 and
++0.201 / +0.068 ns in release 1.2's build. Sign-off was not run on the trial. The commit that
+holds both attempts, e25d75c, went to the release build.
