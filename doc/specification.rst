@@ -662,7 +662,7 @@ result. Every clock net drives at most 8 loads, the Liberty fanout limit.
      - in front of early subtrees
 
 The sink groups follow the floorplan. Counts and insertion delays below come from the release
-build of commit c19c530 (runs/2026-12-26-release-1.2.rst), as ``flow/report_tree.tcl`` writes them: the
+build of commit e25d75c (runs/2026-12-26-clock-spread.rst), as ``flow/report_tree.tcl`` writes them: the
 estimate at the tree stage (``reports/4_cts_tree.txt``, placement parasitics) and the final
 layout (``reports/6_final_tree.txt``, extracted), both at the slow corner. Levels count the clock
 cells between the port and a sink on the final layout, delay buffers included.
@@ -682,71 +682,72 @@ cells between the port and a sink on the final layout, delay buffers included.
      - west, A
      - 618
      - 338
-     - 16 to 19
-     - 2.499 ns (2.332 to 2.605)
-     - 2.500 ns (2.297 to 2.664)
+     - 15 to 19
+     - 2.489 ns (2.332 to 2.605)
+     - 2.465 ns (2.334 to 2.570)
    * - Interferer trackers
      - west, A
      - 1,101
      - 967
      - 16 to 19
-     - 2.489 ns (2.328 to 2.615)
-     - 2.471 ns (2.343 to 2.670)
+     - 2.478 ns (2.326 to 2.615)
+     - 2.448 ns (2.286 to 2.579)
    * - Detector and registers
      - west, A
      - 257
      - 196
-     - 17 to 20
-     - 2.529 ns (2.331 to 2.603)
-     - 2.478 ns (2.308 to 2.551)
+     - 16 to 20
+     - 2.530 ns (2.331 to 2.599)
+     - 2.493 ns (2.271 to 2.583)
    * - Hop accumulator
      - west, A, B
      - 964
      - 749
-     - 17 to 21
-     - 2.471 ns (2.351 to 2.658)
-     - 2.468 ns (2.320 to 2.800)
+     - 16 to 20
+     - 2.467 ns (2.329 to 2.641)
+     - 2.413 ns (2.251 to 2.576)
    * - Banks 0 to 3, in their channels
      - B, C
      - 818
      - 520
-     - 15 to 20
-     - 2.520 ns (2.352 to 2.674)
-     - 2.569 ns (2.305 to 2.860)
+     - 14 to 19
+     - 2.512 ns (2.331 to 2.662)
+     - 2.462 ns (2.252 to 2.639)
    * - Search, butterfly and normalizer
      - A, B, C
      - 1,851
      - 926
-     - 16 to 21
-     - 2.488 ns (2.337 to 2.662)
-     - 2.436 ns (2.293 to 2.643)
+     - 17 to 20
+     - 2.485 ns (2.323 to 2.641)
+     - 2.437 ns (2.249 to 2.590)
    * - SRAM clock pins, banks
      - B, C
      - 16
      - 0
-     - 17 to 20
-     - 2.536 ns (2.483 to 2.577)
-     - 2.503 ns (2.487 to 2.544)
+     - 17 to 19
+     - 2.558 ns (2.526 to 2.591)
+     - 2.485 ns (2.461 to 2.507)
    * - SRAM clock pins, tone history and transform
      - west, B
      - 10
      - 0
      - 13 to 14
-     - 1.934 ns (1.908 to 1.947)
-     - 1.908 ns (1.805 to 2.043)
+     - 1.950 ns (1.877 to 2.039)
+     - 1.908 ns (1.774 to 2.051)
    * - AXI slave and configuration (``axi_clk``)
      - west
      - 128
      - 102
      - 18 to 20
      - 2.405 ns (2.129 to 2.496)
-     - 2.351 ns (2.070 to 2.440)
+     - 2.346 ns (2.065 to 2.437)
 
-At the tree stage the tree holds 22 buf_16, 325 buf_8, 1,052 buf_4 and 155 buf_2, which with the
-95 clock gates makes 1,649 clock cells, and the final layout 1,663 (29 buf_16, 319 buf_8, 1,052
-buf_4, 168 buf_2). Release 1.1's final layout held 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167
-buf_2, 76 gates), and release 1.0's tree stage 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and buf_4,
-349 inverters as dummy loads and 52 gates).
+At the tree stage the tree holds 21 buf_16, 326 buf_8, 1,052 buf_4 and 192 buf_2, which with the
+95 clock gates makes 1,686 clock cells, and the final layout 1,697 (22 buf_16, 326 buf_8, 1,052
+buf_4, 202 buf_2). Release 1.2's first build, of c19c530, held 1,663 on its final layout, release
+1.1's final layout 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167 buf_2, 76 gates), and release
+1.0's tree stage 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and buf_4, 349 inverters as dummy loads
+and 52 gates).
 
 The tree builder's own result is not balanced. It builds the register tree, the clock gates' tree
 and each gated subtree apart, so gated registers came later than free ones, and the depth at which
@@ -755,27 +756,48 @@ every other register is balanced to it. Before the tree is built, a clock gate g
 group of its registers that lies more than 400 um from the rest (19 copies of 13 gates; a bank's
 forwarding gate had address registers 700 um away in the middle of the die and count registers at
 the east edge). After it is built, the tree builder's own latency buffers on the register tree's
-root are taken off. The flow then measures every register at the slow corner and balances in two
-steps. A clock gate whose registers come more than 0.15 ns
+root are taken off. The tree builder also joins loads to drivers across the SRAMs, which block
+Metal1 to Metal4, so that the route runs round the macro at two to five times the estimated
+length. Every clock load that its driver reaches only over a macro is therefore hung on the latest
+tap on its own side within 400 um that comes no later than its own arrival, or the loads behind it
+are, one by one. A load with no such tap keeps its driver, through two buffers at the corner of a
+free column where the way round is longer than 800 um. The flow then measures every register at
+the slow corner and balances in two steps. A clock gate whose registers come more than 0.15 ns
 after the median moves to an earlier tap within 200 um, with no macro between. Then, from the root
 down, every subtree whose registers come early gets buf_2 delay buffers in front of it, as many as
 its own latest register allows, until every register lies within 0.25 ns of the latest. One
-buffer high in the tree thus serves many registers. The first repair round after routing gives a
-buf_16 to every tree buffer that drives more than 0.2 pF on the extracted wires and repeats the
-delay step against the latest registers but the last 0.5%, so that one branch made slow by
-routing does not delay the whole tree. The target is a spread of at most 0.50 ns at the slow
-corner on the final layout, which the own clock-insertion check judges.
+buffer high in the tree thus serves many registers. Global routing gives a buf_16 to every tree
+buffer that drives more than 0.2 pF, while all nets are still routed together, and clock nets are
+routed on Metal2 to Metal5. The first repair round after routing repeats the delay step against
+the latest registers but the last 0.5%, so that one branch made slow by routing does not delay
+the whole tree. Each repair round keeps the routes of the clock nets that it does not change,
+since the incremental global router otherwise tears up nets in gcells that the round's new cells
+crowd. The target is a spread of at most 0.50 ns at the slow corner on the final layout, which the
+own clock-insertion check judges. Every build writes the spread at each stage to
+``reports/clock_spread.txt``.
 
 The worst paths of release 1.1's layout at 8.0 ns shared about 0.73 ns of their clock paths and
 paid 0.20 ns of setup on average for on-chip variation on the rest (runs/2026-12-26-125-plan.rst),
 so each nanosecond of insertion that launch and capture do not share costs about 0.1 ns. The tree
 is therefore held to a mean core register insertion of at most 2.60 ns at the slow corner and at
 most 21 clock cells from port to register on the final layout, against release 1.1's 2.70 ns and
-24. The release 1.2 build meets that budget with 2.477 ns and 15 to 21 levels (``axi_clk``
-2.351 ns, 18 to 20). Its spread of 0.568 ns (2.293 to 2.860 ns) misses the 0.50 ns target. After
-routing, bank 2's read-word registers in the channel between its two macros came at 2.86 ns, and
-bank 3's product registers and the accumulator's final candidates at 2.79 to 2.80 ns, where the
-tree stage had every register within 0.347 ns.
+24. The release 1.2 build of e25d75c meets that budget with 2.444 ns and 14 to 20 levels
+(``axi_clk`` 2.347 ns, 18 to 20), and its spread of 0.390 ns (2.249 to 2.639 ns) meets the
+0.50 ns target:
+
+=============================  =====  =====  =====  ======
+Stage (slow corner, ns)        mean   min    max    spread
+=============================  =====  =====  =====  ======
+Tree (placement estimates)     2.487  2.323  2.662  0.339
+Global routing                 2.596  2.348  2.845  0.497
+Detailed routing               2.367  2.152  2.621  0.468
+First repair round             2.444  2.249  2.623  0.374
+Final layout                   2.444  2.249  2.639  0.390
+=============================  =====  =====  =====  ======
+
+Release 1.2's first build, of c19c530, ended at 0.568 ns, because two branches into bank 2's
+channel crossed two macros and were routed again at 2,285 and 2,162 um in the first repair round
+(runs/2026-12-26-clock-spread.rst).
 
 Two groups are skewed on purpose and are judged apart from the flip-flops. The clock pins of each
 tone-history and transform SRAM hang on a buf_8 fed from a tree tap about 0.6 ns ahead of the

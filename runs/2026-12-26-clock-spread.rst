@@ -161,3 +161,51 @@ buf_16, 326 buf_8, 1,052 buf_4, 202 buf_2, 95 gates). The flow's own timing at 8
 +0.159 ns setup at the slow corner and +0.201 / +0.063 ns hold (slow / fast), against +0.127 and
 +0.201 / +0.068 ns in release 1.2's build. Sign-off was not run on the trial. The commit that
 holds both attempts, e25d75c, went to the release build.
+
+Release build
+-------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean clone of e25d75c with an empty
+build folder. Placement came out identical to the trial's input (3_place.odb byte for byte), and
+every stage's clock figures matched the trial's second attempt. The first repair round held
+1,688 clock nets and gave 2 back. The spread at each stage, from ``reports/clock_spread.txt``::
+
+  stage       mean    min     max     spread (core_clk flip-flops, slow, ns)
+  4_cts       2.487   2.323   2.662   0.339
+  5_1_grt     2.596   2.348   2.845   0.497
+  5_route     2.367   2.152   2.621   0.468
+  5_3_repair  2.444   2.249   2.623   0.374
+  6_final     2.444   2.249   2.639   0.390
+
+The own check on the base::
+
+  clock_insertion: slow core_clk: flip-flops 5609, mean 2.444 ns, 2.249 to 2.639 ns, spread 0.390 ns (limit 0.500 ns): ok
+  clock_insertion: slow core_clk: port 175 registers, mean 2.555 ns, 2.393 to 2.583 ns, within 0.139 ns of the mean of all registers (window 0.300 ns): ok
+  clock_insertion: slow: crossing means differ by 0.011 ns (limit 0.150 ns): ok
+  clock_insertion: fast: crossing means differ by 0.071 ns (limit 0.150 ns): ok
+
+Worst slack in sign-off and in the delivered views (slow / typical / fast, ns):
+
+==================  =========================  ==========================
+configuration       sign-off                   views (netlist, SPEF, SDC)
+==================  =========================  ==========================
+base, setup         +0.699 / +1.778 / +2.140   +0.670 / +1.739 / +2.109
+base, hold          +0.233 / +0.148 / +0.086   +0.201 / +0.114 / +0.064
+ECO, setup          +0.697 / +1.778 / +2.140   +0.668 / +1.739 / +2.109
+ECO, hold           +0.210 / +0.128 / +0.066   +0.181 / +0.093 / +0.051
+grade, setup        +0.186 / +1.267 / +1.629   +0.157 / +1.228 / +1.599
+grade, hold         +0.210 / +0.128 / +0.066   +0.181 / +0.093 / +0.051
+==================  =========================  ==========================
+
+Sign-off gave SIGNOFF PASS on ``petalite`` (29 passed), ``petalite_eco`` (30) and
+``petalite_eco_125`` (30), with 23.89 mW on the workload at 117.5 MHz and 25.41 mW at 8.0 ns, and
+eco_check passed with 72 cells added (0.13%). The ECO's clock-insertion check read a spread of
+0.379 ns. The views' slack against sign-off's over the 100 worst setup endpoints at the slow
+corner was -0.015 ns on average and -0.030 ns at most on both 117.5 MHz revisions.
+
+The own antenna probe at 200 failed on both databases, on two gates just over the ratio (201.3
+near (2105.6, 1251.8) um by a mux2 and two repeaters at the gap between banks 2 and 3, and 200.1
+at ``clock_balance_delay23894`` near (644.5, 1321.4) um). Release 1.2's first build had none
+flagged. The probe was not run on the trial, so the change of routing came to light only here.
+Sign-off's antenna check and the flow's ``check_antennas`` pass. The row stands in
+``signoff/pending``, since diodes on the two nets need a new build.

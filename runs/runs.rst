@@ -434,3 +434,30 @@ routing estimates.
      - 0
      - 881,178
      - 52.9%
+   * - 2026-12-26-clock-spread, first attempt (trial from c19c530's 3_place, 12 threads)
+     - 6_final (flow extraction)
+     - +0.147
+     - 0.000
+     - +0.202 / -0.023
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 2026-12-26-clock-spread, second attempt (same trial from 5_route)
+     - 6_final (flow extraction)
+     - +0.159
+     - 0.000
+     - +0.201 / +0.063
+     - 0
+     - 0
+     - 877,454
+     - 53%
+   * - 2026-12-26-clock-spread, release build of e25d75c, base at 8.0 ns (12 threads)
+     - 6_final (flow extraction)
+     - +0.159
+     - 0.000
+     - +0.201 / +0.063
+     - 0
+     - 0
+     - 877,455
+     - 52.8%
