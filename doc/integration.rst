@@ -5,11 +5,9 @@ Petalite-NPD integration
 Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port SRAM macros and
 39,306 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
-Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. The Views section gives
-the figures of release 1.2, built from commit c19c530 (run record of 26 December 2026, Release
-build of release 1.2). The other figures in this guide, the clock latencies and pin tables among
-them, come from the routed base revision of release 1.1, built from commit 301c1d1 (run record of
-26 December 2026, Third build of release 1.1), and were not measured again on release 1.2.
+Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Every figure in this
+guide comes from the release build of commit e25d75c (run record of 26 December 2026, Core clock
+spread of release 1.2's build, section Release build).
 
 
 Outline and pins
@@ -318,15 +316,15 @@ corners:
      - Allowed skew
      - Limited by
    * - Later
-     - 0.115 ns
+     - 0.172 ns
      - Hold from ``core_clk`` to ``axi_clk``, fast corner
    * - Earlier
-     - 0.118 ns
+     - 0.188 ns
      - Hold from ``axi_clk`` to ``core_clk``, fast corner
 
 Both figures are the hold slack between the domains in the base revision's views, and already
-include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.095 ns
-later and 0.098 ns earlier, also at the fast corner.
+include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.152 ns
+later and 0.167 ns earlier, also at the fast corner.
 
 The chip's tree must treat each clock port as a sink with the block's own insertion delay. The
 table gives the mean arrival at the block's registers of each clock, from the port.
@@ -340,17 +338,17 @@ table gives the mean arrival at the block's registers of each clock, from the po
      - Typical
      - Fast
    * - ``core_clk``, 5,609 registers
-     - 2.702 ns
-     - 1.678 ns
-     - 1.119 ns
+     - 2.445 ns
+     - 1.522 ns
+     - 1.017 ns
    * - ``axi_clk``, 128 registers
-     - 2.646 ns
-     - 1.691 ns
-     - 1.179 ns
+     - 2.348 ns
+     - 1.499 ns
+     - 1.044 ns
 
 The tree keeps every port register within 0.300 ns (``core_clk``) or 0.340 ns (``axi_clk``) of
-its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.124 ns of
-it and those of ``axi_clk`` within 0.063 ns. Both clocks must run while either reset is asserted.
+its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.139 ns of
+it and those of ``axi_clk`` within 0.138 ns. Both clocks must run while either reset is asserted.
 
 
 Port budgets
@@ -426,16 +424,16 @@ from every output delay, the late latency for ``-max`` and the early one for ``-
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.543 / 2.858
-     - 1.575 / 1.781
-     - 1.048 / 1.189
+     - 2.298 / 2.591
+     - 1.430 / 1.613
+     - 0.952 / 1.079
    * - ``axi_clk``
-     - 2.488 / 2.804
-     - 1.585 / 1.795
-     - 1.102 / 1.254
+     - 2.215 / 2.496
+     - 1.412 / 1.599
+     - 0.982 / 1.117
 
-For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.3903 ns (5.5319 +
-2.8584) after the ``core_clk`` edge at the block's pin, and no earlier than 2.5432 ns after it.
+For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.1227 ns (5.5320 +
+2.5907) after the ``core_clk`` edge at the block's pin, and no earlier than 2.2976 ns after it.
 The production lot's files carry their own latencies, which differ from these by at most 3.3 ps.
 
 
@@ -527,8 +525,8 @@ chip wire next to a strap must keep the kit's TopMetal2 spacing, and a wire wide
 
 The block's static drop budget is 2.5% of the supply, and the block takes all of it from these
 pins inward. The chip's grid must bring the supply to the straps with its own drop on top. The
-sign-off run measured 0.104% (1.25 mV) inside the block with the workload's activity
-(23.79 mW).
+sign-off run measured 0.093% (1.11 mV) inside the block with the workload's activity
+(23.89 mW).
 
 
 Routing keep-outs
@@ -536,7 +534,7 @@ Routing keep-outs
 
 The block uses every layer from Metal1 to TopMetal2, so no chip wire may cross it except the
 TopMetal2 supply connections. The LEF obstructs all seven routing layers from the origin to
-x = 2,800.32 um, which is the extent of the layout. The 16.80 um strip between there and the east
+x = 2,810.545 um, which is the extent of the layout. The 6.575 um strip between there and the east
 edge is open in the LEF and empty in the layout, so a chip router may use it as it would use
 space outside the block. Keep chip cells and wires clear of the pins' tracks just outside the
 west, north and south edges, which the pin connections need.
@@ -618,12 +616,11 @@ procedures of the sign-off installation that are not delivered. The standalone S
 constraints with those delays turned into plain numbers against the clock at the block's pins,
 as in the latency table above. Clocks, uncertainty, derates, port environment, transition limit,
 case analysis and exceptions are as in the source. Use the file of the corner that you time.
-On the release 1.2 build (run record of 26 December 2026, Release build of release 1.2),
-``make views-check`` loaded the views of each revision as you would: the LEF after the kit's
-technology and cell LEFs, each Liberty against the ports of the netlist, and the netlist with the
-SPEF and the standalone SDC of every mode and corner. It fails on a negative worst setup or hold
-slack. The production revision's views are also timed with the 125 MHz grade's standalone SDCs
-(``petalite_func125_slow.sdc`` and so on).
+On the release build, ``make views-check`` loaded the views of each revision as you would: the
+LEF after the kit's technology and cell LEFs, each Liberty against the ports of the netlist, and
+the netlist with the SPEF and the standalone SDC of every mode and corner. It fails on a negative
+worst setup or hold slack. The production revision's views are also timed with the 125 MHz
+grade's standalone SDCs (``petalite_func125_slow.sdc`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -634,36 +631,36 @@ slack. The production revision's views are also timed with the 125 MHz grade's s
      - Typical
      - Fast
    * - Base, ``func``
-     - 0.638 / 0.201
-     - 1.616 / 0.118
-     - 2.018 / 0.068
+     - 0.670 / 0.201
+     - 1.739 / 0.114
+     - 2.109 / 0.064
    * - Base, ``shift``
-     - 14.587 / 0.201
-     - 16.716 / 0.118
-     - 17.928 / 0.068
+     - 14.545 / 0.201
+     - 16.720 / 0.114
+     - 17.939 / 0.064
    * - Production, ``func``
-     - 0.686 / 0.187
-     - 1.616 / 0.104
-     - 2.018 / 0.051
+     - 0.668 / 0.181
+     - 1.739 / 0.093
+     - 2.109 / 0.051
    * - Production, ``shift``
-     - 14.588 / 0.187
-     - 16.717 / 0.104
-     - 17.928 / 0.051
+     - 14.556 / 0.181
+     - 16.726 / 0.093
+     - 17.942 / 0.051
    * - Production, ``func`` at 125 MHz
-     - 0.175 / 0.187
-     - 1.105 / 0.104
-     - 1.507 / 0.051
+     - 0.157 / 0.181
+     - 1.228 / 0.093
+     - 1.599 / 0.051
 
-Sign-off gives 0.759 / 0.247, 1.662 / 0.144 and 2.053 / 0.085 ns for the base's ``func`` at the
-same corners, 0.759 / 0.237, 1.662 / 0.124 and 2.053 / 0.065 ns for the production revision, and
-0.249 ns of setup at the slow corner for the grade. The views read worse than sign-off because the
+Sign-off gives 0.699 / 0.233, 1.778 / 0.148 and 2.140 / 0.086 ns for the base's ``func`` at the
+same corners, 0.697 / 0.210, 1.778 / 0.128 and 2.140 / 0.066 ns for the production revision, and
+0.186 ns of setup at the slow corner for the grade. The views read worse than sign-off because the
 views are timed with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
 platform's copy (revision 0.1.3), which is up to 1% faster; the parasitics agree. Over the 100
-setup endpoints that sign-off makes worst at the slow corner, the views read 0.017 ns worse on
-average and 0.144 ns at most on the base, and 0.008 and 0.032 ns on the production revision
-(``make -f scripts/views.mk views-correlation``). Both revisions keep more setup slack at 117.5 MHz
-than that difference in every view. ``make -f scripts/views.mk views-sdc-check``, which times each
-standalone SDC beside its source, was not run on the release 1.2 build.
+setup endpoints that sign-off makes worst at the slow corner, the views read 0.015 ns worse on
+average and 0.030 ns at most on each revision (``make -f scripts/views.mk views-correlation``).
+Both revisions keep more setup slack at 117.5 MHz than that difference in every view.
+``make -f scripts/views.mk views-sdc-check``, which times each standalone SDC beside its source,
+matched every standalone file of both revisions to its source within 0.1 ps.
 
 
 Revisions and lots
