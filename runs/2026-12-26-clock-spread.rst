@@ -209,3 +209,9 @@ at ``clock_balance_delay23894`` near (644.5, 1321.4) um). Release 1.2's first bu
 flagged. The probe was not run on the trial, so the change of routing came to light only here.
 Sign-off's antenna check and the flow's ``check_antennas`` pass. The row stands in
 ``signoff/pending``, since diodes on the two nets need a new build.
+
+``signoff run --release`` then passed on all three configurations in the release clone, against
+the runs/signoff.csv that the build recorded: ``petalite`` 30 passed, ``petalite_eco`` 31 and
+``petalite_eco_125`` 31. A first ``--release`` run of the grade was started from another checkout,
+whose build folder held release 1.1's ECO database, and failed on setup at 8.0 ns (-0.444 ns) and
+on the record. It judged the wrong database and was run again in the release clone.

@@ -8,7 +8,7 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells (`BUTTERFLIES = 1`).
 
-![Routed layout of the base revision in the release 1.2 build of c19c530 (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of the base revision in the release 1.2 build of e25d75c (6_final GDS), made by scripts/layout_picture.py](doc/layout.png)
 
 The base `petalite` is for the engineering lot, at the base limits, and the ECO `petalite_eco` for
 the production lot, with 60 ps of hold uncertainty and a 0.8 ns transition limit. From release 1.2
@@ -18,12 +18,12 @@ in ns. Release 1.0
 (commit d92e8c2) is **signed off** for both. Release 1.1 (commit 301c1d1) lowers the workload's
 power from 35.68 to 23.79 mW with a planned, balanced clock tree and clock gating, at release
 1.0's outline, and is **signed off** for both revisions: its build gave SIGNOFF PASS on both, every own check passed, and `signoff run --release` passed on both configurations.
-Release 1.2 (build of commit c19c530) repairs the layout for 8.0 ns and adds the 125 MHz grade. It
-is **not signed off**: `petalite` and `petalite_eco` gave SIGNOFF PASS at 117.5 MHz with +0.759 ns
-of setup slack at the slow corner, and `petalite_eco_125` met timing at 8.0 ns (+0.249 ns), but the
-own clock-insertion check fails on both databases (core spread 0.568 ns against 0.50 ns, listed in
-signoff/pending), and the grade's sign-off in that build failed on its power check until it was
-given its own design description (see Release 1.2).
+Release 1.2 (build of commit e25d75c) repairs the layout for 8.0 ns, adds the 125 MHz grade and
+brings the core clock spread within 0.50 ns (0.390 ns on the base). Its one build gave SIGNOFF
+PASS on all three configurations, and `signoff run --release` passed on all three. Release 1.2 is
+**not signed off**, because the own antenna probe at a cumulative ratio of 200 flags two gates on
+both databases (201.3 and 200.1, listed in signoff/pending). Every other own check passed. An
+earlier build of release 1.2, of c19c530, failed the own clock-insertion check.
 
 ## Targets and measured results
 
@@ -55,30 +55,34 @@ are the build of commit 301c1d1 (runs/2026-12-26-third-build.rst).
 | Cell count | about 31,000 planned, 39,000 at one butterfly | 39,821 synthesized without buffers, 59,920 placed | 60,036 placed | 39,306 synthesized without buffers, 57,315 placed | 57,437 placed |
 | Power on the workload | at most 30.0 mW from 1.1 on | 35.68 mW | 35.68 mW | 23.79 mW (goal met) | 23.79 mW (goal met) |
 
-Release 1.2 is the build of commit c19c530 (runs/2026-12-26-release-1.2.rst), one column per
+Release 1.2 is the build of commit e25d75c (runs/2026-12-26-clock-spread.rst), one column per
 sign-off configuration. Figures are sign-off's unless a row names another source. The views rows
 are the delivered netlist, SPEF and standalone SDC timed by `make views-check`.
 
 | Target | Specification | 1.2 base `petalite` | 1.2 ECO `petalite_eco` | 1.2 ECO at 125 MHz `petalite_eco_125` |
 |---|---|---|---|---|
-| Core clock | 8.5106 ns; 8.0 ns for the grade | setup slack +0.759 ns slow, +1.662 typical, +2.053 fast; TNS 0 | +0.759 / +1.662 / +2.053 ns | at 8.0 ns: +0.249 / +1.151 / +1.543 ns |
-| Setup in the delivered views | 0 or more; at 117.5 MHz at least the flow-to-sign-off difference | func +0.638 / +1.616 / +2.018 ns | func +0.686 / +1.616 / +2.018 ns | func125 +0.175 / +1.105 / +1.507 ns |
-| Flow minus sign-off, worst 100 setup endpoints at slow | recorded (`views-correlation`) | mean -0.017 ns, largest -0.144 ns | mean -0.008 ns, largest -0.032 ns | not computed |
-| Hold | 0 or more with 40 ps (base) or 60 ps (ECO) | +0.247 / +0.144 / +0.085 ns | +0.237 / +0.124 / +0.065 ns | +0.237 / +0.124 / +0.065 ns |
-| Hold in the delivered views | 0 or more | +0.201 / +0.118 / +0.068 ns | +0.187 / +0.104 / +0.051 ns | +0.187 / +0.104 / +0.051 ns |
-| Core register insertion, slow | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.477 ns, 15 to 21 levels, spread **0.568 ns** (2.293 to 2.860 ns): own check clock_insertion **fails** | mean 2.478 ns, spread **0.568 ns**: fails | the ECO's database |
-| Port registers, crossing means | within 300 ps of the mean; crossing means within 0.150 ns | within 0.098 ns slow, 0.057 ns fast; crossing means 0.024 and 0.054 ns apart | the same | the same |
-| Clock slew | at most 150 ps at typical | 105.3 ps | 105.3 ps | 105.3 ps |
-| Clock cells | | 1,663 (29 buf_16, 319 buf_8, 1,052 buf_4, 168 buf_2, 95 gates) | the base's | the base's |
-| Hold buffers | under 10% of cell area | 2.25% (own check hold_buffers) | 2.25% | the ECO's |
-| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12% (own check eco_check) | the same database |
-| SRAM input transition | 0.5952 ns, 0.10 ns kept in hand | least margin 0.131 ns (bank 1 `u_real` `B_DIN[1]`, flow report of 6_final) | | |
-| Outline | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.9% | 52.9% |
-| Static IR drop | 2.5% | 0.108% (1.30 mV) | 0.108% | 0.115% (1.38 mV), rerun with design_125.json |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass; antenna probe at 200: no gate flagged | the same | the same GDS |
+| Core clock | 8.5106 ns; 8.0 ns for the grade | setup slack +0.699 ns slow, +1.778 typical, +2.140 fast; TNS 0 | +0.697 / +1.778 / +2.140 ns | at 8.0 ns: +0.186 / +1.267 / +1.629 ns |
+| Setup in the delivered views | 0 or more; at 117.5 MHz at least the flow-to-sign-off difference | func +0.670 / +1.739 / +2.109 ns | func +0.668 / +1.739 / +2.109 ns | func125 +0.157 / +1.228 / +1.599 ns |
+| Flow minus sign-off, worst 100 setup endpoints at slow | recorded (`views-correlation`) | mean -0.015 ns, largest -0.030 ns | mean -0.015 ns, largest -0.030 ns | mean -0.015 ns, largest -0.030 ns |
+| Hold | 0 or more with 40 ps (base) or 60 ps (ECO) | +0.233 / +0.148 / +0.086 ns | +0.210 / +0.128 / +0.066 ns | +0.210 / +0.128 / +0.066 ns |
+| Hold in the delivered views | 0 or more | +0.201 / +0.114 / +0.064 ns | +0.181 / +0.093 / +0.051 ns | +0.181 / +0.093 / +0.051 ns |
+| Core register insertion, slow | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.444 ns, 14 to 20 levels, spread 0.390 ns (2.249 to 2.639 ns), own check clock_insertion | mean 2.444 ns, spread 0.379 ns (2.249 to 2.627 ns) | the ECO's database |
+| Port registers, crossing means | within 300 ps of the mean; crossing means within 0.150 ns | within 0.139 ns slow, 0.057 ns fast; crossing means 0.011 and 0.071 ns apart | within 0.140 ns slow, 0.057 ns fast; crossing means 0.010 and 0.071 ns apart | the same |
+| Clock slew | at most 150 ps at typical | 108.5 ps | 108.3 ps | 108.3 ps |
+| Clock cells | | 1,697 (22 buf_16, 326 buf_8, 1,052 buf_4, 202 buf_2, 95 gates) | the base's | the base's |
+| Hold buffers | under 10% of cell area | 1.95% (own check hold_buffers) | 1.97% | the ECO's |
+| ECO size | at most 3% added or moved, tree, flops and SRAMs in place | | 72 cells added, none resized or moved, 0.13% (own check eco_check) | the same database |
+| SRAM input transition | 0.5952 ns, 0.10 ns kept in hand | least margin 0.115 ns (search memory 1 `B_DIN[4]`, flow report of 6_final) | | |
+| Outline | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.8% | 52.8% |
+| Static IR drop | 2.5% | 0.093% (1.12 mV) | 0.093% (1.12 mV) | 0.099% (1.19 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass; antenna probe at 200: **fails**, 2 gates at cumulative ratios of 201.3 and 200.1 | 0 markers, LVS match, antennas pass; antenna probe at 200: **fails** on the same 2 gates | the same GDS |
 | Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | RTL unchanged | 448 and 65,010 |
-| Power on the workload | at most 30.0 mW | 24.02 mW (clock 8.31, flip-flops 11.32, logic 2.41, SRAMs 1.98) | 24.02 mW | 25.55 mW at 8.0 ns (clock 8.84, flip-flops 12.04), rerun with design_125.json |
-| Cells | | 39,306 synthesized, 56,484 placed | 56,552 placed | the same |
+| Power on the workload | at most 30.0 mW | 23.89 mW (clock 8.19, flip-flops 11.32, logic 2.40, SRAMs 1.98) | 23.89 mW | 25.41 mW at 8.0 ns (clock 8.71, flip-flops 12.04) |
+| Cells | | 39,306 synthesized, 56,165 placed | 56,237 placed | the same |
+
+The first build of release 1.2, of commit c19c530 (runs/2026-12-26-release-1.2.rst), gave SIGNOFF
+PASS on the base and the ECO with +0.759 ns of setup at the slow corner, and failed the own
+clock-insertion check on both with a core spread of 0.568 ns.
 
 Power by cell class, from sign-off's `power/instances.tsv` split by `scripts/power_breakdown.py`
 with the class list of each revision's final database, in mW:
@@ -143,41 +147,46 @@ The first, of e5c8897, failed sign-off on transition and hold in the banks
 gated registers in runs/2026-12-26-gating.rst, and the clock-tree work in
 runs/2026-12-26-clock-tree.rst.
 
-Release 1.2 is the build of commit c19c530 (runs/2026-12-26-release-1.2.rst). Every stage from
+Release 1.2 is the build of commit e25d75c (runs/2026-12-26-clock-spread.rst). Every stage from
 placement to the ECO repairs the layout for 8.0 ns, SRAM read registers sit at their read-data pins,
 clock gates are copied for far groups of their registers, and SRAM inputs are protected against
-the metal inside the macro. The RTL and the synthesized netlist are release 1.1's. One
-`make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of that commit, in an empty
-build folder, ended with exit status 2:
+the metal inside the macro. The tree stage hangs clock loads that their driver reaches only over
+an SRAM on taps on their own side, clocks are routed on Metal2 to Metal5, and the repair rounds
+keep the routes of the clock nets that they do not change. The RTL and the synthesized netlist
+are release 1.1's. One `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of
+that commit, in an empty build folder, ended with exit status 2, from the own antenna probe:
 
     SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF FAIL petalite_eco_125 (not signed off): 27 passed; failed: power, ir, goals
-    eco_check: 68 added, 0 removed, 0 resized, 0 moved; 0.12%, limit 3.00%; PASS
-    clock_insertion: slow core_clk: flip-flops 5609, mean 2.477 ns, 2.293 to 2.860 ns, spread 0.568 ns (limit 0.500 ns): FAIL
-
-Every other own check passed on both databases (the antenna probe at 200 among them), and the
-views checks passed on both revisions, the ECO's at 125 MHz included. The grade's power check
-failed because sign-off took the generated `axi_clk`'s period from design.json (17.021 ns) while
-the workload ran it at 16 ns; its IR drop and power goal follow from that power. Commit 8a67806
-gives the grade a design description of its own, design_125.json, and the grade's configuration
-was run again on the same databases with `--record`, in the build's clone at 8a67806:
-
     SIGNOFF PASS petalite_eco_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco_check: 72 added, 0 removed, 0 resized, 0 moved; 0.13%, limit 3.00%; PASS
+    clock_insertion: slow core_clk: flip-flops 5609, mean 2.444 ns, 2.249 to 2.639 ns, spread 0.390 ns (limit 0.500 ns): ok
 
-with 25.55 mW on the workload at 8.0 ns and 0.115% of IR drop. `signoff run --release` then ran on
-all three configurations against the runs/signoff.csv that these runs recorded:
+The own antenna probe at 200 failed on both databases, on the same two gates:
+
+    antenna probe: gate near (2105.6, 1251.8) um, cumulative ratio 201.3, 4 rules (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+    antenna probe: gate near (644.5, 1321.4) um, cumulative ratio 200.1, 4 rules (Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2)
+
+The first lies among a mux2 and two repeaters by the gap between banks 2 and 3, the second at a
+clock delay buffer in region A. Sign-off's antenna check and the flow's passed. Every other own
+check passed on both databases, the clock-insertion check with a spread of 0.390 ns on the base
+and 0.379 ns on the ECO. The views checks and the comparison of every standalone SDC with its source
+constraints passed on both revisions, the ECO's at 125 MHz included, and the correlation covers
+the base, the ECO and the grade. `signoff run --release` then ran on all three configurations
+against the runs/signoff.csv that this run recorded:
 
     SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS petalite_eco_125: 31 passed; not applicable: rebuilt, levels, faults
 
-To rebuild release 1.2, check out c19c530 and run `make signoff THREADS=12` in an empty build
-folder, then run `signoff run signoff/petalite_eco_125.toml` from commit 8a67806 or later, whose
-flow files are c19c530's. The first two builds of release 1.2, of 0b1d0e1 and 49531cd, were
-stopped after the repair rounds put weak repeaters on the bank enables
-(runs/2026-12-26-125-builds.rst), and the timing plan at 8.0 ns is in
-runs/2026-12-26-125-plan.rst.
+To rebuild release 1.2, check out e25d75c and run `make signoff THREADS=12` in an empty build
+folder. The commits after it change only documents, run records, runs/signoff.csv,
+signoff/pending and scripts/integration_figures.py, which reads a build's reports for
+doc/integration.rst. The first build of release 1.2, of c19c530, gave SIGNOFF PASS on the base and
+the ECO but failed the own clock-insertion check with a core spread of 0.568 ns
+(runs/2026-12-26-release-1.2.rst). Before it, the builds of 0b1d0e1 and 49531cd were stopped
+after the repair rounds put weak repeaters on the bank enables (runs/2026-12-26-125-builds.rst),
+and the timing plan at 8.0 ns is in runs/2026-12-26-125-plan.rst.
 
 The power estimate before routing (`make power`) read 23.73 mW at the tree stage of the release 1.1
 build, 0.2% under sign-off's 23.79 mW, and 23.94 mW (+0.7%) on the final database with the flow's
@@ -198,12 +207,14 @@ check and `signoff run --early` on the placed database. Other targets:
 | `make model` | reference-model property tests |
 | `make cases` | regenerates tests/cases from the model |
 | `make bench` | lock, design, bench, coverage and mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ (`route` includes two repair rounds on the extracted routes) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, checkpoints in build/petalite/ (`route` includes two repair rounds on the extracted routes); `final` writes the core clock spread of every stage to reports/clock_spread.txt |
 | `make views` | the base's hand-off views: GDS, LEF, netlist, SPEF and Liberty at the slow, typical and fast corners, and a standalone SDC for each mode and corner |
 | `make views-check` | loads each view as chip integration would, prints its worst slack and fails on a negative one |
-| `make -f scripts/views.mk views-correlation` | the flow's slack on the delivered views against sign-off's own slack, per corner, over the 100 endpoints that sign-off makes worst (after a sign-off run) |
+| `make -f scripts/views.mk views-correlation` | the flow's slack on the delivered views against sign-off's own slack, per corner, over the 100 endpoints that sign-off makes worst (after a sign-off run); `CORRELATION_MODE=func125` with `GRADE=125 CORE_PERIOD=8.0` and the grade's `SIGNOFF_OUT` takes the grade |
+| `make -f scripts/views.mk views-sdc-check` | each standalone SDC timed against its source constraints on the same netlist and parasitics |
 | `make eco`, `eco-views`, `eco-check` | the ECO on the base's routed database in build/petalite_eco/, its views, and the count of changed cells against the base |
-| `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml, signoff/petalite_eco.toml and signoff/petalite_eco_125.toml, the views checks (the ECO's also at 125 MHz), the correlation and the own checks of both databases (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | the base and the ECO from clean build folders, `signoff run` on signoff/petalite.toml, signoff/petalite_eco.toml and signoff/petalite_eco_125.toml, the views checks and the standalone SDCs against their source (the ECO's also at 125 MHz), the correlation of the base, the ECO and the grade, and the own checks of both databases (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `python3 scripts/integration_figures.py BUILD` | prints every build-dependent figure of doc/integration.rst from a build folder (`build` for this checkout), with the file it came from, and fails on a missing report |
 | `make own-checks` | the checks that `signoff` does not make (scripts/checks.mk), the antenna probe at a ratio of 200 among them; `CHECK_DB` names another database |
 | `make antenna-probe` | the kit's antenna deck, made stricter, on `CHECK_GDS` (about 15 minutes); lists flagged gates, and fails above `ANTENNA_LIMIT` if that is set |
 | `make activity` | the workload test on the RTL in Verilator, its SAIF in build/activity/workload.saif |
@@ -246,9 +257,9 @@ checker bound to the bank, which `make own-checks` builds and runs, because sign
 not accept `bind`.
 
 Releases 1.0 and 1.1 are signed off with nothing open. Release 1.2 is not signed off:
-`signoff/pending` lists the own clock-insertion check's spread of 0.568 ns on both revisions.
-doc/integration.rst gives release 1.2's figures. No RTL changed for release 1.2, so the freeze
-of release 1.1 stands for both of its revisions.
+`signoff/pending` lists the own antenna probe's two gates over a cumulative ratio of 200 on both
+revisions. The fix, diodes on those two nets, needs a new build. No RTL changed for release 1.2, so the freeze of
+release 1.1 stands for both of its revisions.
 
 Known weaknesses:
 
@@ -261,19 +272,16 @@ Known weaknesses:
   and not in sign-off's bench.
 - The 0.8 ns transition limit of the ECO reaches sign-off only through the ECO constraints'
   `set_max_transition`, since the locked limits fix `max_slew_ns` at 1.2.
-- The core tree of release 1.2 spreads over 0.568 ns at the slow corner on the final layout
-  (2.293 to 2.860 ns), over the 0.50 ns target, although the tree stage had 0.347 ns. Routing made
-  bank 2's read-word registers, bank 3's product registers and the accumulator's final candidates
-  late, and the first repair round balances against all registers but the latest 0.5%.
+- The tree stage hangs clock loads behind the SRAMs on taps on their own side, but one load, the
+  ingress capture leaf 649 um round the history macros, is left to the router and has the worst
+  clock slew, 0.243 ns at the slow corner (0.183 ns at typical).
+- The repair rounds give back the routes of clock nets that the incremental global router tore up
+  (2 in the first round of the release build), but a clock net whose pins a round changes is
+  routed again in what the signal nets have left.
 - Sign-off times with the flow platform's copy of the standard-cell Liberty (revision 0.1.3), the
   flow and the views with the kit's (revision 0.1.4). The views therefore read setup up to
-  0.144 ns worse than sign-off on one endpoint at the slow corner (base, release 1.2).
-- The correlation is recorded for the two 117.5 MHz revisions only, not for the grade's views.
-- The 125 MHz grade is judged with design_125.json, written after the release build; its
-  sign-off in that build failed on power until then.
+  0.030 ns worse than sign-off on one endpoint at the slow corner (release 1.2 build of e25d75c).
 - The LEF's partial metal areas count every shape of a pin's net on each layer, even pieces that
   reach the pin only through a higher layer, and overlaps twice.
-- Code repeats itself in two places that the release build ran (duplicates D1 and D2): the
-  parasitics-annotation check of scripts/correlation.tcl copies that of scripts/views_check.tcl,
-  and the loop over SRAM read-data pins in flow/global_place.tcl has the shape of the one in
-  flow/resize.tcl. Both were left as built, so that release 1.2's files stay those of its build.
+- scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
+  command and fails on its error, with the same lines in both.
