@@ -1,0 +1,82 @@
+Antenna margin of the routing stages
+====================================
+
+The release build of e25d75c passes sign-off's antenna check and the flow's ``check_antennas``
+on both databases, but the own antenna probe at a cumulative ratio of 200 flags two gates on
+both: 201.3 near (2105.6, 1251.8) um and 200.1 near (644.5, 1321.4) um. The figures below come
+from that build's databases and GDS (base and ECO), read with ``scripts/antenna_compare.py``,
+``check_antennas -verbose -net`` and a scratch copy of the probe's deck whose Ant.b limit was
+lowered to 100 so that it lists the gates under 200 too. The probe itself, its deck and its
+limit were not changed.
+
+The two gates
+-------------
+
+=====================  ==============================  ==============================
+                       ``_70907_/A1``                  ``clock_balance_delay23894/A``
+=====================  ==============================  ==============================
+cell                   mux2_2 (bank 3 read address)    buf_2 (clock delay buffer)
+net                    ``net23623``                    ``net23797`` (``core_clk`` tree)
+driver                 ``max_length23634`` (buf_4)     ``wire23808`` (buf_16)
+other loads            ``detour_1521513/A`` (buf_4)    ``clkbuf_3_3__f_core_clk/A``
+routed length (um)     M2 7, M3 90, M4 215, M5 68      M3 167, M4 215, M5 149
+driver joins at        Metal5                          Metal5
+diodes on the net      none                            none
+=====================  ==============================  ==============================
+
+In both nets the Metal4 wire reaches the gates through Metal3 before the driver's diffusion
+joins through Metal5, so the gates collect the charge of Metal1 to Metal4 alone. The per-layer
+ratios of the deck and of OpenROAD's checker on ``_70907_/A1``::
+
+    deck (Ant.b_Metal4): m1_ratio 2.270  m2_ratio 0.645  m3_ratio 8.333  m4_ratio 190.031  sum_m1_m4 201.279
+    check_antennas:      Metal2 PAR 0.65  Metal3 PAR 8.33  Metal4 PAR 190.03  CAR 199.01 (required 200.00)
+                         Metal5 CAR 224.15 (required 28272.00, diffusion joined)
+
+The routed wires give the same ratio on every layer in both checkers. The deck also counts the
+Metal1 inside the cell's own input pin, which OpenROAD's checker leaves out, since the kit's LEF
+gives the pins no partial metal area. That Metal1 is all of the difference.
+
+Ten highest gates
+-----------------
+
+``scripts/antenna_compare.py`` takes the deck's ten highest gates, finds the pin under each and
+prints the checker's cumulative ratio on the layers that no diffusion reaches yet. The base and
+the ECO give the same ten, and the same figures:
+
+============================================  ==========  =======  ======  ==========  ===========
+pin                                           cell        deck     router  difference  deck Metal1
+============================================  ==========  =======  ======  ==========  ===========
+``_70907_/A1``                                mux2_2      201.28   199.01  2.27        2.27
+``clock_balance_delay23894/A``                buf_2       200.08   199.39  0.69        0.69
+``u_magnitude_gate.u_gate/GATE`` (normalizer) slgcp_1     198.31   197.10  1.21        1.21
+``place18697/A``                              buf_2       197.68   196.99  0.69        0.69
+``wire23045/A`` (``cell_id[1]``)              buf_2       197.57   196.88  0.69        0.69
+``_70957_/A1``                                mux2_2      197.53   195.26  2.27        2.27
+``g_bank[1].product_real[16]`` D              sdfrbp_1    196.87   195.92  0.95        0.95
+``_42322_/A``                                 inv_1       194.54   194.11  0.43        0.43
+``wire26220/A``                               buf_4       193.68   193.10  0.58        0.59
+``wire22335/A``                               buf_4       193.45   192.86  0.59        0.59
+============================================  ==========  =======  ======  ==========  ===========
+
+In the kit's LEF, the Metal1 of an input pin comes to at most 4.3 of a ratio of 200 on the 54
+cells of this layout (a22oi_1 ``A1``), and 7.5 on any cell of the kit (sighold). The deck listed
+443 gates over 100 on the base and 450 on the ECO.
+
+Cause
+-----
+
+Three things come together:
+
+- The routed repair (``repair_routed_antennas`` in flow/antennas.tcl, after detailed routing, in
+  each repair round and in the ECO) stopped as soon as ``check_antennas`` found nothing, at the
+  kit's limit of 200 and with no margin. The gates above end between 192.9 and 199.4 in the
+  checker's model, just under the limit, since each routing stage repairs a net only up to it.
+- The checker's model lies 0.4 to 2.3 under the deck on this layout, because it leaves out the
+  pins' own Metal1.
+- A ratio margin does not help on routed nets. On 5_4_repair.odb of the base,
+  ``repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10`` found 0 violations, and
+  so did margins of 5, 60 and 95. The global-routing stage's margin of 10% is applied to the
+  global routes, which detailed routing then changes.
+
+Nothing routes a net again after the last repair. The two gates passed the checker at every
+stage and the probe failed on the GDS.
