@@ -362,8 +362,7 @@ detailed_route {*}$route_args
 
 # repair antennas
 source flow/antennas.tcl
-repair_routed_antennas $route_args $route_antenna_rounds
-check_antennas -report_file $reports/${stage}_antennas.txt
+repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt
 report_design_area
 
 write_db $results/$stage.odb

@@ -16,8 +16,7 @@ detailed_route {*}$route_args
 
 # repair antennas
 source flow/antennas.tcl
-repair_routed_antennas $route_args $route_antenna_rounds
-check_antennas -report_file $reports/5_route_antennas.txt
+repair_routed_antennas $route_args $route_antenna_rounds $reports/5_route_antennas.txt
 report_design_area
 
 write_db $results/5_route.odb

@@ -134,6 +134,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set route_antenna_rounds 3
+set route_antenna_margin 10
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
