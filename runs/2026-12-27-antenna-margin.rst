@@ -80,3 +80,53 @@ Three things come together:
 
 Nothing routes a net again after the last repair. The two gates passed the checker at every
 stage and the probe failed on the GDS.
+
+Fix
+---
+
+``repair_routed_antennas`` now lowers every routing layer's cumulative ratio to 90% of the kit's
+(``route_antenna_margin``, 10) for as long as it repairs. ``check_antennas`` and
+``repair_antennas`` both act on the lower limit, which covers the pins' Metal1 on every cell of
+the kit with room to spare. The kit's limits are put back before the database is written, and
+the stage's antenna report lists the nets left within the margin. The same procedure serves
+detailed routing, both repair rounds and the ECO. On 5_4_repair.odb of the e25d75c build the
+lower limit found 36 nets and ``repair_antennas`` added 41 diodes in one round, where
+``-ratio_margin`` had found none.
+
+Trial
+-----
+
+The trial ran the flow of 4021104 from the e25d75c build's 5_1_grt.odb at 12 threads, through the
+final report, and the probe on its GDS::
+
+    detailed route: antenna repair round 1, 49 nets within 10% of the limit
+    detailed route: antenna repair round 2, 1 nets within 10% of the limit
+    detailed route: 56 diodes added on routed wires, 0 nets left within 10% of the limit, 0 over it
+    (first repair round)  32 diodes added on routed wires, 0 nets left within 10% of the limit, 0 over it
+    (second repair round)  1 diodes added on routed wires, 0 nets left within 10% of the limit, 0 over it
+    antenna probe: .../antenna_probe/antenna.lyrdb, 0 gates flagged
+
+The scratch deck with the limit at 100 puts the highest gate at 180.4 (``wire22565/A``, buf_4,
+checker 179.86). Of the ten highest, nine are cell pins 0.54 to 0.72 over the checker, and one
+(178.3) lies inside search memory 0, behind one of its input pins.
+
+============================  ===========  ======================
+                              e25d75c      trial of 4021104
+============================  ===========  ======================
+probe, gates over 200         2            0
+highest deck ratio            201.3        180.4
+diodes on the base            76           127
+core spread, slow (ns)        0.390        0.368
+setup WNS at 8.0 ns (flow)    +0.159       +0.004
+hold WNS slow / fast (flow)   +0.201 /     +0.187 / +0.067
+                              +0.063
+5_route, 5_3 and 5_4 (s)      1,024, 810,  1,340, 1,584, 662
+                              450
+============================  ===========  ======================
+
+The extra routing rounds cost about 22 minutes of the flow at 12 threads. The flow's setup slack
+at 8.0 ns fell from +0.159 to +0.004 ns on the accumulator's saved operands
+(``operand_previous[30]`` to ``imag_save[27]``). In the e25d75c build that path stood at
+-0.002 ns before the second repair round, which resized one cell on it and ended at +0.159; in
+the trial it stood at +0.004, and the round, which repairs setup below zero only, left it. The
+ECO was not run on the trial.

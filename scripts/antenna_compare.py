@@ -141,6 +141,17 @@ def main():
         if not cells:
             fail(f"no cell under the gate at ({gate['box'][0]:.2f}, {gate['box'][1]:.2f})")
 
+        # gates inside an SRAM's layout are reached through its pins, which the checker models apart
+        macros = [inst for inst in cells if inst.getMaster().isBlock()]
+        if macros:
+            name = macros[0].getName()
+            if name not in printed:
+                printed.add(name)
+                print(f"antenna compare: ({gate['box'][0]:.1f}, {gate['box'][1]:.1f}) um inside {name} "
+                      f"({macros[0].getMaster().getName()}): deck {gate['worst']:.2f} from {gate['level']}, "
+                      f"no checker figure")
+            continue
+
         # the pin whose routed ratios per layer are the deck's
         best = None
         for inst in cells:
