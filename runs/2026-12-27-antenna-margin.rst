@@ -43,20 +43,20 @@ Ten highest gates
 prints the checker's cumulative ratio on the layers that no diffusion reaches yet. The base and
 the ECO give the same ten, and the same figures:
 
-============================================  ==========  =======  ======  ==========  ===========
-pin                                           cell        deck     router  difference  deck Metal1
-============================================  ==========  =======  ======  ==========  ===========
-``_70907_/A1``                                mux2_2      201.28   199.01  2.27        2.27
-``clock_balance_delay23894/A``                buf_2       200.08   199.39  0.69        0.69
-``u_magnitude_gate.u_gate/GATE`` (normalizer) slgcp_1     198.31   197.10  1.21        1.21
-``place18697/A``                              buf_2       197.68   196.99  0.69        0.69
-``wire23045/A`` (``cell_id[1]``)              buf_2       197.57   196.88  0.69        0.69
-``_70957_/A1``                                mux2_2      197.53   195.26  2.27        2.27
-``g_bank[1].product_real[16]`` D              sdfrbp_1    196.87   195.92  0.95        0.95
-``_42322_/A``                                 inv_1       194.54   194.11  0.43        0.43
-``wire26220/A``                               buf_4       193.68   193.10  0.58        0.59
-``wire22335/A``                               buf_4       193.45   192.86  0.59        0.59
-============================================  ==========  =======  ======  ==========  ===========
+=============================================  ========  ======  ======  ==========  ===========
+pin                                            cell      deck    router  difference  deck Metal1
+=============================================  ========  ======  ======  ==========  ===========
+``_70907_/A1``                                 mux2_2    201.28  199.01  2.27        2.27
+``clock_balance_delay23894/A``                 buf_2     200.08  199.39  0.69        0.69
+``u_magnitude_gate.u_gate/GATE`` (normalizer)  slgcp_1   198.31  197.10  1.21        1.21
+``place18697/A``                               buf_2     197.68  196.99  0.69        0.69
+``wire23045/A`` (``cell_id[1]``)               buf_2     197.57  196.88  0.69        0.69
+``_70957_/A1``                                 mux2_2    197.53  195.26  2.27        2.27
+``g_bank[1].product_real[16]`` D               sdfrbp_1  196.87  195.92  0.95        0.95
+``_42322_/A``                                  inv_1     194.54  194.11  0.43        0.43
+``wire26220/A``                                buf_4     193.68  193.10  0.58        0.59
+``wire22335/A``                                buf_4     193.45  192.86  0.59        0.59
+=============================================  ========  ======  ======  ==========  ===========
 
 In the kit's LEF, the Metal1 of an input pin comes to at most 4.3 of a ratio of 200 on the 54
 cells of this layout (a22oi_1 ``A1``), and 7.5 on any cell of the kit (sighold). The deck listed
