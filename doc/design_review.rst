@@ -87,10 +87,11 @@ placement) and are not yet signed off.
      - The base tree is built to a slew well under 0.8 ns at the slow corner,
        with bounded fanout on every clock gate.
      - Clock slew in the clock-tree report, ECO sign-off
-     - Release 1.1 build (run record of 26 December 2026, Third build of
-       release 1.1): worst clock slew 0.242 ns after the tree and 0.304 ns
-       on the final layout at the slow corner, fanout at most 8; the ECO
-       revision passes sign-off with the 0.8 ns limit
+     - Release 1.2 build of d0f1cf2 (run record of 27 December 2026,
+       Antenna margin of the routing stages): worst clock slew 0.177 ns
+       after the tree and 0.238 ns on the final layout at the slow corner,
+       fanout at most 8; the ECO revision passes sign-off with the 0.8 ns
+       limit
    * - 7
      - Refusing every AXI transfer while either domain was in reset stalls a
        master that programs the block during a core reset. Core status was
@@ -122,10 +123,10 @@ placement) and are not yet signed off.
        registers, where insertion delay cancels. Port registers stay within 2%
        of the period or 300 ps of that mean, with no early branch.
      - Own check clock_insertion, sign-off clocks
-     - Within 0.124 ns (``core_clk``) and 0.063 ns (``axi_clk``) of the
-       mean of all its registers at the slow corner in the release 1.1
-       build (run record of 26 December 2026, Third build of release 1.1),
-       against 300 ps; sign-off's clocks check passes
+     - Within 0.142 ns (``core_clk``) and 0.137 ns (``axi_clk``) of the
+       mean of all its registers at the slow corner in the release 1.2
+       build of d0f1cf2 (run record of 27 December 2026, Antenna margin of
+       the routing stages), against 300 ps; sign-off's clocks check passes
    * - 10
      - The AXI tree is far smaller than the core tree, and the 1 to 2 ns
        difference in insertion delay becomes hold on every AXI-to-core bit.

@@ -6,8 +6,8 @@ Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port
 39,306 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
 Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Every figure in this
-guide comes from the release build of commit e25d75c (run record of 26 December 2026, Core clock
-spread of release 1.2's build, section Release build).
+guide comes from the release build of commit d0f1cf2 (run record of 27 December 2026, Antenna
+margin of the routing stages, section Release build).
 
 
 Outline and pins
@@ -316,14 +316,14 @@ corners:
      - Allowed skew
      - Limited by
    * - Later
-     - 0.172 ns
+     - 0.170 ns
      - Hold from ``core_clk`` to ``axi_clk``, fast corner
    * - Earlier
-     - 0.188 ns
+     - 0.187 ns
      - Hold from ``axi_clk`` to ``core_clk``, fast corner
 
 Both figures are the hold slack between the domains in the base revision's views, and already
-include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.152 ns
+include its 40 ps hold uncertainty. The production lot's revision, with 60 ps, leaves 0.151 ns
 later and 0.167 ns earlier, also at the fast corner.
 
 The chip's tree must treat each clock port as a sink with the block's own insertion delay. The
@@ -343,12 +343,12 @@ table gives the mean arrival at the block's registers of each clock, from the po
      - 1.017 ns
    * - ``axi_clk``, 128 registers
      - 2.348 ns
-     - 1.499 ns
+     - 1.500 ns
      - 1.044 ns
 
 The tree keeps every port register within 0.300 ns (``core_clk``) or 0.340 ns (``axi_clk``) of
-its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.139 ns of
-it and those of ``axi_clk`` within 0.138 ns. Both clocks must run while either reset is asserted.
+its clock's mean. At the slow corner the port registers of ``core_clk`` lie within 0.142 ns of
+it and those of ``axi_clk`` within 0.137 ns. Both clocks must run while either reset is asserted.
 
 
 Port budgets
@@ -424,17 +424,17 @@ from every output delay, the late latency for ``-max`` and the early one for ``-
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.298 / 2.591
-     - 1.430 / 1.613
-     - 0.952 / 1.079
+     - 2.298 / 2.590
+     - 1.429 / 1.614
+     - 0.953 / 1.080
    * - ``axi_clk``
-     - 2.215 / 2.496
-     - 1.412 / 1.599
-     - 0.982 / 1.117
+     - 2.216 / 2.497
+     - 1.413 / 1.600
+     - 0.982 / 1.118
 
-For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.1227 ns (5.5320 +
-2.5907) after the ``core_clk`` edge at the block's pin, and no earlier than 2.2976 ns after it.
-The production lot's files carry their own latencies, which differ from these by at most 3.3 ps.
+For example, the slow-corner file lets ``s_sample_tvalid`` arrive up to 8.1221 ns (5.5320 +
+2.5901) after the ``core_clk`` edge at the block's pin, and no earlier than 2.2981 ns after it.
+The production lot's files carry their own latencies, which differ from these by at most 1.2 ps.
 
 
 Resets
@@ -525,7 +525,7 @@ chip wire next to a strap must keep the kit's TopMetal2 spacing, and a wire wide
 
 The block's static drop budget is 2.5% of the supply, and the block takes all of it from these
 pins inward. The chip's grid must bring the supply to the straps with its own drop on top. The
-sign-off run measured 0.093% (1.11 mV) inside the block with the workload's activity
+sign-off run measured 0.096% (1.15 mV) inside the block with the workload's activity
 (23.89 mW).
 
 
@@ -534,7 +534,7 @@ Routing keep-outs
 
 The block uses every layer from Metal1 to TopMetal2, so no chip wire may cross it except the
 TopMetal2 supply connections. The LEF obstructs all seven routing layers from the origin to
-x = 2,810.545 um, which is the extent of the layout. The 6.575 um strip between there and the east
+x = 2,810.065 um, which is the extent of the layout. The 7.055 um strip between there and the east
 edge is open in the LEF and empty in the layout, so a chip router may use it as it would use
 space outside the block. Keep chip cells and wires clear of the pins' tracks just outside the
 west, north and south edges, which the pin connections need.
@@ -631,33 +631,34 @@ grade's standalone SDCs (``petalite_func125_slow.sdc`` and so on).
      - Typical
      - Fast
    * - Base, ``func``
-     - 0.670 / 0.201
-     - 1.739 / 0.114
-     - 2.109 / 0.064
+     - 0.515 / 0.187
+     - 1.738 / 0.104
+     - 2.108 / 0.067
    * - Base, ``shift``
-     - 14.545 / 0.201
-     - 16.720 / 0.114
-     - 17.939 / 0.064
+     - 14.579 / 0.187
+     - 16.729 / 0.104
+     - 17.940 / 0.067
    * - Production, ``func``
-     - 0.668 / 0.181
-     - 1.739 / 0.093
+     - 0.528 / 0.171
+     - 1.737 / 0.087
      - 2.109 / 0.051
    * - Production, ``shift``
-     - 14.556 / 0.181
-     - 16.726 / 0.093
-     - 17.942 / 0.051
+     - 14.586 / 0.171
+     - 16.745 / 0.087
+     - 17.954 / 0.051
    * - Production, ``func`` at 125 MHz
-     - 0.157 / 0.181
-     - 1.228 / 0.093
+     - 0.017 / 0.171
+     - 1.227 / 0.087
      - 1.599 / 0.051
 
-Sign-off gives 0.699 / 0.233, 1.778 / 0.148 and 2.140 / 0.086 ns for the base's ``func`` at the
-same corners, 0.697 / 0.210, 1.778 / 0.128 and 2.140 / 0.066 ns for the production revision, and
-0.186 ns of setup at the slow corner for the grade. The views read worse than sign-off because the
-views are timed with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
-platform's copy (revision 0.1.3), which is up to 1% faster; the parasitics agree. Over the 100
-setup endpoints that sign-off makes worst at the slow corner, the views read 0.015 ns worse on
-average and 0.030 ns at most on each revision (``make -f scripts/views.mk views-correlation``).
+Sign-off gives 0.699 / 0.238, 1.777 / 0.141 and 2.139 / 0.085 ns for the base's ``func`` at the
+same corners, 0.707 / 0.215, 1.777 / 0.124 and 2.139 / 0.065 ns for the production revision, and
+0.197 ns of setup at the slow corner for the grade. The views read worse than sign-off. The views
+are timed with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
+platform's copy (revision 0.1.3), which is up to 1% faster, but that does not explain the largest
+differences, whose cause was not traced. Over the 100 setup endpoints that sign-off makes worst at
+the slow corner, the views read 0.026 ns worse on average and 0.257 ns at most on each revision,
+on the accumulator's saved operands (``make -f scripts/views.mk views-correlation``).
 Both revisions keep more setup slack at 117.5 MHz than that difference in every view.
 ``make -f scripts/views.mk views-sdc-check``, which times each standalone SDC beside its source,
 matched every standalone file of both revisions to its source within 0.1 ps.

@@ -662,7 +662,7 @@ result. Every clock net drives at most 8 loads, the Liberty fanout limit.
      - in front of early subtrees
 
 The sink groups follow the floorplan. Counts and insertion delays below come from the release
-build of commit e25d75c (runs/2026-12-26-clock-spread.rst), as ``flow/report_tree.tcl`` writes them: the
+build of commit d0f1cf2 (runs/2026-12-27-antenna-margin.rst), as ``flow/report_tree.tcl`` writes them: the
 estimate at the tree stage (``reports/4_cts_tree.txt``, placement parasitics) and the final
 layout (``reports/6_final_tree.txt``, extracted), both at the slow corner. Levels count the clock
 cells between the port and a sink on the final layout, delay buffers included.
@@ -684,70 +684,70 @@ cells between the port and a sink on the final layout, delay buffers included.
      - 338
      - 15 to 19
      - 2.489 ns (2.332 to 2.605)
-     - 2.465 ns (2.334 to 2.570)
+     - 2.462 ns (2.337 to 2.571)
    * - Interferer trackers
      - west, A
      - 1,101
      - 967
      - 16 to 19
      - 2.478 ns (2.326 to 2.615)
-     - 2.448 ns (2.286 to 2.579)
+     - 2.446 ns (2.286 to 2.577)
    * - Detector and registers
      - west, A
      - 257
      - 196
      - 16 to 20
      - 2.530 ns (2.331 to 2.599)
-     - 2.493 ns (2.271 to 2.583)
+     - 2.495 ns (2.274 to 2.586)
    * - Hop accumulator
      - west, A, B
      - 964
      - 749
      - 16 to 20
      - 2.467 ns (2.329 to 2.641)
-     - 2.413 ns (2.251 to 2.576)
+     - 2.410 ns (2.258 to 2.582)
    * - Banks 0 to 3, in their channels
      - B, C
      - 818
      - 520
      - 14 to 19
      - 2.512 ns (2.331 to 2.662)
-     - 2.462 ns (2.252 to 2.639)
+     - 2.462 ns (2.255 to 2.623)
    * - Search, butterfly and normalizer
      - A, B, C
      - 1,851
      - 926
      - 17 to 20
      - 2.485 ns (2.323 to 2.641)
-     - 2.437 ns (2.249 to 2.590)
+     - 2.439 ns (2.256 to 2.589)
    * - SRAM clock pins, banks
      - B, C
      - 16
      - 0
      - 17 to 19
      - 2.558 ns (2.526 to 2.591)
-     - 2.485 ns (2.461 to 2.507)
+     - 2.486 ns (2.464 to 2.512)
    * - SRAM clock pins, tone history and transform
      - west, B
      - 10
      - 0
      - 13 to 14
      - 1.950 ns (1.877 to 2.039)
-     - 1.908 ns (1.774 to 2.051)
+     - 1.904 ns (1.772 to 2.043)
    * - AXI slave and configuration (``axi_clk``)
      - west
      - 128
      - 102
      - 18 to 20
      - 2.405 ns (2.129 to 2.496)
-     - 2.346 ns (2.065 to 2.437)
+     - 2.347 ns (2.066 to 2.436)
 
-At the tree stage the tree holds 21 buf_16, 326 buf_8, 1,052 buf_4 and 192 buf_2, which with the
-95 clock gates makes 1,686 clock cells, and the final layout 1,697 (22 buf_16, 326 buf_8, 1,052
-buf_4, 202 buf_2). Release 1.2's first build, of c19c530, held 1,663 on its final layout, release
-1.1's final layout 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167 buf_2, 76 gates), and release
-1.0's tree stage 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and buf_4, 349 inverters as dummy loads
-and 52 gates).
+At the tree stage the tree holds 21 buf_16, 326 buf_8, 1,052 buf_4 and 192 buf_2, which with the 95
+clock gates makes 1,686 clock cells, and the final layout 1,697 (22 buf_16, 326 buf_8, 1,052 buf_4,
+202 buf_2), as did that of e25d75c. Release 1.2's first build, of c19c530, held 1,663 on its final
+layout, release 1.1's final layout 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167 buf_2, 76 gates),
+and release 1.0's tree stage 2,616 (120 buf_16, 2,086 buf_8, 9 buf_2 and buf_4, 349 inverters as
+dummy loads and 52 gates).
 
 The tree builder's own result is not balanced. It builds the register tree, the clock gates' tree
 and each gated subtree apart, so gated registers came later than free ones, and the depth at which
@@ -781,8 +781,8 @@ paid 0.20 ns of setup on average for on-chip variation on the rest (runs/2026-12
 so each nanosecond of insertion that launch and capture do not share costs about 0.1 ns. The tree
 is therefore held to a mean core register insertion of at most 2.60 ns at the slow corner and at
 most 21 clock cells from port to register on the final layout, against release 1.1's 2.70 ns and
-24. The release 1.2 build of e25d75c meets that budget with 2.444 ns and 14 to 20 levels
-(``axi_clk`` 2.347 ns, 18 to 20), and its spread of 0.390 ns (2.249 to 2.639 ns) meets the
+24. The release 1.2 build of d0f1cf2 meets that budget with 2.444 ns and 14 to 20 levels
+(``axi_clk`` 2.347 ns, 18 to 20), and its spread of 0.368 ns (2.255 to 2.623 ns) meets the
 0.50 ns target:
 
 =============================  =====  =====  =====  ======
@@ -790,14 +790,15 @@ Stage (slow corner, ns)        mean   min    max    spread
 =============================  =====  =====  =====  ======
 Tree (placement estimates)     2.487  2.323  2.662  0.339
 Global routing                 2.596  2.348  2.845  0.497
-Detailed routing               2.367  2.152  2.621  0.468
-First repair round             2.444  2.249  2.623  0.374
-Final layout                   2.444  2.249  2.639  0.390
+Detailed routing               2.367  2.152  2.620  0.468
+First repair round             2.445  2.255  2.619  0.364
+Final layout                   2.444  2.255  2.623  0.368
 =============================  =====  =====  =====  ======
 
-Release 1.2's first build, of c19c530, ended at 0.568 ns, because two branches into bank 2's
-channel crossed two macros and were routed again at 2,285 and 2,162 um in the first repair round
-(runs/2026-12-26-clock-spread.rst).
+The build of e25d75c ended at 0.390 ns with the same tree, before the antenna repair on routed
+wires gained its margin. Release 1.2's first build, of c19c530, ended at 0.568 ns, because two
+branches into bank 2's channel crossed two macros and were routed again at 2,285 and 2,162 um in
+the first repair round (runs/2026-12-26-clock-spread.rst).
 
 Two groups are skewed on purpose and are judged apart from the flip-flops. The clock pins of each
 tone-history and transform SRAM hang on a buf_8 fed from a tree tap about 0.6 ns ahead of the
@@ -1078,6 +1079,28 @@ mid-height near the ingress and the 18 test pins on the south edge of the west
 band.
 
 
+Antennas
+========
+
+The kit limits the cumulative ratio of metal area to gate area at 200 on every metal level that
+no diffusion reaches yet. The flow repairs antennas at global routing on the estimated routes,
+with a ratio margin of 10%, and again on the routed wires after detailed routing, after each
+repair round and in the ECO. On routed wires, each routing layer's cumulative limit is lowered to
+180 for the repair and restored before the database is written, because OpenROAD's
+``repair_antennas`` ignores ``-ratio_margin`` on routed nets.
+
+The margin covers a difference between the two models. OpenROAD's checker counts only routed
+metal, while the kit's deck also counts the Metal1 inside each cell's input pin. In the kit's
+LEF that Metal1 adds at most 4.3 to the ratio on the cells of this layout (a22oi_1 ``A1``) and
+7.5 on any cell. On the ten highest gates of the build of e25d75c it added 0.4 to 2.3, and two
+gates that the checker put at 199.0 and 199.4 came to 201.3 and 200.1
+(runs/2026-12-27-antenna-margin.rst).
+
+The own antenna probe runs a stricter copy of the kit's deck on the final GDS of both revisions,
+in which a diode protects a metal level only where it joins the net at that level, and fails on
+any ratio over 200. The kit's own deck passes a gate once any diffusion joins its net, even
+through a higher metal.
+
 Power grid
 ==========
 
@@ -1123,6 +1146,9 @@ load is far under the design load:
    * - Release 1.1 base, build of 301c1d1, runs/2026-12-26-third-build.rst
      - 23.79 mW
      - 0.104% (1.25 mV)
+   * - Release 1.2 base, build of d0f1cf2, runs/2026-12-27-antenna-margin.rst
+     - 23.89 mW
+     - 0.096% (1.15 mV)
 
 Levels
 ======

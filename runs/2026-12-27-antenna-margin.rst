@@ -130,3 +130,53 @@ at 8.0 ns fell from +0.159 to +0.004 ns on the accumulator's saved operands
 -0.002 ns before the second repair round, which resized one cell on it and ended at +0.159; in
 the trial it stood at +0.004, and the round, which repairs setup below zero only, left it. The
 ECO was not run on the trial.
+
+Release build
+-------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` ran in a clean clone of d0f1cf2 with an empty
+build folder and an empty ``signoff/pending``, and ended with exit status 0. The databases up to
+5_1_grt.odb are byte-identical to the e25d75c build's, and 5_route.odb and 6_final.odb to the
+trial's, so the base is the trial's layout. ::
+
+    SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco_check: 68 added, 0 removed, 0 resized, 0 moved; 0.12%, limit 3.00%; PASS
+    antenna probe: /work/rel23/build/checks/antenna_check/antenna.lyrdb, 0 gates flagged
+    antenna probe: /work/rel23/build/checks_eco/antenna_check/antenna.lyrdb, 0 gates flagged
+
+Every own check passed on both databases: scan shift, four-state, hold cells (1.98% and 1.99%),
+outline, TopMetal2 spacing, clock slew, clock insertion, bank forwarding and the antenna probe at
+200. The ECO's routed antenna repair added 1 diode, so the base holds 127 diodes and the ECO 128,
+51 and 52 more than the e25d75c build.
+
+=================================  ====================  ====================  ====================
+slow / typical / fast (ns)         ``petalite``          ``petalite_eco``      ``petalite_eco_125``
+=================================  ====================  ====================  ====================
+setup, sign-off                    +0.699/+1.777/+2.139  +0.707/+1.777/+2.139  +0.197/+1.267/+1.628
+hold, sign-off                     +0.238/+0.141/+0.085  +0.215/+0.124/+0.065  +0.215/+0.124/+0.065
+setup, views                       +0.515/+1.738/+2.108  +0.528/+1.737/+2.109  +0.017/+1.227/+1.599
+hold, views                        +0.187/+0.104/+0.067  +0.171/+0.087/+0.051  +0.171/+0.087/+0.051
+core spread, slow (own check)      0.368                 0.372                 the ECO's
+=================================  ====================  ====================  ====================
+
+Against the e25d75c build, sign-off's setup and hold moved by at most 0.011 ns on every
+configuration and corner, the grade's setup went from +0.186 to +0.197 ns, and power stayed at
+23.89 mW (25.41 to 25.42 mW on the grade). The views' setup at the slow corner fell from 0.670
+to 0.515 ns (base) and from 0.157 to 0.017 ns (grade), on the accumulator's saved operands, the
+path that the trial left at +0.004 ns in the flow at 8.0 ns. Over sign-off's 100 worst setup
+endpoints at the slow corner the views now read 0.026 ns worse on average and 0.257 ns at most,
+against 0.015 and 0.030 ns, because those operands are now among them; in the e25d75c build the
+same endpoint already read 0.241 ns worse in the views (0.735 against 0.976 ns). The cause of that
+difference was not traced. Every standalone SDC matched its source within 0.1 ps.
+
+``signoff run --release`` ran on the three configurations in the same clone, against the
+runs/signoff.csv that the build recorded::
+
+    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco_125: 31 passed; not applicable: rebuilt, levels, faults
+
+All three passed every release bar with nothing open. The own antenna probe's pending row was
+cleared in d0f1cf2, ahead of this run.

@@ -461,3 +461,21 @@ routing estimates.
      - 0
      - 877,455
      - 52.8%
+   * - 2026-12-27-antenna-margin, trial of 4021104 from the e25d75c build's 5_1_grt (12 threads)
+     - 6_final (flow extraction)
+     - +0.004
+     - 0.000
+     - +0.187 / +0.067
+     - 0
+     - 0
+     - 877,899
+     - 52.8%
+   * - 2026-12-27-antenna-margin, release build of d0f1cf2, base at 8.0 ns (12 threads)
+     - 6_final (flow extraction)
+     - +0.004
+     - 0.000
+     - +0.187 / +0.067
+     - 0
+     - 0
+     - 877,899
+     - 52.8%

@@ -1,46 +1,46 @@
 name,figure,value
 petalite,bench_response_cycles,65010
 petalite,bench_search_cycles,448
-petalite,cell_area_um2,877455
+petalite,cell_area_um2,877899
 petalite,core_area_um2,5.16616e+06
 petalite,die_area_um2,5.29241e+06
-petalite,excepted_endpoints,11412
+petalite,excepted_endpoints,11414
 petalite,exceptions,10
-petalite,hold_slack_ns,0.086058
+petalite,hold_slack_ns,0.085207
 petalite,max_delays_ns,28.5106
 petalite,period_ns,8.5106
-petalite,power_mw,23.8869
-petalite,setup_slack_ns,0.69893
+petalite,power_mw,23.8937
+petalite,setup_slack_ns,0.699284
 petalite,synth_cells,39306
-petalite,timed_endpoints,36062
-petalite,wire_length_um,3.43479e+06
+petalite,timed_endpoints,36063
+petalite,wire_length_um,3.41761e+06
 petalite_eco,bench_response_cycles,65010
 petalite_eco,bench_search_cycles,448
-petalite_eco,cell_area_um2,878523
+petalite_eco,cell_area_um2,878886
 petalite_eco,core_area_um2,5.16616e+06
 petalite_eco,die_area_um2,5.29241e+06
-petalite_eco,excepted_endpoints,11412
+petalite_eco,excepted_endpoints,11414
 petalite_eco,exceptions,10
-petalite_eco,hold_slack_ns,0.066033
+petalite_eco,hold_slack_ns,0.065153
 petalite_eco,max_delays_ns,28.5106
 petalite_eco,period_ns,8.5106
-petalite_eco,power_mw,23.8871
-petalite_eco,setup_slack_ns,0.696783
+petalite_eco,power_mw,23.8947
+petalite_eco,setup_slack_ns,0.707447
 petalite_eco,synth_cells,39306
-petalite_eco,timed_endpoints,36062
-petalite_eco,wire_length_um,3.42182e+06
+petalite_eco,timed_endpoints,36063
+petalite_eco,wire_length_um,3.40401e+06
 petalite_eco_125,bench_response_cycles,65010
 petalite_eco_125,bench_search_cycles,448
-petalite_eco_125,cell_area_um2,878523
+petalite_eco_125,cell_area_um2,878886
 petalite_eco_125,core_area_um2,5.16616e+06
 petalite_eco_125,die_area_um2,5.29241e+06
-petalite_eco_125,excepted_endpoints,11412
+petalite_eco_125,excepted_endpoints,11414
 petalite_eco_125,exceptions,10
-petalite_eco_125,hold_slack_ns,0.066033
+petalite_eco_125,hold_slack_ns,0.065153
 petalite_eco_125,max_delays_ns,28
 petalite_eco_125,period_ns,8
-petalite_eco_125,power_mw,25.4089
-petalite_eco_125,setup_slack_ns,0.186184
+petalite_eco_125,power_mw,25.417
+petalite_eco_125,setup_slack_ns,0.196848
 petalite_eco_125,synth_cells,39306
-petalite_eco_125,timed_endpoints,36062
-petalite_eco_125,wire_length_um,3.42182e+06
+petalite_eco_125,timed_endpoints,36063
+petalite_eco_125,wire_length_um,3.40401e+06
