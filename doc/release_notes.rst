@@ -1,0 +1,348 @@
+==========================
+Petalite-NPD release notes
+==========================
+
+Petalite-NPD is a three-sector NB-IoT NPRACH detector with narrowband interferer excision, built
+as one flat block, ``petalite``, in IHP SG13G2, with the base revision ``petalite``, the ECO
+revision ``petalite_eco`` and, from release 1.2, also the 125 MHz grade ``petalite_eco_125``.
+These notes list the releases of the block, the builds that made them and the builds that did not
+make a release.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit d92e8c2 (runs/2026-12-25-release-3.rst) and is signed off for
+both revisions. One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit ended with exit status 0 and printed::
+
+    SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco_check: 116 added, 0 removed, 1 resized, 1 moved; 0.20%, limit 3.00%; PASS
+
+Every own check passed on both databases. ``signoff run --release`` then ran on both
+configurations against the runs/signoff.csv that this run recorded::
+
+    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both passed every release bar, the check ``record`` included, with nothing open.
+
+To rebuild release 1.0, check out d92e8c2 and run ``make signoff THREADS=8`` in an empty build
+folder. The specification's limits at that commit have no power goal. Against the specification's
+limits in today's checkout, its 35.68 mW misses the 30 mW goal.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is the build of commit 301c1d1 (runs/2026-12-26-third-build.rst) and is signed off for
+both revisions. It builds the core clock tree by plan, with buf_4 leaves, buf_8 branches and delay
+balancing, and gates 780 idle flip-flops. This brings the workload's power from 35.68 to 23.79 mW,
+under the specification's 30 mW goal. The die is held at release 1.0's outline. One
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean checkout of that commit, in an empty
+build folder, ended with exit status 0 and printed::
+
+    SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco_check: 122 added, 0 removed, 0 resized, 0 moved; 0.21%, limit 3.00%; PASS
+
+Every own check and the views checks of both revisions passed. ``signoff run --release`` then ran
+on both configurations, in the same clone, against the runs/signoff.csv that this run recorded::
+
+    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both passed every release bar, the checks ``goals`` (power at most 30 mW) and ``record``
+included, with nothing open.
+
+To rebuild release 1.1, check out 301c1d1 and run ``make signoff THREADS=8`` in an empty build
+folder. The tree plan is in the clocking section of doc/specification.rst, the gated registers are
+listed in runs/2026-12-26-gating.rst, and the clock-tree work is recorded in
+runs/2026-12-26-clock-tree.rst.
+
+Three earlier builds of release 1.1 did not make the release:
+
+- The first, of e5c8897, failed sign-off on transition and hold in the banks
+  (runs/2026-12-26-first-build.rst).
+- The build of 5d267dd passed sign-off and every own check, but its die was 1.92 um narrower than
+  release 1.0's (runs/2026-12-26-release-1.1.rst).
+- The build of a568a5d, at the fixed outline, failed the own clock-insertion check on the two
+  clocks' crossing registers (runs/2026-12-26-second-build.rst).
+
+
+Targets and measured results
+----------------------------
+
+Figures come from the ``make signoff`` runs named in the column heads, with sign-off's own
+extraction and 5% OCV, unless a row names another source. Slack is the worst over both modes.
+Release 1.0 is the build of commit d92e8c2 (runs/2026-12-25-release-3.rst). The release 1.1
+columns are the build of commit 301c1d1 (runs/2026-12-26-third-build.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - 1.0 base ``petalite``
+     - 1.0 ECO ``petalite_eco``
+     - 1.1 base ``petalite``
+     - 1.1 ECO ``petalite_eco``
+   * - Core clock, slow corner (1.08 V, 125 C)
+     - 8.5106 ns
+     - setup slack +0.164 ns slow, +1.694 typical, +2.072 fast; TNS 0
+     - +0.180 ns slow, +1.695 typical, +2.072 fast; TNS 0
+     - +0.027 ns slow, +1.595 typical, +2.050 fast; TNS 0
+     - +0.066 ns slow, +1.595 typical, +2.050 fast; TNS 0
+   * - Hold
+     - slack 0 or more with 40 ps (base) or 60 ps (ECO) of uncertainty
+     - +0.225 slow, +0.140 typical, +0.086 ns fast
+     - +0.209 slow, +0.120 typical, +0.066 ns fast
+     - +0.224 slow, +0.143 typical, +0.084 ns fast
+     - +0.223 slow, +0.127 typical, +0.064 ns fast
+   * - Setup uncertainty
+     - 255 ps
+     - in both SDCs
+     - in both SDCs
+     - in both SDCs
+     - in both SDCs
+   * - Core-net transition
+     - 1.2 ns base, 0.8 ns ECO
+     - 0 pins over at any corner
+     - 0 pins over 0.8 ns or their own limit
+     - 0 pins over at any corner
+     - 0 pins over 0.8 ns or their own limit; worst wire26219/A at 0.7126 ns, slow
+   * - SRAM input transition
+     - each pin's own 0.5952 ns, 0.10 ns kept in hand by the flow from 1.1 on
+     - least margin 2 ps (bank 3 ``B_DIN[4]``, 0.5931 ns)
+     -
+     - least margin 0.108 ns at the slow corner (bank 1 ``u_real`` ``B_DIN[6]``, flow report of
+       6_final); at sign-off 0.4873 ns against 0.5952 at slow and 0.2868 against 0.476 at typical
+     - 0.4873 ns against 0.5952 at slow, 0.2868 against 0.476 at typical (sign-off)
+   * - Pin capacitance
+     - each pin's Liberty limit
+     - met; largest SRAM output load 22.2 fF (at most 64)
+     - met
+     - met; largest SRAM output load 26 fF (at most 64)
+     - largest SRAM output load 26 fF
+   * - Clock slew
+     - sign-off's clock check
+     - 100.70 ps at most, typical corner (at most 150)
+     - 100.57 ps
+     - 108.62 ps at most, typical corner (at most 150)
+     - 108.35 ps
+   * - Core register insertion, slow
+     - spread at most 0.50 ns from 1.1 on (own check clock_insertion)
+     - mean 2.830 ns, spread 1.640 ns
+     - mean 2.828 ns, spread 1.647 ns
+     - mean 2.701 ns, 2.524 to 2.935 ns, spread 0.411 ns (own check clock_insertion)
+     - mean 2.702 ns, spread 0.407 ns
+   * - Core register insertion, fast
+     -
+     - mean 1.202 ns, spread 0.737 ns
+     - mean 1.201 ns, spread 0.739 ns
+     - mean 1.118 ns, spread 0.218 ns
+     - mean 1.118 ns, spread 0.218 ns
+   * - Port registers from the mean of all registers
+     - 2% of the period or 300 ps
+     - within 0.233 ns slow, 0.105 ns fast (own check clock_insertion)
+     - within 0.231 ns slow, 0.104 ns fast
+     - within 0.124 ns slow, 0.090 ns fast; crossing means 0.079 ns apart slow, 0.052 ns fast
+       (limit 0.150)
+     - within 0.124 ns slow, 0.090 ns fast; crossing means 0.077 and 0.052 ns apart
+   * - Clock cells
+     -
+     - 2,616 (120 buf_16, 2,086 buf_8, 9 buf_4 and buf_2, 349 inverters, 52 gates)
+     - the base's
+     - 1,675 (28 buf_16, 379 buf_8, 1,025 buf_4, 167 buf_2, 76 gates)
+     - the base's
+   * - Hold buffers
+     - under 10% of cell area
+     - 4.08% (5,139 cells, own check hold_buffers)
+     - 4.10% (5,151 cells)
+     - 2.99% (3,600 cells)
+     - 3.00% (3,607 cells)
+   * - ECO size
+     - at most 3% added or moved, tree, flops and SRAMs in place
+     -
+     - 116 cells added, 1 resized and moved by 4.26 um, 0.20% (own check eco_check)
+     -
+     - 122 cells added, none resized or moved, 0.21% (own check eco_check); tree, flops and SRAMs
+       unchanged
+   * - Outline
+     - rectangle 1.5:1, 53% utilization within 1 point, die at most 5.3 mm2
+     - die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 53.5%
+     - the same outline, 53.5%
+     - die 2,817.12 x 1,878.66 um (5.292 mm2, 1.500:1), 52.7%
+     - the same outline, 52.7%
+   * - Static IR drop
+     - 2.5% per rail
+     - 0.148% (1.77 mV), with the supply pins as ideal sources
+     - 0.148%
+     - 0.104% (1.25 mV)
+     - 0.104% (1.25 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - 0 markers, LVS match, antennas pass
+     - 0 markers, LVS match, antennas pass
+     - 0 markers, LVS match, antennas pass
+     - 0 markers, LVS match, antennas pass
+   * - Search cycles
+     - at most 560 (one butterfly)
+     - 448 (bench workload run)
+     - RTL unchanged
+     - 448 (bench workload run)
+     - RTL unchanged
+   * - Response cycles
+     - at most 117,500 (1 ms)
+     - 65,010 (bench workload run)
+     - RTL unchanged
+     - 65,010 (bench workload run)
+     - RTL unchanged
+   * - Cell count
+     - about 31,000 planned, 39,000 at one butterfly
+     - 39,821 synthesized without buffers, 59,920 placed
+     - 60,036 placed
+     - 39,306 synthesized without buffers, 57,315 placed
+     - 57,437 placed
+   * - Power on the workload
+     - at most 30.0 mW from 1.1 on
+     - 35.68 mW
+     - 35.68 mW
+     - 23.79 mW (goal met)
+     - 23.79 mW (goal met)
+
+
+Power
+-----
+
+The table splits sign-off's ``power/instances.tsv`` by ``scripts/power_breakdown.py``, with the
+class list of each revision's final database, in mW. The 1.0 columns are the build of commit
+d92e8c2 (runs/2026-12-25-release-3.rst), and the 1.1 columns are the build of commit 301c1d1
+(runs/2026-12-26-third-build.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 base
+     - 1.0 ECO
+     - 1.1 base
+     - 1.1 ECO
+   * - Clock tree (clock gates, and buffers and inverters with a clock on their output)
+     - 16.867
+     - 16.863
+     - 8.125
+     - 8.119
+   * - Flip-flops
+     - 14.464
+     - 14.464
+     - 11.311
+     - 11.309
+   * - Repeaters
+     - 1.461
+     - 1.473
+     - 1.485
+     - 1.509
+   * - Hold cells
+     - 0.126
+     - 0.126
+     - 0.106
+     - 0.106
+   * - SRAMs
+     - 1.980
+     - 1.980
+     - 1.979
+     - 1.979
+   * - Logic
+     - 0.784
+     - 0.776
+     - 0.780
+     - 0.765
+   * - Total
+     - 35.681
+     - 35.681
+     - 23.785
+     - 23.787
+
+The power estimate before routing (``make power``) read 23.73 mW at the tree stage of the release
+1.1 build of commit 301c1d1 (runs/2026-12-26-third-build.rst), 0.2% under sign-off's 23.79 mW,
+and 23.94 mW (+0.7%) on the final database with the flow's typical extraction. On release 1.0 the
+estimate was within 0.2% of sign-off's 35.68 mW at 4_cts and 0.8% at 6_final
+(runs/2026-12-26-power.rst).
+
+
+Release 1.2
+-----------
+
+Release 1.2 is the build of commit d0f1cf2 (runs/2026-12-27-antenna-margin.rst) and is signed
+off for all three configurations. Every stage from placement to the ECO repairs the layout for
+8.0 ns, and the ECO database is also signed off as the 125 MHz grade. The tree stage hangs clock
+loads that their driver reaches only over an SRAM on taps on their own side, clocks are routed on
+Metal2 to Metal5, the repair rounds keep the routes of the clock nets that they do not change, and
+antennas on routed wires are repaired to 90% of the kit's cumulative ratio. The RTL and the
+synthesized netlist are release 1.1's. One ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` from
+a clean checkout of that commit, in an empty build folder, with ``signoff/pending`` empty, ended
+with exit status 0 and printed::
+
+    SIGNOFF PASS petalite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_eco_125: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco_check: 68 added, 0 removed, 0 resized, 0 moved; 0.12%, limit 3.00%; PASS
+    clock_insertion: slow core_clk: flip-flops 5609, mean 2.444 ns, 2.255 to 2.623 ns, spread 0.368 ns (limit 0.500 ns): ok
+    antenna probe: PASS (no ratio over 200)
+
+Every own check passed on both databases, the antenna probe at 200 among them with no gate
+flagged. ``signoff run --release`` then ran on all three configurations, in the same clone,
+against the runs/signoff.csv that this run recorded::
+
+    SIGNOFF PASS petalite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS petalite_eco_125: 31 passed; not applicable: rebuilt, levels, faults
+
+To rebuild release 1.2, check out d0f1cf2 and run ``make signoff THREADS=12`` in an empty build
+folder. Its figures are in the README.
+
+The timing plan at 8.0 ns is in runs/2026-12-26-125-plan.rst. These builds of release 1.2 came
+before the release build:
+
+- The builds of 0b1d0e1 and 49531cd were stopped after the repair rounds put weak repeaters on the
+  bank enables (runs/2026-12-26-125-builds.rst).
+- The build of c19c530 gave SIGNOFF PASS on the base and the ECO, with +0.759 ns of setup at the
+  slow corner, and failed the own clock-insertion check with a core spread of 0.568 ns
+  (runs/2026-12-26-release-1.2.rst).
+- The build of e25d75c gave SIGNOFF PASS, and ``signoff run --release`` passed, on all three
+  configurations. It failed the own antenna probe at a cumulative ratio of 200 on two gates, at
+  201.3 and 200.1, on both databases (runs/2026-12-26-clock-spread.rst).
+
+
+Known weaknesses
+----------------
+
+- The flow balances the core tree by delay on placement estimates and once more on the first
+  extraction, so a branch that routing makes slow can still set the spread.
+- The butterfly, search and bank read-word pipelines (1,093 flip-flops, 5.7 mW in release 1.0)
+  stay on the free clock, since the RTL gives them no enable.
+- Sign-off's bench does not accept ``bind``, so the bank's forwarding assertions run as an own
+  check (``make own-checks``) and not in sign-off's bench.
+- The ECO's 0.8 ns transition limit reaches sign-off only through the ECO constraints'
+  ``set_max_transition``, since the specification's limits fix ``max_slew_ns`` at 1.2.
+- One clock load, the ingress capture leaf ``clkbuf_leaf_30_core_clk`` 649 um round the history
+  macros, is left to the router and has the worst clock slew, 0.238 ns at the slow corner in the
+  own check on release 1.2's base.
+- A clock net whose pins a repair round changes is routed again in what the signal nets have left.
+- Sign-off times with the flow platform's copy of the standard-cell Liberty (revision 0.1.3), while
+  the flow and the views use the kit's (revision 0.1.4).
+- The views read setup up to 0.257 ns worse than sign-off over sign-off's 100 worst endpoints at
+  the slow corner, on the accumulator's saved operands, and 0.369 ns on the butterfly's early sums
+  further down (release 1.2 build, views-correlation); the cause was not traced.
+- The LEF's partial metal areas count every shape of a pin's net on each layer, even pieces that
+  reach the pin only through a higher layer, and overlaps twice.
+- OpenROAD's antenna checker leaves out the Metal1 inside the cells' input pins, which the kit's
+  deck counts, so the flow repairs routed wires to 180 and relies on the own probe for the GDS.
+- ``repair_antennas -ratio_margin`` has no effect on routed nets in the installed OpenROAD, so the
+  margin is set by lowering the routing layers' limits for the repair.
+- The route repair rounds repair setup only below zero at 8.0 ns, so the flow's last setup slack at
+  the grade's period depends on where the first round leaves the worst path.
+- scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
+  command and fails on its error, with the same lines in both.
