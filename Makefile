@@ -1,16 +1,18 @@
 # Petalite build
 
-# an empty BUTTERFLIES keeps the value in the RTL
+# CONFIG is the released block, petalite, or the derivative with two butterflies, petalite_b2,
+# which defines PETALITE_BUTTERFLIES for the RTL and has floorplan settings of its own
 DESIGN      ?= petalite
+CONFIG      ?= $(DESIGN)
 THREADS     ?= 4
-BUTTERFLIES ?=
-RESULTS     ?= build/$(DESIGN)
+BUTTERFLIES ?= $(if $(filter petalite_b2,$(CONFIG)),2,)
+RESULTS     ?= build/$(CONFIG)
 RTL_FILES   ?= $(wildcard rtl/*.sv)
 TOP         ?= $(DESIGN)
 OPENROAD    ?= openroad -exit -no_splash
 YOSYS       ?= yosys
 
-export THREADS BUTTERFLIES RESULTS RTL_FILES TOP
+export THREADS CONFIG BUTTERFLIES RESULTS RTL_FILES TOP
 
 # keep each stage's wall time
 TIMED = /usr/bin/time -a -o $(RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
@@ -125,54 +127,62 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 signoff-early: $(RESULTS)/3_place.odb
-	signoff run signoff/petalite.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+	signoff run signoff/$(CONFIG).toml --early $(RESULTS)/3_place.odb --out build/signoff_early$(RUN_TAG)
 
 flow-ci: check-floorplan signoff-early
 
-# the project's own checks
+# the project's own checks; a derivative's work folders carry its name
+RUN_TAG = $(if $(filter $(DESIGN),$(CONFIG)),,_$(CONFIG))
 include scripts/checks.mk
 
 # the hold and transition ECO on the routed base
 include scripts/eco.mk
 
-# Rebuild the base and the ECO from clean build folders, with their views, then run the three
-# sign-off configurations and the project's own checks on both databases. The ECO's views are
-# also timed at the 125 MHz grade. Sign-off of the base runs while the ECO is built, and both ECO
-# configurations run side by side. Every part runs even if one fails. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# Rebuild one configuration's base and ECO from clean build folders, with their views, then run
+# its sign-off configurations and the project's own checks on both databases. The released block
+# (CONFIG=petalite) also times the ECO's views at the 125 MHz grade and signs that grade off; the
+# derivative (CONFIG=petalite_b2) builds alone, in folders of its own. Sign-off of the base runs
+# while the ECO is built, and the ECO configurations run side by side. Every part runs even if
+# one fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 ECO_SDCS     = eco/$(DESIGN)_eco_func.sdc eco/$(DESIGN)_eco_shift.sdc
-GRADE        = 125
+GRADE        = $(if $(filter $(DESIGN),$(CONFIG)),125)
 GRADE_PERIOD = 8.0
+GRADE_CONFIG = $(if $(GRADE),$(CONFIG)_eco_$(GRADE))
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) build/signoff/$(DESIGN) build/signoff/$(DESIGN)_eco build/signoff/$(DESIGN)_eco_$(GRADE)
+	rm -rf $(RESULTS) $(ECO_RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG)_eco $(if $(GRADE_CONFIG),build/signoff/$(GRADE_CONFIG))
 	mkdir -p build/signoff
 	$(MAKE) views
 	status=0; \
-	(signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) > build/signoff/$(DESIGN).log 2>&1; \
-		echo $$? > build/signoff/$(DESIGN).status) & \
+	(signoff run signoff/$(CONFIG).toml --out build/signoff/$(CONFIG) $(SIGNOFF_ARGS) > build/signoff/$(CONFIG).log 2>&1; \
+		echo $$? > build/signoff/$(CONFIG).status) & \
 	$(MAKE) eco-views || status=1; \
 	$(MAKE) -k -f scripts/views.mk views-sdc views-check views-sdc-check RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
 		GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) || status=1; \
 	$(MAKE) -k views-check views-sdc-check || status=1; \
-	wait; tail -3 build/signoff/$(DESIGN).log; \
-	[ "$$(cat build/signoff/$(DESIGN).status)" = 0 ] || status=1; \
+	wait; tail -3 build/signoff/$(CONFIG).log; \
+	[ "$$(cat build/signoff/$(CONFIG).status)" = 0 ] || status=1; \
 	$(MAKE) -f scripts/views.mk views-correlation || status=1; \
-	($(MAKE) -k own-checks > build/signoff/own_checks.log 2>&1; echo $$? > build/signoff/own_checks.status; \
-		$(MAKE) -k own-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks_eco \
-		> build/signoff/own_checks_eco.log 2>&1; echo $$? > build/signoff/own_checks_eco.status) & \
-	(signoff run signoff/$(DESIGN)_eco_$(GRADE).toml --out build/signoff/$(DESIGN)_eco_$(GRADE) $(SIGNOFF_ARGS) \
-		> build/signoff/$(DESIGN)_eco_$(GRADE).log 2>&1; echo $$? > build/signoff/$(DESIGN)_eco_$(GRADE).status) & \
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS) || status=1; \
+	($(MAKE) -k own-checks > build/signoff/own_checks$(RUN_TAG).log 2>&1; echo $$? > build/signoff/own_checks$(RUN_TAG).status; \
+		$(MAKE) -k own-checks CHECK_DB=$(ECO_RESULTS)/6_final.odb CHECK_WORK=build/checks$(RUN_TAG)_eco \
+		> build/signoff/own_checks$(RUN_TAG)_eco.log 2>&1; echo $$? > build/signoff/own_checks$(RUN_TAG)_eco.status) & \
+	if [ -n "$(GRADE_CONFIG)" ]; then \
+		(signoff run signoff/$(GRADE_CONFIG).toml --out build/signoff/$(GRADE_CONFIG) $(SIGNOFF_ARGS) \
+			> build/signoff/$(GRADE_CONFIG).log 2>&1; echo $$? > build/signoff/$(GRADE_CONFIG).status) & \
+	fi; \
+	signoff run signoff/$(CONFIG)_eco.toml --out build/signoff/$(CONFIG)_eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f scripts/views.mk views-correlation RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
-		SIGNOFF_OUT=build/signoff/$(DESIGN)_eco || status=1; \
+		SIGNOFF_OUT=build/signoff/$(CONFIG)_eco || status=1; \
 	$(MAKE) eco-check || status=1; \
-	wait; tail -3 build/signoff/$(DESIGN)_eco_$(GRADE).log; \
-	[ "$$(cat build/signoff/$(DESIGN)_eco_$(GRADE).status)" = 0 ] || status=1; \
-	$(MAKE) -f scripts/views.mk views-correlation RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
-		GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) CORRELATION_MODE=$(MAIN_MODE)$(GRADE) \
-		SIGNOFF_OUT=build/signoff/$(DESIGN)_eco_$(GRADE) || status=1; \
-	for part in own_checks own_checks_eco; do \
+	wait; \
+	if [ -n "$(GRADE_CONFIG)" ]; then \
+		tail -3 build/signoff/$(GRADE_CONFIG).log; \
+		[ "$$(cat build/signoff/$(GRADE_CONFIG).status)" = 0 ] || status=1; \
+		$(MAKE) -f scripts/views.mk views-correlation RESULTS=$(ECO_RESULTS) MODE_SDCS="$(ECO_SDCS)" \
+			GRADE=$(GRADE) CORE_PERIOD=$(GRADE_PERIOD) CORRELATION_MODE=$(MAIN_MODE)$(GRADE) \
+			SIGNOFF_OUT=build/signoff/$(GRADE_CONFIG) || status=1; \
+	fi; \
+	for part in own_checks$(RUN_TAG) own_checks$(RUN_TAG)_eco; do \
 		grep -E "(FAIL|PASS)" build/signoff/$$part.log; \
 		[ "$$(cat build/signoff/$$part.status)" = 0 ] || status=1; \
 	done; \
@@ -198,7 +208,7 @@ power: $(ACTIVITY)
 	STAGE=$(POWER_STAGE) ACTIVITY=$(ACTIVITY) SPEF=$(POWER_SPEF) $(OPENROAD) flow/power_estimate.tcl
 
 # reference model and bench
-.PHONY: model cases bench ci
+.PHONY: model cases bench bench-b2 ci
 
 model:
 	python3 model/test_model.py
@@ -207,7 +217,11 @@ cases:
 	python3 model/make_cases.py
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench$(RUN_TAG)
 
-# every landing: model, bench, coverage and mutants, and the flow through placement
-ci: model bench flow-ci
+# the derivative's bench, beside the released one's
+bench-b2:
+	$(MAKE) bench CONFIG=petalite_b2
+
+# every landing: model, bench, coverage and mutants of both configurations, and the flow through placement
+ci: model bench bench-b2 flow-ci

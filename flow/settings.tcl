@@ -18,6 +18,7 @@ foreach master $sram_masters {
 
 # build area
 set design petalite
+set config [expr {[info exists ::env(CONFIG)] && $::env(CONFIG) ne "" ? $::env(CONFIG) : $design}]
 set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/petalite"}]
 set reports $results/reports
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -141,3 +142,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set extraction_rules $platform_dir/rcx_patterns.rules
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# a derivative's own values
+set config_settings flow/settings_$config.tcl
+if {$config ne $design} {
+    if {![file isfile $config_settings]} {
+        error "settings: configuration $config has no $config_settings"
+    }
+    source $config_settings
+}

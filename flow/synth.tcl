@@ -13,7 +13,7 @@ set rtl_files [split [string trim $::env(RTL_FILES)]]
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : $design}]
 set slang_args [list --top $top]
 if {[info exists ::env(BUTTERFLIES)] && $::env(BUTTERFLIES) ne ""} {
-    lappend slang_args -G BUTTERFLIES=$::env(BUTTERFLIES)
+    lappend slang_args -D PETALITE_BUTTERFLIES=$::env(BUTTERFLIES)
 }
 read_slang --keep-hierarchy {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top

@@ -1,8 +1,13 @@
 // Petalite-NPD top level
 
 module petalite #(
-    // one butterfly: the cell count at the first synthesis came nearest the planned size
+    // One butterfly: the cell count at the first synthesis came nearest the planned size. The
+    // derivative petalite_b2 defines PETALITE_BUTTERFLIES as 2.
+`ifdef PETALITE_BUTTERFLIES
+    parameter int BUTTERFLIES = `PETALITE_BUTTERFLIES
+`else
     parameter int BUTTERFLIES = 1
+`endif
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

@@ -1,10 +1,10 @@
 # Own checks of the layout, the scan chains and the RTL
 
-CHECK_DB       ?= build/petalite/6_final.odb
+CHECK_DB       ?= $(RESULTS)/6_final.odb
 CHECK_SPEF     ?= $(wildcard $(basename $(CHECK_DB))_*.spef)
 CHECK_GDS      ?= $(wildcard $(basename $(CHECK_DB)).gds)
-CHECK_CHAINS   ?= build/petalite/scan_chains.txt
-CHECK_WORK     ?= build/checks
+CHECK_CHAINS   ?= $(RESULTS)/scan_chains.txt
+CHECK_WORK     ?= build/checks$(RUN_TAG)
 CHECK_THREADS  ?= 2
 CHECK_OPENROAD ?= openroad -exit -no_splash
 PYTHON_EXE     ?= python3

@@ -1,7 +1,7 @@
 # Petalite hold and transition ECO
 
-ECO_BASE    ?= build/$(DESIGN)
-ECO_RESULTS ?= build/$(DESIGN)_eco
+ECO_BASE    ?= $(RESULTS)
+ECO_RESULTS ?= build/$(CONFIG)_eco
 ECO_ENV      = RESULTS=$(ECO_RESULTS) BASE=$(ECO_BASE) THREADS=$(THREADS)
 ECO_TIMED    = /usr/bin/time -a -o $(ECO_RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
 ECO_PYTHON  ?= openroad -python -exit

@@ -63,31 +63,30 @@ def main():
     models = sram_models + [args.clock_gate_model]
     binary = os.path.join(args.work, "four_state.vvp")
     compile_flags = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "four_state_tb", "-o", binary]
+    if args.butterflies:
+        compile_flags.insert(3, f"-DPETALITE_BUTTERFLIES={args.butterflies}")
 
     # Try the RTL as it is first. Icarus 13 stops on parts of it (packed array parameters in
     # petalite_search, a variable index into an unpacked array on the left-hand side in
     # petalite_butterfly), so then Yosys reads it with slang and writes one flattened behavioural
     # module. Its flops keep their asynchronous resets and start at X, like the RTL's.
-    # A BUTTERFLIES other than the RTL's reaches the top only through read_slang.
     direct_log = os.path.join(args.work, "iverilog_rtl.log")
     if args.butterflies:
-        direct = False
-        print(f"four_state: BUTTERFLIES = {args.butterflies}, set through yosys read_slang")
+        print(f"four_state: BUTTERFLIES = {args.butterflies}, through the define PETALITE_BUTTERFLIES")
+    direct = run(compile_flags + sources + models + [args.testbench], direct_log,
+                 "compiling the RTL in Icarus", allowed_failure=True)
+    if direct:
+        print("four_state: Icarus reads the RTL directly")
     else:
-        direct = run(compile_flags + sources + models + [args.testbench], direct_log,
-                     "compiling the RTL in Icarus", allowed_failure=True)
-        if direct:
-            print("four_state: Icarus reads the RTL directly")
-        else:
-            with open(direct_log) as log:
-                reasons = [line for line in log.read().splitlines() if "error" in line or "sorry" in line]
-            print("four_state: Icarus cannot read the RTL:")
-            for line in reasons[:10]:
-                print(f"four_state:   {line}")
+        with open(direct_log) as log:
+            reasons = [line for line in log.read().splitlines() if "error" in line or "sorry" in line]
+        print("four_state: Icarus cannot read the RTL:")
+        for line in reasons[:10]:
+            print(f"four_state:   {line}")
     if not direct:
         flat = os.path.join(args.work, "petalite_flat.v")
         script = os.path.join(args.work, "flatten.ys")
-        parameters = f"-G BUTTERFLIES={args.butterflies} " if args.butterflies else ""
+        parameters = f"-D PETALITE_BUTTERFLIES={args.butterflies} " if args.butterflies else ""
         with open(script, "w") as handle:
             handle.write(f"read_liberty -lib {cell_lib} {' '.join(sram_libs)}\n")
             handle.write(f"read_slang {parameters}{' '.join(sources)} --top petalite\n")

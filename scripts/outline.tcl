@@ -1,8 +1,14 @@
 # Core outline and utilization
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/petalite/6_final.odb"}]
+source flow/settings.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/6_final.odb"}]
 set aspect_target 1.5
-# the die is held at release 1.0's outline, to the database unit
-set die_target {2817.12 1878.66}
+
+# the die is held at the configuration's fixed outline, to the database unit
+if {[llength $die_outline] != 2} {
+    puts "outline: FAIL (configuration $config has no fixed outline in its settings)"
+    exit 1
+}
+set die_target $die_outline
 set aspect_tolerance 0.02
 set utilization_target 53.0
 set utilization_tolerance 1.0

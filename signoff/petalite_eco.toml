@@ -1,5 +1,5 @@
 # Petalite sign-off configuration for the hold and transition ECO
-include = "signoff/petalite.limits.toml"
+include = "signoff/petalite_eco.limits.toml"
 design = "design.json"
 
 # the base's routed database before fill, which flow/finish.tcl reads (-D base_stage=... for another)
@@ -21,13 +21,6 @@ gds = "build/petalite_eco/6_final.gds"
 start = "build/petalite/$base_stage.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "hold uncertainty and core transition limit raised by the production lot after the netlist freeze"
-
-# The production lot's hold uncertainty. The 0.8 ns transition limit is the ECO constraints'
-# set_max_transition, which the electrical check judges. The locked limits file already sets
-# max_slew_ns to 1.2, and an included value can't be overridden.
-[[timing.clock]]
-name = ["core_clk", "axi_clk"]
-uncertainty_ns = [0.060, 0.255]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,89 @@
+# Petalite sign-off configuration for the hold and transition ECO of the derivative with two butterflies
+include = "signoff/petalite_b2_eco.limits.toml"
+design = "design_b2.json"
+
+# the base's routed database before fill, which flow/finish.tcl reads (-D base_stage=... for another)
+[vars]
+base_stage = "5_4_repair"
+
+# the frozen base synthesis, and the ECO's own layout
+[files]
+synth = "build/petalite_b2/1_synth.v"
+odb = "build/petalite_b2_eco/6_final.odb"
+gds = "build/petalite_b2_eco/6_final.gds"
+
+# The ECO works on the routed base database and may only size cells and add buffers and
+# delay cells. New cells are legalized with every other base cell locked, but a cell that setup
+# repair sizes up is legalized too and can shift by a site. The specification lets the ECO add or
+# move 3% of the cells, with the tree, flops and SRAMs in place, so placement is not kept here and
+# the own ECO check (scripts/eco_check.py) holds those bounds.
+[frozen]
+start = "build/petalite_b2/$base_stage.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "hold uncertainty and core transition limit raised by the production lot after the netlist freeze"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["eco/petalite_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/petalite_eco_shift.sdc"]
+
+# scan ports, timed against the clock of their chain in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# every port in shift, where the tester holds the functional ports steady
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# both resets assert asynchronously and release through their own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released by petalite_reset_sync on their own clocks"
+
+# in shift the tester drives every flop's reset directly through the bypass
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester holds the resets between shifts"
+
+# The in-reset state of each domain enters the other through petalite_synchronizer. axi_clk is
+# generated from core_clk, so sign-off sees one clock domain there and lists no crossing.
+
+# bits that no register defines
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "the slave answers only OKAY or SLVERR, and bits 28, 29 and 31 are 0 in every register, the ID included"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register has fields above bit 24"
+
+[[allow]]
+what = "unread_input"
+names = ["s_sample_tdata[0]", "s_sample_tdata[16]"]
+reason = "the 1/4 scaling (x + 2) >>> 2 never depends on bit 0 of I or Q"
