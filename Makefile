@@ -17,7 +17,7 @@ export THREADS CONFIG BUTTERFLIES RESULTS RTL_FILES TOP
 # keep each stage's wall time
 TIMED = /usr/bin/time -a -o $(RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
 
-.PHONY: synth floorplan place cts route final views picture flow-ci check-floorplan signoff-early signoff clean-flow
+.PHONY: synth synth-units floorplan place cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff clean-flow
 
 # synthesis
 $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
@@ -26,6 +26,14 @@ $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.
 	cat $(RESULTS)/reports/synth_cells.txt
 
 synth: $(RESULTS)/1_synth.v
+
+# cells and area by unit, each module mapped on its own
+$(RESULTS)/reports/synth_units.txt: $(RTL_FILES) scripts/synth_units.tcl scripts/synth_units.py flow/abc.script flow/settings.tcl
+	mkdir -p $(RESULTS)/logs
+	$(YOSYS) -c scripts/synth_units.tcl > $(RESULTS)/logs/1_synth_units.log 2>&1 || (tail -20 $(RESULTS)/logs/1_synth_units.log; exit 1)
+	python3 scripts/synth_units.py $(RESULTS)/reports/synth_units.json --output $@
+
+synth-units: $(RESULTS)/reports/synth_units.txt
 
 # floorplan, scan replacement and power grid
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/sram_antennas.tcl flow/settings.tcl flow/load.tcl
@@ -122,6 +130,13 @@ views: final $(VIEW_FILES)
 picture: $(RESULTS)/6_final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd layout_file=$(RESULTS)/6_final.gds -rd picture_file=doc/layout.png
 
+# picture of the placed layout, from a DEF of the placed database
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb scripts/placed_def.tcl
+	PLACED_DB=$< PLACED_DEF=$@ $(OPENROAD) scripts/placed_def.tcl
+
+picture-placed: $(RESULTS)/3_place.def scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd layout_file=$< -rd picture_file=doc/$(CONFIG)_placed.png
+
 # checks run on every landing
 check-floorplan: $(RESULTS)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -195,12 +210,13 @@ clean-flow:
 # (POWER_SPEF names extracted parasitics to read instead of the estimate)
 .PHONY: activity power
 
-ACTIVITY    ?= build/activity/workload.saif
+DESIGN_JSON  = $(if $(filter petalite_b2,$(CONFIG)),design_b2.json,design.json)
+ACTIVITY    ?= build/activity/workload$(RUN_TAG).saif
 POWER_STAGE ?= 4_cts
 POWER_SPEF  ?=
 
-$(ACTIVITY): $(RTL_FILES) tb/petalite_tb.sv tb/models/sg13g2_slgcp_1.sv scripts/workload_activity.py scripts/workload_activity.sv
-	python3 scripts/workload_activity.py --saif $@ --threads $(THREADS)
+$(ACTIVITY): $(RTL_FILES) $(DESIGN_JSON) tb/petalite_tb.sv tb/models/sg13g2_slgcp_1.sv scripts/workload_activity.py scripts/workload_activity.sv
+	python3 scripts/workload_activity.py --design $(DESIGN_JSON) --saif $@ --work build/activity$(RUN_TAG) --threads $(THREADS)
 
 activity: $(ACTIVITY)
 

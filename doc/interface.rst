@@ -277,6 +277,33 @@ Each occasion gives exactly 144 reports, in the order sector 0 candidates 0 to
 losing a report. The response time given in the specification holds only
 while ``m_report_tready`` stays high.
 
+The search and response times depend on the configuration. Ports, registers
+and the identity register are the same in both. The measured figures come
+from the bench's workload run (``+test=workload``) in sign-off's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Search, at most
+     - Search, measured
+     - Response, at most
+     - Response, measured
+   * - ``petalite``, one butterfly (released)
+     - 560 cycles
+     - 448 cycles
+     - 117,500 cycles
+     - 65,010 cycles
+   * - ``petalite_b2``, two butterflies
+     - 330 cycles
+     - 224 cycles
+     - 48,000 cycles
+     - 32,754 cycles
+
+The response is counted in ``core_clk`` cycles from the last sample of the
+last symbol group to the transfer of the 144th report.
+
 Reports of an abandoned occasion that were queued before the strobe are still
 delivered, ahead of any report of the new occasion. They do not count in
 REPORTS and do not set IRQ_STATUS.DONE. A core reset empties the queue and

@@ -151,6 +151,11 @@ module petalite_search #(
     logic [OPERANDS-1:0][COUNT_WIDTH-1:0] read_address;
     logic [OPERANDS-1:0][31:0]         read_data;
     logic [OPERANDS-1:0][31:0]         capture;
+`ifdef PETALITE_BUTTERFLIES
+    logic [OPERANDS-1:0]               capture_clk;
+    logic                              operand_clk;
+    logic [BUTTERFLIES-1:0]            butterfly_clk;
+`endif
     logic                              first_bin;
     logic signed [13:0]                input_real;
     logic signed [13:0]                input_imag;
@@ -385,6 +390,28 @@ module petalite_search #(
             .b_read_data  ()
         );
 
+`ifdef PETALITE_BUTTERFLIES
+        // With two butterflies each macro's capture loads only in the cycle after its read. The
+        // released block has no define, so its netlist stays as it was.
+        if (BUTTERFLIES == 2) begin : g_capture_gate
+            petalite_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (control_valid[1]),
+                .test_enable (test_enable),
+                .gated_clk   (capture_clk[macro])
+            );
+        end else begin : g_capture_clock
+            assign capture_clk[macro] = clk;
+        end
+
+        always_ff @(posedge capture_clk[macro] or negedge rst_n) begin
+            if (!rst_n) begin
+                capture[macro] <= '0;
+            end else begin
+                capture[macro] <= read_data[macro];
+            end
+        end
+`else
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 capture[macro] <= '0;
@@ -392,6 +419,7 @@ module petalite_search #(
                 capture[macro] <= read_data[macro];
             end
         end
+`endif
 
         assign write_data[macro] = output_word[write_source[macro]];
     end
@@ -406,6 +434,27 @@ module petalite_search #(
         end
     end
 
+`ifdef PETALITE_BUTTERFLIES
+    // with two butterflies the operands load only for an issue in flight
+    if (BUTTERFLIES == 2) begin : g_operand_gate
+        petalite_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (control_valid[2]),
+            .test_enable (test_enable),
+            .gated_clk   (operand_clk)
+        );
+    end else begin : g_operand_clock
+        assign operand_clk = clk;
+    end
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_word <= '0;
+        end else begin
+            operand_word <= routed_word;
+        end
+    end
+`else
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand_word <= '0;
@@ -413,11 +462,29 @@ module petalite_search #(
             operand_word <= routed_word;
         end
     end
+`endif
 
     // butterflies
     for (genvar butterfly = 0; butterfly < BUTTERFLIES; butterfly++) begin : g_butterfly
+`ifdef PETALITE_BUTTERFLIES
+        // with two butterflies each one runs only while its four stages hold an issue
+        if (BUTTERFLIES == 2) begin : g_gate
+            petalite_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (|control_valid[6:3]),
+                .test_enable (test_enable),
+                .gated_clk   (butterfly_clk[butterfly])
+            );
+        end else begin : g_clock
+            assign butterfly_clk[butterfly] = clk;
+        end
+
+        petalite_butterfly u_butterfly (
+            .clk           (butterfly_clk[butterfly]),
+`else
         petalite_butterfly u_butterfly (
             .clk           (clk),
+`endif
             .rst_n         (rst_n),
             .a_real        (operand_word[2 * butterfly][31:16]),
             .a_imag        (operand_word[2 * butterfly][15:0]),

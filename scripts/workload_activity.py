@@ -67,7 +67,9 @@ def main():
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "--trace-saif",
                "--trace-underscore", "--top-module", design["bench"]["top"], "-o", "bench",
-               "--Mdir", object_folder, "-j", str(args.threads)] + models + sources + bench + [DUMP]
+               "--Mdir", object_folder, "-j", str(args.threads)]
+    command += [f"-D{name}={value}" for name, value in (design.get("defines") or {}).items()]
+    command += models + sources + bench + [DUMP]
     run(command, os.path.join(args.work, "build.log"), "building the bench with Verilator")
     binary = os.path.join(object_folder, "bench")
     if not os.path.isfile(binary):
