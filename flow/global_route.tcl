@@ -34,14 +34,6 @@ estimate_parasitics -global_routing
 puts [format "global route: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
-# Strengthen the drivers of heavy clock nets here, where a resized driver's nets are routed again
-# with the rest. In a repair round after detailed routing they were routed again round what the
-# signal nets had left, and two branches into bank 2's channel grew from 955 and 1,087 um to 2,285
-# and 2,162 um, 0.2 ns slower each.
-source flow/clock_balance.tcl
-strengthen_heavy_clock_nets $tree_heavy_net $tree_root_buffer
-estimate_parasitics -global_routing
-
 # Repeat long wires with buf_4 or larger. Two buf_1 repeaters that repair put on the route from
 # sweep_active to bank 2's A_MEN drove 190 fF each at 1.1 to 1.2 ns at the slow corner once routed.
 set_dont_use $weak_repeaters
@@ -51,6 +43,14 @@ source flow/blockages.tcl
 move_out_of_blockages
 repair_timing -setup -sequence $setup_moves -setup_margin 0.0 -repair_tns 100 -verbose
 global_route -start_incremental
+
+# Strengthen the drivers of heavy clock nets here, where a resized driver's nets are routed again
+# with the rest. In a repair round after detailed routing they were routed again round what the
+# signal nets had left, and two branches into bank 2's channel grew from 955 and 1,087 um to 2,285
+# and 2,162 um, 0.2 ns slower each. The swap waits for the incremental routing, because
+# repair_design after a swapped driver stopped with EST-0104 (inconsistent parasitics state).
+source flow/clock_balance.tcl
+strengthen_heavy_clock_nets $tree_heavy_net $tree_root_buffer
 move_out_of_blockages
 if {[catch {detailed_placement -max_displacement {600 200}} message]} {
     write_db $results/5_1_grt_failed.odb
