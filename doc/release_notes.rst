@@ -325,8 +325,6 @@ Known weaknesses
   stay on the free clock, since the RTL gives them no enable.
 - Sign-off's bench does not accept ``bind``, so the bank's forwarding assertions run as an own
   check (``make own-checks``) and not in sign-off's bench.
-- The ECO's 0.8 ns transition limit reaches sign-off only through the ECO constraints'
-  ``set_max_transition``, since the specification's limits fix ``max_slew_ns`` at 1.2.
 - One clock load, the ingress capture leaf ``clkbuf_leaf_30_core_clk`` 649 um round the history
   macros, is left to the router and has the worst clock slew, 0.238 ns at the slow corner in the
   own check on release 1.2's base.
@@ -335,7 +333,10 @@ Known weaknesses
   the flow and the views use the kit's (revision 0.1.4).
 - The views read setup up to 0.257 ns worse than sign-off over sign-off's 100 worst endpoints at
   the slow corner, on the accumulator's saved operands, and 0.369 ns on the butterfly's early sums
-  further down (release 1.2 build, views-correlation); the cause was not traced.
+  further down (release 1.2 build, views-correlation). The cause is the line above: the kit's
+  revision gives the pin capacitances ranges, which OpenSTA loads at their top on late arcs and at
+  their bottom on early ones. With the platform's revision the views agree with sign-off within
+  1 ps on every endpoint away from the ports (runs/2026-12-27-view-trace.rst).
 - The LEF's partial metal areas count every shape of a pin's net on each layer, even pieces that
   reach the pin only through a higher layer, and overlaps twice.
 - OpenROAD's antenna checker leaves out the Metal1 inside the cells' input pins, which the kit's

@@ -1166,3 +1166,227 @@ well under 0.8 ns at the slow corner, with a bounded fanout on every clock
 gate. After the tree, with parasitics estimated from placement, the worst clock
 slew is 0.242 ns and the largest clock fanout 8 (``make cts`` in the build of
 runs/2026-12-26-third-build.rst).
+
+
+Derivative with two butterflies
+===============================
+
+The derivative ``petalite_b2`` is the configuration with two butterflies that
+the plan first called for: 15 SRAMs (11 of 512x32 and 4 of 256x32), a search
+of at most 330 cycles and all 144 reports within 48,000 cycles of the last
+symbol group, at 117.5 MHz. It has the same RTL, testbench, constraints and
+flow as the released block. Its design description (``design_b2.json``)
+defines ``PETALITE_BUTTERFLIES`` as 2, which ``petalite`` reads as the default
+of its ``BUTTERFLIES`` parameter, and without the define the parameter stays
+1. Ports, register map and identity register are those of the released
+block. You build it with ``CONFIG=petalite_b2`` on any make target, in
+``build/petalite_b2`` and ``build/petalite_b2_eco``, and it is signed off by
+``signoff/petalite_b2.toml`` and ``signoff/petalite_b2_eco.toml``. The ECO
+revision has 60 ps of hold uncertainty and a 0.8 ns transition limit, like the
+released ECO.
+
+The locked testbench runs unchanged on the derivative. Its workload run
+measures 224 cycles per search and 32,754 cycles from the last sample to the
+144th report (sign-off's bench check, ``make bench CONFIG=petalite_b2``).
+
+Size at the first synthesis
+---------------------------
+
+The flat netlist of ``make synth CONFIG=petalite_b2`` has 46,521 cells
+without buffers, 6,429 flip-flops and 15 macros, against 39,319 cells and
+5,737 flip-flops of the released block. ``make synth-units`` maps each unit
+on its own to give the split below. That mapping cannot optimize across
+module edges, so its totals (54,089 cells, 0.760 mm2) lie above the flat
+netlist's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flip-flops
+   * - Ingress combiner
+     - 3,020
+     - 52,470
+     - 619
+   * - Interferer tracker
+     - 8,181
+     - 119,803
+     - 1,101
+   * - Hop accumulator
+     - 12,439
+     - 152,931
+     - 973
+   * - Accumulator banks (4)
+     - 4,580
+     - 78,645
+     - 872
+   * - Bin normalizer
+     - 2,686
+     - 60,013
+     - 828
+   * - Butterflies (2)
+     - 15,352
+     - 178,011
+     - 1,002
+   * - Search control and transform buffers
+     - 5,297
+     - 79,297
+     - 727
+   * - Detector
+     - 1,619
+     - 21,379
+     - 169
+   * - Registers
+     - 555
+     - 10,581
+     - 130
+   * - AXI slave
+     - 348
+     - 7,018
+     - 88
+   * - Reset synchronizers
+     - 12
+     - 305
+     - 4
+
+The second butterfly adds 7,691 cells and 88,781 um2 in this split, and the
+search's read captures, operands and parity routing for four macros add 2,210
+cells. The flat netlist grows by 7,202 cells.
+
+Outline
+-------
+
+The outline is derived as the released one was, with the same allowances.
+``flow/floorplan.tcl`` repeats the derivation and holds the result as the
+derivative's fixed outline in ``flow/settings_petalite_b2.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - 512x32 macros
+     - 11 x 150,650 um2
+     - 1.657 mm2
+   * - 256x32 macros
+     - 4 x 96,266 um2
+     - 0.385 mm2
+   * - Macros, A_m
+     -
+     - 2.042 mm2
+   * - Synthesized cells
+     - after ``remove_buffers``
+     - 0.704 mm2
+   * - Cells, A_c
+     - 0.704 x 1.154 x 1.265
+     - 1.028 mm2
+   * - Core, A = (A_m + A_c) / 0.53
+     - 53% utilization
+     - 5.793 mm2
+   * - Width, W = sqrt(1.5 x A)
+     - snapped to 0.48 um sites
+     - 2,948.16 um
+   * - Height, H = W / 1.5
+     - snapped to 3.78 um rows
+     - 1,965.60 um
+   * - Die
+     - 16.8 um at each side, 11.34 um at top and bottom
+     - 2,981.76 x 1,988.28 um, 5.929 mm2
+
+Floorplan
+---------
+
+The column plan of the released block holds. Column C takes the width of a
+transform macro, and the second transform pair sits in it at the same height
+as column B's pair, MX below and R0 above. Both pairs face a 260 um channel at
+mid-height, and the two channels and the 120 um gap between the columns form
+one band across columns B and C. The band holds both butterflies, the read
+capture flip-flops of each macro at its own pins, and the search. Banks 1 and
+3 stay at column C's south and north. The extra width goes to the west band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West band
+     - 0 to 617.0
+     - As in the released block.
+   * - Column A
+     - 617.0 to 1,302.5
+     - Tone history, as in the released block.
+   * - Column B
+     - 1,422.5 to 2,125.3
+     - Banks 0 and 2, transform macros 0 (MX) and 2 (R0) at mid-height.
+   * - Column C
+     - 2,245.3 to 2,948.2
+     - Banks 1 and 3, flush east, transform macros 1 (MX) and 3 (R0) at
+       mid-height.
+
+Each read word is captured at its macro's pins, crosses the band to the
+butterfly that needs it through the operand multiplexer into the operand
+register, and the results cross back to the macros' write ports. These buses
+stay in the band, registered at both ends. Pins, power grid, blockages and
+keep-outs follow the released plan over the new outline, from the same
+scripts. The placed layout is in ``doc/petalite_b2_placed.png``
+(``make picture-placed CONFIG=petalite_b2``).
+
+Clock gating of the band
+------------------------
+
+With two butterflies the band's registers are clocked only while the search's
+issue pipeline holds work. Each macro's 32 capture flip-flops have a gate
+enabled in the cycle after a read (control entry 1), the 128 operand
+flip-flops one enabled in the routing cycle (entry 2), and each butterfly one
+enabled while any of its four stages holds an issue (entries 3 to 6). The
+seven gates are ``petalite_clock_gate`` instances in code that only the define
+reaches, so the released netlist does not change. The bench and coverage pass
+and the mutant quotas are met with the gates in (``make bench
+CONFIG=petalite_b2``).
+
+Placed timing and power
+-----------------------
+
+The flow repairs setup at the released block's 8.0 ns repair period. After
+detailed placement, with scan flip-flops, clock gates, 5% OCV and the setup
+uncertainty in, the worst setup slack at the slow corner is +0.103 ns at
+8.0 ns, so at least +0.61 ns at 8.51 ns, inside the 5% (-0.43 ns) allowed
+before the flow goes on. The band's own classes have room at the slow corner
+(``scripts/band_paths.tcl`` on ``3_place``, 8.0 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path class
+     - Worst setup slack
+   * - Transform read data to capture
+     - +0.977 ns
+   * - Capture to operand register, across the band
+     - +4.696 ns
+   * - Write-back from the butterflies to the macros' data
+     - +5.260 ns
+   * - Write address to the macros
+     - +6.564 ns
+   * - Read address to the macros
+     - +6.675 ns
+
+No band path needed an RTL change. After the tree stage, with placement
+parasitics, the estimate of power on the bench's workload is 23.83 mW against
+the 30 mW goal (``make power CONFIG=petalite_b2``): 8.68 mW in the clock tree
+and gates, 9.97 mW in the flip-flops, 2.14 mW in the SRAMs and 3.04 mW in the
+rest.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen at the commit that added the band's clock
+gates and fixed its outline (2c9b675). Later changes to its layout come from
+the flow and from the ECO script.

@@ -490,6 +490,20 @@ Not covered by the bench
   below).
 
 
+The derivative
+==============
+
+The derivative ``petalite_b2`` runs the same bench unchanged, with
+``PETALITE_BUTTERFLIES`` defined as 2 by its design description
+(``design_b2.json``), so the top's ``BUTTERFLIES`` is 2. All twelve runs pass.
+The workload run measures 224 cycles per search and 32,754 cycles for the
+response, against 330 and 48,000. Coverage is 99.3% of lines and 98.2% of
+branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in
+control logic, with the same two survivors as below (``make bench
+CONFIG=petalite_b2`` at the derivative's RTL freeze, 2c9b675). ``make ci``
+runs it beside the released block's bench.
+
+
 Surviving mutants
 =================
 
