@@ -356,8 +356,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: added by master: $added"
 puts "eco: [dict size $changed] cells added or resized, $rerouted nets routed again"
-set end_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
-global_route -end_incremental {*}$end_args -congestion_report_file $reports/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

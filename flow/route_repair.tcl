@@ -233,8 +233,7 @@ foreach net [$block getNets] {
     }
 }
 puts "route repair: [dict size $changed] cells added or resized, [dict size $rerouted] nets routed again"
-set end_args [expr {[info exists incremental_route_args] ? $incremental_route_args : {}}]
-global_route -end_incremental {*}$end_args -congestion_report_file $reports/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 restore_clock_routes $held_routes rerouted
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args

@@ -5,9 +5,3 @@
 # 0.704 mm2 of cells grown by the same allowances (x 1.154 for scan, x 1.265 for the tree, repair
 # and hold cells) and 2.042 mm2 of macros, at 53% and 1.5:1, snapped to sites and rows.
 set die_outline {2981.76 1988.28}
-
-# routing
-# The first repair round of the derivative's first pass added 4,353 hold buffers, and the
-# incremental global route then turned off clock non-default rules one net at a time, on one
-# thread, for over 40 minutes. The derivative leaves that overflow to the detailed router.
-set incremental_route_args {-allow_congestion}
