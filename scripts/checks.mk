@@ -15,10 +15,12 @@ CHECK_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF="$(CHECK_SPEF)"
 ANTENNA_LIMIT  ?=
 
 .PHONY: antenna-probe own-checks check-scan-shift check-four-state check-hold-buffers check-outline \
-	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding check-antenna-probe
+	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding check-antenna-probe check-band-routes
 
+# the derivative adds the band routes
 own-checks: check-scan-shift check-four-state check-hold-buffers check-outline \
-	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding check-antenna-probe
+	check-topmetal2 check-clock-slew check-clock-insertion check-bank-forwarding check-antenna-probe \
+	$(if $(filter petalite_b2,$(CONFIG)),check-band-routes)
 
 check-scan-shift:
 	python3 scripts/scan_shift.py --database $(CHECK_DB) --chains $(CHECK_CHAINS) \
@@ -41,6 +43,10 @@ check-antenna-probe:
 	@test -n "$(CHECK_GDS)" || { echo "antenna probe: FAIL (no GDS beside $(CHECK_DB))"; exit 1; }
 	$(PYTHON_EXE) scripts/antenna_probe.py --gds "$(CHECK_GDS)" --work $(CHECK_WORK)/antenna_check \
 		--threads $(CHECK_THREADS) --limit 200
+
+# the derivative's transform macro nets stay in the band between its transform macros
+check-band-routes:
+	openroad -python -exit -no_splash scripts/band_routes.py --database $(CHECK_DB)
 
 check-hold-buffers:
 	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/hold_buffers.tcl
