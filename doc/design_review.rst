@@ -206,3 +206,106 @@ columns, the memory maps (432 and 396 of 512 words), the SRAM read capture, the
 one-cycle update with forwarding, the search budget for two butterflies, and
 the pins per edge. The 2.5% drop plan could not be judged at that level of
 detail, and the specification now derives it.
+
+
+Derivative with two butterflies
+-------------------------------
+
+The plan for the derivative ``petalite_b2`` (specification, Derivative with two
+butterflies) was reviewed in the same way, against the requirements, the
+specification's limits for it and the released project. Its faults are rows 17
+to 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 17 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 17
+     - The flow repairs setup at 8.0 ns, the 125 MHz grade's period. A
+       derivative given a repair period of its own would repair at 8.51 ns,
+       stop near the flow's 0.10 ns margin and land under the 0.27 ns floor at
+       the slow corner, while the views read some butterfly paths 0.369 ns
+       worse than sign-off.
+     - high
+     - The derivative repairs at the released block's 8.0 ns. The 0.27 ns
+       floor holds in sign-off and in every view. The view difference is
+       traced arc by arc on one endpoint.
+     - Placed and routed timing of ``petalite_b2``, views-check and
+       views-correlation, runs/2026-12-27-view-trace.rst
+     - Flow at 8.0 ns, slow corner, first pass: +0.103 ns placed, +0.064 ns
+       after the tree, -1.604 ns on the first extraction before repair. The
+       pass stopped in its first repair round, so sign-off and the views have
+       not judged the 0.27 ns floor. The view difference is traced to two
+       revisions of the cell Liberty (runs/2026-12-27-view-trace.rst)
+   * - 18
+     - With one folder per design name, the derivative's ``make signoff``
+       would empty ``build/petalite_eco`` and erase the released ECO database
+       under judgement. A new machine would also need release 1.2 rebuilt
+       before its ECO could be judged at its new limits.
+     - medium
+     - ``CONFIG=petalite_b2`` builds in ``build/petalite_b2`` and
+       ``build/petalite_b2_eco``. The released ECO's verdict at its own limits
+       comes from release 1.2's database where it is at hand, else from the
+       release 1.3 build.
+     - The make targets; ``signoff run signoff/petalite_eco.toml`` on release
+       1.2's ECO database
+     - The derivative builds in its own folders. Release 1.2's ECO database
+       gives SIGNOFF PASS at its own limits (31 passed), with 0.8 ns as the
+       electrical check's slew limit, worst 0.723 ns at the slow corner
+   * - 19
+     - The limits' ``cells`` is the planned size, and sign-off's size check
+       allows 1.5 times it, so 62,000 is a bar of 93,000 synthesized cells and
+       not a ceiling of 62,000.
+     - low
+     - The limits files say what the setting is. It stays at twice the
+       planned 31,000, as for every level.
+     - Sign-off's size check
+     - ``signoff run --only size`` on the derivative's 1_synth.v: 46,499
+       cells against at most 93,000, with 62,000 planned
+   * - 20
+     - The second butterfly, its operand and result registers and the band's
+       buses add about 4 mW on the free clock to 23.9 mW, close to the 30 mW
+       goal.
+     - medium
+     - The band's captures, operands and both butterflies are gated on the
+       search's issue pipeline in code that only the derivative's define
+       reaches. Power is estimated after the tree stage.
+     - ``make power CONFIG=petalite_b2`` at the tree stage, the power goal of
+       both derivative revisions
+     - Gates in at the RTL freeze (2c9b675). Tree-stage estimate 23.83 mW
+       on the workload, 8.68 mW of it in the clock tree. Sign-off's power of
+       the derivative not reached
+   * - 21
+     - The released netlist can stay byte-identical while a floorplan script
+       that now depends on the configuration changes the released layout, and
+       the released sign-off would no longer describe what the current commit
+       builds.
+     - medium
+     - The released floorplan and placement databases of the flow that CI
+       runs are compared byte for byte with release 1.2's. Where they differ,
+       the released configurations are built and signed off again in release
+       1.3.
+     - Placement of ``petalite`` at 12 threads against release 1.2's
+       databases, the release 1.3 build
+     - At commit 2c9b675, 12 threads: 1_synth.v and every database from
+       2_1_floorplan to 3_3_resize byte-identical. 3_place differs in one
+       cell's orientation (``_44459_``, N against FN after
+       ``optimize_mirroring``). Detailed placement of the same 3_3_resize gave
+       release 1.2's database in release 1.2's checkout, also with the new
+       ``flow/settings.tcl``, and the other orientation in four checkouts of
+       47f6d8e and 2c9b675. The scripts that detailed placement reads differ
+       from release 1.2's only in that file, so the cause lies outside them,
+       and it was not traced. Release 1.3 builds and signs off the released configurations
+       again.
+
+The review also found these sound: the parity banking, which puts every cycle's
+four reads and four writes in four different macros in all seven stages, the
+write latency against the distance between a point's write and its next read,
+the divider's lead on the next candidate, the response estimate, the fit of the
+outline, and the read time left for a captured word to cross the band.

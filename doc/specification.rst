@@ -1384,6 +1384,22 @@ the 30 mW goal (``make power CONFIG=petalite_b2``): 8.68 mW in the clock tree
 and gates, 9.97 mW in the flip-flops, 2.14 mW in the SRAMs and 3.04 mW in the
 rest.
 
+Clock tree of the derivative
+----------------------------
+
+The tree plan is the released block's, with 30 SRAM clock pins and the seven
+gates of the band. At the tree stage of the first pass (placement parasitics,
+slow corner) the tree holds 26 buf_16, 400 buf_8, 1,222 buf_4 and 225 buf_2
+with 112 clock gates and their copies, 1,985 cells in all. The 6,301 core
+registers sit at a mean insertion of 2.937 ns (2.734 to 3.102 ns, spread
+0.367 ns) behind 18 to 23 levels, the SRAM clock pins at 2.707 ns, and the
+worst clock slew is 0.362 ns. The larger die adds about 0.5 ns of insertion
+and three levels against the released block, which the released own check
+(mean at most 2.60 ns, at most 21 levels) does not allow. On the routed wires
+of the first pass the spread grew to 0.737 ns. The derivative's tree is
+therefore not final, and the clock-insertion figures above are not a limit
+that it meets yet.
+
 RTL freeze
 ----------
 

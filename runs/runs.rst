@@ -479,3 +479,48 @@ routing estimates.
      - 0
      - 877,899
      - 52.8%
+   * - 2026-12-27-derivative-first-pass, ``petalite_b2`` of 2c9b675 (12 threads; cell area leaves out its 2,042,218 um2 of SRAMs)
+     - 3_place
+     - +0.103
+     - 0.000
+     - -0.251 / -0.096
+     - not run
+     - not run
+     - 947,489
+     - 51.6%
+   * - 2026-12-27-derivative-first-pass, ``petalite_b2`` of 2c9b675, tree
+     - 4_cts
+     - +0.064
+     - 0.000
+     - +0.044 / +0.032
+     - not run
+     - not run
+     - 994,957
+     - 52.4%
+   * - 2026-12-27-derivative-first-pass, ``petalite_b2`` of 2c9b675, global route stopped by EST-0104
+     - 5_1_grt (failed)
+     - -3.187 before repair
+     - not reported
+     - -0.884 / -0.846 before repair
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-first-pass, ``petalite_b2`` of 35f1a01 (12 threads)
+     - 5_1_grt
+     - -0.502
+     - -11.610
+     - -0.183 / -0.168
+     - 0
+     - not run
+     - 1,038,165
+     - 53.2%
+   * - 2026-12-27-derivative-first-pass, ``petalite_b2`` of 35f1a01, first extraction; stopped in the first repair round's incremental global route
+     - 5_route
+     - -1.604
+     - not reported
+     - -0.148 / -0.160
+     - 0
+     - 0
+     - not reported
+     - not reported

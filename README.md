@@ -7,6 +7,8 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 128-point transform per candidate and reports candidate, timing advance and power on a 32-bit
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells.
+A derivative, `petalite_b2`, has two butterflies, 15 SRAMs and about 46,500 cells, and searches
+in 224 cycles instead of 448. It is in its first pass and not signed off.
 
 ![Routed layout of the base revision, release 1.2 build of d0f1cf2 (6_final GDS, scripts/layout_picture.py)](doc/layout.png)
 
@@ -16,31 +18,34 @@ transition limit. The same ECO database is also signed off as a 125 MHz grade,
 `petalite_eco_125`, with an 8.0 ns core clock, a 16.0 ns AXI clock and the port budgets of
 117.5 MHz in ns.
 
-## Release 1.2
+## Release 1.2 and the derivative
 
-Every column comes from one `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
+The first three columns come from one `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
 d0f1cf2 in an empty build folder (runs/2026-12-27-antenna-margin.rst). Figures are sign-off's
 (its own extraction, 5% OCV) unless the row names an own check or the delivered views. Timing is
-given as slow / typical / fast.
+given as slow / typical / fast. The derivative's columns come from its first pass, `make signoff
+CONFIG=petalite_b2 THREADS=12` of 2c9b675 and 35f1a01, which stopped in the first repair round
+after detailed routing (runs/2026-12-27-derivative-first-pass.rst). Its figures are the flow's
+where sign-off was not reached.
 
-| Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` |
-|---|---|---|---|---|
-| Setup slack, sign-off | at least 0.27 ns at slow at 117.5 MHz (8.5106 ns); the grade 0 or more at 8.0 ns | +0.699 / +1.777 / +2.139 ns, TNS 0 | +0.707 / +1.777 / +2.139 ns, TNS 0 | at 8.0 ns: +0.197 / +1.267 / +1.628 ns, TNS 0 |
-| Setup slack, delivered views | as sign-off | +0.515 / +1.738 / +2.108 ns | +0.528 / +1.737 / +2.109 ns | +0.017 / +1.227 / +1.599 ns |
-| Hold slack, sign-off | 0 or more, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.238 / +0.141 / +0.085 ns | +0.215 / +0.124 / +0.065 ns | +0.215 / +0.124 / +0.065 ns |
-| Hold slack, delivered views | 0 or more | +0.187 / +0.104 / +0.067 ns | +0.171 / +0.087 / +0.051 ns | +0.171 / +0.087 / +0.051 ns |
-| Core register insertion, slow (own check) | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.444 ns, 14 to 20 levels, spread 0.368 ns | mean 2.444 ns, spread 0.372 ns | the ECO's database |
-| Port registers; crossing means (own check) | within 300 ps of the mean; within 0.150 ns | 0.142 ns slow, 0.056 ns fast; 0.009 and 0.072 ns | 0.142 ns slow, 0.056 ns fast; 0.008 and 0.072 ns | the ECO's database |
-| Clock slew | at most 150 ps at typical | 108.5 ps | 108.4 ps | 108.4 ps |
-| Hold cells (own check) | under 10% of cell area | 1.98% | 1.99% | the ECO's database |
-| ECO size (own check eco_check) | at most 3%, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12%; tree, flops and SRAMs in place | the ECO's database |
-| Outline, utilization with the diodes | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.8% | 52.8% |
-| Static IR drop | at most 2.5% | 0.096% (1.15 mV) | 0.094% (1.13 mV) | 0.100% (1.20 mV) |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass |
-| Antenna probe at 200 (own check) | no gate over 200 | no gate flagged; 127 diodes | no gate flagged; 128 diodes | the ECO's GDS |
-| Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | 448 and 65,010 | 448 and 65,010 |
-| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW at 8.0 ns |
-| Cells | about 31,000 planned, 39,000 at one butterfly | 39,306 synthesized, 56,251 placed | 56,319 placed | the ECO's database |
+| Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2`, first pass, not signed off | `petalite_b2_eco` |
+|---|---|---|---|---|---|---|
+| Setup slack, sign-off | at least 0.27 ns at slow at 117.5 MHz (8.5106 ns); the grade 0 or more at 8.0 ns | +0.699 / +1.777 / +2.139 ns, TNS 0 | +0.707 / +1.777 / +2.139 ns, TNS 0 | at 8.0 ns: +0.197 / +1.267 / +1.628 ns, TNS 0 | not reached; in the flow at 8.0 ns slow: +0.103 ns placed, +0.064 ns after the tree, -0.502 ns at global route, -1.604 ns on the first extraction | not built |
+| Setup slack, delivered views | as sign-off | +0.515 / +1.738 / +2.108 ns | +0.528 / +1.737 / +2.109 ns | +0.017 / +1.227 / +1.599 ns | not reached | not built |
+| Hold slack, sign-off | 0 or more, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.238 / +0.141 / +0.085 ns | +0.215 / +0.124 / +0.065 ns | +0.215 / +0.124 / +0.065 ns | not reached; -0.148 / -0.160 ns slow / fast on the first extraction, before hold repair | not built |
+| Hold slack, delivered views | 0 or more | +0.187 / +0.104 / +0.067 ns | +0.171 / +0.087 / +0.051 ns | +0.171 / +0.087 / +0.051 ns | not reached | not built |
+| Core register insertion, slow (own check) | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.444 ns, 14 to 20 levels, spread 0.368 ns | mean 2.444 ns, spread 0.372 ns | the ECO's database | not reached; after the tree mean 2.937 ns, 18 to 23 levels, spread 0.367 ns; routed spread 0.737 ns | not built |
+| Port registers; crossing means (own check) | within 300 ps of the mean; within 0.150 ns | 0.142 ns slow, 0.056 ns fast; 0.009 and 0.072 ns | 0.142 ns slow, 0.056 ns fast; 0.008 and 0.072 ns | the ECO's database | not reached; after the tree 0.168 ns slow, 0.088 ns fast; 0.028 and 0.070 ns | not built |
+| Clock slew | at most 150 ps at typical | 108.5 ps | 108.4 ps | 108.4 ps | not reached; 0.391 ns slow on the routed tree | not built |
+| Hold cells (own check) | under 10% of cell area | 1.98% | 1.99% | the ECO's database | not reached | not built |
+| ECO size (own check eco_check) | at most 3%, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12%; tree, flops and SRAMs in place | the ECO's database | | not built |
+| Outline, utilization with the diodes | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.8% | 52.8% | 2,981.76 x 1,988.28 um (5.929 mm2), derived as the released one; 53.2% at global route | not built |
+| Static IR drop | at most 2.5% | 0.096% (1.15 mV) | 0.094% (1.13 mV) | 0.100% (1.20 mV) | not reached | not built |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | not reached; detailed routing ended with 0 violations | not built |
+| Antenna probe at 200 (own check) | no gate over 200 | no gate flagged; 127 diodes | no gate flagged; 128 diodes | the ECO's GDS | not reached | not built |
+| Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | 448 and 65,010 | 448 and 65,010 | 224 and 32,754, against at most 330 and 48,000 | 224 and 32,754 |
+| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW at 8.0 ns | 23.83 mW estimated after the tree | not built |
+| Cells | about 31,000 planned, 39,000 at one butterfly | 39,306 synthesized, 56,251 placed | 56,319 placed | the ECO's database | 46,521 synthesized | not built |
 
 ## Status
 
@@ -49,19 +54,35 @@ One `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a clean checkout of tha
 empty build folder and with `signoff/pending` empty, ended with exit status 0: SIGNOFF PASS on
 `petalite`, `petalite_eco` and `petalite_eco_125`, and every own check passed on both databases,
 the antenna probe at 200 among them. `signoff run --release` then passed on all three against the
-runs/signoff.csv that this run recorded. The commits after d0f1cf2 change only documents, run
-records, runs/signoff.csv and scripts/antenna_compare.py, an analysis script that the build does
-not run.
+runs/signoff.csv that this run recorded.
+
+The released ECO now has its own limits file, `petalite_eco.limits.toml`, with 60 ps of hold
+uncertainty and the 0.8 ns transition limit. `signoff run signoff/petalite_eco.toml` on release
+1.2's ECO database gives SIGNOFF PASS at those limits (31 passed, worst slew 0.723 ns at the slow
+corner).
 
 In the same build, sign-off's bench passed all 12 runs with 99.3% line and 98.2% branch coverage,
 and caught 28 of 30 mutants and 20 of 20 control mutants. The two survivors are shown in
 doc/test_plan.rst to be equivalent at the ports.
 
-Nothing is open in `signoff/pending`. One figure is thin: the grade's setup slack in the delivered
-views, +0.017 ns at the slow corner (sign-off +0.197 ns). The repair rounds repair setup only
-below zero at 8.0 ns, and the views read the accumulator's saved operands up to 0.257 ns worse than
-sign-off, a difference whose cause was not traced. It is listed with the other known weaknesses
-in doc/release_notes.rst.
+The derivative `petalite_b2`, with two butterflies and 15 SRAMs, has its RTL frozen at commit
+2c9b675 and is **not signed off**. Its locked bench passes with 224 cycles a search and 32,754 for
+the response, and its placed setup slack is +0.103 ns at the 8.0 ns repair period. Its first pass
+stopped in the first repair round after detailed routing, where 4,353 hold buffers followed a
+routed clock spread of 0.737 ns and the incremental global route then ran for over half an hour
+on one thread. The second repair round, GDS, views, the ECO `petalite_b2_eco` and sign-off of
+both revisions are open (runs/2026-12-27-derivative-first-pass.rst). The released configurations build from
+the current commit with a byte-identical synthesized netlist and byte-identical databases up to
+3_3_resize. Detailed placement turns one cell the other way (3_place), and global routing now
+strengthens heavy clock drivers after repair, so release 1.3 builds and signs off the released
+configurations again.
+
+Nothing is open in `signoff/pending`. One figure of release 1.2 is thin: the grade's setup slack
+in the delivered views, +0.017 ns at the slow corner (sign-off +0.197 ns). The views time with the
+kit's cell Liberty and sign-off with the platform's older copy, whose pin capacitances have no
+ranges, and that difference is 0.257 ns on the accumulator's saved operands
+(runs/2026-12-27-view-trace.rst). It is listed with the other known weaknesses in
+doc/release_notes.rst.
 
 Releases 1.0 (commit d92e8c2) and 1.1 (commit 301c1d1) are signed off for both revisions. Their
 figures, the earlier builds of every release and the known weaknesses are in
@@ -78,22 +99,31 @@ configurations, checks the views, and runs the own checks on both databases.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv, against which `signoff run --release` is judged.
 `build/` may be a link to a folder outside the checkout.
 
+The derivative builds on its own, in build/petalite_b2 and build/petalite_b2_eco, with:
+
+    make signoff CONFIG=petalite_b2 THREADS=12
+
+`CONFIG=petalite_b2` works on every target below. It defines `PETALITE_BUTTERFLIES` as 2 for
+synthesis and simulation and reads the derivative's own floorplan settings.
+
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
 It runs the reference model's tests, `signoff run signoff/petalite.toml --only
-lock,design,bench,coverage,mutants`, and the flow through detailed placement with the floorplan
-check and `signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants` and the same for `signoff/petalite_b2.toml`, and the flow
+through detailed placement with the floorplan check and `signoff run --early` on the placed
+database.
 
 | Target | What it does |
-|---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, in build/petalite/ |
+|---|---|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, in build/petalite/ (build/petalite_b2/ with `CONFIG=petalite_b2`) |
 | `make views`, `views-check` | the base's hand-off views, and their load test with worst slack |
-| `make eco`, `eco-views`, `eco-check` | the ECO in build/petalite_eco/, its views, and its changed cells |
+| `make eco`, `eco-views`, `eco-check` | the ECO in build/petalite_eco/ (build/petalite_b2_eco/), its views, and its changed cells |
 | `make own-checks` | the checks that `signoff` does not make; `CHECK_DB` names another database |
 | `make antenna-probe` | the kit's antenna deck, made stricter, on `CHECK_GDS` |
 | `make activity`, `power` | the workload's activity, and a power estimate of one stage |
+| `make synth-units`, `picture-placed` | cells and area by unit; a picture of the placed layout |
 
 ## Tools
 
@@ -108,5 +138,6 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - doc/integration.rst: notes for chip integration
 - doc/test_plan.rst: the testbench runs, coverage and mutants
 - doc/design_review.rst: the design-review findings and where each is covered
+- doc/petalite_b2_placed.png: the derivative's placed layout (`make picture-placed CONFIG=petalite_b2`)
 - doc/release_notes.rst: every release and build, release 1.0 and 1.1 figures, known weaknesses
 - runs/: the run table and the records of the runs that decided something
