@@ -561,6 +561,14 @@ proc hang_blocked {iterm taps boxes reach excluded idle_name {depth 0}} {
 proc rehang_blocked_loads {reach buffer_cell} {
     set taps [clock_taps]
     set boxes [macro_boxes]
+
+    # Only loads of the ungated tree go on a tap, since every tap lies ahead of the clock gates. A
+    # load behind a gate that moved there lost its gate: two of butterfly 1's registers of the
+    # derivative then ran on the free clock, and sign-off's equivalence check failed.
+    set ungated [dict create]
+    foreach tap $taps {
+        dict set ungated [lindex $tap 0] 1
+    }
     set idle [dict create]
     set detours {}
     set blocked_count 0
@@ -574,7 +582,7 @@ proc rehang_blocked_loads {reach buffer_cell} {
             incr blocked_count
             set excluded [nets_behind [$iterm getInst]]
             dict set excluded $net 1
-            if {![llength [hang_blocked $iterm $taps $boxes $reach $excluded idle]]} continue
+            if {[dict exists $ungated $net] && ![llength [hang_blocked $iterm $taps $boxes $reach $excluded idle]]} continue
             lassign [$iterm getAvgXY] found x y
             set column [detour_column $driver_x $x $driver_y $y]
             if {$column eq ""} {
