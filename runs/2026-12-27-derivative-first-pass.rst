@@ -117,8 +117,63 @@ turned off clock non-default rules one net at a time::
 The stage had run 54 minutes, about 33 of them in this route, when it was stopped with three
 rules turned off. ``-allow_congestion`` on the
 incremental route (e645774) did not change this: the same messages followed in the run started
-from the same 5_route, and a3fe832 takes the argument back out. A trial that cleared all 441
-non-default rules ahead of the incremental route is described under Not reached.
+from the same 5_route, and a3fe832 takes the argument back out. A trial from the same 5_route
+that cleared all 441 non-default rules ahead of the incremental route ended that route after
+15 minutes, but the detailed routing of the changed nets then stood at 21,864 violations after
+36 minutes of its first iteration, so that is no way round either.
+
+Sign-off on the routed database before repair
+---------------------------------------------
+
+To count the failing checks by class before the pass is complete, the first pass's 5_route.odb
+was given fill and a GDS by ``flow/finish.tcl`` and ``flow/stream_gds.py`` in a scratch folder,
+without the two repair rounds, and ``signoff run signoff/petalite_b2.toml`` and the own checks
+were run on it. This is not the flow's final layout, so the timing and electrical figures show
+what the repair rounds must mend, not a result.
+
+===============  ======================================================================
+class            failing items on the routed database before repair
+===============  ======================================================================
+slack            setup at slow in func: -0.955 ns, 24 of 13,745 endpoints, -11.24 ns in
+                 all (butterfly 1 ``imag_digits[1]`` to ``real_vectors[53]``); hold in
+                 func and shift at slow, typical and fast: -0.117, -0.129 and -0.142 ns,
+                 10, 20 and 34 endpoints (``read_address`` to transform macro 3's
+                 ``A_ADDR``); 7 items
+electrical       slew at slow in func and shift, 9 pins over 1.2 ns (worst 1.629 ns,
+                 butterfly 1 ``rotated_real[8]``); capacitance in func and shift, 2 pins
+                 over 64 fF at slow and typical and 1 at fast (transform macro 1
+                 ``A_DOUT[28]``, 90.3 fF); 8 items
+clocks           clock slew at typical in func and shift, 7 of 6,429 pins over 150 ps
+                 (worst 210 ps); 2 items
+equiv            2 of 6,429 registers differ from the synthesized netlist:
+                 butterfly 1 ``real_partial[25]`` and ``[26]``; 1 item
+rtl              the same 2 registers differ from the RTL; 1 item
+===============  ======================================================================
+
+Lock, design, size, bench, structure, placement, antenna, crossings, coverage, grid, parasitics,
+corners, macros, exceptions, constrained, sdc, gatesim, mutants, power, routing, IR and LVS
+passed. DRC, the goals and the record had not ended when this record was written. Of the own
+checks, scan shift (8 chains, 6,429 flip-flops), four-state, hold cells (1.55% of cell area
+before the repair rounds), outline, TopMetal2 spacing, clock slew and bank forwarding passed,
+and clock insertion failed on a spread of 0.737 ns against 0.500 ns.
+
+The equivalence failure is a flow fault. The two registers are equivalent in 3_place and
+differ from 4_cts on, and in 4_cts their clock pins hang on the free core tree::
+
+    real_partial[25]: clkbuf_1_1__f_gated_clock_copy_23 <- clkbuf_leaf_172_core_clk_regs <- ... <- core_clk
+    real_partial[24]: ... <- clkbuf_0_u_search.butterfly_clk[1] <- u_search.g_butterfly[1].g_gate.u_gate.u_gate
+
+``rehang_blocked_loads`` (``flow/clock_balance.tcl``) hangs a clock load that its driver reaches
+only round a macro on a tap of the core tree, and every tap lies ahead of the clock gates. It
+took a buffer behind a copy of butterfly 1's gate onto such a tap, so the two registers behind
+it lost their gate (the tree stage's log has ``clkbuf_1_1__f_gated_clock_copy_23/A hung on
+clknet_leaf_172_core_clk_regs``). A tree-stage trial without the ``swap`` repair move failed in the
+same way, which rules the repair moves out. 6820169 keeps loads behind a gate off the taps, where
+they are treated like loads with no tap. With it the tree stage of the same 3_place passes
+sign-off's equivalence check (6 of 6, ``--only equiv`` on 4_cts) at -0.018 ns of setup and
++0.065 / +0.032 ns of hold at 8.0 ns, and release 1.2's 4_cts rebuilds byte-identical from its
+3_place in release 1.2's checkout. Every database of the first pass from 4_cts on predates the
+fix.
 
 Checks that ran
 ---------------
@@ -141,4 +196,5 @@ The second repair round, fill, GDS, the views, the ECO, sign-off of ``petalite_b
 no failing check can be counted by class yet, and core spread, port-register window, hold-cell
 and ECO shares, sign-off power and drop have no final figures. The causes to work on first are
 the routed clock spread (0.737 ns against 0.468 ns for release 1.2 at the same stage), which
-sets the 4,353 hold buffers, and the incremental global route after a large repair round.
+sets the 4,353 hold buffers, and the incremental global route after a large repair round. The
+pass has to be built again from the tree stage with 6820169.

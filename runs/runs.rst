@@ -524,3 +524,12 @@ routing estimates.
      - 0
      - not reported
      - not reported
+   * - 2026-12-27-derivative-first-pass, ``petalite_b2`` tree of 6820169 from the first pass's 3_place (8 threads)
+     - 4_cts
+     - -0.018
+     - -0.034
+     - +0.065 / +0.032
+     - not run
+     - not run
+     - 992,943
+     - 52.4%

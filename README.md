@@ -70,12 +70,17 @@ The derivative `petalite_b2`, with two butterflies and 15 SRAMs, has its RTL fro
 the response, and its placed setup slack is +0.103 ns at the 8.0 ns repair period. Its first pass
 stopped in the first repair round after detailed routing, where 4,353 hold buffers followed a
 routed clock spread of 0.737 ns and the incremental global route then ran for over half an hour
-on one thread. The second repair round, GDS, views, the ECO `petalite_b2_eco` and sign-off of
-both revisions are open (runs/2026-12-27-derivative-first-pass.rst). The released configurations build from
+on one thread. Sign-off of the routed database before the repair rounds, run to count the open classes, also
+showed that the tree stage had moved two of butterfly 1's registers off their clock gate, which
+its equivalence check caught. Commit 6820169 fixes that in the tree scripts, and the tree stage
+then passes the equivalence check. The pass has to be built again from the tree stage. The
+second repair round, GDS, views, the ECO `petalite_b2_eco` and sign-off of both revisions are
+open (runs/2026-12-27-derivative-first-pass.rst). The released configurations build from
 the current commit with a byte-identical synthesized netlist and byte-identical databases up to
 3_3_resize. Detailed placement turns one cell the other way (3_place), and global routing now
 strengthens heavy clock drivers after repair, so release 1.3 builds and signs off the released
-configurations again.
+configurations again. Release 1.2's tree stage rebuilds byte-identical with the fixed tree
+scripts.
 
 Nothing is open in `signoff/pending`. One figure of release 1.2 is thin: the grade's setup slack
 in the delivered views, +0.017 ns at the slow corner (sign-off +0.197 ns). The views time with the
