@@ -154,8 +154,9 @@ Lock, design, size, bench, structure, placement, antenna, crossings, coverage, g
 corners, macros, exceptions, constrained, sdc, gatesim, mutants, power, routing, IR and LVS
 passed. DRC, the goals and the record had not ended when this record was written. Of the own
 checks, scan shift (8 chains, 6,429 flip-flops), four-state, hold cells (1.55% of cell area
-before the repair rounds), outline, TopMetal2 spacing, clock slew and bank forwarding passed,
-and clock insertion failed on a spread of 0.737 ns against 0.500 ns.
+before the repair rounds), outline, TopMetal2 spacing, clock slew, bank forwarding, the antenna
+probe at 200 (no ratio over it) and the band routes passed, and clock insertion failed on a
+spread of 0.737 ns against 0.500 ns.
 
 The equivalence failure is a flow fault. The two registers are equivalent in 3_place and
 differ from 4_cts on, and in 4_cts their clock pins hang on the free core tree::
