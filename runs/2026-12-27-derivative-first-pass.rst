@@ -148,11 +148,14 @@ clocks           clock slew at typical in func and shift, 7 of 6,429 pins over 1
 equiv            2 of 6,429 registers differ from the synthesized netlist:
                  butterfly 1 ``real_partial[25]`` and ``[26]``; 1 item
 rtl              the same 2 registers differ from the RTL; 1 item
+record           runs/signoff.csv has no row for ``petalite_b2`` yet; 1 item
 ===============  ======================================================================
 
-Lock, design, size, bench, structure, placement, antenna, crossings, coverage, grid, parasitics,
-corners, macros, exceptions, constrained, sdc, gatesim, mutants, power, routing, IR and LVS
-passed. DRC, the goals and the record had not ended when this record was written. Of the own
+The verdict was ``SIGNOFF FAIL petalite_b2 (not signed off): 24 passed; failed: equiv, rtl, slack,
+clocks, electrical, record``. Lock, design, size, bench, structure, placement, antenna, crossings,
+coverage, grid, parasitics, corners, macros, exceptions, constrained, sdc, gatesim, mutants,
+power, routing, IR, LVS, DRC (0 markers) and the goals passed: search 224 and response 32,754
+cycles, and 22.77 mW on the workload against 30 mW. The static drop is 0.074%. Of the own
 checks, scan shift (8 chains, 6,429 flip-flops), four-state, hold cells (1.55% of cell area
 before the repair rounds), outline, TopMetal2 spacing, clock slew, bank forwarding, the antenna
 probe at 200 (no ratio over it) and the band routes passed, and clock insertion failed on a

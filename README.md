@@ -40,11 +40,11 @@ where sign-off was not reached.
 | Hold cells (own check) | under 10% of cell area | 1.98% | 1.99% | the ECO's database | not reached | not built |
 | ECO size (own check eco_check) | at most 3%, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12%; tree, flops and SRAMs in place | the ECO's database | | not built |
 | Outline, utilization with the diodes | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.8% | 52.8% | 2,981.76 x 1,988.28 um (5.929 mm2), derived as the released one; 53.2% at global route | not built |
-| Static IR drop | at most 2.5% | 0.096% (1.15 mV) | 0.094% (1.13 mV) | 0.100% (1.20 mV) | not reached | not built |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | not reached; detailed routing ended with 0 violations | not built |
+| Static IR drop | at most 2.5% | 0.096% (1.15 mV) | 0.094% (1.13 mV) | 0.100% (1.20 mV) | not reached; 0.074% before the repair rounds | not built |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | not reached; before the repair rounds 0 DRC markers, LVS match, antennas pass | not built |
 | Antenna probe at 200 (own check) | no gate over 200 | no gate flagged; 127 diodes | no gate flagged; 128 diodes | the ECO's GDS | not reached | not built |
 | Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | 448 and 65,010 | 448 and 65,010 | 224 and 32,754, against at most 330 and 48,000 | 224 and 32,754 |
-| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW at 8.0 ns | 23.83 mW estimated after the tree | not built |
+| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW at 8.0 ns | 23.83 mW estimated after the tree; 22.77 mW in sign-off before the repair rounds | not built |
 | Cells | about 31,000 planned, 39,000 at one butterfly | 39,306 synthesized, 56,251 placed | 56,319 placed | the ECO's database | 46,521 synthesized | not built |
 
 ## Status
