@@ -356,7 +356,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: added by master: $added"
 puts "eco: [dict size $changed] cells added or resized, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+source flow/clock_routes.tcl
+end_incremental_route $reports/${stage}_congestion.rpt
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

@@ -51,3 +51,24 @@ proc restore_clock_routes {held changed_name} {
     puts "clock routes: $restored clock nets torn up by the global router given their routes back"
     return $restored
 }
+
+# End a repair round's incremental global route. Where the settings ask for it, every net loses its
+# non-default rule first and the router may leave overflow to the detailed router. In the
+# derivative's first repair round the rerouted nets overflowed the gap between transform memories 2
+# and 3, and the router then turned the clock rules off one net at a time on one thread, 30 minutes
+# for three nets. With the rules cleared it ended 3 minutes later with 202 overflowed gcells.
+proc end_incremental_route {report_file} {
+    if {!$::reroute_without_clock_rules} {
+        global_route -end_incremental -congestion_report_file $report_file
+        return
+    }
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "clock routes: non-default rules taken off $cleared nets ahead of the reroute"
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_file
+}

@@ -165,7 +165,14 @@ set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 unset_dont_use $weak_repeaters
 repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
-repair_timing -hold -hold_margin $route_hold_margin -verbose
+
+# Leave hold on these estimates to the second round. The estimates replace the extracted clock
+# wires too, so they show the tree stage's arrivals: in the derivative's first round they found
+# 475 endpoints under the margin just after the extracted pass had left none, and 661 hold
+# buffers went in for them. The second round repairs hold on the first round's own extraction.
+if {$source_stage ne "5_route"} {
+    repair_timing -hold -hold_margin $route_hold_margin -verbose
+}
 
 # count hold buffers by what they drive
 set hold_buffers 0
@@ -233,7 +240,7 @@ foreach net [$block getNets] {
     }
 }
 puts "route repair: [dict size $changed] cells added or resized, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+end_incremental_route $reports/${stage}_congestion.rpt
 restore_clock_routes $held_routes rerouted
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args

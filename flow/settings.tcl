@@ -129,6 +129,7 @@ set hold_margin 0.05
 # routing
 set route_hold_margin 0.07
 set route_slew_margin 20
+set reroute_without_clock_rules 0
 set sram_input_slew_limit 0.5952
 set sram_input_slew_margin 0.10
 set antenna_diode sg13g2_antennanp
