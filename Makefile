@@ -17,7 +17,7 @@ export THREADS CONFIG BUTTERFLIES RESULTS RTL_FILES TOP
 # keep each stage's wall time
 TIMED = /usr/bin/time -a -o $(RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
 
-.PHONY: synth synth-units floorplan place cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff clean-flow
+.PHONY: synth synth-units floorplan place cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff signoff-built clean-flow
 
 # synthesis
 $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
@@ -166,6 +166,10 @@ GRADE_CONFIG = $(if $(GRADE),$(CONFIG)_eco_$(GRADE))
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(RESULTS) $(ECO_RESULTS) build/signoff/$(CONFIG) build/signoff/$(CONFIG)_eco $(if $(GRADE_CONFIG),build/signoff/$(GRADE_CONFIG))
+	$(MAKE) signoff-built
+
+# the same on what the build folders hold, remaking only what is out of date
+signoff-built:
 	mkdir -p build/signoff
 	$(MAKE) views
 	status=0; \

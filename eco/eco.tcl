@@ -357,12 +357,12 @@ foreach inst [$block getInsts] {
 puts "eco: added by master: $added"
 puts "eco: [dict size $changed] cells added or resized, $rerouted nets routed again"
 source flow/clock_routes.tcl
+source flow/antennas.tcl
 end_incremental_route $reports/${stage}_congestion.rpt
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # repair antennas
-source flow/antennas.tcl
 repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt
 report_design_area
 

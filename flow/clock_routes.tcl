@@ -71,4 +71,5 @@ proc end_incremental_route {report_file} {
     }
     puts "clock routes: non-default rules taken off $cleared nets ahead of the reroute"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_file
+    clear_congested_guides
 }

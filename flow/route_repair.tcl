@@ -51,6 +51,7 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/clock_routes.tcl
+source flow/antennas.tcl
 set held_routes [hold_clock_routes]
 global_route -start_incremental
 
@@ -246,7 +247,6 @@ set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step
 detailed_route {*}$route_args
 
 # repair antennas
-source flow/antennas.tcl
 repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt
 report_design_area
 
