@@ -92,8 +92,19 @@ $(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.
 $(RESULTS)/5_3_repair_%.spef: $(RESULTS)/5_3_repair.odb flow/extract.tcl
 	STAGE=5_3_repair CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_5_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_5_extract_$*.log; exit 1)
 
+# The derivative keeps its first round's routes. Its second round's global route had overflow in
+# the gap between transform memories 2 and 3 and sent nets over banks 2 and 3, where the detailed
+# router still had 948 violations after 16 iterations. At the tenth, 856 of its 1,066 were shorts
+# to the SRAMs' Metal4 supply pins. Its base then has no hold repair on the first round's placement
+# estimates.
+REPAIR_ROUNDS ?= $(if $(filter petalite_b2,$(CONFIG)),1,2)
+ifeq ($(REPAIR_ROUNDS),1)
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair.odb
+	cp $< $@
+else
 $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair_slow.spef $(RESULTS)/5_3_repair_fast.spef $(REPAIR_SCRIPTS)
 	SOURCE_STAGE=5_3_repair STAGE=5_4_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_6_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_6_repair.log; exit 1)
+endif
 
 route: $(RESULTS)/5_4_repair.odb
 
@@ -126,9 +137,9 @@ include scripts/views.mk
 
 views: final $(VIEW_FILES)
 
-# layout picture for the documents
+# layout picture for the documents (doc/petalite_b2_layout.png for the derivative)
 picture: $(RESULTS)/6_final.gds scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd layout_file=$(RESULTS)/6_final.gds -rd picture_file=doc/layout.png
+	klayout -zz -r scripts/layout_picture.py -rd layout_file=$(RESULTS)/6_final.gds -rd picture_file=doc/$(if $(RUN_TAG),$(CONFIG)_)layout.png
 
 # picture of the placed layout, from a DEF of the placed database
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb scripts/placed_def.tcl
