@@ -1388,15 +1388,20 @@ Clock tree of the derivative
 ----------------------------
 
 The tree plan is the released block's, with 30 SRAM clock pins and the seven
-gates of the band. At the tree stage of the first pass (placement parasitics,
-slow corner) the tree holds 26 buf_16, 400 buf_8, 1,222 buf_4 and 225 buf_2
-with 112 clock gates and their copies, 1,985 cells in all. The 6,301 core
-registers sit at a mean insertion of 2.937 ns (2.734 to 3.102 ns, spread
-0.367 ns) behind 18 to 23 levels, the SRAM clock pins at 2.707 ns, and the
-worst clock slew is 0.362 ns. The larger die adds about 0.5 ns of insertion
-and three levels against the released block, which the released own check
-(mean at most 2.60 ns, at most 21 levels) does not allow. On the routed wires
-of the first pass the spread grew to 0.737 ns. The derivative's tree is
+gates of the band. In the derivative's full pass from the tree stage, with
+placement parasitics at the slow corner, the tree holds 1,984 cells, among
+them 112 clock gates and their copies. The 6,301 core registers
+sit at a mean insertion of 2.875 ns (2.691 to 3.064 ns, spread 0.373 ns)
+behind 18 to 23 levels, and the SRAM clock pins at 2.638 ns. The larger die
+adds about 0.4 ns of insertion and three levels against the released block,
+which the released own check (mean at most 2.60 ns, at most 21 levels) does
+not allow.
+
+Routed, the spread is 0.654 ns, and 0.538 ns after the first repair round
+balances the early subtrees. The branch that feeds bank 3, transform memory 3
+and part of butterfly 1 crosses the gap between transform memories 2 and 3,
+which the band's traffic to banks 2 and 3 fills, and routes 1,478 um round
+memory 2 for 434 um straight. The derivative's tree and floorplan are
 therefore not final, and the clock-insertion figures above are not a limit
 that it meets yet.
 

@@ -533,3 +533,39 @@ routing estimates.
      - not run
      - 992,943
      - 52.4%
+   * - 2026-12-27-derivative-full-pass, ``petalite_b2`` of 3a6f7a9 from the first pass's 3_place (10 threads)
+     - 4_cts
+     - -0.018
+     - -0.034
+     - +0.065 / +0.032
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-full-pass, as above
+     - 5_1_grt
+     - -0.892
+     - -10.752
+     - -0.083 / -0.053
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-full-pass, as above, first extraction
+     - 5_route
+     - -1.818
+     - not reported
+     - +0.041 / -0.087
+     - 0
+     - 0
+     - not reported
+     - 53%
+   * - 2026-12-27-derivative-full-pass, first repair round of a742127; the second round was stopped at 948 violations
+     - 5_3_repair
+     - -3.244
+     - -128.062
+     - +0.016 / +0.002
+     - 202 in the incremental route
+     - 8
+     - not reported
+     - 53%

@@ -14,6 +14,21 @@ petalite,setup_slack_ns,0.699284
 petalite,synth_cells,39306
 petalite,timed_endpoints,36063
 petalite,wire_length_um,3.41761e+06
+petalite_b2,bench_response_cycles,32754
+petalite_b2,bench_search_cycles,224
+petalite_b2,cell_area_um2,1.05752e+06
+petalite_b2,core_area_um2,5.7949e+06
+petalite_b2,die_area_um2,5.92857e+06
+petalite_b2,excepted_endpoints,12806
+petalite_b2,exceptions,10
+petalite_b2,hold_slack_ns,0.038509
+petalite_b2,max_delays_ns,28.5106
+petalite_b2,period_ns,8.5106
+petalite_b2,power_mw,22.9892
+petalite_b2,setup_slack_ns,-2.59315
+petalite_b2,synth_cells,46506
+petalite_b2,timed_endpoints,40425
+petalite_b2,wire_length_um,4.83679e+06
 petalite_eco,bench_response_cycles,65010
 petalite_eco,bench_search_cycles,448
 petalite_eco,cell_area_um2,878886
