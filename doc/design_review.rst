@@ -238,11 +238,13 @@ to 21.
        traced arc by arc on one endpoint.
      - Placed and routed timing of ``petalite_b2``, views-check and
        views-correlation, runs/2026-12-27-view-trace.rst
-     - Flow at 8.0 ns, slow corner, first pass: +0.103 ns placed, +0.064 ns
-       after the tree, -1.604 ns on the first extraction before repair. The
-       pass stopped in its first repair round, so sign-off and the views have
-       not judged the 0.27 ns floor. The view difference is traced to two
-       revisions of the cell Liberty (runs/2026-12-27-view-trace.rst)
+     - Open. First full pass: +0.103 ns placed at 8.0 ns, and in sign-off at
+       8.51 ns -2.593 ns on the base and -6.850 ns on the ECO at the slow
+       corner, in butterfly 1 paths that the repair rounds rerouted through
+       the gap between transform memories 2 and 3. The views read the base
+       0.148 ns worse than sign-off on average over its 100 worst endpoints.
+       The view difference is traced to two revisions of the cell Liberty
+       (runs/2026-12-27-view-trace.rst)
    * - 18
      - With one folder per design name, the derivative's ``make signoff``
        would empty ``build/petalite_eco`` and erase the released ECO database
@@ -279,8 +281,9 @@ to 21.
      - ``make power CONFIG=petalite_b2`` at the tree stage, the power goal of
        both derivative revisions
      - Gates in at the RTL freeze (2c9b675). Tree-stage estimate 23.83 mW
-       on the workload, 8.68 mW of it in the clock tree. Sign-off's power of
-       the derivative not reached
+       on the workload, 8.68 mW of it in the clock tree. Sign-off's power in
+       the first full pass 22.99 mW on the base and 23.00 mW on the ECO, and
+       the power goal passes on both
    * - 21
      - The released netlist can stay byte-identical while a floorplan script
        that now depends on the configuration changes the released layout, and

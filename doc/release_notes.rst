@@ -316,6 +316,17 @@ before the release build:
   201.3 and 200.1, on both databases (runs/2026-12-26-clock-spread.rst).
 
 
+Derivative petalite_b2, first full pass
+---------------------------------------
+
+The derivative with two butterflies is not released. Its RTL is frozen at 2c9b675, and its first
+full pass, from the tree stage at 21e7ae3, reached the final layout, the views and the ECO
+``petalite_b2_eco``. Sign-off fails on both, on routing and LVS (four Metal5 shorts of one net
+over transform memory 2), setup (-2.593 ns on the base and -6.850 ns on the ECO at the slow
+corner) and slew, all of them in and round the gap between transform memories 2 and 3
+(runs/2026-12-27-derivative-full-pass.rst). Hold, clock slew, power (22.99 mW), drop, DRC and the
+goals pass.
+
 Known weaknesses
 ----------------
 
@@ -345,5 +356,13 @@ Known weaknesses
   margin is set by lowering the routing layers' limits for the repair.
 - The route repair rounds repair setup only below zero at 8.0 ns, so the flow's last setup slack at
   the grade's period depends on where the first round leaves the worst path.
+- The derivative's floorplan leaves 120 um between transform memories 2 and 3 for all the band's
+  traffic to banks 2 and 3, and global placement puts part of butterfly 1 north of the memories.
+  Its repair rounds therefore reroute through an overfull gap, and one clock branch routes
+  1,478 um round memory 2 for 434 um straight.
+- To get the derivative through its first pass, its repair rounds and ECO take the clock
+  non-default rules off and let the incremental global route leave overflow, and it keeps only its
+  first repair round. Its base has no hold repair on that round's placement estimates, and the AXI
+  root's delay chain, which the second round trims, is left as the tree stage set it.
 - scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
   command and fails on its error, with the same lines in both.

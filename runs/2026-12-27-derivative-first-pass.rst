@@ -202,3 +202,6 @@ and ECO shares, sign-off power and drop have no final figures. The causes to wor
 the routed clock spread (0.737 ns against 0.468 ns for release 1.2 at the same stage), which
 sets the 4,353 hold buffers, and the incremental global route after a large repair round. The
 pass has to be built again from the tree stage with 6820169.
+
+The derivative was then built again from the tree stage with 6820169, through the final layout,
+the ECO and sign-off of both revisions (2026-12-27-derivative-full-pass).

@@ -111,7 +111,106 @@ Final database
 
 The routed layout is in doc/petalite_b2_layout.png.
 
-SIGNOFF_RESULTS
+The ECO
+-------
+
+``petalite_b2_eco`` came from ``eco/eco.tcl`` on the base's 5_4_repair (the first round's routes),
+in two rounds. The first round put 195 buffers at drivers over the 0.8 ns limit, which took the
+335 transition misses to none, and added 313 delay cells for hold: 690 cells added or resized
+and 1,487 nets routed again. Its reroute through the gap took setup at 8.0 ns from -2.425 ns on
+estimates to -6.876 ns on the round's own extraction, which the second round (152 cells, 466
+nets) did not bring back. The ECO's own timing at 117.5 MHz::
+
+    6_final func slow: setup WNS -6.972 ns, TNS -117.776 ns, hold WNS 0.097 ns
+    6_final func fast: setup WNS 1.821 ns, TNS 0.000 ns, hold WNS 0.048 ns
+    6_final func slow: 19 pins over their transition limit
+
+Sign-off
+--------
+
+``signoff run`` on both configurations, in the normal mode from ``make signoff-built`` with
+``--record`` and with ``--release`` beside it (``-j 4`` and ``-j 5``). The release runs started
+before the recording runs had written the derivative's rows, so their ``record`` check found
+none. Every other check gave the same result in both modes::
+
+    SIGNOFF FAIL petalite_b2 (not signed off): 25 passed; failed: routing, lvs, slack, electrical
+    SIGNOFF FAIL petalite_b2 (--release): 25 passed; failed: routing, lvs, slack, electrical, record
+    SIGNOFF FAIL petalite_b2_eco (not signed off): 26 passed; failed: routing, lvs, slack, electrical
+    SIGNOFF FAIL petalite_b2_eco (--release): 26 passed; failed: routing, lvs, slack, electrical, record
+
+===========  ====================================  ====================================
+class        ``petalite_b2``                       ``petalite_b2_eco``
+===========  ====================================  ====================================
+routing      2 items: 4 Metal5 shorts of           2 items: the same net, 4 shorts at
+             ``net35354`` to VDD and VSS at        x = 1,927 um
+             x = 2,061 um over memory 2
+lvs          1 item: that short joins VDD and      1 item: the same
+             VSS to butterfly 1's
+             ``difference_imag[14]`` input
+slack        1 item: setup at slow in func,        2 items: setup at slow, -6.850 ns,
+             -2.593 ns, 78 of 13,745 endpoints,    77 endpoints, TNS -105.8 ns; setup at
+             TNS -65.97 ns                         typical, -1.328 ns, 2 endpoints
+electrical   12 items: slew at every corner in     12 items: slew over 0.8 ns at every
+             both modes, 37 pins at slow, worst    corner in both modes, 19 pins at
+             5.689 ns (``wire35708/A``);           slow, worst 4.809 ns; capacitance,
+             capacitance, 2 pins, worst 381.6 fF   worst 491.1 fF on butterfly 1's
+                                                   ``shared_digits[7]``
+record       --release only: no row yet            --release only: no row yet
+===========  ====================================  ====================================
+
+=====================================  ==========================  ==========================
+figure (sign-off)                      ``petalite_b2``             ``petalite_b2_eco``
+=====================================  ==========================  ==========================
+setup slow / typical / fast (ns)       -2.593 / +1.288 / +2.013    -6.850 / -1.328 / +1.899
+hold slow / typical / fast (ns)        +0.074 / +0.053 / +0.039    +0.159 / +0.111 / +0.062
+clock skew, latency (ns)               0.538, 2.936                0.537, 2.933
+port skew (ns)                         0.220                       0.205
+clock slew at typical (ps)             107.4                       111.8
+power on the workload (mW)             22.99                       23.00
+static drop                            0.111% (1.34 mV)            0.111% (1.34 mV)
+utilization                            53.5%                       53.7%
+placed cells                           68,613                      69,194
+=====================================  ==========================  ==========================
+
+Lock, design, bench (224 and 32,754 cycles), coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, antenna, power, IR, DRC (0 markers), corners,
+parasitics, clocks, sdc, constrained, exceptions and the goals passed on the base, and the frozen
+check on the ECO as well.
+
+The delivered views read setup -2.733 / +1.187 / +1.978 ns and hold +0.016 / +0.010 / +0.002 ns
+on the base, and -6.972 / -1.419 / +1.821 ns and +0.097 / +0.069 / +0.048 ns on the ECO
+(views-check). Over sign-off's 100 worst endpoints the base's views read setup 0.148 ns worse on
+average at the slow corner, 0.290 ns at most, and hold 0.062 ns worse (views-correlation), the
+Liberty difference of runs/2026-12-27-view-trace.rst.
+
+Own checks
+----------
+
+On the base, scan shift (8 chains, 6,429 flip-flops), four-state, hold cells (1.98% of the cell
+area), outline, TopMetal2 spacing, clock slew, bank forwarding, the antenna probe at 200 (no gate
+flagged) and the band routes pass. Clock insertion fails on two figures::
+
+    clock_insertion: slow core_clk: flip-flops 6301, mean 2.935 ns, 2.714 to 3.252 ns, spread 0.538 ns (limit 0.500 ns): FAIL
+    clock_insertion: slow core_clk: port 175 registers, mean 2.930 ns, within 0.220 ns of the mean of all registers (window 0.300 ns): ok
+    clock_insertion: slow: crossing means differ by 0.222 ns (limit 0.150 ns): FAIL
+
+The crossing means are trimmed in the second repair round (``flow/axi_root.tcl``), which the
+derivative does not run.
+
+On the ECO the same checks pass and fail: hold cells 2.44%, spread 0.537 ns and crossing means
+0.212 ns at the slow corner, and the antenna probe and the band routes pass. ``eco_check``
+passes::
+
+    eco_check: 68628 cells in the base, 69209 in the ECO (fill left out)
+    eco_check: 581 added, 0 removed, 275 resized, 212 moved
+    eco_check: added and moved 1.16% of the base's cells, limit 3.00%
+    eco_check: frozen in the base: 15 SRAMs, 1894 clock cells, 112 clock gates, 6429 flops, 2004 clock nets
+
+The ECO's views read setup 0.151 ns worse than sign-off on average over its 100 worst endpoints
+at the slow corner.
+
+``make signoff-built`` therefore ended with exit status 2. The recording runs wrote 15 figures
+each for ``petalite_b2`` and ``petalite_b2_eco`` to runs/signoff.csv.
 
 What this pass leaves open
 --------------------------

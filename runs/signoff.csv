@@ -29,6 +29,21 @@ petalite_b2,setup_slack_ns,-2.59315
 petalite_b2,synth_cells,46506
 petalite_b2,timed_endpoints,40425
 petalite_b2,wire_length_um,4.83679e+06
+petalite_b2_eco,bench_response_cycles,32754
+petalite_b2_eco,bench_search_cycles,224
+petalite_b2_eco,cell_area_um2,1.06968e+06
+petalite_b2_eco,core_area_um2,5.7949e+06
+petalite_b2_eco,die_area_um2,5.92857e+06
+petalite_b2_eco,excepted_endpoints,12806
+petalite_b2_eco,exceptions,10
+petalite_b2_eco,hold_slack_ns,0.061564
+petalite_b2_eco,max_delays_ns,28.5106
+petalite_b2_eco,period_ns,8.5106
+petalite_b2_eco,power_mw,23.001
+petalite_b2_eco,setup_slack_ns,-6.85035
+petalite_b2_eco,synth_cells,46506
+petalite_b2_eco,timed_endpoints,40425
+petalite_b2_eco,wire_length_um,4.79857e+06
 petalite_eco,bench_response_cycles,65010
 petalite_eco,bench_search_cycles,448
 petalite_eco,cell_area_um2,878886

@@ -8,7 +8,7 @@ tones hit by narrowband interferers, accumulates hop-difference products per hop
 stream. Configuration is over AXI4-Lite at half the core clock. The block is one flat level,
 `petalite`, with 13 two-port SRAMs and about 39,000 cells.
 A derivative, `petalite_b2`, has two butterflies, 15 SRAMs and about 46,500 cells, and searches
-in 224 cycles instead of 448. It is in its first pass and not signed off.
+in 224 cycles instead of 448. It has been through its first full pass and is not signed off.
 
 ![Routed layout of the base revision, release 1.2 build of d0f1cf2 (6_final GDS, scripts/layout_picture.py)](doc/layout.png)
 
@@ -23,29 +23,29 @@ transition limit. The same ECO database is also signed off as a 125 MHz grade,
 The first three columns come from one `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
 d0f1cf2 in an empty build folder (runs/2026-12-27-antenna-margin.rst). Figures are sign-off's
 (its own extraction, 5% OCV) unless the row names an own check or the delivered views. Timing is
-given as slow / typical / fast. The derivative's columns come from its first pass, `make signoff
-CONFIG=petalite_b2 THREADS=12` of 2c9b675 and 35f1a01, which stopped in the first repair round
-after detailed routing (runs/2026-12-27-derivative-first-pass.rst). Its figures are the flow's
-where sign-off was not reached.
+given as slow / typical / fast. The derivative's columns come from its full pass from the tree
+stage, `make route CONFIG=petalite_b2 THREADS=10` and then `make signoff-built CONFIG=petalite_b2
+THREADS=8 SIGNOFF_ARGS=--record` at 21e7ae3, with the first pass's netlist and placement
+(runs/2026-12-27-derivative-full-pass.rst). The derivative's timing is at 117.5 MHz.
 
-| Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2`, first pass, not signed off | `petalite_b2_eco` |
+| Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2`, first full pass, not signed off | `petalite_b2_eco`, first full pass, not signed off |
 |---|---|---|---|---|---|---|
-| Setup slack, sign-off | at least 0.27 ns at slow at 117.5 MHz (8.5106 ns); the grade 0 or more at 8.0 ns | +0.699 / +1.777 / +2.139 ns, TNS 0 | +0.707 / +1.777 / +2.139 ns, TNS 0 | at 8.0 ns: +0.197 / +1.267 / +1.628 ns, TNS 0 | not reached; in the flow at 8.0 ns slow: +0.103 ns placed, +0.064 ns after the tree, -0.502 ns at global route, -1.604 ns on the first extraction | not built |
-| Setup slack, delivered views | as sign-off | +0.515 / +1.738 / +2.108 ns | +0.528 / +1.737 / +2.109 ns | +0.017 / +1.227 / +1.599 ns | not reached | not built |
-| Hold slack, sign-off | 0 or more, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.238 / +0.141 / +0.085 ns | +0.215 / +0.124 / +0.065 ns | +0.215 / +0.124 / +0.065 ns | not reached; -0.148 / -0.160 ns slow / fast on the first extraction, before hold repair | not built |
-| Hold slack, delivered views | 0 or more | +0.187 / +0.104 / +0.067 ns | +0.171 / +0.087 / +0.051 ns | +0.171 / +0.087 / +0.051 ns | not reached | not built |
-| Core register insertion, slow (own check) | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.444 ns, 14 to 20 levels, spread 0.368 ns | mean 2.444 ns, spread 0.372 ns | the ECO's database | not reached; after the tree mean 2.937 ns, 18 to 23 levels, spread 0.367 ns; routed spread 0.737 ns | not built |
-| Port registers; crossing means (own check) | within 300 ps of the mean; within 0.150 ns | 0.142 ns slow, 0.056 ns fast; 0.009 and 0.072 ns | 0.142 ns slow, 0.056 ns fast; 0.008 and 0.072 ns | the ECO's database | not reached; after the tree 0.168 ns slow, 0.088 ns fast; 0.028 and 0.070 ns | not built |
-| Clock slew | at most 150 ps at typical | 108.5 ps | 108.4 ps | 108.4 ps | not reached; 0.391 ns slow on the routed tree | not built |
-| Hold cells (own check) | under 10% of cell area | 1.98% | 1.99% | the ECO's database | not reached | not built |
-| ECO size (own check eco_check) | at most 3%, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12%; tree, flops and SRAMs in place | the ECO's database | | not built |
-| Outline, utilization with the diodes | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.8% | 52.8% | 2,981.76 x 1,988.28 um (5.929 mm2), derived as the released one; 53.2% at global route | not built |
-| Static IR drop | at most 2.5% | 0.096% (1.15 mV) | 0.094% (1.13 mV) | 0.100% (1.20 mV) | not reached; 0.074% before the repair rounds | not built |
-| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | not reached; before the repair rounds 0 DRC markers, LVS match, antennas pass | not built |
-| Antenna probe at 200 (own check) | no gate over 200 | no gate flagged; 127 diodes | no gate flagged; 128 diodes | the ECO's GDS | not reached | not built |
+| Setup slack, sign-off | at least 0.27 ns at slow at 117.5 MHz (8.5106 ns); the grade 0 or more at 8.0 ns | +0.699 / +1.777 / +2.139 ns, TNS 0 | +0.707 / +1.777 / +2.139 ns, TNS 0 | at 8.0 ns: +0.197 / +1.267 / +1.628 ns, TNS 0 | -2.593 / +1.288 / +2.013 ns; 78 endpoints miss at slow, TNS -65.97 ns, all in butterfly 1 | -6.850 / -1.328 / +1.899 ns; 77 endpoints miss at slow, TNS -105.8 ns |
+| Setup slack, delivered views | as sign-off | +0.515 / +1.738 / +2.108 ns | +0.528 / +1.737 / +2.109 ns | +0.017 / +1.227 / +1.599 ns | -2.733 / +1.187 / +1.978 ns | -6.972 / -1.419 / +1.821 ns |
+| Hold slack, sign-off | 0 or more, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.238 / +0.141 / +0.085 ns | +0.215 / +0.124 / +0.065 ns | +0.215 / +0.124 / +0.065 ns | +0.074 / +0.053 / +0.039 ns | +0.159 / +0.111 / +0.062 ns |
+| Hold slack, delivered views | 0 or more | +0.187 / +0.104 / +0.067 ns | +0.171 / +0.087 / +0.051 ns | +0.171 / +0.087 / +0.051 ns | +0.016 / +0.010 / +0.002 ns | +0.097 / +0.069 / +0.048 ns |
+| Core register insertion, slow (own check) | mean at most 2.60 ns, at most 21 levels, spread at most 0.50 ns | mean 2.444 ns, 14 to 20 levels, spread 0.368 ns | mean 2.444 ns, spread 0.372 ns | the ECO's database | mean 2.935 ns, spread 0.538 ns, fails; 18 to 23 levels after the tree | mean 2.933 ns, spread 0.537 ns, fails |
+| Port registers; crossing means (own check) | within 300 ps of the mean; within 0.150 ns | 0.142 ns slow, 0.056 ns fast; 0.009 and 0.072 ns | 0.142 ns slow, 0.056 ns fast; 0.008 and 0.072 ns | the ECO's database | 0.220 ns slow, 0.073 ns fast; 0.222 ns slow, fails, and 0.011 ns fast | 0.205 ns slow, 0.068 ns fast; 0.212 ns slow, fails, and 0.007 ns fast |
+| Clock slew | at most 150 ps at typical | 108.5 ps | 108.4 ps | 108.4 ps | 107.4 ps | 111.8 ps |
+| Hold cells (own check) | under 10% of cell area | 1.98% | 1.99% | the ECO's database | 1.98% | 2.44% |
+| ECO size (own check eco_check) | at most 3%, tree, flops and SRAMs in place | | 68 cells added, none resized or moved, 0.12%; tree, flops and SRAMs in place |  | 581 cells added, 275 resized, 212 moved, 1.16%; tree, flops and SRAMs in place |
+| Outline, utilization with the diodes | 2,817.12 x 1,878.66 um, 53% within 1 point | 5.292 mm2, 52.8% | 52.8% | 52.8% | 2,981.76 x 1,988.28 um (5.929 mm2), derived as the released one; 53.5% | 53.7% |
+| Static IR drop | at most 2.5% | 0.096% (1.15 mV) | 0.094% (1.13 mV) | 0.100% (1.20 mV) | 0.111% (1.34 mV) | 0.111% (1.34 mV) |
+| DRC, LVS, antennas | clean | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 markers, LVS match, antennas pass | 0 DRC markers; 4 Metal5 shorts of one net to the supply straps over transform memory 2, so routing and LVS fail; antennas pass | the same short, 4 Metal5 shorts; routing and LVS fail; antennas pass |
+| Antenna probe at 200 (own check) | no gate over 200 | no gate flagged; 127 diodes | no gate flagged; 128 diodes | the ECO's GDS | no gate flagged | no gate flagged |
 | Search and response cycles | at most 560 and 117,500 | 448 and 65,010 | 448 and 65,010 | 448 and 65,010 | 224 and 32,754, against at most 330 and 48,000 | 224 and 32,754 |
-| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW at 8.0 ns | 23.83 mW estimated after the tree; 22.77 mW in sign-off before the repair rounds | not built |
-| Cells | about 31,000 planned, 39,000 at one butterfly | 39,306 synthesized, 56,251 placed | 56,319 placed | the ECO's database | 46,521 synthesized | not built |
+| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW at 8.0 ns | 22.99 mW | 23.00 mW |
+| Cells | about 31,000 planned, 39,000 at one butterfly | 39,306 synthesized, 56,251 placed | 56,319 placed | the ECO's database | 46,506 synthesized, 68,613 placed | 69,194 placed |
 
 ## Status
 
@@ -67,20 +67,32 @@ doc/test_plan.rst to be equivalent at the ports.
 
 The derivative `petalite_b2`, with two butterflies and 15 SRAMs, has its RTL frozen at commit
 2c9b675 and is **not signed off**. Its locked bench passes with 224 cycles a search and 32,754 for
-the response, and its placed setup slack is +0.103 ns at the 8.0 ns repair period. Its first pass
-stopped in the first repair round after detailed routing, where 4,353 hold buffers followed a
-routed clock spread of 0.737 ns and the incremental global route then ran for over half an hour
-on one thread. Sign-off of the routed database before the repair rounds, run to count the open classes, also
-showed that the tree stage had moved two of butterfly 1's registers off their clock gate, which
-its equivalence check caught. Commit 6820169 fixes that in the tree scripts, and the tree stage
-then passes the equivalence check. The pass has to be built again from the tree stage. The
-second repair round, GDS, views, the ECO `petalite_b2_eco` and sign-off of both revisions are
-open (runs/2026-12-27-derivative-first-pass.rst). The released configurations build from
-the current commit with a byte-identical synthesized netlist and byte-identical databases up to
-3_3_resize. Detailed placement turns one cell the other way (3_place), and global routing now
-strengthens heavy clock drivers after repair, so release 1.3 builds and signs off the released
-configurations again. Release 1.2's tree stage rebuilds byte-identical with the fixed tree
-scripts.
+the response. Its first full pass, built again from the tree stage with the tree fix 6820169,
+reached the final layout, the views and the ECO `petalite_b2_eco`, and sign-off ran on both in
+both modes (runs/2026-12-27-derivative-full-pass.rst):
+
+    SIGNOFF FAIL petalite_b2 (not signed off): 25 passed; failed: routing, lvs, slack, electrical
+    SIGNOFF FAIL petalite_b2_eco (not signed off): 26 passed; failed: routing, lvs, slack, electrical
+
+With `--release`, both runs also failed `record`, since they ran before the recording runs had
+written the derivative's rows to runs/signoff.csv. The failures come from the floorplan. The gap
+between transform memories 2 and 3 carries the band's traffic to banks 2 and 3, and part of
+butterfly 1 was placed north of the memories. The repair rounds' reroutes through that gap ran
+1.6 to 2.3 mm of wire for spans of 0.25 to 0.9 mm and took setup to -2.593 ns at the slow corner
+(ECO -6.850 ns),
+one net kept four Metal5 shorts to the supply straps over memory 2, and the routed clock branch
+across the gap left a core spread of 0.538 ns. To get through the pass, the derivative's repair
+rounds clear the clock non-default rules and allow overflow in their incremental routes, and
+the derivative keeps only its first repair round, since the second still had 948 router
+violations when it was stopped. Hold, the clock slew, power (22.99 mW), drop, DRC, the bench, the
+equivalence checks and the goals pass. The floorplan of the gap and butterfly 1 is the next step.
+
+The released configurations build from the current commit with a byte-identical synthesized
+netlist and byte-identical databases up to 3_3_resize. Detailed placement turns one cell the
+other way (3_place), global routing now strengthens heavy clock drivers after repair, and the
+first repair round no longer repairs hold on placement estimates, so release 1.3 builds and
+signs off the released configurations again. Release 1.2's tree stage rebuilds byte-identical
+with the fixed tree scripts.
 
 Nothing is open in `signoff/pending`. One figure of release 1.2 is thin: the grade's setup slack
 in the delivered views, +0.017 ns at the slow corner (sign-off +0.197 ns). The views time with the
@@ -109,7 +121,8 @@ The derivative builds on its own, in build/petalite_b2 and build/petalite_b2_eco
     make signoff CONFIG=petalite_b2 THREADS=12
 
 `CONFIG=petalite_b2` works on every target below. It defines `PETALITE_BUTTERFLIES` as 2 for
-synthesis and simulation and reads the derivative's own floorplan settings.
+synthesis and simulation and reads the derivative's own floorplan and routing settings. The
+derivative runs one repair round after detailed routing (`REPAIR_ROUNDS`), the released block two.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -125,6 +138,7 @@ database.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, in build/petalite/ (build/petalite_b2/ with `CONFIG=petalite_b2`) |
 | `make views`, `views-check` | the base's hand-off views, and their load test with worst slack |
 | `make eco`, `eco-views`, `eco-check` | the ECO in build/petalite_eco/ (build/petalite_b2_eco/), its views, and its changed cells |
+| `make signoff-built` | the steps of `make signoff` on what the build folders hold, remaking only what is out of date |
 | `make own-checks` | the checks that `signoff` does not make; `CHECK_DB` names another database |
 | `make antenna-probe` | the kit's antenna deck, made stricter, on `CHECK_GDS` |
 | `make activity`, `power` | the workload's activity, and a power estimate of one stage |
@@ -144,5 +158,6 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - doc/test_plan.rst: the testbench runs, coverage and mutants
 - doc/design_review.rst: the design-review findings and where each is covered
 - doc/petalite_b2_placed.png: the derivative's placed layout (`make picture-placed CONFIG=petalite_b2`)
+- doc/petalite_b2_layout.png: the derivative's routed layout from its first full pass (`make picture CONFIG=petalite_b2`)
 - doc/release_notes.rst: every release and build, release 1.0 and 1.1 figures, known weaknesses
 - runs/: the run table and the records of the runs that decided something
