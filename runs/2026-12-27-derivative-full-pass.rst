@@ -79,7 +79,8 @@ lie on the net from ``wire35365`` in the gap to butterfly 1's ``difference_imag[
 (2,148, 1,280), just north of memory 2.
 
 The rerouted nets cost setup. On the round's own extraction the worst path at 8.0 ns went from
--1.818 to -3.244 ns, with 181 failing endpoints and TNS -128.06 ns, all but a few in butterfly 1::
+-1.818 to -3.244 ns, with 181 failing endpoints and TNS -128.06 ns, the worst of them in
+butterfly 1::
 
     imag_digits[1]/Q   3 pins   HPWL 247 um   routed 2,042 um (Metal3 1,372)
     wire35836/X        2 pins   HPWL 821 um   routed 1,611 um
@@ -148,8 +149,8 @@ lvs          1 item: that short joins VDD and      1 item: the same
              VSS to butterfly 1's
              ``difference_imag[14]`` input
 slack        1 item: setup at slow in func,        2 items: setup at slow, -6.850 ns,
-             -2.593 ns, 78 of 13,745 endpoints,    77 endpoints, TNS -105.8 ns; setup at
-             TNS -65.97 ns                         typical, -1.328 ns, 2 endpoints
+             -2.593 ns, 78 of 13,745 endpoints     77 endpoints, TNS -105.8 ns; setup at
+             (77 in butterfly 1), TNS -65.97 ns    typical, -1.328 ns, 2 endpoints
 electrical   12 items: slew at every corner in     12 items: slew over 0.8 ns at every
              both modes, 37 pins at slow, worst    corner in both modes, 19 pins at
              5.689 ns (``wire35708/A``);           slow, worst 4.809 ns; capacitance,

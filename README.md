@@ -30,7 +30,7 @@ THREADS=8 SIGNOFF_ARGS=--record` at 21e7ae3, with the first pass's netlist and p
 
 | Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2`, first full pass, not signed off | `petalite_b2_eco`, first full pass, not signed off |
 |---|---|---|---|---|---|---|
-| Setup slack, sign-off | at least 0.27 ns at slow at 117.5 MHz (8.5106 ns); the grade 0 or more at 8.0 ns | +0.699 / +1.777 / +2.139 ns, TNS 0 | +0.707 / +1.777 / +2.139 ns, TNS 0 | at 8.0 ns: +0.197 / +1.267 / +1.628 ns, TNS 0 | -2.593 / +1.288 / +2.013 ns; 78 endpoints miss at slow, TNS -65.97 ns, all in butterfly 1 | -6.850 / -1.328 / +1.899 ns; 77 endpoints miss at slow, TNS -105.8 ns |
+| Setup slack, sign-off | at least 0.27 ns at slow at 117.5 MHz (8.5106 ns); the grade 0 or more at 8.0 ns | +0.699 / +1.777 / +2.139 ns, TNS 0 | +0.707 / +1.777 / +2.139 ns, TNS 0 | at 8.0 ns: +0.197 / +1.267 / +1.628 ns, TNS 0 | -2.593 / +1.288 / +2.013 ns; 78 endpoints miss at slow, 77 of them in butterfly 1, TNS -65.97 ns | -6.850 / -1.328 / +1.899 ns; 77 endpoints miss at slow, TNS -105.8 ns |
 | Setup slack, delivered views | as sign-off | +0.515 / +1.738 / +2.108 ns | +0.528 / +1.737 / +2.109 ns | +0.017 / +1.227 / +1.599 ns | -2.733 / +1.187 / +1.978 ns | -6.972 / -1.419 / +1.821 ns |
 | Hold slack, sign-off | 0 or more, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.238 / +0.141 / +0.085 ns | +0.215 / +0.124 / +0.065 ns | +0.215 / +0.124 / +0.065 ns | +0.074 / +0.053 / +0.039 ns | +0.159 / +0.111 / +0.062 ns |
 | Hold slack, delivered views | 0 or more | +0.187 / +0.104 / +0.067 ns | +0.171 / +0.087 / +0.051 ns | +0.171 / +0.087 / +0.051 ns | +0.016 / +0.010 / +0.002 ns | +0.097 / +0.069 / +0.048 ns |
