@@ -213,6 +213,30 @@ at the slow corner.
 ``make signoff-built`` therefore ended with exit status 2. The recording runs wrote 15 figures
 each for ``petalite_b2`` and ``petalite_b2_eco`` to runs/signoff.csv.
 
+A trial for the next step
+-------------------------
+
+The same netlist was placed with 160 um between the columns in place of 120 um (``column_gap`` in
+the derivative's settings, west band 537 um), in a scratch build at 12 threads up to global
+routing. It was not routed further and is not committed.
+
+==============================================  ===============  ===============
+figure                                          120 um (pass)    160 um (trial)
+==============================================  ===============  ===============
+butterfly 1 registers north of the memories     290 of 503       143 of 503
+cells in the gap between memories 2 and 3       1,158 (55%)      2,108 (55%)
+setup at 8.0 ns, slow, 3_place                  +0.103           +0.118
+setup at 8.0 ns, slow, 4_cts                    -0.018           -2.312
+setup WNS / TNS at 8.0 ns, slow, 5_1_grt        -0.892 / -10.75  -0.412 / -1.73
+hold slow / fast, 5_1_grt                       -0.083 / -0.053  -0.173 / -0.049
+core spread, slow, 5_1_grt                      0.403            0.556
+==============================================  ===============  ===============
+
+The wider gap holds half as many of butterfly 1's registers north of the memories, and placement
+fills it to the same density. Its tree stage missed setup on the clock-gate enables of both
+butterflies from ``control_valid[6]``, which global routing repaired. Width alone does not settle
+the gap, so the next step also keeps butterfly 1 and the repeaters out of it.
+
 What this pass leaves open
 --------------------------
 
