@@ -17,7 +17,7 @@ export THREADS CONFIG BUTTERFLIES RESULTS RTL_FILES TOP
 # keep each stage's wall time
 TIMED = /usr/bin/time -a -o $(RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
 
-.PHONY: synth synth-units floorplan place cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff signoff-built clean-flow
+.PHONY: synth synth-units floorplan place regions cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff signoff-built clean-flow
 
 # synthesis
 $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
@@ -48,7 +48,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_2_scan.odb flow/pdn.tcl
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # global placement, scan chains, repair and detailed placement
-$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sram_reads.tcl flow/report_timing.tcl
+$(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sram_reads.tcl flow/regions.tcl flow/report_timing.tcl
 	$(TIMED) $(OPENROAD) flow/global_place.tcl > $(RESULTS)/logs/3_1_global_place.log 2>&1 || (tail -20 $(RESULTS)/logs/3_1_global_place.log; exit 1)
 
 $(RESULTS)/3_2_scan_chains.odb: $(RESULTS)/3_1_global_place.odb flow/scan_chains.tcl
@@ -63,8 +63,18 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb flow/detail_place.tcl flow/blo
 
 place: $(RESULTS)/3_place.odb
 
+# The derivative's region table (the specification's region budget) at a stage, which stops on any
+# butterfly cell outside the band: make regions CONFIG=petalite_b2 STAGE=3_place
+REGION_STAGE ?= $(if $(STAGE),$(STAGE),3_place)
+$(RESULTS)/reports/%_regions.txt: $(RESULTS)/%.odb scripts/region_table.tcl flow/regions.tcl
+	STAGE=$* $(OPENROAD) scripts/region_table.tcl > $(RESULTS)/logs/regions_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/regions_$*.log; exit 1)
+
+regions: $(RESULTS)/reports/$(REGION_STAGE)_regions.txt
+BAND_REGIONS = $(if $(filter petalite_b2,$(CONFIG)),$(RESULTS)/reports/3_place_regions.txt)
+BAND_REGIONS_REPAIRED = $(if $(filter petalite_b2,$(CONFIG)),$(RESULTS)/reports/5_3_repair_regions.txt)
+
 # clock tree with timing repair
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl flow/report_clocks.tcl flow/report_tree.tcl flow/report_timing.tcl constraints/petalite_func.sdc
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(BAND_REGIONS) flow/cts.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl flow/report_clocks.tcl flow/report_tree.tcl flow/report_timing.tcl constraints/petalite_func.sdc
 	$(TIMED) $(OPENROAD) flow/cts.tcl > $(RESULTS)/logs/4_cts.log 2>&1 || (tail -20 $(RESULTS)/logs/4_cts.log; exit 1)
 	cat $(RESULTS)/reports/4_cts_clocks.txt $(RESULTS)/reports/4_cts_timing.txt
 
@@ -82,29 +92,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl flow/antenn
 $(RESULTS)/5_route_%.spef: $(RESULTS)/5_route.odb flow/extract.tcl
 	STAGE=5_route CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_3_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_3_extract_$*.log; exit 1)
 
+# A repair round that runs past the limit is stopped: the derivative's first full pass had a first
+# round whose incremental route ran 5,566 s before it was stopped, where release 1.2's took 1,636 s.
+REPAIR_TIME_LIMIT ?= 4500
+
 REPAIR_SCRIPTS = flow/route_repair.tcl flow/antennas.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl \
 	flow/clock_routes.tcl flow/report_clocks.tcl flow/report_tree.tcl
 
 $(RESULTS)/5_3_repair.odb: $(RESULTS)/5_route_slow.spef $(RESULTS)/5_route_fast.spef $(REPAIR_SCRIPTS)
-	SOURCE_STAGE=5_route STAGE=5_3_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)
+	SOURCE_STAGE=5_route STAGE=5_3_repair $(TIMED) timeout $(REPAIR_TIME_LIMIT) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_4_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_4_repair.log; exit 1)
 
 # a second round on the first round's own routes
 $(RESULTS)/5_3_repair_%.spef: $(RESULTS)/5_3_repair.odb flow/extract.tcl
 	STAGE=5_3_repair CORNER=$* $(TIMED) $(OPENROAD) flow/extract.tcl > $(RESULTS)/logs/5_5_extract_$*.log 2>&1 || (tail -20 $(RESULTS)/logs/5_5_extract_$*.log; exit 1)
 
-# The derivative keeps its first round's routes. Its second round's global route had overflow in
-# the gap between transform memories 2 and 3 and sent nets over banks 2 and 3, where the detailed
-# router still had 948 violations after 16 iterations. At the tenth, 856 of its 1,066 were shorts
-# to the SRAMs' Metal4 supply pins. Its base then has no hold repair on the first round's placement
-# estimates.
-REPAIR_ROUNDS ?= $(if $(filter petalite_b2,$(CONFIG)),1,2)
-ifeq ($(REPAIR_ROUNDS),1)
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair.odb
-	cp $< $@
-else
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair_slow.spef $(RESULTS)/5_3_repair_fast.spef $(REPAIR_SCRIPTS)
-	SOURCE_STAGE=5_3_repair STAGE=5_4_repair $(TIMED) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_6_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_6_repair.log; exit 1)
-endif
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_repair_slow.spef $(RESULTS)/5_3_repair_fast.spef $(BAND_REGIONS_REPAIRED) $(REPAIR_SCRIPTS)
+	SOURCE_STAGE=5_3_repair STAGE=5_4_repair $(TIMED) timeout $(REPAIR_TIME_LIMIT) $(OPENROAD) flow/route_repair.tcl > $(RESULTS)/logs/5_6_repair.log 2>&1 || (tail -20 $(RESULTS)/logs/5_6_repair.log; exit 1)
 
 route: $(RESULTS)/5_4_repair.odb
 

@@ -35,9 +35,6 @@ proc repair_routed_antennas {route_args rounds report_file} {
         puts "detailed route: antenna repair round $round, $nets nets within $::route_antenna_margin% of the limit"
         repair_antennas $::antenna_diode -iterations 1
         global_connect
-        if {$::reroute_without_clock_rules} {
-            clear_congested_guides
-        }
         detailed_route {*}$route_args
     }
 
@@ -58,31 +55,5 @@ proc count_diodes {} {
             incr count
         }
     }
-    return $count
-}
-
-# Take the congestion mark off every guide, so that the detailed router takes guides that a global
-# route with overflow left. It stops otherwise (DRT-0352), as it did in the derivative's first
-# repair round, in the antenna round after an incremental route with overflow.
-proc clear_congested_guides {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        set marked {}
-        foreach guide [$net getGuides] {
-            if {[$guide isCongested]} {
-                lappend marked $guide
-            }
-        }
-        foreach guide $marked {
-            set box [$guide getBox]
-            set new [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] \
-                [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0]
-            $new setIsConnectedToTerm [$guide isConnectedToTerm]
-            $new setIsJumper [$guide isJumper]
-            odb::dbGuide_destroy $guide
-            incr count
-        }
-    }
-    puts "detailed route: congestion mark taken off $count guides"
     return $count
 }

@@ -52,24 +52,41 @@ proc restore_clock_routes {held changed_name} {
     return $restored
 }
 
-# End a repair round's incremental global route. Where the settings ask for it, every net loses its
-# non-default rule first and the router may leave overflow to the detailed router. In the
-# derivative's first repair round the rerouted nets overflowed the gap between transform memories 2
-# and 3, and the router then turned the clock rules off one net at a time on one thread, 30 minutes
-# for three nets. With the rules cleared it ended 3 minutes later with 202 overflowed gcells.
+# End a repair round's incremental global route, keeping the non-default rules, and count the nets
+# whose rule the router turned off to relieve congestion (GRT-0273). Where reroute_rule_gate is
+# set, the stage stops on any such net or on overflow: the derivative's first full pass ended
+# here with 202 overflowed gcells in the gap between transform memories 2 and 3, after the router
+# had turned the clock rules off one net at a time on one thread. The released block's release 1.2
+# turned the rule off two bank product-clock nets in its first round and signed off, so there the
+# count is reported only.
 proc end_incremental_route {report_file} {
-    if {!$::reroute_without_clock_rules} {
-        global_route -end_incremental -congestion_report_file $report_file
-        return
-    }
-    set cleared 0
+    set ruled {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr cleared
+            lappend ruled $net
         }
     }
-    puts "clock routes: non-default rules taken off $cleared nets ahead of the reroute"
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_file
-    clear_congested_guides
+    file delete -force $report_file
+    global_route -end_incremental -congestion_report_file $report_file
+    set turned_off 0
+    foreach net $ruled {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            incr turned_off
+        }
+    }
+    set overflow 0
+    if {[file exists $report_file]} {
+        set handle [open $report_file]
+        foreach line [split [read $handle] \n] {
+            if {[string trim $line] ne ""} {
+                incr overflow
+            }
+        }
+        close $handle
+    }
+    puts "clock routes: incremental route kept the rule on [expr {[llength $ruled] - $turned_off}] of\
+        [llength $ruled] nets, turned it off $turned_off; congestion report $overflow lines"
+    if {$::reroute_rule_gate && ($turned_off > 0 || $overflow > 0)} {
+        error "clock routes: the incremental route turned the rule off $turned_off nets and left a congestion report of $overflow lines"
+    }
 }

@@ -188,16 +188,45 @@ foreach bank {0 1 2 3} column [list $column_b $column_c $column_b $column_c] {
     place $upper $column [expr {$lower_y + $bank_height + $bank_channel}] R0
 }
 
-# Place the transform macros at mid-height in column B, the lower one facing up and the upper
-# one facing down, so that both pin rows open onto the butterfly channel between them.
+# Place the transform macros in column B, the lower one facing up and the upper one facing down,
+# so that both pin rows open onto the butterfly band between them. The released block centres
+# them around a band of transform_channel. The derivative (transform_stack back_to_back) sets each
+# transform macro back to back with the inner macro of its bank, two halos apart, and the band
+# takes the rest of the column height: the space behind the macros then holds no strip that only
+# macro backs face, and the band is sized by the outline and the macro sizes.
+proc macro_box {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
 set middle [expr {($core_ly + $core_uy) / 2.0}]
+if {$transform_stack eq "back_to_back"} {
+    set south_stack_top [lindex [macro_box [lindex $banks 1]] 3]
+    set north_stack_bottom [lindex [macro_box [lindex $banks 4]] 1]
+    set lower_transform_y [snap_up [expr {$south_stack_top + 2 * $macro_halo}] 0.42]
+    set upper_transform_y [snap [expr {$north_stack_bottom - 2 * $macro_halo - $transform_height}] 0.42]
+    set band_height [expr {$upper_transform_y - $lower_transform_y - $transform_height}]
+    puts [format "floorplan: transform macros back to back with the banks, band %.2f um between their pin edges (%.2f um between their halos)" \
+        $band_height [expr {$band_height - 2 * $macro_halo}]]
+    if {$band_height < $transform_channel} {
+        error [format "floorplan: the band of %.2f um is under the least transform_channel of %.2f um" $band_height $transform_channel]
+    }
+} elseif {$transform_stack eq "middle"} {
+    set lower_transform_y [expr {$middle - $transform_channel / 2.0 - $transform_height}]
+    set upper_transform_y [expr {$middle + $transform_channel / 2.0}]
+} else {
+    error "floorplan: transform_stack must be middle or back_to_back, not $transform_stack"
+}
 foreach name $transforms index [lsearch -all $transforms *] {
     set upper_row [expr {$index >= $transform_count / 2}]
     set column [expr {($transform_count == 4 && $index % 2) ? $column_c : $column_b}]
     if {$upper_row} {
-        place $name $column [expr {$middle + $transform_channel / 2.0}] R0
+        place $name $column $upper_transform_y R0
     } else {
-        place $name $column [expr {$middle - $transform_channel / 2.0 - $transform_height}] MX
+        place $name $column $lower_transform_y MX
     }
 }
 
@@ -208,11 +237,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # in column B between the banks and the transform band. A cell placed there reaches its SRAM's pins
 # only around the macro, which global routing showed as 1.8 mm detours on the bank inputs. The
 # blockages are hard, so that the tree builder also moves its buffers out of them.
-proc macro_box {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-}
 set behind {}
 foreach {south north x width} [list [lindex $banks 1] [lindex $banks 4] $column_b $column_b_width \
         [lindex $banks 3] [lindex $banks 6] $column_c $column_c_width] {

@@ -21,6 +21,26 @@ foreach {layer adjustment} $routing_adjustments {
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# Hold the band's units in the band, and the search's issue control, normalizer and peak finder
+# beside the band's west end in column A, by fences (the derivative, flow/regions.tcl). The
+# fences serve global placement only and are taken off again below, since the tree, repair and
+# hold buffers that the later stages add join no group and would be legalized outside them.
+source flow/regions.tcl
+set block [ord::get_db_block]
+set fence_groups {}
+# With the fence holding the peak finder too, the timing-driven placement's own buffering stopped
+# with RSZ-2008 ("wire step options empty"), first at the driver of the core reset net (6,300
+# pins) and, with that net left alone, at a fanout buffer that it had just inserted. The two
+# nets of over a thousand loads, the core reset and the scan enable, are therefore left to the
+# resize stage, and their paths are taken out of the placer's timing meanwhile (the functional
+# mode, and no path through the reset), so that unbuffered they do not set its net weights.
+if {$band_fence} {
+    set fence_groups [create_fences $results/fences.tcl]
+    set_dont_touch [get_nets {core_reset_n scan_en}]
+    set_case_analysis 0 [get_ports scan_en]
+    set_false_path -through [get_nets core_reset_n]
+}
+
 # place the cells, then the pins by the logic within their regions
 global_placement -skip_io -density $place_density
 source $results/2_pin_regions.tcl
@@ -49,7 +69,41 @@ puts "global placement: $moved sample port flops moved to their pins"
 # the macro. The read leaves under a nanosecond of the 8.0 ns period after the macro's access
 # time, and the placer had put half of bank 2's imaginary word 920 um away, by the adders that
 # read it.
+# Timing-driven placement may have put buffers on a read-data net (17 in the derivative's placement
+# with the band fence, none in the released block's): take those off first, so that the pin
+# drives its register and the register can be moved.
 source flow/sram_reads.tcl
+set read_buffers {}
+foreach pin [sram_read_pins] {
+    set nets [list [[lindex $pin 0] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
+                lappend read_buffers [$inst getName]
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
+        set nets $next
+    }
+}
+# Each buffer is bypassed in the database: its loads join its input net, and it and its output net
+# go. (remove_buffers with a list of names took every buffer of the design off.)
+foreach name [lreverse $read_buffers] {
+    set buffer [$block findInst $name]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    foreach load [$output_net getITerms] {
+        if {[$load getInst] eq $buffer} continue
+        $load disconnect
+        $load connect $input_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+}
+puts "global placement: [llength $read_buffers] buffers taken off SRAM read-data nets"
 set moved 0
 foreach pin [sram_read_pins] {
     lassign $pin iterm pin_x pin_y y
@@ -61,6 +115,14 @@ foreach pin [sram_read_pins] {
     }
 }
 puts "global placement: $moved SRAM read registers moved to their read-data pins"
+
+# take the fences off, so that the later stages' buffers may stand in them
+remove_fences $fence_groups
+if {$band_fence} {
+    unset_dont_touch [get_nets {core_reset_n scan_en}]
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -through [get_nets core_reset_n]
+}
 
 write_db $results/3_1_global_place.odb
 

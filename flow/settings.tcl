@@ -56,6 +56,9 @@ set column_gap 120.0
 set history_channel 140.0
 set bank_channel 140.0
 set transform_channel 260.0
+# transform macros centred around a band of transform_channel (middle) or set back to back with
+# their banks' inner macros, the band taking the rest (back_to_back)
+set transform_stack middle
 set macro_halo 10.0
 set pin_density_radius 40.0
 set pin_density_cap 0.45
@@ -91,6 +94,8 @@ set sram_output_reach 100
 set detour_buffer sg13g2_buf_4
 set detour_least 100
 set sample_inset 20.0
+# hold the band's units (flow/regions.tcl) in the band by a fence during global placement
+set band_fence 0
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05}
 
 # scan chains
@@ -129,7 +134,9 @@ set hold_margin 0.05
 # routing
 set route_hold_margin 0.07
 set route_slew_margin 20
-set reroute_without_clock_rules 0
+# stop a repair round whose incremental route turns a non-default rule off or leaves overflow
+# (flow/clock_routes.tcl)
+set reroute_rule_gate 0
 set sram_input_slew_limit 0.5952
 set sram_input_slew_margin 0.10
 set antenna_diode sg13g2_antennanp

@@ -6,7 +6,16 @@
 # and hold cells) and 2.042 mm2 of macros, at 53% and 1.5:1, snapped to sites and rows.
 set die_outline {2981.76 1988.28}
 
+# The band between the transform pairs is sized from the cells that it holds: each transform
+# macro sits back to back with its bank's inner macro and the band takes the rest of the column
+# height (the specification's region budget). The first pass's 260 um band offered 0.40 mm2 for
+# 0.46 mm2 of routed cells, and butterfly 1 spilled into the gap between columns B and C.
+set transform_stack back_to_back
+
+# The butterflies, read captures and operand and result registers are held in the band by a fence
+# while the cells are placed globally. The gaps stay uncapped for the routes' repeaters.
+set band_fence 1
+
 # routing
-# The gap between transform memories 2 and 3 carries the band's traffic to banks 2 and 3 and fills
-# up in the repair rounds (see flow/clock_routes.tcl).
-set reroute_without_clock_rules 1
+# The first repair round's incremental route must keep every clock rule and leave no overflow.
+set reroute_rule_gate 1

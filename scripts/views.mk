@@ -84,6 +84,11 @@ $(VIEWS_OUT)/timing_$(1)_$(2).txt: $(RESULTS)/$(DESIGN)_$(1)_$(2).sdc $(RESULTS)
 		$(STA) scripts/views_check.tcl > $(VIEWS_OUT)/timing_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/timing_$(1)_$(2).log; exit 1)
 	grep -h "^views:" $(VIEWS_OUT)/timing_$(1)_$(2).log
 
+$(VIEWS_OUT)/platform_$(1)_$(2).txt: $(RESULTS)/$(DESIGN)_$(1)_$(2).sdc $(RESULTS)/6_final.v $(RESULTS)/6_final_$(2).spef $(VIEWS_OUT)/ports.txt scripts/views_check.tcl scripts/annotation.tcl
+	LIBERTY_SET=platform VIEWS_STEP=timing VIEWS_OUT=$$@ CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final_$(2).spef SDC=$$< \
+		$(STA) scripts/views_check.tcl > $(VIEWS_OUT)/platform_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/platform_$(1)_$(2).log; exit 1)
+	grep -h "^views:" $(VIEWS_OUT)/platform_$(1)_$(2).log
+
 $(VIEWS_OUT)/source_$(1)_$(2).txt: $(3) $(RESULTS)/6_final.v $(RESULTS)/6_final_$(2).spef $(VIEWS_OUT)/ports.txt scripts/views_check.tcl scripts/annotation.tcl $(5)
 	$(4) VIEWS_STEP=timing VIEWS_OUT=$$@ CORNER=$(2) NETLIST=$(RESULTS)/6_final.v SPEF=$(RESULTS)/6_final_$(2).spef SDC=$(3) \
 		$(OPENROAD) scripts/views_check.tcl > $(VIEWS_OUT)/source_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_OUT)/source_$(1)_$(2).log; exit 1)
@@ -104,11 +109,14 @@ $(VIEWS_OUT)/liberty_%.txt: $(RESULTS)/$(DESIGN)_%.lib $(VIEWS_OUT)/ports.txt $(
 CHECKED := $(VIEWS_OUT)/lef.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/liberty_$(corner).txt) \
 	$(foreach scenario,$(SCENARIOS),$(VIEWS_OUT)/timing_$(scenario).txt)
 COMPARED := $(foreach scenario,$(SCENARIOS),$(VIEWS_OUT)/source_$(scenario).txt)
+PLATFORM := $(foreach scenario,$(SCENARIOS),$(VIEWS_OUT)/platform_$(scenario).txt)
 
-# The summary fails on a negative worst setup or hold slack of any view.
-views-check: $(RESULTS)/6_final.gds $(CHECKED)
+# The summary fails on a negative worst setup or hold slack of any view. Beside each view's
+# figures it gives the same view timed with the platform's cell Liberty (revision 0.1.3), which
+# sign-off reads; the views themselves are timed with the kit's (revision 0.1.4).
+views-check: $(RESULTS)/6_final.gds $(CHECKED) $(PLATFORM)
 	test -s $(RESULTS)/6_final.gds
-	VIEWS_STEP=summary VIEWS_OUT=$(VIEWS_OUT)/summary.txt VIEWS_SCENARIOS="$(SCENARIOS)" tclsh scripts/views_check.tcl
+	VIEWS_STEP=summary VIEWS_OUT=$(VIEWS_OUT)/summary.txt VIEWS_SCENARIOS="$(SCENARIOS)" VIEWS_PLATFORM=1 tclsh scripts/views_check.tcl
 
 # the standalone constraints against their source, which needs the sign-off SDC procedures
 views-sdc-check: $(CHECKED) $(COMPARED)

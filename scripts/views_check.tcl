@@ -51,6 +51,32 @@ proc netlist_top {netlist} {
     return [lindex $names 0]
 }
 
+# The cell Liberty of a corner. The flow and the delivered views read the kit's current revision
+# (flow/settings.tcl, revision 0.1.4). LIBERTY_SET=platform takes the cell Liberty of the ORFS
+# platform instead (revision 0.1.3), which sign-off's timing reads, with the same SRAM views, so
+# that each view's figures can be given with both revisions side by side.
+proc liberty_set {corner} {
+    set libs [set ::${corner}_libs]
+    if {![info exists ::env(LIBERTY_SET)] || $::env(LIBERTY_SET) eq "kit"} {
+        return $libs
+    }
+    if {$::env(LIBERTY_SET) ne "platform"} {
+        error "views: LIBERTY_SET must be kit or platform, not $::env(LIBERTY_SET)"
+    }
+    set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+    set swapped {}
+    foreach lib $libs {
+        if {[string match sg13g2_stdcell_* [file tail $lib]]} {
+            set lib $platform_lib/[file tail $lib]
+            if {![file isfile $lib]} {
+                error "views: the platform has no $lib"
+            }
+        }
+        lappend swapped $lib
+    }
+    return $swapped
+}
+
 # Read the netlist, after the LEFs in OpenROAD. The source constraints leave the SRAMs out of
 # the mean clock arrival only where they can see the LEF masters.
 proc load_netlist {corner netlist} {
@@ -61,7 +87,7 @@ proc load_netlist {corner netlist} {
             read_lef $::kit_srams/lef/$master.lef
         }
     }
-    foreach lib [set ::${corner}_libs] {
+    foreach lib [liberty_set $corner] {
         quiet "read_liberty [file tail $lib]" read_liberty $lib
     }
     set top [netlist_top $netlist]
@@ -319,7 +345,7 @@ if {$step eq "timing"} {
     set netlist $::env(NETLIST)
     set spef $::env(SPEF)
     set sdc $::env(SDC)
-    puts "views: $corner corner, $netlist with $spef and $sdc"
+    puts "views: $corner corner, $netlist with $spef and $sdc, [expr {[info exists ::env(LIBERTY_SET)] ? $::env(LIBERTY_SET) : "kit"}] cell Liberty"
     set top [load_netlist $corner $netlist]
     quiet "read_spef" read_spef $spef
 
@@ -404,6 +430,27 @@ if {$step eq "summary"} {
             }
         }
         set line [format "%-16s setup %9s  hold %9s" $scenario [dict get $figures setup] [dict get $figures hold]]
+        # the same view timed with the platform's cell Liberty, which sign-off reads
+        set platform_file $directory/platform_$scenario.txt
+        if {[info exists ::env(VIEWS_PLATFORM)] && $::env(VIEWS_PLATFORM)} {
+            if {![file exists $platform_file]} {
+                fail "$scenario view: $platform_file is missing"
+            } else {
+                set platform [dict create]
+                foreach row [read_table $platform_file] {
+                    if {[lindex $row 0] in {setup hold}} {
+                        dict set platform [lindex $row 0] [lindex $row 1]
+                    }
+                }
+                foreach name {setup hold} {
+                    if {![dict exists $platform $name] || ![string is double -strict [dict get $platform $name]]} {
+                        fail "$platform_file has no $name slack"
+                        dict set platform $name ?
+                    }
+                }
+                append line [format "   platform setup %9s  hold %9s" [dict get $platform setup] [dict get $platform hold]]
+            }
+        }
         set source_file $directory/source_$scenario.txt
         if {[file exists $source_file]} {
             set worst 0.0
