@@ -302,10 +302,87 @@ to 21.
        ``optimize_mirroring``). Detailed placement of the same 3_3_resize gave
        release 1.2's database in release 1.2's checkout, also with the new
        ``flow/settings.tcl``, and the other orientation in four checkouts of
-       47f6d8e and 2c9b675. The scripts that detailed placement reads differ
-       from release 1.2's only in that file, so the cause lies outside them,
-       and it was not traced. Release 1.3 builds and signs off the released configurations
-       again.
+       47f6d8e and 2c9b675. Traced on release 1.2's 3_3_resize without a
+       build (runs/2026-12-27-mirroring-trace.rst): four detailed placements
+       in one checkout that differ only in the size of an environment variable
+       that no script reads give FN three times and N once, so the mirroring
+       optimizer's choice for this cell (0.093 um of wirelength) follows the
+       process's memory layout. Release 1.3 builds and signs off the released
+       configurations again.
+   * - 22
+     - The 492.6 um band is 0.752 mm2 gross but about 0.66 mm2 after the
+       pin-edge halos and 45% caps; with the normalizer and search control in
+       it, its cells would reach 60 to 65% placed, above the global placement
+       density of 0.60, and the placer would again push butterfly 1 into the
+       gaps.
+     - high
+     - The band holds the butterflies, captures, operand and result
+       registers, and (from this floorplan's builds) the peak finder and the
+       logic that only these read; issue control, normalizer, hop accumulator
+       and detector are fenced in column A's middle. The region budget is
+       stated at placed and routed size.
+     - Region table at 3_place and at 5_3_repair (``make regions``), the
+       specification's region budget
+     - At 3_place of the revised floorplan: band 0.659 mm2, 42.1% placed
+       (planned 41.3%, 52.2% at routed size); no butterfly cell outside the
+       band (the first pass's 3_place: 4,520, and the check fails on it).
+       At 5_3_repair: none outside, band at 45.5% with the repair cells
+   * - 23
+     - A partial blockage on the gaps caps every cell alike: one strict
+       enough to keep butterfly 1 out also removes the repeaters that the
+       routes need.
+     - medium
+     - The band's units are held by a fence during global placement; the
+       gaps stay uncapped, and their fill and repeater count are reported.
+     - Butterfly cells outside the band at 3_place (zero); gap fill at
+       5_route
+     - At 3_place: zero butterfly cells outside; gaps at 15.5% (A-B), 14.7%
+       and 15.9% (B-C south and north) against 39.8%, 27.0% and 36.9% with the
+       band fence alone; at global route 19.0%, 17.9% and 19.4% with 1,384,
+       341 and 325 repeaters
+   * - 24
+     - With one repair round, the AXI root trim (run only from 5_3_repair)
+       never runs, and the ECO keeps the tree, so the crossing means (0.222 /
+       0.212 ns against 0.150) cannot pass.
+     - high
+     - The derivative runs both repair rounds (``REPAIR_ROUNDS`` is gone);
+       the first round's incremental route keeps every clock rule.
+     - The last round's axi root line and the clock-insertion crossing line
+       on both derivative databases
+     - Both rounds ran on the revised floorplan; the second's AXI root trim
+       took the slow difference from -0.208 to -0.025 ns. The own
+       clock-insertion check on the final databases: see
+       runs/2026-12-27-derivative-floorplan.rst
+   * - 25
+     - The first pass already met "no overflow with clock rules" at 5_1_grt;
+       its estimate there was 0.93 ns optimistic, and the overflow and the
+       clock-rule stall came in the first round's incremental route, so a gate
+       at global route alone would pass a floorplan that fails the same way.
+     - high
+     - A second gate at the first extraction after detailed routing (setup
+       at 8.0 ns at slow at least -0.15 ns) and on the first round's
+       incremental route (no overflow, no clock rule turned off, stopped by
+       ``reroute_rule_gate``, with ``REPAIR_TIME_LIMIT`` on the stage).
+     - 5_route extraction line and the first round's log
+     - Global route of the revised floorplan: no overflow, no rule turned
+       off, setup -0.373 ns at 8.0 ns; first extraction -0.710 ns, in the
+       ingress and bank 2, the band itself at -0.210 ns: both setup floors
+       are missed. The first round's incremental route kept the rule on all
+       408 nets with no overflow, in 885 s
+   * - 26
+     - Two clean checkouts each hold only their own build folders and record
+       rows, so neither can run ``--release`` on all five configurations, and
+       a separate released build beside the release build costs a session.
+     - medium
+     - One clean checkout builds both makes in their own build folders; the
+       recording sign-off runs go one after another; ``--release`` runs on
+       all five there; the released configurations are built only in the
+       release build, and the 3_place cell is traced without a build of its
+       own.
+     - The five ``--release`` verdicts from one checkout, the closing note's
+       stage times
+     - Open: the release 1.3 build has not run. The 3_place cell is traced
+       (row 21)
 
 The review also found these sound: the parity banking, which puts every cycle's
 four reads and four writes in four different macros in all seven stages, the

@@ -651,15 +651,53 @@ grade's standalone SDCs (``petalite_func125_slow.sdc`` and so on).
      - 1.227 / 0.087
      - 1.599 / 0.051
 
+Which cell Liberty each figure comes from. The delivered views, and every figure in the table
+above, are timed with the kit's current standard-cell Liberty, revision 0.1.4 of 4 November 2025.
+Sign-off's figures come from the flow platform's copy, revision 0.1.3 of 13 June 2025, whose pin
+capacitance ranges are flat, so the views read more pessimistically than sign-off. Timed again
+with revision 0.1.3 and nothing else changed (runs/2026-12-27-liberty-revisions.rst), the same
+views give (setup / hold, ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Revision 0.1.3, setup / hold (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - Base, ``func``
+     - 0.699 / 0.238
+     - 1.762 / 0.141
+     - 2.127 / 0.085
+   * - Base, ``shift``
+     - 14.590 / 0.238
+     - 16.754 / 0.141
+     - 17.959 / 0.085
+   * - Production, ``func``
+     - 0.707 / 0.215
+     - 1.762 / 0.124
+     - 2.128 / 0.065
+   * - Production, ``shift``
+     - 14.598 / 0.215
+     - 16.773 / 0.124
+     - 17.976 / 0.065
+   * - Production, ``func`` at 125 MHz
+     - 0.197 / 0.215
+     - 1.251 / 0.124
+     - 1.617 / 0.065
+
 Sign-off gives 0.699 / 0.238, 1.777 / 0.141 and 2.139 / 0.085 ns for the base's ``func`` at the
 same corners, 0.707 / 0.215, 1.777 / 0.124 and 2.139 / 0.065 ns for the production revision, and
-0.197 ns of setup at the slow corner for the grade. The views read worse than sign-off. The views
-are timed with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
-platform's copy (revision 0.1.3), which is up to 1% faster, but that does not explain the largest
-differences, whose cause was not traced. Over the 100 setup endpoints that sign-off makes worst at
-the slow corner, the views read 0.026 ns worse on average and 0.257 ns at most on each revision,
-on the accumulator's saved operands (``make -f scripts/views.mk views-correlation``).
-Both revisions keep more setup slack at 117.5 MHz than that difference in every view.
+0.197 ns of setup at the slow corner for the grade: with revision 0.1.3 the views match sign-off
+at the slow corner within 1 ps, and lie 0.011 to 0.016 ns of setup under it at typical and fast,
+which was not traced. Revision 0.1.4 costs 0.18 ns of setup at the slow corner,
+0.02 to 0.03 ns at typical and fast, and 0.014 to 0.051 ns of hold. The revision's pin
+capacitance ranges are the cause: OpenSTA loads late arcs at the top of a range and early arcs at
+its bottom (runs/2026-12-27-view-trace.rst, on one path). Both revisions keep setup and hold at
+zero or more in every view, and the 117.5 MHz revisions keep the 0.27 ns setup floor at the slow
+corner with revision 0.1.4 too. Time the block with the revision of the cell Liberty that the
+rest of your chip uses; ``make views-check`` prints both beside each view.
 ``make -f scripts/views.mk views-sdc-check``, which times each standalone SDC beside its source,
 matched every standalone file of both revisions to its source within 0.1 ps.
 

@@ -327,6 +327,33 @@ corner) and slew, all of them in and round the gap between transform memories 2 
 (runs/2026-12-27-derivative-full-pass.rst). Hold, clock slew, power (22.99 mW), drop, DRC and the
 goals pass.
 
+Release 1.3, in progress
+------------------------
+
+Release 1.3 is not built yet. It will build all five configurations from one commit in one clean
+checkout, with the released block's three configurations signed off again. The work towards it:
+
+- The derivative's floorplan is sized from its cells: each transform macro sits back to back with
+  its bank's inner macro and the band takes the rest of the column height (492.61 um, 0.659 mm2
+  placeable), with no hard blockage. Fences hold the band's units (butterflies, read captures,
+  operand and result registers, peak finder, and the logic only they read) in the band and the
+  hop accumulator, issue control, normalizer and detector in column A's middle during global
+  placement. ``make regions`` writes the region table and stops on any butterfly cell outside the
+  band (runs/2026-12-27-derivative-floorplan.rst, the specification's region budget).
+- The first full pass's workarounds are gone: ``REPAIR_ROUNDS``, ``reroute_without_clock_rules``
+  and the guide clearing. Every configuration runs two repair rounds. The incremental route of a
+  repair round or the ECO counts the clock rules that the router turns off, and the derivative
+  stops on any such rule or on overflow (``reroute_rule_gate``); each repair round has a time
+  limit (``REPAIR_TIME_LIMIT``, 4,500 s).
+- SRAM read-data nets that timing-driven placement buffered are bypassed before their registers
+  are moved to the pins (none in the released block, so its placement is unchanged).
+- ``make views-check`` times every view with both cell Liberty revisions, the kit's 0.1.4 that the
+  views are delivered with and the platform's 0.1.3 that sign-off reads. Release 1.2's views
+  with both are in runs/2026-12-27-liberty-revisions.rst.
+- The released placement's one cell in the other orientation is traced to the mirroring
+  optimizer, whose choice for that cell follows the process's memory layout
+  (runs/2026-12-27-mirroring-trace.rst).
+
 Known weaknesses
 ----------------
 
@@ -356,13 +383,12 @@ Known weaknesses
   margin is set by lowering the routing layers' limits for the repair.
 - The route repair rounds repair setup only below zero at 8.0 ns, so the flow's last setup slack at
   the grade's period depends on where the first round leaves the worst path.
-- The derivative's floorplan leaves 120 um between transform memories 2 and 3 for all the band's
-  traffic to banks 2 and 3, and global placement puts part of butterfly 1 north of the memories.
-  Its repair rounds therefore reroute through an overfull gap, and one clock branch routes
-  1,478 um round memory 2 for 434 um straight.
-- To get the derivative through its first pass, its repair rounds and ECO take the clock
-  non-default rules off and let the incremental global route leave overflow, and it keeps only its
-  first repair round. Its base has no hold repair on that round's placement estimates, and the AXI
-  root's delay chain, which the second round trims, is left as the tree stage set it.
+- The derivative's fenced global placement is routability-driven only, since the placer's
+  timing-driven rebuffering stopped with RSZ-2008 on fenced placements; its placed setup
+  (-3.080 ns at 8.0 ns) is left to the resize, tree and global-route repairs.
+- The placer counts 258,401 um2 of fixed cells into every fence region whatever its box, so a
+  fence must be that much larger than its cells need.
+- The mirroring optimizer's choice for a cell can follow the process's memory layout, so a
+  placement can differ between checkouts whose environments differ in size.
 - scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
   command and fails on its error, with the same lines in both.

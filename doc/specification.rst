@@ -1301,13 +1301,25 @@ derivative's fixed outline in ``flow/settings_petalite_b2.tcl``.
 Floorplan
 ---------
 
-The column plan of the released block holds. Column C takes the width of a
-transform macro, and the second transform pair sits in it at the same height
-as column B's pair, MX below and R0 above. Both pairs face a 260 um channel at
-mid-height, and the two channels and the 120 um gap between the columns form
-one band across columns B and C. The band holds both butterflies, the read
-capture flip-flops of each macro at its own pins, and the search. Banks 1 and
-3 stay at column C's south and north. The extra width goes to the west band.
+The column plan of the released block holds: tone history in column A, the banks at the south
+and north of columns B and C, and the four transform macros between them, the lower pair MX and
+the upper pair R0, so that all four pin rows face the band. Column C takes the width of a
+transform macro, and banks 1 and 3 sit flush east in it. The extra width goes to the west band.
+
+The band is sized by the cells that it holds. The first full pass kept the released 260 um
+channel and the hard blockages behind the macros, so the band offered about 0.40 mm2 for about
+0.46 mm2 of routed cells, while four strips of about 110 x 703 um behind the macros took none;
+butterfly 1 then spilled into the gap between columns B and C, and that gap's reroutes cost the
+first pass its setup, four Metal5 shorts and a clock branch round transform memory 2. In the
+derivative each transform macro now sits back to back with the inner macro of its bank, two
+halos apart, and the band takes the rest of the column height::
+
+    1,965.60 - 2 x (2 x 219.77 + 140) - 2 x 136.97 - 4 x 10 = 492.61 um
+
+``flow/floorplan.tcl`` derives it from the outline and the macro sizes (``transform_stack
+back_to_back`` in ``flow/settings_petalite_b2.tcl``) and stops if it falls under
+``transform_channel``. Nothing faces only macro backs any more, so the derivative has no hard
+blockage; the released block keeps its own.
 
 .. list-table::
    :header-rows: 1
@@ -1317,26 +1329,135 @@ capture flip-flops of each macro at its own pins, and the search. Banks 1 and
      - x (um)
      - Contents
    * - West band
-     - 0 to 617.0
-     - As in the released block.
+     - 16.8 to 623.8
+     - Tracker, ingress combiner, registers, AXI slave, ports.
    * - Column A
-     - 617.0 to 1,302.5
-     - Tone history, as in the released block.
+     - 633.8 to 1,319.3
+     - Tone history 0 and 1 at the south around their channel, tone history 2 at the north;
+       the hop accumulator, the search's issue control and normalizer, and the detector in its
+       middle.
    * - Column B
-     - 1,422.5 to 2,125.3
-     - Banks 0 and 2, transform macros 0 (MX) and 2 (R0) at mid-height.
+     - 1,439.1 to 2,141.9
+     - Banks 0 and 2, transform macros 0 (MX) and 2 (R0) back to back with them.
    * - Column C
-     - 2,245.3 to 2,948.2
-     - Banks 1 and 3, flush east, transform macros 1 (MX) and 3 (R0) at
-       mid-height.
+     - 2,262.1 to 2,965.0
+     - Banks 1 and 3, flush east, transform macros 1 (MX) and 3 (R0).
+   * - Band
+     - 1,439.1 to 2,965.0, y 757.6 to 1,230.3
+     - Both butterflies, the read captures, the operand and result registers, the peak
+       finder, and the logic that only these read, across columns B and C and the gap between
+       them.
 
-Each read word is captured at its macro's pins, crosses the band to the
-butterfly that needs it through the operand multiplexer into the operand
-register, and the results cross back to the macros' write ports. These buses
-stay in the band, registered at both ends. Pins, power grid, blockages and
-keep-outs follow the released plan over the new outline, from the same
-scripts. The placed layout is in ``doc/petalite_b2_placed.png``
-(``make picture-placed CONFIG=petalite_b2``).
+Units are assigned by ``flow/regions.tcl``: flip-flops, clock gates and macros by their names,
+every other cell by the registers and macros that its logic reaches (a cell that reaches only
+units of the band is the band's, one that reaches units in and out of it is shared). Two fences
+hold the units during global placement: the band's units in the band, and the hop accumulator,
+the search's issue control and normalizer and the detector in column A's middle. They are taken
+off after global placement, since the tree, repair and hold buffers that the later stages add
+join no group and would be legalized out of them. The gaps between the columns carry no unit and
+no density cap, so that the routes' repeaters can stand there, and their fill and repeater count
+are reported.
+
+The plan first left the peak finder in column A's middle and the search's control there without
+a fence. Each change came from a report of this floorplan's builds
+(runs/2026-12-27-derivative-floorplan.rst):
+
+- Outside the band's fence, the peak finder stood in the gap between columns B and C beside the
+  upper transform macros, and 188 nets between it and the butterflies crossed those macros:
+  global routing ran 50 extra iterations and then turned a clock rule off. It reads all four
+  result words of each cycle, so it joined the band.
+- The twiddle logic that both butterflies read from the twiddle index then stood in the gap
+  south of the band and its nets crossed the lower transform macros, until the logic that only
+  the band's units read joined the band's fence.
+- Without a fence of their own, the normalizer put its buffer registers and their clock gate in
+  the gap north of the band, where that clock branch routed 1,706 um for a 268 um span and set
+  the latest clock arrival at global routing, and the hop accumulator took a tenth of the gap
+  between columns A and B.
+- The placer counts 258,401 um2 of fixed cells into every fence region, whatever its box: it
+  stopped with GPL-0301 on a 259,860 um2 fence for 116,657 um2 of issue control, normalizer and
+  peak finder beside the band's west end. The column A fence therefore takes the whole of
+  column A's middle.
+- With fences, global placement is routability-driven only. Its timing-driven rebuffering
+  stopped with RSZ-2008 in four fenced placements, at different nets each time; the resize stage
+  and the tree stage's repair buffer and repair as before.
+
+Region budget
+-------------
+
+Each region's area is its box less the macros with their halos and the share of the 45% density
+caps in front of the macro pins that it bars. The planned cells are the whole area of the units
+planned in the region at the placed stage, and at routed size with the outline's allowance for
+the tree, repair and hold cells (x 1.265). ``make regions CONFIG=petalite_b2 STAGE=3_place``
+writes the table (``scripts/region_table.tcl``) and stops if any netlist cell of a butterfly
+stands outside the band; the flow runs it before the tree stage, and again at 5_3_repair.
+Figures are those of the placed design of this floorplan's build (runs/2026-12-27-derivative-floorplan.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 34 12 12 12
+
+   * - Region
+     - Area (mm2)
+     - Planned units
+     - Planned, placed (mm2)
+     - Density, placed
+     - Density, routed
+   * - West band
+     - 1.193
+     - tracker, ingress combiner, registers, ports
+     - 0.222
+     - 18.6%
+     - 23.6%
+   * - History channel
+     - 0.052
+     - tone history's captures and writes
+     - 0.016
+     - 30.2%
+     - 38.1%
+   * - Column A's middle
+     - 0.771
+     - hop accumulator, issue control, normalizer, detector
+     - 0.300
+     - 38.9%
+     - 49.2%
+   * - Bank 0 to 3 channels
+     - 0.054 each
+     - the bank's own logic
+     - 0.027 to 0.030
+     - 49% to 56%
+     - 62% to 71%
+   * - Band
+     - 0.659
+     - butterflies, read captures, operand and result registers, peak finder, their shared logic
+     - 0.272
+     - 41.3%
+     - 52.2%
+   * - Gap A-B
+     - 0.196
+     - none (repeaters)
+     - 0
+     - 0
+     - 0
+   * - Gap B-C, south and north
+     - 0.075 each
+     - none (repeaters)
+     - 0
+     - 0
+     - 0
+
+A bank's own logic does not fit its channel (62% to 71% at routed size), as in the released
+block, and spills into the gaps beside it. The band stays under the global placement density of
+0.60 at routed size. The placed design has no cell of the band's units outside the band but 93
+buffers that serve routes out of it; the gaps hold 15% to 16% of their area in cells, and 20% to
+22% after the first repair round. Where the cells stand at each
+stage, by unit, and the gaps' fill and repeater counts are in the build's
+``reports/3_place_regions.txt`` and ``reports/5_3_repair_regions.txt``.
+
+Each read word is captured at its macro's pins, crosses the band to the butterfly that needs it
+through the operand multiplexer into the operand register, and the results cross back to the
+macros' write ports. These buses stay in the band, registered at both ends. Pins, power grid and
+keep-outs follow the released plan over the new outline, from the same scripts. The placed
+layout is in ``doc/petalite_b2_placed.png`` (``make picture-placed CONFIG=petalite_b2``).
 
 Clock gating of the band
 ------------------------
@@ -1387,23 +1508,26 @@ rest.
 Clock tree of the derivative
 ----------------------------
 
-The tree plan is the released block's, with 30 SRAM clock pins and the seven
-gates of the band. In the derivative's full pass from the tree stage, with
-placement parasitics at the slow corner, the tree holds 1,984 cells, among
-them 112 clock gates and their copies. The 6,301 core registers
-sit at a mean insertion of 2.875 ns (2.691 to 3.064 ns, spread 0.373 ns)
-behind 18 to 23 levels, and the SRAM clock pins at 2.638 ns. The larger die
-adds about 0.4 ns of insertion and three levels against the released block,
-which the released own check (mean at most 2.60 ns, at most 21 levels) does
-not allow.
+The tree plan is the released block's, with 30 SRAM clock pins and the seven gates of the band.
+The released budget of a mean core register insertion of at most 2.60 ns and at most 21 clock
+cells from port to register was set from the cost of insertion that launch and capture do not
+share. The derivative's budget follows from its die in the same terms: the trunk runs from the
+``core_clk`` pin at the middle of the west edge, and its longest run to a core corner, W + H / 2,
+is 2,981.76 + 994.14 = 3,975.90 um against the released die's 2,817.12 + 939.33 = 3,756.45 um, or
+1.058 times as long. The derivative is therefore held to a mean core insertion of at most
+2.60 x 1.058 = 2.75 ns at the slow corner on the final layout, and to at most 22 levels (one more
+trunk repeater at the tree's 800 um spacing for the 219 um more). The own check's spread (at most
+0.50 ns) and crossing means (within 0.150 ns) are the released block's.
 
-Routed, the spread is 0.654 ns, and 0.538 ns after the first repair round
-balances the early subtrees. The branch that feeds bank 3, transform memory 3
-and part of butterfly 1 crosses the gap between transform memories 2 and 3,
-which the band's traffic to banks 2 and 3 fills, and routes 1,478 um round
-memory 2 for 434 um straight. The derivative's tree and floorplan are
-therefore not final, and the clock-insertion figures above are not a limit
-that it meets yet.
+In the first full pass, with the released floorplan's band, the tree stage put the core
+registers at a mean of 2.875 ns behind 18 to 23 levels, and the final layout at 2.935 ns with a
+spread of 0.538 ns; one branch crossed the gap between transform memories 2 and 3 and routed
+1,478 um round memory 2 for 434 um straight. The revised floorplan leaves no gap between a
+transform macro and its bank, so column C's banks and transform macros are reached through
+their own channels and the band; the figures of each stage, the longest clock branches against
+their straight spans and whether the budget is met are in
+runs/2026-12-27-derivative-floorplan.rst. Every build writes the
+spread at each stage to ``reports/clock_spread.txt``.
 
 RTL freeze
 ----------

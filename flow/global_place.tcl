@@ -21,24 +21,15 @@ foreach {layer adjustment} $routing_adjustments {
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 
-# Hold the band's units in the band, and the search's issue control, normalizer and peak finder
-# beside the band's west end in column A, by fences (the derivative, flow/regions.tcl). The
-# fences serve global placement only and are taken off again below, since the tree, repair and
-# hold buffers that the later stages add join no group and would be legalized outside them.
+# Hold the band's units in the band, and the units planned for column A's middle in it, by fences
+# (the derivative, flow/regions.tcl). The fences serve global placement only and are taken off
+# again below, since the tree, repair and hold buffers that the later stages add join no group
+# and would be legalized outside them.
 source flow/regions.tcl
 set block [ord::get_db_block]
 set fence_groups {}
-# With the fence holding the peak finder too, the timing-driven placement's own buffering stopped
-# with RSZ-2008 ("wire step options empty"), first at the driver of the core reset net (6,300
-# pins) and, with that net left alone, at a fanout buffer that it had just inserted. The two
-# nets of over a thousand loads, the core reset and the scan enable, are therefore left to the
-# resize stage, and their paths are taken out of the placer's timing meanwhile (the functional
-# mode, and no path through the reset), so that unbuffered they do not set its net weights.
 if {$band_fence} {
     set fence_groups [create_fences $results/fences.tcl]
-    set_dont_touch [get_nets {core_reset_n scan_en}]
-    set_case_analysis 0 [get_ports scan_en]
-    set_false_path -through [get_nets core_reset_n]
 }
 
 # place the cells, then the pins by the logic within their regions
@@ -46,8 +37,16 @@ global_placement -skip_io -density $place_density
 source $results/2_pin_regions.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-# place again with the pins fixed
-global_placement -density $place_density -timing_driven -routability_driven
+# Place again with the pins fixed. With fences the placement is routability-driven only: its
+# timing-driven rebuffering stopped with RSZ-2008 ("wire step options empty") in four fenced
+# placements of the derivative, at the core reset's driver, at a fanout buffer that it had just
+# inserted and at a logic cell, and with the reset and scan enable nets left alone it stopped at
+# another net. The resize stage and the tree stage's repair then buffer and repair as before.
+if {$band_fence} {
+    global_placement -density $place_density -routability_driven
+} else {
+    global_placement -density $place_density -timing_driven -routability_driven
+}
 
 # Pull the sample stream's port flops up to their pins, since the sample path has only 35% of
 # the period inside the block. A placement region for them made the placer diverge.
@@ -118,12 +117,6 @@ puts "global placement: $moved SRAM read registers moved to their read-data pins
 
 # take the fences off, so that the later stages' buffers may stand in them
 remove_fences $fence_groups
-if {$band_fence} {
-    unset_dont_touch [get_nets {core_reset_n scan_en}]
-    unset_case_analysis [get_ports scan_en]
-    unset_path_exceptions -through [get_nets core_reset_n]
-}
-
 write_db $results/3_1_global_place.odb
 
 estimate_parasitics -placement

@@ -239,15 +239,23 @@ proc cells_area {insts} {
     return $area
 }
 
-# Fences of the derivative's global placement, as {name units lx ly ux uy}: the band fence takes
-# the band. The search's issue control, normalizer and peak finder have no fence of their own.
-# The placer counts 258,401 um2 of fixed cells into every fence region, whatever its box (seen
-# with a fence of 259,860 um2 in column A's east side for their 116,657 um2, alone and beside the
-# band fence), and stops with GPL-0301, so such a fence would have to be twice the size that they
-# need and would push the hop accumulator out of column A; their placement is reported instead.
+# Fences of the derivative's global placement, as {name units lx ly ux uy}. The band fence takes
+# the band. The column A fence takes column A's middle for the units planned there: left free,
+# the normalizer put its buffer registers and their clock gate copy in the gap north of the band,
+# whose clock branch then routed 1,706 um for a 268 um span and set the latest arrival at global
+# route, and the hop accumulator took a tenth of the gap between columns A and B. The placer
+# counts 258,401 um2 of fixed cells into every fence region whatever its box (GPL-0301 stopped a
+# 259,860 um2 fence for 116,657 um2 of cells), so a fence must be that much larger than its cells
+# need; column A's middle is.
+set column_a_units {{hop accumulator} {issue control} normalizer detector}
 proc fence_boxes {owner} {
-    set band [lsearch -inline -index 0 [floorplan_regions] band]
-    return [list [concat band [list $::band_units] [lrange $band 1 4]]]
+    set regions [floorplan_regions]
+    set fences {}
+    foreach {region units} [list band $::band_units {column A middle} $::column_a_units] {
+        set box [lsearch -inline -index 0 $regions $region]
+        lappend fences [concat [list [lindex [split $region] 0]] [list $units] [lrange $box 1 4]]
+    }
+    return $fences
 }
 
 # Create the fences with their member cells; write their boxes to a file that the region table
