@@ -327,6 +327,25 @@ corner) and slew, all of them in and round the gap between transform memories 2 
 (runs/2026-12-27-derivative-full-pass.rst). Hold, clock slew, power (22.99 mW), drop, DRC and the
 goals pass.
 
+Derivative petalite_b2, revised floorplan
+-----------------------------------------
+
+The build of the revised floorplan, with the scripts of d72ab63 from the frozen RTL of 2c9b675,
+signs off both derivative revisions (runs/2026-12-27-derivative-floorplan.rst)::
+
+    SIGNOFF PASS petalite_b2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_b2_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --release`` passes on the base. Setup at the slow corner is +0.480 ns on the base
+and +0.578 ns on the ECO in sign-off, hold +0.079 and +0.059 ns at the fast corner, power 23.90
+and 23.92 mW, and every own check passes on both databases (clock spread 0.387 ns, crossing means
+0.059 ns, ECO 0.35% of the cells). Not met: the base's delivered views read +0.229 ns of setup at
+the slow corner with the kit's cell Liberty, under the 0.27 ns floor, and the tree's mean
+insertion (3.075 ns) and depth (19 to 26 levels) exceed the budget of 2.75 ns and 22 levels
+derived from the die. The gates before detailed routing were missed too (global route -0.373 ns,
+first extraction -0.710 ns at 8.0 ns against -0.15 ns). The derivative is not part of a release
+yet.
+
 Release 1.3, in progress
 ------------------------
 
@@ -390,5 +409,10 @@ Known weaknesses
   fence must be that much larger than its cells need.
 - The mirroring optimizer's choice for a cell can follow the process's memory layout, so a
   placement can differ between checkouts whose environments differ in size.
+- The derivative's base reads +0.229 ns of setup at the slow corner in its delivered views (kit
+  cell Liberty 0.1.4) against +0.480 ns in sign-off (platform copy 0.1.3), on the ingress skid
+  buffer; the views miss the 0.27 ns floor that sign-off meets.
+- The derivative's tree is 19 to 26 levels deep with a mean core insertion of 3.075 ns, over the
+  2.75 ns and 22 levels derived from its die.
 - scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
   command and fails on its error, with the same lines in both.

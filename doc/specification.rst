@@ -1475,12 +1475,14 @@ CONFIG=petalite_b2``).
 Placed timing and power
 -----------------------
 
-The flow repairs setup at the released block's 8.0 ns repair period. After
-detailed placement, with scan flip-flops, clock gates, 5% OCV and the setup
-uncertainty in, the worst setup slack at the slow corner is +0.103 ns at
-8.0 ns, so at least +0.61 ns at 8.51 ns, inside the 5% (-0.43 ns) allowed
-before the flow goes on. The band's own classes have room at the slow corner
-(``scripts/band_paths.tcl`` on ``3_place``, 8.0 ns):
+The flow repairs setup at the released block's 8.0 ns repair period. The figures of this
+section come from the first pass's placement, with the released floorplan's band. There, after
+detailed placement, with scan flip-flops, clock gates, 5% OCV and the setup uncertainty in, the
+worst setup slack at the slow corner was +0.103 ns at 8.0 ns. The revised floorplan's fenced
+placement is routability-driven only and reads -3.080 ns at the same point, outside the band,
+which the resize, tree and global-route repairs take to -0.373 ns; its final layout signs off at
++0.480 ns at 8.5106 ns (runs/2026-12-27-derivative-floorplan.rst). The band's own classes had
+room at the slow corner in the first pass (``scripts/band_paths.tcl`` on ``3_place``, 8.0 ns):
 
 .. list-table::
    :header-rows: 1
@@ -1523,9 +1525,10 @@ In the first full pass, with the released floorplan's band, the tree stage put t
 registers at a mean of 2.875 ns behind 18 to 23 levels, and the final layout at 2.935 ns with a
 spread of 0.538 ns; one branch crossed the gap between transform memories 2 and 3 and routed
 1,478 um round memory 2 for 434 um straight. The revised floorplan leaves no gap between a
-transform macro and its bank, so column C's banks and transform macros are reached through
-their own channels and the band; the figures of each stage, the longest clock branches against
-their straight spans and whether the budget is met are in
+transform macro and its bank. On its final layout the core spread is 0.387 ns and the crossing
+means lie 0.059 ns apart, but the mean insertion is 3.075 ns behind 19 to 26 levels, over the
+budget; among the clock paths measured there, the longest clock net routes 1,094 um for a 667 um
+span, and the largest detour is 1,054 um for 481 um. The figures of each stage are in
 runs/2026-12-27-derivative-floorplan.rst. Every build writes the
 spread at each stage to ``reports/clock_spread.txt``.
 

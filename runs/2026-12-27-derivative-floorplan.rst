@@ -126,4 +126,64 @@ Trial: registers held at their pins during placement
 ``/var/cache/b2v3`` holds run 6 with one change (``global_place_preplace.tcl`` there, not
 committed): the SRAM read registers and sample port flops stand fixed at their pins while the
 cells are placed, instead of being moved there afterwards. 3_place: -2.683 ns against run 6's
--3.080 ns, with the ingress at -1.761 ns against -2.050 ns.
+-3.080 ns, with the ingress at -1.761 ns against -2.050 ns. Its global route had run 87 extra
+iterations and turned one clock rule off (GRT-0273) when it was stopped, so holding the registers
+at their pins is not a fix as it stands.
+
+Final layout and sign-off of run 6
+----------------------------------
+
+``make signoff-built CONFIG=petalite_b2 THREADS=8 SIGNOFF_ARGS="--record -j 6"`` on run 6's
+build folders, with the scripts of d72ab63 (the flow's last stages at 8 threads), exited 0::
+
+    SIGNOFF PASS petalite_b2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS petalite_b2_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    eco_check: 245 added, 0 removed, 1 resized, 1 moved; added and moved 0.35% of the base's cells, limit 3.00%; PASS
+
+``signoff run signoff/petalite_b2.toml --release`` then gave ``SIGNOFF PASS petalite_b2: 30
+passed; not applicable: frozen, rebuilt, levels, faults``.
+
+==============================  ==========================  ==========================
+figure                          ``petalite_b2``             ``petalite_b2_eco``
+==============================  ==========================  ==========================
+setup, slow / typ / fast        +0.480 / +1.481 / +1.962    +0.578 / +1.481 / +1.962
+hold, slow / typ / fast         +0.237 / +0.142 / +0.079    +0.217 / +0.122 / +0.059
+views 0.1.4, setup / hold slow  +0.229 / +0.165             +0.520 / +0.169
+views 0.1.3, setup / hold slow  +0.480 / +0.237             +0.578 / +0.217
+worst slew, slow                0.464 ns (SRAM pin, 0.595)  0.717 ns (limit 0.8)
+clock slew, typical             144.7 ps                    144.7 ps
+power on the workload           23.90 mW                    23.92 mW
+static drop, VDD                0.129%                      0.128%
+utilization; die                53.8%; 5,928,574 um2        53.8%; 5,928,574 um2
+==============================  ==========================  ==========================
+
+The flow's own report of the final layout reads -0.282 ns at 8.0 ns (0.1.4), on the ingress skid
+buffer (``skid_count[0]`` to ``skid_entry[57]``), which is also sign-off's worst setup endpoint of
+the base. The views' +0.229 ns at the slow corner on the base is under the 0.27 ns floor; the ECO's
+views keep +0.520 ns.
+
+Own checks (``make own-checks`` on both final databases): scan shift, four-state, hold cells
+(2.71%), outline, TopMetal2 spacing, clock slew, clock insertion, bank forwarding, the antenna
+probe at 200 and the band routes pass on both. The clock-insertion check reads a core spread of
+0.387 ns (ECO 0.388 ns) and crossing means 0.059 ns apart at the slow corner, against the first
+pass's 0.538 ns and 0.222 ns, and port registers within 0.132 ns of the mean.
+
+Clock figures by stage (``reports/clock_spread.txt``, core flip-flops, slow corner, ns)::
+
+    stage       mean    min     max     spread
+    4_cts       3.017   2.823   3.164   0.342
+    5_1_grt     3.159   2.902   3.445   0.542
+    5_route     2.900   2.623   3.248   0.625
+    5_3_repair  3.075   2.844   3.237   0.393
+    6_final     3.075   2.851   3.238   0.387
+
+The final tree has 2,143 cells (34 buf_16, 417 buf_8, 1,287 buf_4, 290 buf_2 and 115 clock gates
+and copies) and 19 to 26 levels. The mean of 3.075 ns and the 26 levels miss the derivative's
+budget of 2.75 ns and 22 levels; the tree stage already had 17 to 25 levels at 3.017 ns. On the final
+layout, over the clock paths of the 12 latest core registers and one register near the mean of
+each sink group (``scripts/clock_paths.tcl`` at 6_final, extracted wires), the longest clock net
+routes 1,094 um for a 667 um Steiner span (``max_length14407``, driven from the band's north edge
+in column B), and the largest detour on a span of 200 um or more is 1,054 um for 481 um
+(``clkbuf_6_54__f_core_clk_regs``, 2.19 times); the first pass's branch round transform memory 2
+had routed 1,478 um for 434 um. Whether any other clock net runs round a transform macro was not
+checked.

@@ -19,6 +19,9 @@ Databases
 - The cell's five signal nets have 2 to 9 pins. Their half-perimeter wirelength is 201.078 um
   with the cell FN (release 1.2) and 201.171 um with it N, so the flip that release 1.2 kept
   gains 0.093 um.
+- CI's run of d72ab63 in a clean clone (``.ci/run``, 4 threads) gave 2_floorplan, 3_1_global_place
+  and 3_3_resize byte-identical to release 1.2's again, and 3_place with the cell N (sha256
+  1f6beb6b..., as the first pass's).
 - Both orientations come out of ``optimize_mirroring``, which ``flow/detail_place.tcl`` runs
   after ``detailed_placement``; the legalizer leaves the cell N.
 

@@ -569,3 +569,57 @@ routing estimates.
      - 8
      - not reported
      - 53%
+   * - 2026-12-27-derivative-floorplan, run 1 (band fence, timing-driven); global route stopped after 100 extra iterations and a clock rule turned off
+     - 4_cts
+     - +0.079
+     - 0
+     - +0.075 / +0.036
+     - not converged
+     - not run
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-floorplan, run 4 (band fence with peak finder and shared logic, timing-driven)
+     - 5_1_grt
+     - -0.490
+     - -4.746
+     - -0.112 / -0.269
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-floorplan, run 6 (two fences, routability-driven), scripts of d72ab63, global route
+     - 5_1_grt
+     - -0.373
+     - -14.154
+     - -0.078 / -0.125
+     - 0
+     - not run
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-floorplan, run 6, first extraction
+     - 5_route
+     - -0.710
+     - -15.446
+     - -0.222 / -0.137
+     - 0
+     - 0
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-floorplan, run 6, first repair round (408 of 408 clock rules kept)
+     - 5_3_repair
+     - -0.310
+     - not reported
+     - +0.070 / -0.012
+     - 0 in the incremental route
+     - 0
+     - not reported
+     - not reported
+   * - 2026-12-27-derivative-floorplan, run 6, final layout (flow at 8.0 ns; sign-off +0.480 ns at 8.5106 ns)
+     - 6_final
+     - -0.282
+     - -5.414
+     - +0.165 / +0.049
+     - 0
+     - 0
+     - 1,073,500
+     - 53.8%
