@@ -1362,10 +1362,10 @@ The plan first left the peak finder in column A's middle and the search's contro
 a fence. Each change came from a report of this floorplan's builds
 (runs/2026-12-27-derivative-floorplan.rst):
 
-- Outside the band's fence, the peak finder stood in the gap between columns B and C beside the
-  upper transform macros, and 188 nets between it and the butterflies crossed those macros:
-  global routing ran 50 extra iterations and then turned a clock rule off. It reads all four
-  result words of each cycle, so it joined the band.
+- Outside the band's fence, the peak finder (12,920 um2 of it) stood in the gap between columns
+  B and C beside the upper transform macros, and 188 nets between the band and the cells in that
+  gap crossed those macros: global routing ran 50 extra iterations and then turned a clock rule
+  off. The peak finder reads all four result words of each cycle, so it joined the band.
 - The twiddle logic that both butterflies read from the twiddle index then stood in the gap
   south of the band and its nets crossed the lower transform macros, until the logic that only
   the band's units read joined the band's fence.
