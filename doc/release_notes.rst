@@ -336,7 +336,7 @@ signs off both derivative revisions (runs/2026-12-27-derivative-floorplan.rst)::
     SIGNOFF PASS petalite_b2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS petalite_b2_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-``signoff run --release`` passes on the base. Setup at the slow corner is +0.480 ns on the base
+``signoff run --release`` passes on both. Setup at the slow corner is +0.480 ns on the base
 and +0.578 ns on the ECO in sign-off, hold +0.079 and +0.059 ns at the fast corner, power 23.90
 and 23.92 mW, and every own check passes on both databases (clock spread 0.387 ns, crossing means
 0.059 ns, ECO 0.35% of the cells). Not met: the base's delivered views read +0.229 ns of setup at

@@ -140,8 +140,10 @@ build folders, with the scripts of d72ab63 (the flow's last stages at 8 threads)
     SIGNOFF PASS petalite_b2_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     eco_check: 245 added, 0 removed, 1 resized, 1 moved; added and moved 0.35% of the base's cells, limit 3.00%; PASS
 
-``signoff run signoff/petalite_b2.toml --release`` then gave ``SIGNOFF PASS petalite_b2: 30
-passed; not applicable: frozen, rebuilt, levels, faults``.
+``signoff run --release`` then gave, on the same build folders::
+
+    SIGNOFF PASS petalite_b2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS petalite_b2_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 ==============================  ==========================  ==========================
 figure                          ``petalite_b2``             ``petalite_b2_eco``
