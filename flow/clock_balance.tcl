@@ -634,3 +634,68 @@ proc rehang_blocked_loads {reach buffer_cell} {
     puts "clock tree: $blocked_count clock loads behind macros, $left_count routed round them with $buffers detour buffers, $removed idle buffers removed"
     return $blocked_count
 }
+
+# Take the chain of single-load buffers behind a clock port's buffer off and repeat the wire from
+# the port buffer to the chain's loads every distance um, on a straight line to their centroid.
+proc repeat_clock_trunk {port distance buffer_cell} {
+    set block [ord::get_db_block]
+    set driver [[lindex [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set trunk [[$driver findITerm X] getNet]
+    set chain {}
+    set net $trunk
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![clock_buffer_cell $inst]} break
+        lappend chain $inst
+        set net [[$inst findITerm X] getNet]
+    }
+    if {![llength $chain]} {
+        puts "clock tree: the buffer of $port drives no chain of buffers"
+        return 0
+    }
+
+    # bypass the chain in the database
+    set end $net
+    foreach load [$end getITerms] {
+        if {![$load isInputSignal]} continue
+        $load disconnect
+        $load connect $trunk
+    }
+    foreach inst $chain {
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne $end && $output ne $trunk} {
+            odb::dbNet_destroy $output
+        }
+    }
+    odb::dbNet_destroy $end
+
+    # repeat from the far end back towards the port buffer
+    lassign [$driver getLocation] start_x start_y
+    set x 0
+    set y 0
+    set count 0
+    foreach load [$trunk getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        incr count
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set length [ord::dbu_to_microns [expr {abs($x - $start_x) + abs($y - $start_y)}]]
+    set repeaters [expr {max(0, int(ceil($length / $distance)) - 1)}]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set location [list [ord::dbu_to_microns [expr {round($start_x + $fraction * ($x - $start_x))}]] \
+            [ord::dbu_to_microns [expr {round($start_y + $fraction * ($y - $start_y))}]]]
+        insert_buffer -net [$trunk getName] -buffer_cell $buffer_cell -location $location -buffer_name clock_trunk
+    }
+    puts [format "clock tree: %s trunk of %.0f um, %d chain buffers replaced by %d repeaters" \
+        $port $length [llength $chain] $repeaters]
+    return $repeaters
+}

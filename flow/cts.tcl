@@ -214,6 +214,14 @@ estimate_parasitics -placement
 rehang_blocked_loads $tree_repair_distance $tree_branch_buffer
 repair_clock_nets -max_wire_length $tree_repair_distance
 
+# Repeat each port's trunk at the trunk distance. The wire repair above repeats it like any clock
+# net, and in the derivative it put five buffers on the 1,350 um from core_clk's pin to the roots.
+if {$trunk_repeater_distance > $tree_repair_distance} {
+    foreach port {core_clk axi_clk} {
+        repeat_clock_trunk $port $trunk_repeater_distance $tree_root_buffer
+    }
+}
+
 # legalize the tree
 detailed_placement -max_displacement {600 200}
 set_propagated_clock [all_clocks]

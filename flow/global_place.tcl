@@ -37,15 +37,25 @@ global_placement -skip_io -density $place_density
 source $results/2_pin_regions.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-# Place again with the pins fixed. With fences the placement is routability-driven only: its
-# timing-driven rebuffering stopped with RSZ-2008 ("wire step options empty") in four fenced
-# placements of the derivative, at the core reset's driver, at a fanout buffer that it had just
-# inserted and at a logic cell, and with the reset and scan enable nets left alone it stopped at
-# another net. The resize stage and the tree stage's repair then buffer and repair as before.
+# Place again with the pins fixed, timing-driven. With fences, the placer's rebuffering stopped
+# with RSZ-2008 ("wire step options empty", an internal error of the tool's buffering) in five
+# fenced runs, each time on a net with more loads than the kit Liberty's fanout limit whose
+# loads lie in two or more placement regions, from a driver outside the fences: the core reset
+# (1,598 loads in the band's fence, 2,078 in column A's, 2,623 outside), a fanout buffer that the
+# same pass had just put on such a net, and the inverter of transform_shift[0] (80 loads in the
+# band's fence, one in column A's). Nets of that kind are kept out of the placer's buffering only
+# (nets_across_regions in flow/regions.tcl); the resize stage buffers them as any other net.
+set held_nets {}
 if {$band_fence} {
-    global_placement -density $place_density -routability_driven
-} else {
-    global_placement -density $place_density -timing_driven -routability_driven
+    set held_nets [nets_across_regions [expr {$liberty_fanout_limit + 1}]]
+    puts "global placement: [llength $held_nets] nets across placement regions held out of the placer's buffering: [join [lmap net $held_nets {$net getName}] { }]"
+    foreach net $held_nets {
+        set_dont_touch [sta::find_net [$net getName]]
+    }
+}
+global_placement -density $place_density -timing_driven -routability_driven
+foreach net $held_nets {
+    unset_dont_touch [sta::find_net [$net getName]]
 }
 
 # Pull the sample stream's port flops up to their pins, since the sample path has only 35% of

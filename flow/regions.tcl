@@ -305,3 +305,24 @@ proc remove_fences {groups} {
         puts "global placement: [llength $groups] fences taken off"
     }
 }
+
+# nets with at least min_loads loads in two or more placement regions (each fence, and the core
+# outside the fences)
+proc nets_across_regions {min_loads} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set regions [dict create]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set group [[$iterm getInst] getGroup]
+            dict set regions [expr {$group eq "NULL" ? "outside" : [$group getName]}] 1
+            incr loads
+        }
+        if {$loads >= $min_loads && [dict size $regions] >= 2} {
+            lappend found $net
+        }
+    }
+    return $found
+}

@@ -153,7 +153,7 @@ set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 unset_dont_use $weak_repeaters
 
-repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
+repair_timing -setup -sequence $route_setup_moves -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 
 # Repair slew and capacitance once more, then hold. A hold buffer put in front of a whole net left
@@ -165,7 +165,7 @@ estimate_parasitics -placement
 set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 unset_dont_use $weak_repeaters
-repair_timing -setup -sequence sizeup,swap -setup_margin 0.0 -verbose
+repair_timing -setup -sequence $route_setup_moves -setup_margin 0.0 -verbose
 
 # Leave hold on these estimates to the second round. The estimates replace the extracted clock
 # wires too, so they show the tree stage's arrivals: in the derivative's first round they found

@@ -96,6 +96,8 @@ set detour_least 100
 set sample_inset 20.0
 # hold the band's units (flow/regions.tcl) in the band by a fence during global placement
 set band_fence 0
+# the kit cell Liberty's default_max_fanout, which the placer's and repair's buffering keep to
+set liberty_fanout_limit 8
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05}
 
 # scan chains
@@ -114,6 +116,7 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 800
 set tree_repair_distance 400
+set trunk_repeater_distance 400
 set gate_cluster_diameter 200
 set gate_split_reach 400
 set balance_window 0.15
@@ -134,6 +137,7 @@ set hold_margin 0.05
 # routing
 set route_hold_margin 0.07
 set route_slew_margin 20
+set route_setup_moves sizeup,swap
 # stop a repair round whose incremental route turns a non-default rule off or leaves overflow
 # (flow/clock_routes.tcl)
 set reroute_rule_gate 0

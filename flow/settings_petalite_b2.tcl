@@ -16,6 +16,22 @@ set transform_stack back_to_back
 # while the cells are placed globally. The gaps stay uncapped for the routes' repeaters.
 set band_fence 1
 
+# clock tree
+# The trunk from each clock pin to its tree's roots is repeated at the tree's buffer distance, as
+# the specification's budget of levels assumes.
+set trunk_repeater_distance 800
+
+# A delay buffer costs 0.120 ns on average at the slow corner (258 buffers of the revised
+# floorplan's tree stage, 0.099 to 0.164 ns), not 0.09 ns. Each buffer planned at 0.09 ns overshot
+# its subtree's room, and the latest register, which the balance follows, rose from 2.967 to
+# 3.171 ns over the tree stage's rounds.
+set balance_step 0.12
+
 # routing
 # The first repair round's incremental route must keep every clock rule and leave no overflow.
 set reroute_rule_gate 1
+
+# Setup repair on the routed layout may buffer as well as size. Many of the kit's complex gates
+# come in one size only, and the base's worst path stayed at -0.282 ns behind a nand3_1 that drove
+# three fanout buffers 130 um away (0.751 ns of slew) after both repair rounds had tried sizing.
+set route_setup_moves sizeup,swap,buffer
