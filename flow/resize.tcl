@@ -10,45 +10,6 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $layout_dont_use
 estimate_parasitics -placement
 
-# Pull the timing-driven placement's buffers to the middle of their pins. The derivative's fences
-# kept them out of the band and column A's middle, so a buffer between two band registers stood
-# in a gap beside the band: a buf_1 280 um north of its seven loads in the band drove 0.52 pF at
-# global routing (3.2 ns of slew). Three rounds let chains of them follow.
-if {$band_fence} {
-    set block [ord::get_db_block]
-    set reach [ord::microns_to_dbu 20]
-    for {set round 1} {$round <= 3} {incr round} {
-        set pulled 0
-        foreach inst [$block getInsts] {
-            if {![string match place* [$inst getName]]} continue
-            set x 0
-            set y 0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-                foreach other [$net getITerms] {
-                    if {[$other getInst] eq $inst} continue
-                    lassign [[$other getInst] getLocation] other_x other_y
-                    incr x $other_x
-                    incr y $other_y
-                    incr count
-                }
-            }
-            if {!$count} continue
-            set x [expr {$x / $count}]
-            set y [expr {$y / $count}]
-            lassign [$inst getLocation] inst_x inst_y
-            if {abs($x - $inst_x) + abs($y - $inst_y) > $reach} {
-                $inst setLocation $x $y
-                incr pulled
-            }
-        }
-        puts "resize: round $round, $pulled placement buffers pulled to the middle of their pins"
-    }
-    estimate_parasitics -placement
-}
-
 # buffer every port that switches
 buffer_ports -inputs -outputs
 
