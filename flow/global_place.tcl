@@ -53,7 +53,13 @@ if {$band_fence} {
         set_dont_touch [sta::find_net [$net getName]]
     }
 }
-global_placement -density $place_density -timing_driven -routability_driven
+
+# With fences the placer's buffers stay virtual: they weight the nets, and the resize stage buffers
+# the placed netlist. Kept, they belonged to no fence and stood in the gaps beside the band, and
+# that placement's detailed routes ran a buf_8 into 0.93 pF (first extraction -1.731 ns at 8.0
+# ns, runs/2026-12-28-derivative-timing-driven.rst).
+set keep_buffers [expr {$band_fence ? {-keep_resize_below_overflow 0.0} : {}}]
+global_placement -density $place_density -timing_driven -routability_driven {*}$keep_buffers
 foreach net $held_nets {
     unset_dont_touch [sta::find_net [$net getName]]
 }
