@@ -17,7 +17,7 @@ export THREADS CONFIG BUTTERFLIES RESULTS RTL_FILES TOP
 # keep each stage's wall time
 TIMED = /usr/bin/time -a -o $(RESULTS)/logs/stage_times.txt -f "%e s $(notdir $@)"
 
-.PHONY: synth synth-units floorplan place regions cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff signoff-built clean-flow
+.PHONY: synth synth-units floorplan place regions clock-spans cts route final views picture picture-placed flow-ci check-floorplan signoff-early signoff signoff-built clean-flow
 
 # synthesis
 $(RESULTS)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
@@ -72,6 +72,13 @@ $(RESULTS)/reports/%_regions.txt: $(RESULTS)/%.odb scripts/region_table.tcl flow
 regions: $(RESULTS)/reports/$(REGION_STAGE)_regions.txt
 BAND_REGIONS = $(if $(filter petalite_b2,$(CONFIG)),$(RESULTS)/reports/3_place_regions.txt)
 BAND_REGIONS_REPAIRED = $(if $(filter petalite_b2,$(CONFIG)),$(RESULTS)/reports/5_3_repair_regions.txt)
+
+# clock nets of 200 um span or more on a routed database, their routed length against their span
+# and the transform macro a route runs round: make clock-spans STAGE=6_final
+SPAN_STAGE ?= $(if $(STAGE),$(STAGE),6_final)
+clock-spans: $(RESULTS)/$(SPAN_STAGE).odb
+	STAGE=$(SPAN_STAGE) $(OPENROAD) scripts/clock_net_spans.tcl > $(RESULTS)/logs/clock_spans_$(SPAN_STAGE).log 2>&1 || (tail -5 $(RESULTS)/logs/clock_spans_$(SPAN_STAGE).log; exit 1)
+	tail -1 $(RESULTS)/logs/clock_spans_$(SPAN_STAGE).log
 
 # clock tree with timing repair
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(BAND_REGIONS) flow/cts.tcl flow/blockages.tcl flow/clock_arrivals.tcl flow/clock_balance.tcl flow/report_clocks.tcl flow/report_tree.tcl flow/report_timing.tcl constraints/petalite_func.sdc

@@ -86,7 +86,7 @@ proc round_transform {pins wires transforms} {
 
 # measure every clock net with a long span
 set rows {}
-set routed 0
+set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set pins [pin_box $net]
@@ -96,16 +96,15 @@ foreach net [$block getNets] {
     if {$span < $least} continue
     lassign [net_route $net] kind length layers
     if {$kind ne "wires"} {
-        puts "clock net spans: [$net getName] has no detailed wires"
+        lappend unrouted [$net getName]
         continue
     }
-    incr routed
     set round [round_transform $pins [wire_box $net] $transforms]
     lappend rows [list [$net getName] [ord::dbu_to_microns $span] [ord::dbu_to_microns $length] \
         [expr {double($length) / $span}] [expr {[llength $round] ? [join $round ,] : "-"}]]
 }
-if {!$routed} {
-    error "clock net spans: no clock net of 200 um span or more has detailed wires in $stage"
+if {[llength $unrouted]} {
+    error "clock net spans: [llength $unrouted] clock nets of 200 um span or more have no detailed wires in $stage, [lindex $unrouted 0] first"
 }
 
 # write the table, longest detour first
