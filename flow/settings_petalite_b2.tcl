@@ -31,7 +31,9 @@ set balance_step 0.12
 # The first repair round's incremental route must keep every clock rule and leave no overflow.
 set reroute_rule_gate 1
 
-# Setup repair on the routed layout may buffer as well as size. Many of the kit's complex gates
-# come in one size only, and the base's worst path stayed at -0.282 ns behind a nand3_1 that drove
-# three fanout buffers 130 um away (0.751 ns of slew) after both repair rounds had tried sizing.
-set route_setup_moves sizeup,swap,buffer
+# Setup repair on the routed layout may also split a driver's loads or clone it. Many of the kit's
+# complex gates come in one size only, and the base's worst path stayed at -0.282 ns behind a
+# nand3_1 that drove three fanout buffers 130 um away (0.751 ns of slew) after both repair rounds
+# had tried sizing. Rebuffering is left out: in a first round it strung 37 buf_1 in series on one
+# ingress path, which the next extraction read at -1.085 ns.
+set route_setup_moves sizeup,swap,split,clone
