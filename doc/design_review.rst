@@ -214,7 +214,8 @@ Derivative with two butterflies
 The plan for the derivative ``petalite_b2`` (specification, Derivative with two
 butterflies) was reviewed in the same way, against the requirements, the
 specification's limits for it and the released project. Its faults are rows 17
-to 21.
+to 21. Rows 22 to 26 come from the review of the revised band, and rows 27 to 31
+from the review of the revised floorplan's build.
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +384,59 @@ to 21.
        stage times
      - Open: the release 1.3 build has not run. The 3_place cell is traced
        (row 21)
+   * - 27
+     - The fenced global placement is routability-driven only: the timing-driven placer's
+       rebuffering stopped with RSZ-2008 in fenced runs, each at a high-fanout net whose loads
+       lie across the fences, and both gates before detailed routing were missed.
+     - high
+     - The nets with more loads than the fanout limit in two or more placement regions are kept
+       out of the placer's buffering (21 nets, by query), and its buffers stay virtual with
+       fences, since kept ones belonged to no fence and crowded the gaps.
+     - 3_place region table, 5_1_grt and first-extraction figures
+     - Timing-driven with both fences, no stop: 3_place -2.383 ns (routability-driven -3.080),
+       no band cell outside the band; global route 13 extra iterations, no rule turned off,
+       -0.539 ns; first extraction -0.904 ns. Both gates still missed
+       (runs/2026-12-28-derivative-timing-driven.rst)
+   * - 28
+     - The base's delivered views read +0.229 ns at slow against the 0.27 ns floor on the ingress
+       skid buffer, which the base's repair left and the ECO's transition repair lifted.
+     - high
+     - The path's nand3_1 (the kit's only nand3) drove three fanout buffers at 0.751 ns of slew,
+       and the base's repair after routing could only size and swap; the derivative's repair
+       rounds may now buffer as well.
+     - views-check of ``petalite_b2``
+     - Not met: in the timing-driven build the base's views read -0.004 ns at slow and sign-off
+       +0.208 ns, now on the ingress combiner (eight repeaters to the west band and back, then a
+       one-size a22oi_1 at 0.969 ns of slew), which split and clone cannot mend; rebuffering,
+       tried first, strung 37 buf_1 in series. The ECO's views read +0.505 ns
+   * - 29
+     - The tree reaches 3.075 ns mean and 26 levels against the derived 2.75 ns and 22, and the
+       check of clock nets round transform macros was unfinished.
+     - high
+     - The trunk is repeated at 800 um instead of 400 (one repeater for 1,237 um instead of four),
+       and the balance counts a delay buffer at its measured 0.12 ns, so chains no longer
+       overshoot and raise the reference; ``make clock-spans`` lists every clock net of 200 um
+       span or more.
+     - reports/clock_spread.txt, the own clock-insertion check, ``make clock-spans``
+     - Mean and depth met in the timing-driven build (2.330 ns, 13 to 19 levels, spread 0.404 ns
+       in sign-off), but its ``clocks`` check fails at the typical corner, 165.6 ps against
+       150 ps behind a register group's delay buffer 200 um from its registers. 332 clock nets
+       of 200 um span or more, 5 routed over twice their span, none round a transform macro
+   * - 30
+     - The ingress read capture of tone history 0 reached the combining logic in the west band
+       through seven repeaters while column A's middle stood at 38.9%.
+     - medium
+     - Read after the timing-driven placement; the floorplan is kept for now.
+     - First extraction's ingress path of the new placement
+     - Open: the path (sector 2's capture, -0.460 ns) still runs west to x 561 um and back
+   * - 31
+     - The released block's first repair round turns two clock rules off, and no check names them.
+     - medium
+     - Named from release 1.2's log (banks 2 and 3's product-clock roots) and listed with their
+       effect on the spread as a known weakness.
+     - The release 1.3 build's first-round log
+     - Listed; bank 2's product registers are the earliest core registers, so a slower root
+       cannot widen the spread. The release 1.3 build has not run
 
 The review also found these sound: the parity banking, which puts every cycle's
 four reads and four writes in four different macros in all seven stages, the

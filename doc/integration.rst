@@ -6,8 +6,9 @@ Petalite-NPD is delivered as one flat hard block, ``petalite``, with 13 two-port
 39,306 cells from synthesis in a die of 2,817.12 x 1,878.66 um. The core is inset by 16.80 um at
 the west and east edges and by 11.34 um at the south and north edges. Signals are routed on
 Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply grid. Every figure in this
-guide comes from the release build of commit d0f1cf2 (run record of 27 December 2026, Antenna
-margin of the routing stages, section Release build).
+guide up to the chapter on the derivative with two butterflies comes from the release build of
+commit d0f1cf2 (run record of 27 December 2026, Antenna margin of the routing stages, section
+Release build).
 
 
 Outline and pins
@@ -741,3 +742,551 @@ the base revision's ports, pins, pin order, outline, clock tree and logic, so yo
 exchange the two without changing the chip floorplan. Use every view of a lot from its own
 revision, and never time one revision's netlist with the other's SPEF or constraints. Re-time
 the chip with the Liberty, the SPEF and the standalone constraints of the revision you build.
+
+
+Derivative with two butterflies
+===============================
+
+The derivative is the same block built with two butterflies (``CONFIG=petalite_b2``). It holds 15
+two-port SRAM macros and 46,506 cells from synthesis in a die of 2,981.76 x 1,988.28 um, with the
+core inset as in the released block, by 16.80 um at the west and east edges and by 11.34 um at the
+south and north edges. Signals are routed on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry
+only the supply grid. It comes in two revisions, each with its own views: ``petalite_b2`` is the
+base revision, and ``petalite_b2_eco`` is its hold and transition ECO, with 60 ps of hold
+uncertainty and a 0.8 ns transition limit as in the released ECO revision. There is no 125 MHz
+grade. Ports, register map, resets, the LEF's antenna data and the rules for connecting to the
+block are those of the released block, and the chapters above apply wherever this one gives no
+other figure.
+
+Every figure in this chapter comes from the build of d72ab63's scripts (run record
+runs/2026-12-27-derivative-floorplan.rst). Sign-off passes on both revisions of that build, also
+with ``--release``. The later build of c243144's scripts, placed timing-driven, fails sign-off's
+clock slew check, so this chapter stays on the earlier build. The derivative is not released yet, and the base revision's delivered views
+fall under the specification's setup floor at the slow corner (Views, below).
+``python3 scripts/integration_figures.py BUILD --config petalite_b2`` prints every figure of this
+chapter from a build folder, and fails if a report is missing.
+
+
+Outline and pins
+----------------
+
+The derivative has the released block's 211 signal pins, in the same 34 groups with the same
+edges, layers and directions. Each pin is a 0.20 x 0.72 um rectangle on the die edge, at least two
+routing tracks from its neighbour. Pin placement follows the logic, so every group sits at another
+position along its edge than in the released block. Take the exact position of each bit from the
+derivative's LEF. The ECO revision's LEF has the same pins at the same places as the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 8 46 26
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Pin centres (um)
+   * - west
+     - Metal3
+     - 49
+     - ``s_sample_*``, ``core_clk``, ``core_rst_n``
+     - y = 921.48 to 1,067.64
+   * - north
+     - Metal2
+     - 144
+     - ``s_axi_*``, ``m_report_*``, ``axi_clk``, ``axi_rst_n``, ``occasion_strobe``, ``irq``
+     - x = 38.40 to 613.44
+   * - south
+     - Metal2
+     - 18
+     - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - x = 37.44 to 554.88
+   * - east
+     - none
+     - 0
+     - none
+     - none
+
+The LEF obstructs all seven routing layers from the origin to x = 2,966.545 um, the extent of the
+layout. The 15.215 um strip between there and the east edge is open in the LEF and empty in the
+layout, as the released block's strip is.
+
+
+Clocks
+------
+
+The derivative has the released block's clocks and constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+   * - ``core_clk``
+     - ``core_clk``, west
+     - 8.5106 ns (117.5 MHz)
+     - Chip clock
+   * - ``axi_clk``
+     - ``axi_clk``, north
+     - 17.0212 ns (58.75 MHz)
+     - ``core_clk`` divided by 2 outside the block, rising edges aligned
+   * - Shift clock
+     - both ports
+     - 40 ns (25 MHz)
+     - Tester, in the ``shift`` mode, same edge on both ports
+
+The tree is deeper than the released block's, and each clock reaches the registers 0.6 to 0.7 ns
+later at the slow corner. Treat each clock port as a sink with the insertion delay below, which is
+the mean arrival at the block's registers from the port, measured by sign-off with cell Liberty
+revision 0.1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean insertion delay
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, 6,301 registers, base
+     - 3.076 ns
+     - 1.915 ns
+     - 1.282 ns
+   * - ``core_clk``, ECO
+     - 3.075 ns
+     - 1.915 ns
+     - 1.282 ns
+   * - ``axi_clk``, 128 registers, base
+     - 3.078 ns
+     - 1.973 ns
+     - 1.379 ns
+   * - ``axi_clk``, ECO
+     - 3.078 ns
+     - 1.974 ns
+     - 1.380 ns
+
+In the flow's report of the final layout (revision 0.1.4), the port registers of ``core_clk`` lie
+within 0.131 ns of its mean at the slow corner, and those of ``axi_clk`` within 0.134 ns. The
+standalone constraints of each corner count the port delays from the clock at the block's pins,
+through the latency of a register near the mean, which the flow measures with revision 0.1.4.
+Each port's window opens at the early latency and closes at the late one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Latency early / late (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``, base
+     - 2.893 / 3.257
+     - 1.795 / 2.034
+     - 1.200 / 1.363
+   * - ``core_clk``, ECO
+     - 2.888 / 3.261
+     - 1.794 / 2.035
+     - 1.200 / 1.362
+   * - ``axi_clk``, base
+     - 2.917 / 3.284
+     - 1.865 / 2.110
+     - 1.300 / 1.478
+   * - ``axi_clk``, ECO
+     - 2.917 / 3.284
+     - 1.866 / 2.110
+     - 1.301 / 1.479
+
+The paths between the two domains are timed as synchronous paths with both ports at the same
+arrival, so any skew that the chip adds between the two clock ports comes off their hold slack.
+The derivative leaves less room for it than the released block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - ``axi_clk`` at its port, against ``core_clk``
+     - Base
+     - ECO
+     - Limited by
+   * - Later
+     - 0.107 ns
+     - 0.086 ns
+     - Hold from ``core_clk`` to ``axi_clk``, fast corner
+   * - Earlier
+     - 0.157 ns
+     - 0.138 ns
+     - Hold from ``axi_clk`` to ``core_clk``, fast corner
+
+These figures are the hold slack between the domains in each revision's views with cell Liberty
+revision 0.1.4, and already include the revision's hold uncertainty.
+
+
+Port timing
+-----------
+
+The port budgets are those of the released block, as a share of each clock's period. Every
+minimum external delay is 0, and the port environment (a sg13g2_buf_4 driving each input, 20 fF
+on each output) is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 10 12 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - Sample stream
+     - ``s_sample_*``
+     - ``core_clk``
+     - 65%
+     - 5.532
+     - 20.0
+   * - Report stream
+     - ``m_report_*``
+     - ``core_clk``
+     - 45%
+     - 3.830
+     - 20.0
+   * - Strobe, interrupt
+     - ``occasion_strobe``, ``irq``
+     - ``core_clk``
+     - 50%
+     - 4.256
+     - 20.0
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 40%
+     - 6.809
+     - 20.0
+   * - Scan chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 50%
+     - 4.255
+     - 20.0
+   * - Scan chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``
+     - 50%
+     - 8.511
+     - 20.0
+   * - Resets
+     - ``core_rst_n``, ``axi_rst_n``
+     - none
+     - bound
+     - 8.5106
+     - 20.0
+
+Each reset is bounded from its port to every flip-flop it clears, to one ``core_clk`` period in
+the ``func`` mode and to half a shift period in the ``shift`` mode, and has no hold check. Beyond
+these budgets the views leave the following slack at each group of ports, in the ``func`` mode
+with cell Liberty revision 0.1.4. Each figure is the worst port of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Setup / hold slack (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - Sample stream, base
+     - 0.552 / 0.743
+     - 1.428 / 0.403
+     - 1.922 / 0.215
+   * - Sample stream, ECO
+     - 0.548 / 0.719
+     - 1.427 / 0.382
+     - 1.923 / 0.196
+   * - Report stream, base
+     - 0.794 / 0.556
+     - 2.185 / 0.311
+     - 2.976 / 0.170
+   * - Report stream, ECO
+     - 0.790 / 0.531
+     - 2.184 / 0.289
+     - 2.978 / 0.150
+   * - Strobe, interrupt, base
+     - 2.189 / 0.528
+     - 2.892 / 0.307
+     - 3.280 / 0.194
+   * - Strobe, interrupt, ECO
+     - 2.186 / 0.513
+     - 2.892 / 0.289
+     - 3.281 / 0.173
+   * - AXI4-Lite, base
+     - 6.795 / 0.346
+     - 7.980 / 0.193
+     - 8.680 / 0.108
+   * - AXI4-Lite, ECO
+     - 6.794 / 0.326
+     - 7.980 / 0.173
+     - 8.680 / 0.088
+   * - Scan chains 0 to 6, base
+     - 1.158 / 0.460
+     - 2.233 / 0.250
+     - 2.816 / 0.122
+   * - Scan chains 0 to 6, ECO
+     - 1.155 / 0.437
+     - 2.233 / 0.229
+     - 2.817 / 0.103
+   * - Scan chain 7, base
+     - 6.120 / 0.971
+     - 6.945 / 0.562
+     - 7.392 / 0.322
+   * - Scan chain 7, ECO
+     - 6.120 / 0.951
+     - 6.944 / 0.542
+     - 7.391 / 0.302
+   * - Resets, base
+     - 7.727 / none
+     - 8.065 / none
+     - 8.244 / none
+   * - Resets, ECO
+     - 7.728 / none
+     - 8.066 / none
+     - 8.244 / none
+
+With revision 0.1.3 the same ports read between 0.002 ns less and 0.147 ns more setup slack, and
+0.016 to 0.051 ns more hold slack, in both revisions. The sample stream leaves the least setup
+slack, so drive it from flip-flops close to the west edge. The unread inputs
+(``s_axi_wdata[31:25]``, ``s_sample_tdata[0]`` and ``s_sample_tdata[16]``) and the constant outputs
+(``s_axi_bresp[0]``, ``s_axi_rresp[0]``, ``s_axi_rdata[28]``, ``s_axi_rdata[29]`` and
+``s_axi_rdata[31]``) have no timed path.
+
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, as in the released block, and the block has no
+ring. The straps are 4 um wide and run from x = 16.80 um to 2,964.96 um, with ``VDD`` and ``VSS``
+alternating every 50.40 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 10 20 14 14 12
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - x (um)
+     - First y (um)
+     - Last y (um)
+     - Pitch (um)
+   * - ``VDD``
+     - TopMetal2
+     - 19
+     - 4.00
+     - 16.80 to 2964.96
+     - 86.94
+     - 1901.34
+     - 100.80
+   * - ``VSS``
+     - TopMetal2
+     - 20
+     - 4.00
+     - 16.80 to 2964.96
+     - 36.54
+     - 1951.74
+     - 100.80
+
+The grid below the pins is the released block's, over the larger core. Pitches are between
+lines of the same net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 16 32
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Lines, ``VDD`` / ``VSS``
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56
+     - 260 / 261
+     - Rails along the cell rows
+   * - Metal5
+     - horizontal
+     - 2.00
+     - 20.00
+     - 58 / 58
+     - Straps over the SRAMs, to their Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 4.00
+     - 100.80
+     - 29 / 29
+     - Straps from the rails to TopMetal2
+   * - TopMetal2
+     - horizontal
+     - 4.00
+     - 100.80
+     - 19 / 20
+     - The block's supply pins
+
+Connect the straps on TopMetal2 as described for the released block. The block's static drop
+budget is 2.5% of the supply. Sign-off measured 0.129% (1.55 mV) inside the base revision and
+0.128% (1.54 mV) inside the ECO revision, with the workload's activity (23.90 and 23.92 mW, cell
+Liberty revision 0.1.3).
+
+
+Views
+-----
+
+Each revision delivers the released block's set of views under the same file names, written by
+the flow into ``build/petalite_b2`` and ``build/petalite_b2_eco``, and derived as described under
+Views for the released block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - View
+     - File
+     - One per
+   * - GDS
+     - ``6_final.gds``
+     - revision
+   * - LEF
+     - ``petalite.lef``
+     - revision
+   * - Netlist
+     - ``6_final.v``
+     - revision
+   * - SPEF
+     - ``6_final_slow.spef``, ``_typ``, ``_fast``
+     - corner
+   * - Liberty
+     - ``petalite_slow.lib``, ``_typ``, ``_fast``, ``func`` mode only
+     - corner
+   * - SDC
+     - ``petalite_func_slow.sdc`` to ``petalite_shift_fast.sdc``
+     - mode and corner
+
+The flow and the delivered views time with the kit's current standard-cell Liberty, revision
+0.1.4 of 4 November 2025. Sign-off reads the flow platform's copy, revision 0.1.3 of 13 June 2025.
+``make views-check CONFIG=petalite_b2`` times each view with both revisions and prints them side by
+side. The worst slacks of the views are (setup / hold, ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Revision 0.1.4
+     - Slow
+     - Typical
+     - Fast
+   * - Base, ``func``
+     - 0.229 / 0.165
+     - 1.428 / 0.101
+     - 1.922 / 0.049
+   * - Base, ``shift``
+     - 12.708 / 0.165
+     - 15.650 / 0.101
+     - 17.218 / 0.049
+   * - ECO, ``func``
+     - 0.520 / 0.169
+     - 1.427 / 0.090
+     - 1.923 / 0.050
+   * - ECO, ``shift``
+     - 12.700 / 0.169
+     - 15.649 / 0.090
+     - 17.223 / 0.050
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Revision 0.1.3
+     - Slow
+     - Typical
+     - Fast
+   * - Base, ``func``
+     - 0.480 / 0.237
+     - 1.458 / 0.142
+     - 1.945 / 0.079
+   * - Base, ``shift``
+     - 12.723 / 0.237
+     - 15.677 / 0.142
+     - 17.238 / 0.079
+   * - ECO, ``func``
+     - 0.578 / 0.217
+     - 1.457 / 0.122
+     - 1.946 / 0.059
+   * - ECO, ``shift``
+     - 12.716 / 0.217
+     - 15.673 / 0.122
+     - 17.243 / 0.059
+
+Sign-off gives 0.480 / 0.237, 1.481 / 0.142 and 1.962 / 0.079 ns for the base's ``func`` mode,
+and 0.578 / 0.217, 1.481 / 0.122 and 1.962 / 0.059 ns for the ECO revision. With revision 0.1.3
+the views match sign-off at the slow corner and lie 0.016 to 0.024 ns of setup under it at typical
+and fast. Every view of both revisions keeps setup and hold above zero. With revision 0.1.4,
+however, the base revision's views keep only 0.229 ns of setup at the slow corner, under the
+specification's floor of 0.27 ns, which the ECO revision's views keep (0.520 ns). Over sign-off's
+100 worst setup endpoints at the slow corner, the views with revision 0.1.4 read 0.129 ns worse on
+average and 0.251 ns at most on the base revision, and 0.056 ns and 0.236 ns on the ECO revision.
+Time the block with the revision of the cell Liberty that the rest of your chip uses.
+``make views-sdc-check CONFIG=petalite_b2`` matched every standalone SDC of both revisions to its
+source within 0.1 ps.
+
+
+Differences from the released block
+-----------------------------------
+
+The released figures are those of the chapters above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Released block
+     - Derivative
+   * - Die
+     - 2,817.12 x 1,878.66 um
+     - 2,981.76 x 1,988.28 um, core inset unchanged
+   * - Open strip at the east edge
+     - 7.055 um
+     - 15.215 um
+   * - Butterflies and band
+     - One butterfly in the 260 um channel between the transform macros
+     - Two butterflies in a 492.61 um band between the transform macros' pin rows
+   * - SRAM macros
+     - 13
+     - 15
+   * - Cells from synthesis
+     - 39,306
+     - 46,506
+   * - Pins
+     - 211 pins in 34 groups
+     - Same groups, edges, layers and pin size, at other positions
+   * - Clocks
+     - 117.5 MHz, and a 125 MHz grade
+     - 117.5 MHz only
+   * - Mean insertion at slow, ``core_clk`` / ``axi_clk``, revision 0.1.3
+     - 2.445 / 2.348 ns
+     - 3.076 / 3.078 ns (base)
+   * - Allowed port skew, later / earlier, revision 0.1.4
+     - 0.170 / 0.187 ns (base)
+     - 0.107 / 0.157 ns (base), 0.086 / 0.138 ns (ECO)
+   * - TopMetal2 straps, ``VDD`` / ``VSS``
+     - 18 / 19
+     - 19 / 20, same width and pitch
+   * - Static drop, workload power
+     - 0.096%, 23.89 mW
+     - 0.129%, 23.90 mW (base)
+   * - Views' setup at slow, base, revision 0.1.4
+     - 0.515 ns
+     - 0.229 ns

@@ -346,6 +346,23 @@ derived from the die. The gates before detailed routing were missed too (global 
 first extraction -0.710 ns at 8.0 ns against -0.15 ns). The derivative is not part of a release
 yet.
 
+Derivative petalite_b2, timing-driven placement
+-----------------------------------------------
+
+The build with the derivative placed timing-driven inside both fences and the tree's trunk and
+balance fixed (scripts of c243144, runs/2026-12-28-derivative-timing-driven.rst) does not sign off
+the base::
+
+    SIGNOFF FAIL petalite_b2 (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL petalite_b2_eco (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+The tree meets its budget (2.330 ns mean core insertion at the slow corner, 13 to 19 levels,
+spread 0.404 ns, crossing means 0.038 ns apart), but one register group's delay buffer, 200 um
+from its two registers, gives them 165.6 ps of clock slew at the typical corner against sign-off's
+150 ps. Setup at the slow corner is +0.208 ns in sign-off and -0.004 ns in the base's delivered
+views, on the ingress combiner, and +0.609 ns in the ECO revision's sign-off and +0.505 ns in its views, whose transition repair buffers the combiner's a22oi_1; the ECO keeps the tree and fails the same clock check. The build of d72ab63's scripts above stays the
+derivative's signed-off build.
+
 Release 1.3, in progress
 ------------------------
 
@@ -372,6 +389,17 @@ checkout, with the released block's three configurations signed off again. The w
 - The released placement's one cell in the other orientation is traced to the mirroring
   optimizer, whose choice for that cell follows the process's memory layout
   (runs/2026-12-27-mirroring-trace.rst).
+- The derivative is placed timing-driven inside both fences. The nets with more loads than the
+  fanout limit in two or more placement regions (21 on its floorplan, the core reset among them),
+  on which the placer's rebuffering had stopped with RSZ-2008, are kept out of the placer's
+  buffering, and with fences the placer's buffers stay virtual
+  (runs/2026-12-28-derivative-timing-driven.rst).
+- The derivative's tree repeats the clock trunk at 800 um and counts a delay buffer at its measured
+  0.12 ns, which brings the mean core insertion at the slow corner from 3.075 ns to 2.330 ns behind 13 to
+  19 levels (sign-off of the build in runs/2026-12-28-derivative-timing-driven.rst).
+- The derivative's repair rounds may split and clone drivers for setup, besides sizing.
+- ``make clock-spans`` lists every clock net of 200 um span or more on a routed database with its
+  routed length and the transform macro it runs round.
 
 Known weaknesses
 ----------------
@@ -402,17 +430,29 @@ Known weaknesses
   margin is set by lowering the routing layers' limits for the repair.
 - The route repair rounds repair setup only below zero at 8.0 ns, so the flow's last setup slack at
   the grade's period depends on where the first round leaves the worst path.
-- The derivative's fenced global placement is routability-driven only, since the placer's
-  timing-driven rebuffering stopped with RSZ-2008 on fenced placements; its placed setup
-  (-3.080 ns at 8.0 ns) is left to the resize, tree and global-route repairs.
+- The derivative's fenced placement holds 21 nets out of the placer's buffering, since the placer's
+  rebuffering stopped with RSZ-2008 ("wire step options empty") on nets of that kind, and keeps the
+  placer's buffers virtual, since kept ones belong to no fence. Its placed setup (-2.383 ns at
+  8.0 ns) is left to the resize, tree and global-route repairs, and both gates before detailed
+  routing are still missed (-0.539 and -0.904 ns against -0.15 ns).
 - The placer counts 258,401 um2 of fixed cells into every fence region whatever its box, so a
   fence must be that much larger than its cells need.
 - The mirroring optimizer's choice for a cell can follow the process's memory layout, so a
   placement can differ between checkouts whose environments differ in size.
-- The derivative's base reads +0.229 ns of setup at the slow corner in its delivered views (kit
-  cell Liberty 0.1.4) against +0.480 ns in sign-off (platform copy 0.1.3), on the ingress skid
-  buffer; the views miss the 0.27 ns floor that sign-off meets.
-- The derivative's tree is 19 to 26 levels deep with a mean core insertion of 3.075 ns, over the
-  2.75 ns and 22 levels derived from its die.
+- The derivative's base of the timing-driven build reads -0.004 ns of setup at the slow corner in
+  its delivered views and +0.208 ns in sign-off, under the 0.27 ns floor, on the ingress combiner:
+  sector 0's read capture reaches the combining logic through eight repeaters that run west to the
+  west band and back, and a one-size a22oi_1 there drives 350 um at 0.969 ns of slew. The ECO's
+  transition repair buffers that gate (views +0.505 ns).
+- In the timing-driven build a delay buffer that the balance put ahead of two registers 400 um
+  apart stood 200 um from bank 1's ``forward_miss`` register and drove 424 um of clock wire,
+  165.6 ps of slew at the typical corner against sign-off's 150 ps, so that build fails sign-off's
+  ``clocks`` check. Each register of such a group now gets its own chain at the register; this was
+  run through the tree stage only (worst clock slew there 0.257 to 0.191 ns at slow).
+- The released block's first repair round turned the clock rule off two nets in release 1.2's
+  build, the roots of banks 2 and 3's product clocks (GRT-0273), and routed them again. Bank 2's
+  product registers are the block's earliest core registers (2.388 ns against 2.388 to 2.776 ns
+  at slow), so a slower root moves them towards the mean and cannot widen the spread; the rule
+  gate stays off for the released block (runs/2026-12-28-derivative-timing-driven.rst).
 - scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
   command and fails on its error, with the same lines in both.

@@ -1527,10 +1527,21 @@ spread of 0.538 ns; one branch crossed the gap between transform memories 2 and 
 1,478 um round memory 2 for 434 um straight. The revised floorplan leaves no gap between a
 transform macro and its bank. On its final layout the core spread is 0.387 ns and the crossing
 means lie 0.059 ns apart, but the mean insertion is 3.075 ns behind 19 to 26 levels, over the
-budget; among the clock paths measured there, the longest clock net routes 1,094 um for a 667 um
-span, and the largest detour is 1,054 um for 481 um. The figures of each stage are in
-runs/2026-12-27-derivative-floorplan.rst. Every build writes the
-spread at each stage to ``reports/clock_spread.txt``.
+budget (runs/2026-12-27-derivative-floorplan.rst). Of its 334 clock nets with a span of 200 um or
+more, 11 route over 1.5 times their span and one over twice, and the two largest detours, 1,054 um
+for 480 um and 1,094 um for 617 um, run round transform memory 2 (``make clock-spans``).
+
+Two things set that mean, and both are fixed for the derivative. The trunk from the ``core_clk``
+pin to the tree's roots, 1,240 um, carried four repeaters from the clock-net wire repair, which
+repeats every clock net at 400 um; it is now repeated at the tree's 800 um, with one repeater, as
+the budget of levels assumes. The balance counted each delay buffer at 0.09 ns, but a buf_2 delay
+buffer costs 0.120 ns on average at the slow corner, so padded subtrees overshot and became the
+latest registers, and the balance's reference climbed from 2.967 to 3.171 ns over the tree
+stage; it now counts 0.12 ns. In the build of runs/2026-12-28-derivative-timing-driven.rst the
+tree stage puts the core registers at 2.479 ns mean behind 13 to 18 levels, and sign-off reads
+the final layout at 2.330 ns with a spread of 0.404 ns behind 13 to 19 levels. That build still
+fails sign-off's clock slew limit at the typical corner (165.6 ps against 150 ps), behind a delay
+buffer that the balance put 200 um from the two registers that it clocks. Every build writes the spread at each stage to ``reports/clock_spread.txt``.
 
 RTL freeze
 ----------

@@ -623,3 +623,57 @@ routing estimates.
      - 0
      - 1,073,500
      - 53.8%
+   * - 2026-12-28-derivative-timing-driven, trial A (timing-driven, the placer's buffers kept)
+     - 5_route
+     - -1.731
+     - not reported
+     - -0.194 / -0.340 at 5_1_grt
+     - 0, 22 extra iterations
+     - 0
+     - not reported
+     - not reported
+   * - 2026-12-28-derivative-timing-driven, trial B (A, buffers pulled to their pins)
+     - 5_1_grt
+     - none
+     - none
+     - none
+     - 50 extra iterations, then a clock rule turned off (stopped)
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-28-derivative-timing-driven, this build, 3_place (timing-driven, buffers virtual)
+     - 3_place
+     - -2.383
+     - -181.344
+     - -0.272 / -0.105
+     - none
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-28-derivative-timing-driven, this build, global route
+     - 5_1_grt
+     - -0.539
+     - -4.387
+     - -0.353 / -0.359
+     - 0, 13 extra iterations
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-28-derivative-timing-driven, this build, first extraction
+     - 5_route
+     - -0.904
+     - not reported
+     - -0.016 / -0.088
+     - 0
+     - 0
+     - not reported
+     - not reported
+   * - 2026-12-28-derivative-timing-driven, this build, final layout (flow at 8.0 ns; sign-off +0.208 ns at 8.5106 ns, SIGNOFF FAIL on clocks)
+     - 6_final
+     - -0.514
+     - -5.459
+     - +0.190 / +0.062
+     - 0
+     - 0
+     - 1,070,360
+     - 53.7%

@@ -16,34 +16,34 @@ petalite,timed_endpoints,36063
 petalite,wire_length_um,3.41761e+06
 petalite_b2,bench_response_cycles,32754
 petalite_b2,bench_search_cycles,224
-petalite_b2,cell_area_um2,1.07351e+06
+petalite_b2,cell_area_um2,1.07036e+06
 petalite_b2,core_area_um2,5.7949e+06
 petalite_b2,die_area_um2,5.92857e+06
-petalite_b2,excepted_endpoints,12818
+petalite_b2,excepted_endpoints,12800
 petalite_b2,exceptions,10
-petalite_b2,hold_slack_ns,0.078817
+petalite_b2,hold_slack_ns,0.086914
 petalite_b2,max_delays_ns,28.5106
 petalite_b2,period_ns,8.5106
-petalite_b2,power_mw,23.8994
-petalite_b2,setup_slack_ns,0.479642
+petalite_b2,power_mw,24
+petalite_b2,setup_slack_ns,0.208099
 petalite_b2,synth_cells,46506
-petalite_b2,timed_endpoints,40437
-petalite_b2,wire_length_um,4.92376e+06
+petalite_b2,timed_endpoints,40432
+petalite_b2,wire_length_um,4.93219e+06
 petalite_b2_eco,bench_response_cycles,32754
 petalite_b2_eco,bench_search_cycles,224
-petalite_b2_eco,cell_area_um2,1.07705e+06
+petalite_b2_eco,cell_area_um2,1.07381e+06
 petalite_b2_eco,core_area_um2,5.7949e+06
 petalite_b2_eco,die_area_um2,5.92857e+06
-petalite_b2_eco,excepted_endpoints,12818
+petalite_b2_eco,excepted_endpoints,12800
 petalite_b2_eco,exceptions,10
-petalite_b2_eco,hold_slack_ns,0.059122
+petalite_b2_eco,hold_slack_ns,0.066914
 petalite_b2_eco,max_delays_ns,28.5106
 petalite_b2_eco,period_ns,8.5106
-petalite_b2_eco,power_mw,23.9178
-petalite_b2_eco,setup_slack_ns,0.578106
+petalite_b2_eco,power_mw,24.0126
+petalite_b2_eco,setup_slack_ns,0.609113
 petalite_b2_eco,synth_cells,46506
-petalite_b2_eco,timed_endpoints,40437
-petalite_b2_eco,wire_length_um,4.92598e+06
+petalite_b2_eco,timed_endpoints,40432
+petalite_b2_eco,wire_length_um,4.92152e+06
 petalite_eco,bench_response_cycles,65010
 petalite_eco,bench_search_cycles,448
 petalite_eco,cell_area_um2,878886

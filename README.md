@@ -17,29 +17,29 @@ instead of 448, with its ECO `petalite_b2_eco`.
 ## Targets and results
 
 Released columns: release 1.2, one `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
-d0f1cf2 in an empty build folder. Derivative columns: the build of the revised floorplan with the
-scripts of commit d72ab63 (runs/2026-12-27-derivative-floorplan.rst), signed off with
-`make signoff-built CONFIG=petalite_b2 THREADS=8 SIGNOFF_ARGS="--record -j 6"`. Sign-off figures
-use its own extraction and 5% OCV; timing is slow / typical / fast at 117.5 MHz (8.5106 ns),
-the grade at 8.0 ns. The delivered views are timed with the kit's cell Liberty (0.1.4), sign-off
-with the platform's copy (0.1.3).
+d0f1cf2 in an empty build folder. Derivative columns: the build of the timing-driven fenced
+placement with the scripts of commit c243144 (runs/2026-12-28-derivative-timing-driven.rst), with
+`make signoff-built CONFIG=petalite_b2 THREADS=8 SIGNOFF_ARGS="--record -j 6"`; the previous build
+(scripts of d72ab63) is in doc/release_notes.rst. Sign-off figures use its own extraction and 5%
+OCV; timing is slow / typical / fast at 117.5 MHz (8.5106 ns), the grade at 8.0 ns. The delivered
+views are timed with the kit's cell Liberty (0.1.4), sign-off with the platform's copy (0.1.3).
 
 | Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2` | `petalite_b2_eco` |
 |---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS, `--release` PASS | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS |
-| Setup, sign-off (ns) | 0.27 or more at slow; grade 0 or more | +0.699 / +1.777 / +2.139 | +0.707 / +1.777 / +2.139 | +0.197 / +1.267 / +1.628 | +0.480 / +1.481 / +1.962 | +0.578 / +1.481 / +1.962 |
-| Setup, views (ns) | as sign-off | +0.515 / +1.738 / +2.108 | +0.528 / +1.737 / +2.109 | +0.017 / +1.227 / +1.599 | **+0.229** / +1.428 / +1.922 | +0.520 / +1.427 / +1.923 |
-| Hold, sign-off (ns) | 0 or more | +0.238 / +0.141 / +0.085 | +0.215 / +0.124 / +0.065 | +0.215 / +0.124 / +0.065 | +0.237 / +0.142 / +0.079 | +0.217 / +0.122 / +0.059 |
-| Hold, views (ns) | 0 or more | +0.187 / +0.104 / +0.067 | +0.171 / +0.087 / +0.051 | +0.171 / +0.087 / +0.051 | +0.165 / +0.101 / +0.049 | +0.169 / +0.090 / +0.050 |
-| Core insertion, slow | mean at most 2.60 ns (2.75 derivative), 21 levels (22), spread 0.50 ns | 2.444 ns, 14 to 20, 0.368 ns | 2.444 ns, 0.372 ns | ECO's | **3.075 ns, 19 to 26**, 0.387 ns | **3.074 ns** (tree of the base), 0.388 ns |
-| Crossing means; port window (own check) | 0.150 ns; 300 ps | 0.009 ns; 0.142 ns | 0.008 ns; 0.142 ns | ECO's | 0.059 ns; 0.132 ns | 0.059 ns; 0.131 ns |
-| Clock slew, typical | 150 ps | 108.5 ps | 108.4 ps | 108.4 ps | 144.7 ps | 144.7 ps |
-| Hold cells; ECO size (own checks) | under 10%; at most 3% | 1.98% | 1.99%; 0.12% | ECO's | 2.71% | 2.71%; 0.35% (245 added, 1 resized, 1 moved), tree, flops and SRAMs in place |
-| Outline; utilization | derivative die at most 5.93 mm2; 53% within 1 point | 5.292 mm2; 52.8% | 52.8% | 52.8% | 5.929 mm2; 53.8% | 5.929 mm2; 53.8% |
-| Static IR drop | at most 2.5% | 0.096% | 0.094% | 0.100% | 0.129% | 0.128% |
+| Verdict | SIGNOFF PASS, `--release` PASS | PASS, PASS | PASS, PASS | PASS, PASS | **FAIL (clocks)**, not run | **FAIL (clocks)**, not run |
+| Setup, sign-off (ns) | 0.27 or more at slow; grade 0 or more | +0.699 / +1.777 / +2.139 | +0.707 / +1.777 / +2.139 | +0.197 / +1.267 / +1.628 | **+0.208** / +1.622 / +2.054 | +0.609 / +1.621 / +2.054 |
+| Setup, views (ns) | as sign-off | +0.515 / +1.738 / +2.108 | +0.528 / +1.737 / +2.109 | +0.017 / +1.227 / +1.599 | **-0.004** / +1.579 / +2.024 | +0.505 / +1.579 / +2.022 |
+| Hold, sign-off (ns) | 0 or more | +0.238 / +0.141 / +0.085 | +0.215 / +0.124 / +0.065 | +0.215 / +0.124 / +0.065 | +0.218 / +0.132 / +0.087 | +0.198 / +0.112 / +0.067 |
+| Hold, views (ns) | 0 or more | +0.187 / +0.104 / +0.067 | +0.171 / +0.087 / +0.051 | +0.171 / +0.087 / +0.051 | +0.190 / +0.112 / +0.062 | +0.170 / +0.093 / +0.051 |
+| Core insertion, slow | mean at most 2.60 ns (2.75 derivative), 21 levels (22), spread 0.50 ns | 2.444 ns, 14 to 20, 0.368 ns | 2.444 ns, 0.372 ns | ECO's | 2.330 ns, 13 to 19, 0.404 ns | 2.332 ns (tree of the base), 0.401 ns |
+| Crossing means; port window (own check) | 0.150 ns; 300 ps | 0.009 ns; 0.142 ns | 0.008 ns; 0.142 ns | ECO's | 0.038 ns; 0.144 ns | 0.039 ns; 0.146 ns |
+| Clock slew, typical | 150 ps | 108.5 ps | 108.4 ps | 108.4 ps | **165.6 ps** | **165.6 ps** |
+| Hold cells; ECO size (own checks) | under 10%; at most 3% | 1.98% | 1.99%; 0.12% | ECO's | 2.43% | 2.44%; 0.34% (237 added, 8 resized, 1 moved), tree, flops and SRAMs in place |
+| Outline; utilization | derivative die at most 5.93 mm2; 53% within 1 point | 5.292 mm2; 52.8% | 52.8% | 52.8% | 5.929 mm2; 53.7% | 5.929 mm2; 53.8% |
+| Static IR drop | at most 2.5% | 0.096% | 0.094% | 0.100% | 0.127% | 0.127% |
 | DRC, LVS, antennas, probe at 200 | clean | clean | clean | clean | clean; no gate over 200 | clean; no gate over 200 |
 | Search, response cycles | 560, 117,500 (derivative 330, 48,000) | 448, 65,010 | 448, 65,010 | 448, 65,010 | 224, 32,754 | 224, 32,754 |
-| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW | 23.90 mW | 23.92 mW |
+| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW | 24.00 mW | 24.01 mW |
 
 Bold marks a target that is missed.
 
@@ -47,23 +47,22 @@ Bold marks a target that is missed.
 
 Signed off: release 1.2's three configurations (`petalite`, `petalite_eco`, `petalite_eco_125`),
 from the build of d0f1cf2, with `signoff run --release` passing on all three. The derivative's
-revisions `petalite_b2` and `petalite_b2_eco` get SIGNOFF PASS from the build named above, also
-with `--release`, and every own check passes on both databases. The derivative is not
-released: its base's delivered views miss the setup floor, and release 1.3 has not been built.
+last signed-off build is that of d72ab63's scripts (both revisions SIGNOFF PASS, also with
+`--release`). The build named above places it timing-driven inside its fences and meets the tree
+budget, but does not sign off. The derivative is not released, and release 1.3 has not been built.
 
 Open, for release 1.3:
 
-- The derivative's delivered views read +0.229 ns of setup at the slow corner on the base, under
-  the 0.27 ns floor; sign-off reads +0.480 ns, and the same views with the platform's Liberty
-  +0.480 ns (runs/2026-12-27-liberty-revisions.rst for the released views).
-- The derivative's tree: mean core insertion 3.075 ns with 19 to 26 levels, against the budget
-  of 2.75 ns and 22 levels derived from its die (doc/specification.rst); the spread and the
-  crossing means pass.
-- The derivative's gates before detailed routing were missed: global route -0.373 ns and first
-  extraction -0.710 ns at 8.0 ns against -0.15 ns, on paths outside the band, since its fenced
-  global placement cannot be timing-driven (RSZ-2008 in the placer).
+- Both derivative revisions fail sign-off's `clocks` check in the build above: a delay buffer
+  200 um from bank 1's `forward_miss` gives it 165.6 ps of clock slew at typical against 150 ps.
+  Each such register now gets its own delay chain, run through the tree stage only.
+- The derivative's base misses the 0.27 ns setup floor at slow (views -0.004 ns, sign-off
+  +0.208 ns) on the ingress combiner, whose capture net runs to the west band and back before a
+  one-size a22oi_1 at 0.969 ns of slew. The ECO's views read +0.505 ns.
+- The derivative's gates before detailed routing are still missed (global route -0.539 ns, first
+  extraction -0.904 ns at 8.0 ns against -0.15 ns).
 - The release 1.3 build: all five configurations from one commit in one clean checkout, the
-  released three built and signed off again, and the derivative's integration notes.
+  released three built and signed off again.
 - `signoff/pending` is empty.
 
 Earlier releases, builds and known weaknesses are in doc/release_notes.rst.
@@ -90,6 +89,7 @@ both designs, and the released flow through detailed placement with the floorpla
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, in build/CONFIG/ |
 | `make regions STAGE=3_place` | the derivative's region table; stops on a butterfly cell outside the band |
+| `make clock-spans STAGE=6_final` | clock nets of 200 um span or more, routed length against span |
 | `make views`, `views-check` | hand-off views, and their load test with both cell Liberty revisions |
 | `make eco`, `eco-views`, `eco-check` | the ECO in build/CONFIG_eco/, its views, and its changed cells |
 | `make own-checks`, `antenna-probe` | the checks that `signoff` does not make |
@@ -107,5 +107,5 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - doc/interface.rst, doc/integration.rst: ports, registers and notes for chip integration
 - doc/test_plan.rst, doc/design_review.rst: the testbench runs and the review findings
 - doc/release_notes.rst: every release and build, and known weaknesses
-- doc/petalite_b2_placed.png, doc/petalite_b2_layout.png: the derivative's placed and routed layout
+- doc/petalite_b2_placed.png, doc/petalite_b2_layout.png: the derivative's placed and routed layout (build of c243144's scripts)
 - runs/: the run table and the records of the runs that decided something
