@@ -324,11 +324,19 @@ proc delay_early_subtrees {spread step delay_buffer {quantile 1.0}} {
                 -buffer_name clock_balance_delay
         }
     }
+    # Give each register of a group a chain of its own, at the register. One buffer for two
+    # registers 400 um apart stood 200 um from each and gave bank 1's forward_miss 165.6 ps of clock
+    # slew at the typical corner once routed.
     foreach entry $groups {
         lassign $entry names count
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -load_pins [lmap name $names {sta::find_pin $name}] -buffer_cell $delay_buffer \
-                -buffer_name clock_balance_delay
+        set block [ord::get_db_block]
+        foreach name $names {
+            lassign [[$block findInst [file dirname $name]] getLocation] register_x register_y
+            set location [list [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -load_pins [list [sta::find_pin $name]] -buffer_cell $delay_buffer \
+                    -location $location -buffer_name clock_balance_delay
+            }
         }
     }
     puts [format "clock balance: registers from %.3f to %.3f ns, %d delay buffers ahead of %d subtrees and %d register groups" \
