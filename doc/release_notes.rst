@@ -361,7 +361,9 @@ spread 0.404 ns, crossing means 0.038 ns apart), but one register group's delay 
 from its two registers, gives them 165.6 ps of clock slew at the typical corner against sign-off's
 150 ps. Setup at the slow corner is +0.208 ns in sign-off and -0.004 ns in the base's delivered
 views, on the ingress combiner, and +0.609 ns in the ECO revision's sign-off and +0.505 ns in its views, whose transition repair buffers the combiner's a22oi_1; the ECO keeps the tree and fails the same clock check. The build of d72ab63's scripts above stays the
-derivative's signed-off build.
+derivative's signed-off build. A trial with the earlier routability-driven placement and the
+fixed tree (not signed off) ended at -0.227 ns at 8.0 ns in the flow's report, against -0.514 ns
+for the timing-driven placement (runs/2026-12-28-derivative-timing-driven.rst).
 
 Release 1.3, in progress
 ------------------------

@@ -383,3 +383,49 @@ Not run or not checked: ``signoff run --release`` (both revisions fail sign-off)
 move that the review asks about for the ingress combiner, a routed build with the register
 groups' own delay chains, and the released block's configurations with this checkout's scripts.
 The integration notes stay on the previous build.
+
+Trial D: routability-driven placement with the fixed tree
+---------------------------------------------------------
+
+Beside the sign-off, ``/var/cache/b2td4`` ran the previous build's routability-driven fenced
+placement (``global_placement -routability_driven`` with both fences, as in d72ab63) with every
+other script of c243144, at 6 threads throughout. It was not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slow corner at 8.0 ns, kit cell Liberty 0.1.4
+     - Previous build
+     - This build
+     - Trial D
+   * - 3_place
+     - -3.080 ns
+     - -2.383 ns
+     - -3.080 ns
+   * - 5_1_grt (extra iterations)
+     - -0.373 ns (14)
+     - -0.539 ns (13)
+     - -0.513 ns (14)
+   * - First extraction
+     - -0.710 ns
+     - -0.904 ns
+     - -0.943 ns
+   * - After the first round
+     - -0.310 ns
+     - -0.432 ns
+     - -0.250 ns
+   * - 6_final, worst path
+     - -0.282 ns, skid buffer
+     - -0.514 ns, ingress combiner
+     - -0.227 ns, hop accumulator's saved operands
+   * - 6_final core mean, spread (flow's report)
+     - 3.075 ns, 0.393 ns
+     - 2.330 ns, 0.404 ns
+     - 2.470 ns, 0.423 ns
+
+Every repair round of trial D kept all clock rules (375 and 374 nets). Its final layout's setup at
+8.0 ns, -0.227 ns, would put the delivered views near +0.28 ns at 117.5 MHz, since the views and
+the flow's report read the same extraction and Liberty (the previous build: -0.282 ns in the flow,
++0.229 ns in the views); that is an estimate, not a views check. Its worst clock slew at slow is
+0.249 ns, at an SRAM clock buffer; its slew at the typical corner was not measured.
