@@ -37,7 +37,8 @@ global_placement -skip_io -density $place_density
 source $results/2_pin_regions.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
-# Place again with the pins fixed, timing-driven. With fences, the placer's rebuffering stopped
+# Place again with the pins fixed, timing-driven unless place_timing_driven is 0 (the derivative,
+# flow/settings_petalite_b2.tcl). With fences, the placer's rebuffering stopped
 # with RSZ-2008 ("wire step options empty", an internal error of the tool's buffering) in five
 # fenced runs, each time on a net with more loads than the kit Liberty's fanout limit whose
 # loads lie in two or more placement regions, from a driver outside the fences: the core reset
@@ -46,7 +47,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # band's fence, one in column A's). Nets of that kind are kept out of the placer's buffering only
 # (nets_across_regions in flow/regions.tcl); the resize stage buffers them as any other net.
 set held_nets {}
-if {$band_fence} {
+if {$band_fence && $place_timing_driven} {
     set held_nets [nets_across_regions [expr {$liberty_fanout_limit + 1}]]
     puts "global placement: [llength $held_nets] nets across placement regions held out of the placer's buffering: [join [lmap net $held_nets {$net getName}] { }]"
     foreach net $held_nets {
@@ -59,7 +60,11 @@ if {$band_fence} {
 # that placement's detailed routes ran a buf_8 into 0.93 pF (first extraction -1.731 ns at 8.0
 # ns, runs/2026-12-28-derivative-timing-driven.rst).
 set keep_buffers [expr {$band_fence ? {-keep_resize_below_overflow 0.0} : {}}]
-global_placement -density $place_density -timing_driven -routability_driven {*}$keep_buffers
+if {$place_timing_driven} {
+    global_placement -density $place_density -timing_driven -routability_driven {*}$keep_buffers
+} else {
+    global_placement -density $place_density -routability_driven
+}
 foreach net $held_nets {
     unset_dont_touch [sta::find_net [$net getName]]
 }

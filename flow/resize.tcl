@@ -116,7 +116,8 @@ foreach net [$block getNets] {
 puts "resize: $detour_buffers nets split at the side of a macro"
 
 # Repair slew, capacitance, fanout and long wires on data nets. No wire is left longer than
-# 250 um, because a buf_1 placed by repair drove 636 um at 1.54 ns on the detailed routes.
+# max_wire_length (400 um, flow/settings.tcl), because a buf_1 placed by repair drove 636 um at
+# 1.54 ns on the detailed routes.
 repair_design -max_wire_length $max_wire_length
 report_design_area
 

@@ -96,6 +96,8 @@ set detour_least 100
 set sample_inset 20.0
 # hold the band's units (flow/regions.tcl) in the band by a fence during global placement
 set band_fence 0
+# place globally for timing as well as routability (0: routability alone)
+set place_timing_driven 1
 # the kit cell Liberty's default_max_fanout, which the placer's and repair's buffering keep to
 set liberty_fanout_limit 8
 set routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.05 Metal5 0.05}

@@ -16,6 +16,13 @@ set transform_stack back_to_back
 # while the cells are placed globally. The gaps stay uncapped for the routes' repeaters.
 set band_fence 1
 
+# Global placement for routability alone. Timing-driven placement inside the fences gave the
+# better placed slack (-2.383 against -3.080 ns at 8.0 ns), but the routed layout came out worse
+# (-0.514 against -0.227 ns at 6_final, flow report, slow corner), because it ran sector 0's
+# ingress capture net through eight repeaters to the west band and back
+# (runs/2026-12-28-derivative-timing-driven.rst, trials C and D).
+set place_timing_driven 0
+
 # clock tree
 # The trunk from each clock pin to its tree's roots is repeated at the tree's buffer distance, as
 # the specification's budget of levels assumes.

@@ -63,10 +63,9 @@ module petalite_registers (
 
     assign axi_in_reset = !axi_rst_n;
 
-    // see the core reset in the AXI domain
+    // see the core reset in the AXI domain, also while the AXI domain is in reset itself
     petalite_synchronizer u_core_reset_synchronizer (
         .clk   (axi_clk),
-        .rst_n (axi_rst_n),
         .d     (!core_rst_n),
         .q     (core_in_reset_axi)
     );
@@ -171,10 +170,9 @@ module petalite_registers (
     logic [1:0]  flagged_increment;
     logic [16:0] flagged_sum;
 
-    // see the AXI reset in the core domain
+    // see the AXI reset in the core domain, also while the core is in reset itself
     petalite_synchronizer u_axi_reset_synchronizer (
         .clk   (core_clk),
-        .rst_n (core_rst_n),
         .d     (axi_in_reset),
         .q     (axi_in_reset_core)
     );
