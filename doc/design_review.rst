@@ -437,6 +437,18 @@ from the review of the revised floorplan's build.
      - The release 1.3 build's first-round log
      - Listed; bank 2's product registers are the earliest core registers, so a slower root
        cannot widen the spread. The release 1.3 build has not run
+   * - 32
+     - ``axi_rst_n`` falls 1 to 7 core cycles into an 8-cycle core reset and outlasts it, and a
+       strobe is sampled at core edge 3 after the release. The core reset had cleared the
+       synchronizer that shows the AXI reset in the core to "out of reset", so the strobe loaded
+       the configuration that the AXI reset was clearing. The AXI side had the same fault.
+     - high
+     - Neither in-reset synchronizer is cleared by its own domain's reset, so each follows the
+       other domain's reset the whole time (520f307).
+     - ``+test=both_resets``, strobes at edge 3 after a core reset alone and after one that an
+       AXI reset overlaps
+     - Fixed. The run failed on the previous RTL ("no report for 8000 ready cycles after report
+       0") and passes at 520f307
 
 The review also found these sound: the parity banking, which puts every cycle's
 four reads and four writes in four different macros in all seven stages, the

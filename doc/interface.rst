@@ -305,7 +305,8 @@ The response is counted in ``core_clk`` cycles from the last sample of the
 last symbol group to the transfer of the 144th report.
 
 Reports of an abandoned occasion that were queued before the strobe are still
-delivered, ahead of any report of the new occasion. They do not count in
+delivered, ahead of any report of the new occasion. After a strobe that meets a
+full queue, exactly those 4 reports of the old occasion are delivered. They do not count in
 REPORTS and do not set IRQ_STATUS.DONE. A core reset empties the queue and
 drops ``m_report_tvalid`` at once, even in the middle of a handshake.
 
@@ -328,7 +329,9 @@ Registers
 The address is a 12-bit byte address and the data are 32 bits. OCCASION and
 THRESHOLDS live in the ``axi_clk`` domain and take effect at the next strobe.
 The registers from 0x010 to 0x024 (the core registers) live in the
-``core_clk`` domain and are read directly from the core flip-flops.
+``core_clk`` domain and are read directly from the core flip-flops. A read
+returns a core register as it stood just before the ``axi_clk`` edge that
+asserts ``s_axi_rvalid``.
 
 .. list-table::
    :header-rows: 1
@@ -493,10 +496,13 @@ AXI4-Lite slave
 The slave serves one transaction at a time. It takes a write's address and
 data in either order, each on its own channel, and returns the write response
 once it has both. While any part of a write is valid or taken, the slave
-finishes that write before it starts a read. A read starts only when no part
-of a write is present, and it returns one read response. A master must
-therefore not hold back the data of a write whose address it has sent until a
-read completes.
+finishes that write before it starts a read. The slave commits to a read at an
+``axi_clk`` edge where ``s_axi_arvalid`` is high and no part of a write is
+valid or taken, and takes its address at the next edge. A write part that
+appears after that edge waits until the read response has been transferred,
+and the read does not see it. Each read returns one read response. A master
+must not hold back the data of a write whose address it has sent until a read
+completes.
 
 A write to OCCASION or THRESHOLDS is in the register by the edge that asserts
 ``s_axi_bvalid``. A write to IRQ_ENABLE or IRQ_STATUS reaches the core as a
@@ -546,7 +552,8 @@ serving transfers, with the core-register rules above.
 
 The core leaves reset at ``core_clk`` edge 2. A strobe sampled at edge 1 or 2
 is lost, and one sampled at edge 3 or later is taken. ``s_sample_tready`` rises
-after edge 2, and the samples are discarded until the first strobe. The core
+at edge 3, so the first sample can be transferred at edge 4, and the samples
+are discarded until the first strobe. The core
 has no occasion open, so its first strobe abandons nothing.
 
 AXI reset alone
@@ -571,7 +578,9 @@ Both resets
 -----------
 
 The resets may overlap in any way and be released in either order. While both
-are asserted the whole block is cleared. If the core leaves reset first and
+are asserted the whole block is cleared. Each domain follows the other's reset
+also while it is in reset itself, so the rules above hold from the first edge
+after either release. If the core leaves reset first and
 takes a strobe while it still sees the AXI domain in reset, the occasion starts
 with the shadow registers at their reset value of 0. If the AXI domain leaves
 reset first, core-register accesses end with SLVERR until the AXI side sees the
@@ -617,8 +626,10 @@ Where requests meet
        slave idle
      - The write is served first, then the read, which sees the write. This
        holds for any two addresses, the same one included.
-   * - AXI read of a core register that the core updates in the same cycle
-     - The old or the new value. The order is free.
+   * - AXI read of a core register that the core updates at the edge that
+       asserts ``s_axi_rvalid``
+     - The value from before that edge. An update at an earlier core edge is
+       seen.
    * - AXI write to OCCASION or THRESHOLDS and a strobe
      - A write whose ``s_axi_bvalid`` was asserted before the edge that
        samples the strobe is loaded. A write whose address and data are

@@ -1546,6 +1546,6 @@ buffer that the balance put 200 um from the two registers that it clocks. Every 
 RTL freeze
 ----------
 
-The derivative's RTL is frozen at the commit that added the band's clock
-gates and fixed its outline (2c9b675). Later changes to its layout come from
-the flow and from the ECO script.
+Both designs share one RTL, frozen at the commit that stopped each in-reset
+synchronizer from being cleared by its own domain's reset (520f307). Later
+changes to their layouts come from the flow and from the ECO script.

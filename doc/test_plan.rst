@@ -209,8 +209,10 @@ Samples sent before the first strobe must be accepted without waiting and have
 no effect on the occasion that follows. An occasion is then started and its
 report stream is held not ready for 4,000 cycles, so the report queue is full
 and the search stalls. A second strobe must count one abandon and set ERROR.
-Between 4 and 8 queued reports of the old occasion must still arrive, in order,
-followed by exactly the 144 reports of the new one. The old reports do not
+The queued reports of the old occasion must still arrive, in order, followed by
+exactly the 144 reports of the new one. The bench accepts 4 to 8 of them, a
+tolerance of its own, while the block delivers exactly the 4 that its queue
+holds. The old reports do not
 count for REPORTS or DONE, so ``irq`` (DONE only) must stay low until the new
 occasion's 144th report.
 
@@ -258,7 +260,18 @@ beyond, with samples flowing and with or without an open occasion. Each time,
 an ID read in the first cycle after the resets end must complete, IRQ_ENABLE,
 IRQ_STATUS, STATUS and OCCASION must read 0, and ``irq`` must be low. The run
 then resets once with ``test_mode`` high, where the reset synchronizers are
-bypassed, and ends with a full occasion.
+bypassed, and runs a full occasion.
+
+Two strobes at ``core_clk`` edge 3 after a core reset of 8 cycles follow. After
+a core reset alone, the strobe must be taken with the programmed configuration,
+and the occasion must give its exact reports. In the second case OCCASION and
+THRESHOLDS are written with 0x01A5_0701 and 0x0000_4433 (R = 2), and
+``axi_rst_n`` falls a random 1 to 7 core cycles into the core reset and stays
+low past the strobe. The core then sees the AXI domain in reset, so the
+occasion must start with the shadow registers at 0 (R = 1). The bench sends
+4 groups of zero samples per sector, and each of the 144 reports must hold only
+its sector and candidate, followed by DONE. OCCASION must read 0 after the AXI
+reset ends.
 
 
 Accumulator bank assertions
@@ -401,12 +414,12 @@ frozen RTL every run passes, with these cover hits summed over the four banks:
      - 2,160
      - 7,920
    * - ``both_resets``
-     - 1,293
-     - 443
-     - 3
-     - 1
-     - 432
-     - 1,584
+     - 3,877
+     - 1,318
+     - 11
+     - 2
+     - 1,296
+     - 4,752
    * - ``small_random``
      - 1,293
      - 443
@@ -416,10 +429,13 @@ frozen RTL every run passes, with these cover hits summed over the four banks:
      - 1,584
 
 Distance 2 arises only when a blocked search read holds back antenna 1, 2 or 3
-of a candidate in the same bank. Its 18 hits after a changing write all follow
-an antenna-0 update of a bin whose sums stay 0, so only the count differs, and
-a count does not change the quotient of a zero sum. A wrong word at distance 2
-therefore changes no report in any case, and only the assertion catches it. The
+of a candidate in the same bank. It has 19 hits after a changing write. The
+18 that the runs gave before the two strobes at edge 3 were added to
+``both_resets`` all follow an antenna-0 update of a bin whose sums stay 0, so
+only the count differs, and a count does not change the quotient of a zero
+sum. The 19th, in ``both_resets``, has not been traced. A wrong word at
+distance 2 changed no report in the 18 traced cases, and only the assertion
+catches it. The
 record ``runs/2026-12-25-forwarding-assertions.rst`` shows each assertion
 failing on a copy of the RTL with that case broken.
 
@@ -462,8 +478,9 @@ any reasonable pipeline:
   sample is offered while a strobe is being taken.
 - A strobe three core cycles after ``core_rst_n`` rises is taken. The reset
   synchronizer releases the core two edges after the pin.
-- After a strobe that abandons an occasion held for 4,000 cycles, between 4 and
-  8 queued reports are delivered (the queue holds 4 entries).
+- After a strobe that abandons an occasion held for 4,000 cycles, the bench
+  accepts 4 to 8 queued reports of the old occasion. The block delivers the 4
+  that its queue holds.
 - Register checks after a reset wait 12 ``axi_clk`` cycles for the two
   synchronizers.
 
@@ -473,10 +490,10 @@ Not covered by the bench
 
 - R = 128 takes 1,474,560 samples and is left to the reference model. The
   bench's largest R is 16, in the workload run.
-- A wrong word at forwarding distance 2 is not visible at the ports in any run
-  and is caught only by the bank assertions, which run outside sign-off. The
-  ``workload`` and ``two_rep`` runs have no distance-2 update after a changing
-  write.
+- A wrong word at forwarding distance 2 is not visible at the ports in the 18
+  traced cases (the 19th is untraced) and is caught only by the bank
+  assertions, which run outside sign-off. The ``workload`` and ``two_rep`` runs
+  have no distance-2 update after a changing write.
 - No bin saturates in any case, so the saturation of the held sum in the bank
   is never reached and no assertion has seen a saturated forward.
 - The bank checker binds to the RTL module. Netlist simulations and the mutant
@@ -486,7 +503,7 @@ Not covered by the bench
 - Scan shift is not simulated here.
 - The sample boundary at a strobe is not exercised, since no sample is offered
   while a strobe is being taken.
-- Two mutants survive, and no sequence at the ports can catch them (see
+- One mutant survives, and no sequence at the ports can catch it (see
   below).
 
 
@@ -498,18 +515,19 @@ The derivative ``petalite_b2`` runs the same bench unchanged, with
 (``design_b2.json``), so the top's ``BUTTERFLIES`` is 2. All twelve runs pass.
 The workload run measures 224 cycles per search and 32,754 cycles for the
 response, against 330 and 48,000. Coverage is 99.3% of lines and 98.2% of
-branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in
-control logic, with the same two survivors as below (``make bench
-CONFIG=petalite_b2`` at the derivative's RTL freeze, 2c9b675). ``make ci``
-runs it beside the released block's bench.
+branches, and the mutant check catches 29 of 30 mutants and 20 of 20 in
+control logic, with the same survivor as below (``make bench
+CONFIG=petalite_b2`` at the RTL freeze, 520f307). ``make ci`` runs it beside
+the released block's bench.
 
 
 Surviving mutants
 =================
 
-Sign-off's mutant check (``--only mutants``) catches 28 of 30 mutants over all
-modules and 20 of 20 in control logic. The two survivors below leave every
-output unchanged under every input sequence, so no test can catch them.
+Sign-off's mutant check (``--only mutants``) catches 29 of 30 mutants over all
+modules and 20 of 20 in control logic (``make bench`` at the RTL freeze,
+520f307). The survivor below leaves every output unchanged under every input
+sequence, so no test can catch it.
 
 ``u_search.transform_any`` stuck at 1
 -------------------------------------
@@ -530,37 +548,3 @@ writes all 128 points, so nothing of an earlier candidate remains. A butterfly
 of zeros gives zeros, since the rounding constant 8,192 is shifted out by 14
 bits. Every X(m) is then 0, N is 0, and ``detected`` is 0 whether ``result_any``
 is 0 or 1. No other field depends on ``result_any``.
-
-``u_registers.u_axi_reset_synchronizer.q`` without its reset
-------------------------------------------------------------
-
-The flop ``q`` (``axi_in_reset_core``) runs on ``core_clk`` and takes
-``first_stage`` at each edge. Its reset is ``core_reset_n``, which falls with
-``core_rst_n`` at once and rises two ``core_clk`` edges after it (with
-``test_mode`` high it is the pin itself). In the mutant, ``q`` takes
-``first_stage`` at every edge, also while ``core_reset_n`` is low. Its only
-reader is ``shadow_load = strobe_registered & !axi_in_reset_core``, the enable
-of ``u_shadow_gate``.
-
-1. At an edge with ``core_reset_n`` high, both flops take ``first_stage``.
-2. At an edge with ``core_reset_n`` low, ``first_stage`` is held at 0 by the
-   same reset, so the mutant also takes 0. After every edge, ``q`` is
-   therefore the same in both.
-3. They differ only from the fall of ``core_reset_n`` to the next ``core_clk``
-   edge, where the design's ``q`` is 0 and the mutant's keeps its value, 1 if
-   the AXI domain was seen in reset. In that interval ``strobe_registered`` is
-   held at 0 by the same reset, so ``shadow_load`` is 0 in both. The gate's
-   latch passes that 0 while ``core_clk`` is low, and holds the enable from
-   before the reset, equal in both, while it is high. The shadow registers are
-   held in reset as well.
-
-This holds for every order and length of the two resets. In functional mode
-``core_reset_n`` stays low for at least two edges, and with ``test_mode`` high a
-pulse shorter than a cycle is covered by step 3. Whichever of ``axi_rst_n`` and
-``core_rst_n`` rises first, ``q`` is equal in both from the first edge after
-the core reset asserts, so a strobe in the first cycles after a release loads
-or skips the shadow registers alike. AXI accesses are unaffected at any
-time, because the slave, ``access_error`` and the core registers never read
-this flop. The refusal of transfers while the logic behind the port is in
-reset comes from ``core_in_reset_axi`` of the other synchronizer and from the
-AXI reset synchronizer, which this mutant does not touch.
