@@ -245,15 +245,26 @@ the order, and a stream that breaks it gives wrong sums.
        behind it.
    * - Sector that has received its 4R groups in this occasion
      - Discarded until the next strobe, without waiting.
+   * - Symbol 1 to 4, d = 1 to 3 samples after a sample of the same sector,
+       antenna and tone (d = 1 is the next sample)
+     - Waits until the earlier sum has been written. With the stream valid in
+       every cycle, ``s_sample_tready`` is low for 4 - d cycles.
+   * - Any, at the edge at which the units act on a strobe
+     - Waits one cycle. ``s_sample_tready`` is low in the cycle after that
+       edge.
    * - Any other
      - Counted and summed
 
 A sector's post-group work is its energy pass, its flag pass and, from group 1
 on, its pair job. The hop accumulator serves one sector's pair job at a time,
-the lowest sector first. The wait is estimated at about 500 core cycles per
-sector whose work is queued, far below the 164,500 cycles between groups. The
-bin sweep after a strobe never delays the stream, because a sector's first pair
-job needs 1,920 of its samples.
+the lowest sector first. ``s_sample_tready`` stays low for at most 886 core
+cycles at a time, far below the 164,500 cycles between groups. That bound
+holds with the work of all three sectors queued at once. It is made of up to 8
+cycles before the first energy read, 192 energy reads, 69 cycles through the
+flag pass to the first pair job, two pair jobs of 204 cycles, 200 cycles of the
+third sector's job before its samples move, and up to 9 cycles in which search
+reads hold back a pair job. The bin sweep after a strobe never delays the
+stream, because a sector's first pair job needs 1,920 of its samples.
 
 A sample transferred at or before the ``core_clk`` edge that samples
 ``occasion_strobe`` high belongs to the previous occasion. The units act on the
