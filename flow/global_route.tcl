@@ -34,11 +34,30 @@ estimate_parasitics -global_routing
 puts [format "global route: before repair, setup WNS %.3f ns slow, hold WNS %.3f ns slow, %.3f ns fast" \
     [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 
+# Lift the hard blockages while repair_design runs. It legalizes its own buffers within 500 sites
+# and 100 rows, and a repeater that it plans in the middle of column C's empty band stands farther
+# than that from a free row (DPL-0036 on two buf_8 at x 2,352 and 2,647 um, y 1,126 um, in the
+# released block's first build of 520f307). move_out_of_blockages then takes such cells into the
+# column gap.
+set block [ord::get_db_block]
+set lifted {}
+foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {[$blockage isSoft] || ($density != 0 && $density < 100)} continue
+    set box [$blockage getBBox]
+    lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
 # Repeat long wires with buf_4 or larger. Two buf_1 repeaters that repair put on the route from
 # sweep_active to bank 2's A_MEN drove 190 fF each at 1.1 to 1.2 ns at the slow corner once routed.
 set_dont_use $weak_repeaters
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 unset_dont_use $weak_repeaters
+foreach box $lifted {
+    odb::dbBlockage_create $block {*}$box
+}
+puts "global route: [llength $lifted] hard blockages lifted during repair_design"
 source flow/blockages.tcl
 move_out_of_blockages
 repair_timing -setup -sequence $setup_moves -setup_margin 0.0 -repair_tns 100 -verbose
