@@ -260,7 +260,11 @@ set taps [clock_taps]
 # wire as a tie break. An SRAM clocked ahead of its registers takes less hold delay on its inputs
 # and leaves its read data more of the cycle, and only the inputs' setup pays for it. The banks'
 # inputs have no setup to spare, since their update is written back in the cycle it is read, so
-# they are clocked with their registers.
+# they are clocked with their registers. A leaf buffer's net serves only within balance_reach:
+# both of bank 0's SRAMs had hung on a buf_4 leaf 535 and 645 um away, which then drove 0.267 pF
+# at 0.432 ns of slew, clocked the SRAMs 0.87 ns after their read-word registers and gave the
+# leaf's three search capture registers 254.7 ps of clock slew at the typical corner (released
+# block's build of d608cbe).
 proc lead_of {inst} {
     foreach {pattern lead} $::sram_clock_lead {
         if {[string match $pattern [$inst getName]]} {
@@ -277,7 +281,15 @@ foreach {inst pins} $sram_clock_pins {
     set x [expr {($x_a + $x_b) / 2}]
     set box [$inst getBBox]
     set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + [ord::microns_to_dbu 15] : [$box yMin] - [ord::microns_to_dbu 15]}]
-    set best [best_tap $taps $x $y $target]
+    set reach [ord::microns_to_dbu $balance_reach]
+    set sram_taps {}
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set driver [[$net getFirstOutput] getInst]
+        if {[[$driver getMaster] getName] eq $tree_leaf_buffer && abs($tap_x - $x) + abs($tap_y - $y) > $reach} continue
+        lappend sram_taps $tap
+    }
+    set best [best_tap $sram_taps $x $y $target]
     set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$name]
     set net [odb::dbNet_create $block sram_clock_$name]
