@@ -46,8 +46,11 @@ foreach net [$block getNets] {
 
 # Repair with the extracted wires. Slew and capacitance keep the margin of global routing, and hold
 # takes its margin here, where the clock arrivals are those that sign-off will see.
+# A configuration may reserve less for the round's incremental route (repair_routing_adjustments):
+# it routes only the nets that the round changed, among wires that are already in place.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $routing_adjustments {
+set adjustments [expr {[info exists repair_routing_adjustments] ? $repair_routing_adjustments : $routing_adjustments}]
+foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/clock_routes.tcl

@@ -38,6 +38,13 @@ set balance_step 0.12
 # The first repair round's incremental route must keep every clock rule and leave no overflow.
 set reroute_rule_gate 1
 
+# The repair rounds' incremental routes reserve 40% of Metal3 instead of 50%. In the build of
+# 520f307 the first round's route left one horizontal gcell overflowed (GRT-0232) at the west mouth
+# of the 20 um channel between bank 0's real macro and search memory 0, where 12 of the nets that
+# the round routed again run through the channel from the repeaters in the east column gap, past a
+# stack of buf_8 repeaters at the mouth; the wires left in place cannot move aside.
+set repair_routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.4 Metal4 0.05 Metal5 0.05}
+
 # Setup repair on the routed layout may also split a driver's loads or clone it. Many of the kit's
 # complex gates come in one size only, and the base's worst path stayed at -0.282 ns behind a
 # nand3_1 that drove three fanout buffers 130 um away (0.751 ns of slew) after both repair rounds
