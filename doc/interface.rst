@@ -249,9 +249,11 @@ the order, and a stream that breaks it gives wrong sums.
        antenna and tone (d = 1 is the next sample)
      - Waits until the earlier sum has been written. With the stream valid in
        every cycle, ``s_sample_tready`` is low for 4 - d cycles.
-   * - Any, at the edge at which the units act on a strobe
-     - Waits one cycle. ``s_sample_tready`` is low in the cycle after that
-       edge.
+   * - Any, transferred at edge S + 1, where S is the ``core_clk`` edge
+       that samples ``occasion_strobe`` high
+     - Held one cycle at S + 2, the edge at which the units act on the
+       strobe. With no other wait running, ``s_sample_tready`` is low in the
+       cycle after S + 2. A sample transferred at S + 2 does not wait.
    * - Any other
      - Counted and summed
 
