@@ -40,9 +40,10 @@ set reroute_rule_gate 1
 
 # The repair rounds' incremental routes reserve 40% of Metal3 instead of 50%. In the build of
 # 520f307 the first round's route left one horizontal gcell overflowed (GRT-0232) at the west mouth
-# of the 20 um channel between bank 0's real macro and search memory 0, where 12 of the nets that
-# the round routed again run through the channel from the repeaters in the east column gap, past a
-# stack of buf_8 repeaters at the mouth; the wires left in place cannot move aside.
+# of the 20 um channel between bank 0's real macro and search memory 0. Guides of 26 nets lie in
+# that gcell; 13 of them the round routed again, 8 of those from repeaters in the east column gap
+# through the channel to a stack of buf_8 repeaters at the mouth. The wires left in place cannot
+# move aside.
 set repair_routing_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.4 Metal4 0.05 Metal5 0.05}
 
 # Setup repair on the routed layout may also split a driver's loads or clone it. Many of the kit's
