@@ -382,8 +382,9 @@ from the review of the revised floorplan's build.
        own.
      - The five ``--release`` verdicts from one checkout, the closing note's
        stage times
-     - Open: the release 1.3 build has not run. The 3_place cell is traced
-       (row 21)
+     - Open: no single checkout has built all five. The sign-off builds of the reset-crossing
+       RTL ran in three clones (base at 519d581, its ECO at 7dd34ad, the derivative at 9e7b759;
+       runs/2026-12-29-reset-crossing-signoff.rst). The 3_place cell is traced (row 21)
    * - 27
      - The fenced global placement is routability-driven only: the timing-driven placer's
        rebuffering stopped with RSZ-2008 in fenced runs, each at a high-fanout net whose loads
@@ -396,7 +397,11 @@ from the review of the revised floorplan's build.
      - Timing-driven with both fences, no stop: 3_place -2.383 ns (routability-driven -3.080),
        no band cell outside the band; global route 13 extra iterations, no rule turned off,
        -0.539 ns; first extraction -0.904 ns. Both gates still missed
-       (runs/2026-12-28-derivative-timing-driven.rst)
+       (runs/2026-12-28-derivative-timing-driven.rst). From 520f307 the derivative places for
+       routability alone (``place_timing_driven`` 0), since that placement's routed slack was
+       0.29 ns better; its build of 520f307 reached -0.648 ns at global route and -0.356 ns at
+       the first extraction (runs/2026-12-28-reset-crossing-build.rst), and that of 9e7b759
+       -0.568 and -0.541 ns: both gates still missed
    * - 28
      - The base's delivered views read +0.229 ns at slow against the 0.27 ns floor on the ingress
        skid buffer, which the base's repair left and the ECO's transition repair lifted.
@@ -436,7 +441,8 @@ from the review of the revised floorplan's build.
        effect on the spread as a known weakness.
      - The release 1.3 build's first-round log
      - Listed; bank 2's product registers are the earliest core registers, so a slower root
-       cannot widen the spread. The release 1.3 build has not run
+       cannot widen the spread. In the build of 519d581 both rounds kept the rule on all 334
+       nets
    * - 32
      - ``axi_rst_n`` falls 1 to 7 core cycles into an 8-cycle core reset and outlasts it, and a
        strobe is sampled at core edge 3 after the release. The core reset had cleared the
@@ -447,8 +453,44 @@ from the review of the revised floorplan's build.
        other domain's reset the whole time (520f307).
      - ``+test=both_resets``, strobes at edge 3 after a core reset alone and after one that an
        AXI reset overlaps
-     - Fixed. The run failed on the previous RTL ("no report for 8000 ready cycles after report
-       0") and passes at 520f307
+     - Fixed in the RTL. The run failed on the previous RTL ("no report for 8000 ready cycles
+       after report 0") and passes at 520f307. All five configurations of this RTL sign off, also
+       with ``--release`` (runs/2026-12-29-reset-crossing-signoff.rst)
+   * - 33
+     - The SRAMs hang on the tap whose arrival comes nearest their target, with only 20 ps per
+       100 um of wire against it, so a tap of any distance can win.
+     - high
+     - An SRAM hangs on a net of the tree's leaf buffer only within ``balance_reach`` (200 um)
+       (519d581).
+     - The released block's ``clocks`` check and the flow's bank read captures
+     - Fixed. In the build of d608cbe both of bank 0's SRAMs hung on a buf_4 leaf over 500 um
+       away, driving 0.267 pF at 0.432 ns of slew: SIGNOFF FAIL on ``clocks`` (254.7 ps at
+       typical) and -0.229 ns at 8.0 ns on bank 0's read captures. In the build of 519d581 they
+       hang on a buf_8 net, clock slew at typical is 97.4 ps, the flow ends at +0.146 ns at 8.0 ns,
+       and all three configurations sign off
+   * - 34
+     - The derivative's first repair round stops in its incremental global route (GRT-0232) on a
+       single overflowed gcell at the mouth of the 20 um channel between bank 0's real macro and
+       search memory 0, where 25 long-wire repeaters stand in the column gap.
+     - high
+     - The repair rounds' incremental routes reserve 40% of Metal3 instead of 50%
+       (``repair_routing_adjustments``, 9e7b759); they route only the round's changed nets among
+       wires already in place. Allowing the congestion instead let the round route, but the antenna
+       round's detailed route then stopped on the marked guides (DRT-0352).
+     - The first repair round's log of the derivative
+     - Fixed. From the failing round's 5_route database the round passed with an empty congestion
+       report; in the build of 9e7b759 both rounds passed, every clock rule kept
+       (runs/2026-12-29-reset-crossing-signoff.rst)
+   * - 35
+     - The flow's antenna repair reads OpenROAD's checker, which, like the kit's deck, credits a
+       driver that only a higher metal joins, so a gate can break the antenna probe's stricter
+       rule after every repair.
+     - medium
+     - The ECO puts a diode beside each gate that eco/<configuration>_diodes.txt names, and stops
+       if a named gate is missing or over 10 um from the place given (7dd34ad).
+     - ``make own-checks`` (antenna probe at a ratio of 200) on the base and the ECO
+     - Open for the base: the build of 519d581 has one gate over the limit, ``place17921``
+       (230.9). The ECO revision, which puts a diode there, passes the probe
 
 The review also found these sound: the parity banking, which puts every cycle's
 four reads and four writes in four different macros in all seven stages, the

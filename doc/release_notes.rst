@@ -365,12 +365,79 @@ derivative's signed-off build. A trial with the earlier routability-driven place
 fixed tree (not signed off) ended at -0.227 ns at 8.0 ns in the flow's report, against -0.514 ns
 for the timing-driven placement (runs/2026-12-28-derivative-timing-driven.rst).
 
+Build of the reset-crossing RTL
+-------------------------------
+
+Commit 520f307 changes the RTL of both designs. Neither in-reset synchronizer of the register
+block is cleared by its own domain's reset any more, so a strobe at core edge 3 after a core
+reset that an AXI reset overlaps starts the occasion with the shadow registers at 0, as the
+interface description says (design review row 32).
+
+The first builds of this RTL, in two clean clones of 520f307 side by side, signed off nothing
+(runs/2026-12-28-reset-crossing-build.rst). The released block's tree hung bank 0's SRAMs on a
+buf_4 leaf over 500 um away, whose slew failed sign-off's ``clocks`` check in all three
+configurations (254.7 ps at typical against 150 ps) and whose late SRAM clock left the grade at
+-0.206 ns of setup. The derivative's first repair round stopped in its incremental global route
+on one overflowed gcell at the mouth of the channel between bank 0's real macro and search memory
+0.
+
+Sign-off builds of the reset-crossing RTL
+-----------------------------------------
+
+Three changes followed, and the builds that they made sign off
+(runs/2026-12-29-reset-crossing-signoff.rst):
+
+- An SRAM hangs on a net of the tree's leaf buffer only within ``balance_reach`` (200 um,
+  519d581). Bank 0's SRAMs now hang on a buf_8 net.
+- The ECO's first round puts a diode beside each gate that eco/<configuration>_diodes.txt names
+  (7dd34ad). eco/petalite_diodes.txt names the one gate over the antenna probe's limit in the
+  base built at 519d581; the list belongs to that layout, and the ECO stops if a named gate is
+  missing or more than 10 um from its place.
+- The derivative's repair rounds route their changed nets with 40% of Metal3 reserved instead of
+  50% (``repair_routing_adjustments``, 9e7b759).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Configuration
+     - Built at
+     - Sign-off
+   * - ``petalite``
+     - 519d581
+     - SIGNOFF PASS, 28 passed; setup +0.704 ns at slow
+   * - ``petalite_eco``
+     - 7dd34ad (base of 519d581)
+     - SIGNOFF PASS, 29 passed; setup +0.707 ns at slow, hold +0.061 ns at fast
+   * - ``petalite_eco_125``
+     - 7dd34ad (base of 519d581)
+     - SIGNOFF PASS, 29 passed; setup +0.196 ns at slow at 8.0 ns
+   * - ``petalite_b2``
+     - 9e7b759
+     - SIGNOFF PASS, 28 passed; setup +0.502 ns at slow
+   * - ``petalite_b2_eco``
+     - 9e7b759
+     - SIGNOFF PASS, 29 passed; setup +0.536 ns at slow, hold +0.063 ns at fast
+
+Each ran with ``--record``, and ``signoff run --release`` in a run of its own:
+all five pass. Every own check passes on the ECO databases and on the derivative's base. Every own check passes on the ECO's database. On the base's, the antenna probe flags
+one gate (``place17921``, cumulative ratio 230.9 against 200), which the ECO revision mends. The derivative's base views read +0.260 ns of setup at slow with the kit's
+cell Liberty, under the 0.27 ns floor (sign-off +0.502 ns).
+
 Release 1.3, in progress
 ------------------------
 
-Release 1.3 is not built yet. It will build all five configurations from one commit in one clean
-checkout, with the released block's three configurations signed off again. The work towards it:
+Release 1.3 is defined as all five configurations built from one commit in one clean checkout;
+the sign-off builds above came from three clones and are not that release. The work in them:
 
+- Both designs share the reset-crossing RTL of 520f307.
+- The global-route stage lifts the hard blockages while ``repair_design`` runs, whose own
+  legalization could not place two repeaters that it planned in the middle of column C
+  (DPL-0036, d608cbe). ``move_out_of_blockages`` then moves such cells into the column gap.
+- The derivative's global placement is routability-driven (``place_timing_driven`` 0). The
+  timing-driven placement inside the fences stays available; its routed slack was 0.29 ns worse.
+- SRAM taps within ``balance_reach`` (519d581), ECO diodes from a list (7dd34ad), and the
+  derivative's repair-round Metal3 reserve (9e7b759), as above.
 - The derivative's floorplan is sized from its cells: each transform macro sits back to back with
   its bank's inner macro and the band takes the rest of the column height (492.61 um, 0.659 mm2
   placeable), with no hard blockage. Fences hold the band's units (butterflies, read captures,
@@ -432,11 +499,13 @@ Known weaknesses
   margin is set by lowering the routing layers' limits for the repair.
 - The route repair rounds repair setup only below zero at 8.0 ns, so the flow's last setup slack at
   the grade's period depends on where the first round leaves the worst path.
-- The derivative's fenced placement holds 21 nets out of the placer's buffering, since the placer's
-  rebuffering stopped with RSZ-2008 ("wire step options empty") on nets of that kind, and keeps the
-  placer's buffers virtual, since kept ones belong to no fence. Its placed setup (-2.383 ns at
-  8.0 ns) is left to the resize, tree and global-route repairs, and both gates before detailed
-  routing are still missed (-0.539 and -0.904 ns against -0.15 ns).
+- Placed timing-driven (``place_timing_driven`` 1), the derivative's fenced placement holds 21
+  nets out of the placer's buffering, since the placer's rebuffering stopped with RSZ-2008 ("wire
+  step options empty") on nets of that kind, and keeps the placer's buffers virtual, since kept
+  ones belong to no fence. Its placed setup (-2.383 ns at 8.0 ns) is left to the resize, tree and
+  global-route repairs, and both gates before detailed routing were missed (-0.539 and -0.904 ns
+  against -0.15 ns). Placed for routability alone, as now, the builds of 520f307 and 9e7b759
+  missed them too (-0.648 and -0.356 ns, -0.568 and -0.541 ns).
 - The placer counts 258,401 um2 of fixed cells into every fence region whatever its box, so a
   fence must be that much larger than its cells need.
 - The mirroring optimizer's choice for a cell can follow the process's memory layout, so a
@@ -458,3 +527,13 @@ Known weaknesses
   gate stays off for the released block (runs/2026-12-28-derivative-timing-driven.rst).
 - scripts/correlation.tcl and scripts/views_check.tcl each keep a small wrapper that runs a tool
   command and fails on its error, with the same lines in both.
+- The SRAMs hang on the clock tap whose arrival comes nearest their target, and the distance
+  counts only 20 ps per 100 um. A leaf buffer's net is now taken only within ``balance_reach``;
+  other taps, buf_8 and larger, may still lie farther.
+- The flow's antenna repair reads OpenROAD's checker, which credits a driver that only a higher
+  metal joins, so the base can leave a gate over the antenna probe's limit (one in the build of
+  519d581, ratio 230.9). The ECO's diode list mends such a gate for one layout only, and the list
+  must be written again from the probe for each new base.
+- The derivative's repair rounds reserve less of Metal3 than its global route, which only one
+  single-gcell overflow has justified; the column gaps at the mouths of the 20 um channels
+  between the bank and search macros stay crowded with long-wire repeaters.

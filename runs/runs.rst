@@ -677,3 +677,75 @@ routing estimates.
      - 0
      - 1,070,360
      - 53.7%
+   * - 2026-12-28-reset-crossing-build, released block, global route (stopped with DPL-0036 at 520f307, passed at d608cbe)
+     - 5_1_grt
+     - -0.135
+     - -1.046
+     - -0.029 / -0.043
+     - 0
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-28-reset-crossing-build, released block, final layout (flow at 8.0 ns; sign-off +0.305 ns at 8.5106 ns, SIGNOFF FAIL on clocks)
+     - 6_final
+     - -0.229
+     - -3.632
+     - +0.170 / +0.069
+     - 0
+     - 0
+     - not reported
+     - 53%
+   * - 2026-12-28-reset-crossing-build, derivative, global route (routability-driven placement)
+     - 5_1_grt
+     - -0.648
+     - -6.489
+     - +0.009 / -0.092
+     - 0
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-28-reset-crossing-build, derivative, first extraction (first repair round stopped with GRT-0232)
+     - 5_route
+     - -0.356
+     - not reported
+     - -0.016 / -0.105
+     - not reported
+     - 0
+     - not reported
+     - not reported
+   * - 2026-12-29-reset-crossing-signoff, released block at 519d581, global route
+     - 5_1_grt
+     - -0.080
+     - -0.233
+     - +0.067 / -0.011
+     - 0
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-29-reset-crossing-signoff, released block at 519d581, final layout (flow at 8.0 ns; sign-off +0.704 ns at 8.5106 ns, SIGNOFF PASS)
+     - 6_final
+     - +0.146
+     - 0
+     - +0.231 / +0.069
+     - 0
+     - 0
+     - 878,685
+     - 52.8%
+   * - 2026-12-29-reset-crossing-signoff, derivative at 9e7b759, global route
+     - 5_1_grt
+     - -0.568
+     - -12.664
+     - -0.001 / -0.090
+     - 0
+     - none
+     - not reported
+     - not reported
+   * - 2026-12-29-reset-crossing-signoff, derivative at 9e7b759, final layout (flow at 8.0 ns; sign-off +0.502 ns at 8.5106 ns, SIGNOFF PASS)
+     - 6_final
+     - -0.251
+     - -2.003
+     - +0.171 / +0.064
+     - 0
+     - 0
+     - 1,068,914
+     - 53.7%

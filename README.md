@@ -12,57 +12,61 @@ and 0.8 ns), and the same ECO database as a 125 MHz grade, `petalite_eco_125`. T
 `petalite_b2` has two butterflies, 15 SRAMs and about 46,500 cells and searches in 224 cycles
 instead of 448, with its ECO `petalite_b2_eco`.
 
-![Routed layout of the base revision, release 1.2 build of d0f1cf2 (6_final GDS, scripts/layout_picture.py)](doc/layout.png)
+![Routed layout of the base revision, build of 519d581 (6_final GDS, scripts/layout_picture.py)](doc/layout.png)
 
 ## Targets and results
 
-Released columns: release 1.2, one `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
-d0f1cf2 in an empty build folder. Derivative columns: the build of the timing-driven fenced
-placement with the scripts of commit c243144 (runs/2026-12-28-derivative-timing-driven.rst), with
-`make signoff-built CONFIG=petalite_b2 THREADS=8 SIGNOFF_ARGS="--record -j 6"`; the previous build
-(scripts of d72ab63) is in doc/release_notes.rst. Sign-off figures use its own extraction and 5%
-OCV; timing is slow / typical / fast at 117.5 MHz (8.5106 ns), the grade at 8.0 ns. The delivered
-views are timed with the kit's cell Liberty (0.1.4), sign-off with the platform's copy (0.1.3).
+All five columns come from the RTL of 520f307. `petalite`: `make signoff-built THREADS=10
+SIGNOFF_ARGS="--record -j 6"` in a clean clone of 519d581. `petalite_eco` and
+`petalite_eco_125`: the ECO built again on that base in a clean clone of 7dd34ad (`make
+eco-views`, then the ECO part of `make signoff-built` with `--record`). The derivative: `make
+signoff-built CONFIG=petalite_b2 THREADS=7 SIGNOFF_ARGS="--record -j 4"` in a clean clone of
+9e7b759 (runs/2026-12-29-reset-crossing-signoff.rst). Sign-off figures use its own extraction and
+5% OCV; timing is slow / typical / fast at 117.5 MHz (8.5106 ns), the grade at 8.0 ns. The
+delivered views are timed with the kit's cell Liberty (0.1.4), sign-off with the platform's copy
+(0.1.3).
 
 | Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2` | `petalite_b2_eco` |
 |---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS, `--release` PASS | PASS, PASS | PASS, PASS | PASS, PASS | **FAIL (clocks)**, not run | **FAIL (clocks)**, not run |
-| Setup, sign-off (ns) | 0.27 or more at slow; grade 0 or more | +0.699 / +1.777 / +2.139 | +0.707 / +1.777 / +2.139 | +0.197 / +1.267 / +1.628 | **+0.208** / +1.622 / +2.054 | +0.609 / +1.621 / +2.054 |
-| Setup, views (ns) | as sign-off | +0.515 / +1.738 / +2.108 | +0.528 / +1.737 / +2.109 | +0.017 / +1.227 / +1.599 | **-0.004** / +1.579 / +2.024 | +0.505 / +1.579 / +2.022 |
-| Hold, sign-off (ns) | 0 or more | +0.238 / +0.141 / +0.085 | +0.215 / +0.124 / +0.065 | +0.215 / +0.124 / +0.065 | +0.218 / +0.132 / +0.087 | +0.198 / +0.112 / +0.067 |
-| Hold, views (ns) | 0 or more | +0.187 / +0.104 / +0.067 | +0.171 / +0.087 / +0.051 | +0.171 / +0.087 / +0.051 | +0.190 / +0.112 / +0.062 | +0.170 / +0.093 / +0.051 |
-| Core insertion, slow | mean at most 2.60 ns (2.75 derivative), 21 levels (22), spread 0.50 ns | 2.444 ns, 14 to 20, 0.368 ns | 2.444 ns, 0.372 ns | ECO's | 2.330 ns, 13 to 19, 0.404 ns | 2.332 ns (tree of the base), 0.401 ns |
-| Crossing means; port window (own check) | 0.150 ns; 300 ps | 0.009 ns; 0.142 ns | 0.008 ns; 0.142 ns | ECO's | 0.038 ns; 0.144 ns | 0.039 ns; 0.146 ns |
-| Clock slew, typical | 150 ps | 108.5 ps | 108.4 ps | 108.4 ps | **165.6 ps** | **165.6 ps** |
-| Hold cells; ECO size (own checks) | under 10%; at most 3% | 1.98% | 1.99%; 0.12% | ECO's | 2.43% | 2.44%; 0.34% (237 added, 8 resized, 1 moved), tree, flops and SRAMs in place |
+| Verdict | SIGNOFF PASS, `--release` PASS | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS |
+| Setup, sign-off (ns) | 0.27 or more at slow; grade 0 or more | +0.704 / +1.642 / +2.052 | +0.707 / +1.642 / +2.052 | +0.196 / +1.132 / +1.542 | +0.502 / +1.480 / +1.965 | +0.536 / +1.479 / +1.965 |
+| Setup, views (ns) | as sign-off | +0.656 / +1.596 / +2.020 | +0.647 / +1.597 / +2.018 | +0.136 / +1.086 / +1.508 | **+0.260** / +1.436 / +1.930 | +0.432 / +1.438 / +1.931 |
+| Hold, sign-off (ns) | 0 or more | +0.264 / +0.153 / +0.080 | +0.235 / +0.133 / +0.061 | +0.235 / +0.133 / +0.061 | +0.225 / +0.150 / +0.083 | +0.205 / +0.130 / +0.063 |
+| Hold, views (ns) | 0 or more | +0.231 / +0.134 / +0.069 | +0.214 / +0.115 / +0.050 | +0.214 / +0.115 / +0.050 | +0.171 / +0.109 / +0.064 | +0.151 / +0.089 / +0.051 |
+| Core insertion, slow | mean at most 2.60 ns (2.75 derivative), 21 levels (22), spread 0.50 ns | 2.535 ns, 16 to 21, 0.348 ns | 2.535 ns, 0.350 ns | ECO's | 2.473 ns, 15 to 20, 0.459 ns | 2.475 ns (tree of the base), 0.460 ns |
+| Crossing means; port window, slow (own check) | 0.150 ns; 300 ps | 0.033 ns; 0.139 ns | 0.032 ns; 0.141 ns | ECO's | 0.040 ns; 0.151 ns | 0.040 ns; 0.152 ns |
+| Clock slew, typical | 150 ps | 97.4 ps | 97.5 ps | 97.5 ps | 131.4 ps | 131.4 ps |
+| Hold cells; ECO size (own checks) | under 10%; at most 3% | 2.25% | 2.26%; 0.18% (99 added, one of them the antenna diode), tree, flops and SRAMs in place | ECO's | 2.45% | 2.46%; 0.39% (271 added, 3 resized, 2 moved), tree, flops and SRAMs in place |
 | Outline; utilization | derivative die at most 5.93 mm2; 53% within 1 point | 5.292 mm2; 52.8% | 52.8% | 52.8% | 5.929 mm2; 53.7% | 5.929 mm2; 53.8% |
-| Static IR drop | at most 2.5% | 0.096% | 0.094% | 0.100% | 0.127% | 0.127% |
-| DRC, LVS, antennas, probe at 200 | clean | clean | clean | clean | clean; no gate over 200 | clean; no gate over 200 |
+| Static IR drop | at most 2.5% | 0.117% | 0.117% | 0.125% | 0.097% | 0.096% |
+| DRC, LVS, antennas, probe at 200 | clean | clean; **one gate at 230.9** | clean; no gate over 200 | ECO's | clean; no gate over 200 | clean; no gate over 200 |
 | Search, response cycles | 560, 117,500 (derivative 330, 48,000) | 448, 65,010 | 448, 65,010 | 448, 65,010 | 224, 32,754 | 224, 32,754 |
-| Power on the workload | at most 30 mW | 23.89 mW | 23.89 mW | 25.42 mW | 24.00 mW | 24.01 mW |
+| Power on the workload | at most 30 mW | 23.88 mW | 23.88 mW | 25.41 mW | 24.08 mW | 24.11 mW |
 
 Bold marks a target that is missed.
 
 ## Status
 
-Signed off: release 1.2's three configurations (`petalite`, `petalite_eco`, `petalite_eco_125`),
-from the build of d0f1cf2, with `signoff run --release` passing on all three. The derivative's
-last signed-off build is that of d72ab63's scripts (both revisions SIGNOFF PASS, also with
-`--release`). The build named above places it timing-driven inside its fences and meets the tree
-budget, but does not sign off. The derivative is not released, and release 1.3 has not been built.
+Signed off: all five configurations of the RTL of 520f307, each SIGNOFF PASS with `--record` and
+again with `--release` in a run of its own (builds above). Release 1.2 (RTL before 520f307) is
+the last release built as one checkout; these builds came from three clones at 519d581, 7dd34ad
+and 9e7b759, so the release 1.3 build (all five from one commit in one checkout) is still open.
 
-Open, for release 1.3:
+eco/petalite_diodes.txt is an ECO patch for the base built at 519d581: it names the one gate that
+the antenna probe flags there, and the ECO of 7dd34ad puts a diode beside it. It belongs to that
+layout; the ECO stops if the gate is missing or has moved, and a new base needs a list of its own
+from `make antenna-probe`.
 
-- Both derivative revisions fail sign-off's `clocks` check in the build above: a delay buffer
-  200 um from bank 1's `forward_miss` gives it 165.6 ps of clock slew at typical against 150 ps.
-  Each such register now gets its own delay chain, run through the tree stage only.
-- The derivative's base misses the 0.27 ns setup floor at slow (views -0.004 ns, sign-off
-  +0.208 ns) on the ingress combiner, whose capture net runs to the west band and back before a
-  one-size a22oi_1 at 0.969 ns of slew. The ECO's views read +0.505 ns.
-- The derivative's gates before detailed routing are still missed (global route -0.539 ns, first
-  extraction -0.904 ns at 8.0 ns against -0.15 ns).
-- The release 1.3 build: all five configurations from one commit in one clean checkout, the
-  released three built and signed off again.
+Open:
+
+- The base `petalite` leaves one gate over the antenna probe's ratio of 200 (`place17921`,
+  230.9), since the flow's antenna repair reads OpenROAD's checker, which credits a driver that
+  only a higher metal joins. Its ECO revision passes the probe.
+- The derivative's base views read +0.260 ns of setup at slow with the kit's cell Liberty,
+  under the 0.27 ns floor (sign-off +0.502 ns); its ECO's views read +0.432 ns.
+- The derivative's gates before detailed routing are still missed (global route -0.568 ns, first
+  extraction -0.541 ns at 8.0 ns against -0.15 ns).
+- The release 1.3 build from one checkout.
 - `signoff/pending` is empty.
 
 Earlier releases, builds and known weaknesses are in doc/release_notes.rst.
@@ -107,5 +111,5 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - doc/interface.rst, doc/integration.rst: ports, registers and notes for chip integration
 - doc/test_plan.rst, doc/design_review.rst: the testbench runs and the review findings
 - doc/release_notes.rst: every release and build, and known weaknesses
-- doc/petalite_b2_placed.png, doc/petalite_b2_layout.png: the derivative's placed and routed layout (build of c243144's scripts)
+- doc/petalite_b2_placed.png, doc/petalite_b2_layout.png: the derivative's placed and routed layout (build of 9e7b759)
 - runs/: the run table and the records of the runs that decided something
