@@ -216,4 +216,4 @@ Stage times
      - 1,702 + 813 (4 threads, 7dd34ad)
      - 1,672 + 1,215
 
-The derivative's stages after 5_route shared the machine with the released block's sign-off runs.
+The derivative's stages after 5_route ran beside the released block's sign-off runs.
