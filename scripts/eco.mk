@@ -15,8 +15,7 @@ ECO_BASE_STAGE ?= $(ECO_STAGE)
 # ECO on the routed base database, then a second round on the first round's own routes, which
 # mends what the estimates of the first round's new nets missed
 $(ECO_RESULTS)/eco_1.odb: $(ECO_BASE)/$(ECO_BASE_STAGE).odb $(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef \
-		eco/eco.tcl eco/$(DESIGN)_eco_func.sdc constraints/$(DESIGN)_func.sdc flow/antennas.tcl flow/blockages.tcl flow/clock_routes.tcl \
-		$(wildcard eco/$(CONFIG)_diodes.txt)
+		eco/eco.tcl eco/$(DESIGN)_eco_func.sdc constraints/$(DESIGN)_func.sdc flow/antennas.tcl flow/blockages.tcl flow/clock_routes.tcl
 	mkdir -p $(ECO_RESULTS)/logs
 	ROUND=1 BASE_STAGE=$(ECO_BASE_STAGE) STAGE=eco_1 $(ECO_ENV) $(ECO_TIMED) $(OPENROAD) eco/eco.tcl > $(ECO_RESULTS)/logs/5_5_eco_1.log 2>&1 || (tail -20 $(ECO_RESULTS)/logs/5_5_eco_1.log; exit 1)
 	grep -E '^eco' $(ECO_RESULTS)/logs/5_5_eco_1.log
