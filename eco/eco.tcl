@@ -301,6 +301,11 @@ if {[worst_slack -corner slow -max] < 0.0 || [worst_slack -corner fast -max] < 0
     eco_status setup
 }
 
+# A diode beside each cell input that the antenna model finds within the margin on a net that
+# reaches an SRAM pin (flow/antennas.tcl); legalized and routed with the ECO's own cells.
+source flow/antennas.tcl
+place_gate_diodes
+
 # Legalize the new and resized cells only. Every other cell is locked meanwhile, so that its
 # wires and place stay as in the base.
 set changed [dict create]
@@ -357,13 +362,13 @@ foreach inst [$block getInsts] {
 puts "eco: added by master: $added"
 puts "eco: [dict size $changed] cells added or resized, $rerouted nets routed again"
 source flow/clock_routes.tcl
-source flow/antennas.tcl
 end_incremental_route $reports/${stage}_congestion.rpt
 set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # repair antennas
-repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt
+# the second round's database is the one that the finish reads
+repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt [expr {$round == 2}]
 report_design_area
 
 write_db $results/$stage.odb

@@ -22,47 +22,44 @@ proc scale_cumulative_ratios {scale} {
 # leaves out the Metal1 inside each cell's input pin, which the kit's deck counts (up to 4.3 of a
 # ratio of 200 on this layout's cells), and repair_antennas ignores -ratio_margin on routed nets.
 # Lower the routing layers' cumulative limit for the repair, and put the kit's limits back before
-# the database is written. On nets that reach an SRAM pin the checker is wrong by more (see the
-# model below), so each round also puts a diode beside every cell input that the model finds
-# within the margin there. Each round routes again, and the router's first passes take most of
+# the database is written. Each round routes again, and the router's first passes take most of
 # its time.
-proc repair_routed_antennas {route_args rounds report_file} {
-    set scale [expr {1.0 - $::route_antenna_margin / 100.0}]
-    set limits [scale_cumulative_ratios $scale]
-    set model_limit [expr {200.0 * $scale}]
+#
+# Then the model below checks the nets that reach an SRAM pin, where the checker is wrong by
+# more. Its diodes go in before a stage's first detailed route (place_gate_diodes, in the repair
+# rounds and the ECO): a diode joined to a net between two detailed routes of one session was
+# left unrouted in a trial (runs/2026-12-29-sram-net-antennas.rst). So here the model only
+# reports, for the next stage to mend, and stops on a pin that the routed wire does not reach.
+# With last set, as in the stages whose database the finish reads, it stops on an input over 200.
+proc repair_routed_antennas {route_args rounds report_file {last 0}} {
+    set limits [scale_cumulative_ratios [expr {1.0 - $::route_antenna_margin / 100.0}]]
     set diodes_before [count_diodes]
     for {set round 1} {$round <= $rounds} {incr round} {
         set nets [check_antennas]
-        set gates [macro_net_gates $model_limit]
-        if {$nets == 0 && [llength $gates] == 0} {
+        if {$nets == 0} {
             break
         }
-        puts "detailed route: antenna repair round $round, $nets nets within $::route_antenna_margin% of the limit,\
-            [llength $gates] cell inputs on SRAM nets within it"
-        if {[llength $gates]} {
-            add_gate_diodes $gates
-            check_placement -verbose
-        }
-        if {$nets > 0} {
-            repair_antennas $::antenna_diode -iterations 1
-        }
+        puts "detailed route: antenna repair round $round, $nets nets within $::route_antenna_margin% of the limit"
+        repair_antennas $::antenna_diode -iterations 1
         global_connect
         detailed_route {*}$route_args
     }
 
     # record the margin check, then the kit's own limits
     set left [check_antennas -report_file $report_file]
-    set left_gates [llength [macro_net_gates $model_limit]]
     foreach {rule limit} $limits {
         $rule setCAR $limit
     }
     set over [check_antennas]
-    set over_gates [llength [macro_net_gates 200.0]]
     puts "detailed route: [expr {[count_diodes] - $diodes_before}] diodes added on routed wires,\
-        $left nets left within $::route_antenna_margin% of the limit, $over over it;\
-        $left_gates cell inputs on SRAM nets within it, $over_gates over it"
-    if {$over_gates > 0} {
-        error "detailed route: $over_gates cell inputs on SRAM nets over the antenna limit after $rounds rounds"
+        $left nets left within $::route_antenna_margin% of the limit, $over over it"
+
+    set over_gates [llength [macro_net_gates 200.0 1]]
+    if {[llength $::antenna_unreached]} {
+        error "detailed route: [llength $::antenna_unreached] pins on SRAM nets that the routed wire does not reach"
+    }
+    if {$last && $over_gates > 0} {
+        error "detailed route: $over_gates cell inputs on SRAM nets over the antenna limit"
     }
 }
 
@@ -81,11 +78,12 @@ proc count_diodes {} {
 #
 # OpenROAD's checker misjudges a cell's gate on a net that also reaches an SRAM pin, in two ways.
 # It puts the SRAM input's gate on the pin's own layer, where the kit's LEF gives the layer at
-# which the gate joins inside the macro (Metal3 for 197 of the inputs of the kit's SRAMs, whose
-# pins lie on Metal2), so that at Metal2 the cell's gate shares the wire with a gate that is not
-# yet there. And it leaves out the metal inside the macro behind the pin
-# (ANTENNAPARTIALMETALAREA), which the GDS has on the same net: 13.1 um2 of Metal2 behind
-# B_ADDR[2] of the 512-word SRAM, 72 of a ratio of 200 on a buf_1's input. The deck counts both.
+# which the gate joins inside the macro: Metal3 for ten inputs of each of the design's SRAMs
+# (two address bits of each port and the BIST pins), whose pins lie on Metal2, so that at Metal2
+# the cell's gate shares the wire with a gate that is not yet there. And it leaves out the metal
+# inside the macro behind the pin (ANTENNAPARTIALMETALAREA), which the GDS has on the same net:
+# 13.1 um2 of Metal2 behind B_ADDR[2] of the 512-word SRAM, 72 of a ratio of 200 on a buf_1's
+# input. The deck counts both.
 #
 # This model follows the deck on such nets. It cuts the routed wire into shapes, and for each
 # metal level joins the shapes of that level and below through the vias that are made by then,
@@ -336,6 +334,21 @@ proc net_gate_ratios {net pins limit} {
         incr index
     }
 
+    set reached [dict create]
+    foreach edge $edges {
+        foreach end [lrange $edge 0 1] {
+            if {$end >= $count} {
+                dict set reached $end 1
+            }
+        }
+    }
+    for {set i $count} {$i < $index} {incr i} {
+        if {![dict exists $reached $i]} {
+            set iterm [lindex $nodes [expr {$i - $count}] 0]
+            lappend ::antenna_unreached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+
     set sums [dict create]
     set found {}
     for {set level 1} {$level <= $top} {incr level} {
@@ -418,7 +431,8 @@ proc net_gate_ratios {net pins limit} {
 }
 
 # cell inputs over the limit on every net that reaches an SRAM pin, as {iterm ratio level ...}
-proc macro_net_gates {limit} {
+proc macro_net_gates {limit {routed 0}} {
+    set ::antenna_unreached {}
     if {![info exists ::gate_antenna_pins]} {
         set lef_files [list $::cell_lef]
         foreach master $::sram_masters {
@@ -440,10 +454,21 @@ proc macro_net_gates {limit} {
             }
         }
         if {!($macro && $cells)} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$wire isGlobalWire]} {
+            if {$routed} {
+                error "gate antennas: net [$net getName] has no detailed route"
+            }
+            continue
+        }
         incr nets
         lappend result {*}[net_gate_ratios $net $::gate_antenna_pins $limit]
     }
-    puts "gate antennas: $nets nets with an SRAM pin and a cell input, [llength $result] inputs over [format %.1f $limit]"
+    puts "gate antennas: $nets routed nets with an SRAM pin and a cell input, [llength $result] inputs over\
+        [format %.1f $limit], [llength $::antenna_unreached] pins that the wire does not reach"
+    foreach pin $::antenna_unreached {
+        puts "gate antennas: $pin is not reached by its net's routed wire"
+    }
     foreach entry $result {
         lassign $entry iterm ratio level
         puts [format "gate antennas: %s/%s on %s, cumulative ratio %.1f at %s" [[$iterm getInst] getName] \
@@ -512,17 +537,15 @@ proc free_site_near {inst width} {
     return $best
 }
 
-# Put a diode on the nearest free site to each input listed, joined to its net, and drop the
-# net's routed wire, so that incremental global routing and the next detailed route take the
-# net again with the diode. Returns the number of diodes.
+# Put a diode on the nearest free site to each input that the model finds within the margin on
+# an SRAM net, joined to the input's net, before a stage's first detailed route; the stage then
+# legalizes the new cells and routes their nets again. Returns the number of diodes.
 set gate_diodes 0
-proc add_gate_diodes {gates} {
+proc place_gate_diodes {} {
+    set gates [macro_net_gates [expr {200.0 * (1.0 - $::route_antenna_margin / 100.0)}]]
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::antenna_diode]
     set width [$master getWidth]
-    global_route -start_incremental
-    set nets [dict create]
-    set added 0
     foreach entry $gates {
         lassign $entry iterm ratio level
         set inst [$iterm getInst]
@@ -531,25 +554,17 @@ proc add_gate_diodes {gates} {
             error "gate antennas: no free site within 40 um of [$inst getName] for a diode"
         }
         lassign $place x y orient row
+        while {[$block findInst "gate_diode_$::gate_diodes"] ne "NULL"} {
+            incr ::gate_diodes
+        }
         set name "gate_diode_$::gate_diodes"
-        incr ::gate_diodes
         set diode [odb::dbInst_create $block $master $name]
         $diode setOrient $orient
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect [$iterm getNet]
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
         puts [format "gate antennas: %s at (%.2f, %.2f) um in %s, beside %s/%s" $name \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $row [$inst getName] [[$iterm getMTerm] getName]]
-        incr added
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_connect
-    global_route -end_incremental
-    return $added
+    return [llength $gates]
 }

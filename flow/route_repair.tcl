@@ -197,6 +197,10 @@ foreach inst [$block getInsts] {
 }
 puts "route repair: $hold_buffers hold buffers, $shared_sram driving an SRAM pin with other loads, $wide driving more than 4 loads"
 
+# A diode beside each cell input that the antenna model finds within the margin on a net that
+# reaches an SRAM pin (flow/antennas.tcl); legalized and routed with the repair's own cells.
+place_gate_diodes
+
 # Legalize the new and resized cells only. Every other cell is locked meanwhile, so that its
 # wires stay valid.
 set changed [dict create]
@@ -250,7 +254,8 @@ set route_args [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step
 detailed_route {*}$route_args
 
 # repair antennas
-repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt
+# the second round's database is the one that the finish reads (flow/finish.tcl)
+repair_routed_antennas $route_args $route_antenna_rounds $reports/${stage}_antennas.txt [expr {$stage eq "5_4_repair"}]
 report_design_area
 
 write_db $results/$stage.odb

@@ -23,7 +23,7 @@ $(ECO_RESULTS)/eco_1.odb: $(ECO_BASE)/$(ECO_BASE_STAGE).odb $(ECO_BASE)/6_final_
 $(ECO_RESULTS)/eco_1_%.spef: $(ECO_RESULTS)/eco_1.odb flow/extract.tcl
 	STAGE=eco_1 CORNER=$* $(ECO_ENV) $(ECO_TIMED) $(OPENROAD) flow/extract.tcl > $(ECO_RESULTS)/logs/5_6_extract_$*.log 2>&1 || (tail -20 $(ECO_RESULTS)/logs/5_6_extract_$*.log; exit 1)
 
-$(ECO_RESULTS)/$(ECO_STAGE).odb: $(ECO_RESULTS)/eco_1_slow.spef $(ECO_RESULTS)/eco_1_fast.spef eco/eco.tcl flow/clock_routes.tcl
+$(ECO_RESULTS)/$(ECO_STAGE).odb: $(ECO_RESULTS)/eco_1_slow.spef $(ECO_RESULTS)/eco_1_fast.spef eco/eco.tcl flow/clock_routes.tcl flow/antennas.tcl
 	$(ECO_ENV) ROUND=2 BASE=$(ECO_RESULTS) BASE_STAGE=eco_1 PARASITICS=eco_1 STAGE=$(ECO_STAGE) $(ECO_TIMED) $(OPENROAD) eco/eco.tcl > $(ECO_RESULTS)/logs/5_7_eco_2.log 2>&1 || (tail -20 $(ECO_RESULTS)/logs/5_7_eco_2.log; exit 1)
 	grep -E '^eco' $(ECO_RESULTS)/logs/5_7_eco_2.log
 
