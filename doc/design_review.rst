@@ -482,15 +482,20 @@ from the review of the revised floorplan's build.
        report; in the build of 9e7b759 both rounds passed, every clock rule kept
        (runs/2026-12-29-reset-crossing-signoff.rst)
    * - 35
-     - The flow's antenna repair reads OpenROAD's checker, which, like the kit's deck, credits a
-       driver that only a higher metal joins, so a gate can break the antenna probe's stricter
-       rule after every repair.
+     - On a net that also reaches an SRAM input, OpenROAD's checker puts the SRAM's gate on the
+       pin's layer (Metal2) where the kit's LEF joins it at Metal3, and leaves out the metal
+       inside the macro behind the pin, so a cell's input on the net can pass the flow's antenna
+       repair and break the kit's rule in the GDS (``place17921/A`` of the build of 519d581:
+       checker 131.1, deck 230.9).
      - medium
-     - The ECO puts a diode beside each gate that eco/<configuration>_diodes.txt names, and stops
-       if a named gate is missing or over 10 um from the place given (7dd34ad).
-     - ``make own-checks`` (antenna probe at a ratio of 200) on the base and the ECO
-     - Open for the base: the build of 519d581 has one gate over the limit, ``place17921``
-       (230.9). The ECO revision, which puts a diode there, passes the probe
+     - A model of the deck on every such net (``macro_net_gates``, flow/antennas.tcl) puts a
+       diode beside each input over 180 before each repair round's and ECO round's first
+       detailed route, and every routing stage stops on a pin that its routed wire does not
+       reach; the last stages stop on an input over 200 (e2d1e90).
+     - ``make own-checks`` (antenna probe at a ratio of 200) on the base and the ECO; the model
+       against a scratch copy of the deck at 100 (runs/2026-12-29-sram-net-antennas.rst)
+     - Fixed. The base built at e2d1e90 passes the probe, as does its ECO; the base of 519d581 had
+       one gate at 230.9 (runs/2026-12-29-sram-net-antennas.rst)
 
 The review also found these sound: the parity banking, which puts every cycle's
 four reads and four writes in four different macros in all seven stages, the

@@ -384,17 +384,21 @@ on one overflowed gcell at the mouth of the channel between bank 0's real macro 
 Sign-off builds of the reset-crossing RTL
 -----------------------------------------
 
-Three changes followed, and the builds that they made sign off
-(runs/2026-12-29-reset-crossing-signoff.rst):
+Four changes followed, and the builds that they made sign off
+(runs/2026-12-29-reset-crossing-signoff.rst, runs/2026-12-29-sram-net-antennas.rst):
 
 - An SRAM hangs on a net of the tree's leaf buffer only within ``balance_reach`` (200 um,
   519d581). Bank 0's SRAMs now hang on a buf_8 net.
-- The ECO's first round puts a diode beside each gate that eco/<configuration>_diodes.txt names
-  (7dd34ad). eco/petalite_diodes.txt names the one gate over the antenna probe's limit in the
-  base built at 519d581; the list belongs to that layout, and the ECO stops if a named gate is
-  missing or more than 10 um from its place.
 - The derivative's repair rounds route their changed nets with 40% of Metal3 reserved instead of
   50% (``repair_routing_adjustments``, 9e7b759).
+- On nets that reach an SRAM pin, a model of the kit's antenna deck puts a diode beside each cell
+  input over 180 before each repair round's and ECO round's first detailed route, and the
+  routing stages stop on a pin that the routed wire misses or, in the last ones, on an input over
+  200 (e2d1e90). OpenROAD's checker puts an SRAM input's gate on the pin's layer where
+  the kit's LEF joins it a level higher, and leaves out the macro's inner metal; on the base
+  built at 519d581 it read 131.1 on a gate that the deck put at 230.9.
+- The ECO no longer reads a list of diodes. eco/diode_list.tcl and eco/petalite_diodes.txt,
+  outside the build, are the step and the list that ran at 7dd34ad on the base of 519d581.
 
 .. list-table::
    :header-rows: 1
@@ -404,13 +408,13 @@ Three changes followed, and the builds that they made sign off
      - Built at
      - Sign-off
    * - ``petalite``
-     - 519d581
-     - SIGNOFF PASS, 28 passed; setup +0.704 ns at slow
+     - e2d1e90
+     - SIGNOFF PASS, 28 passed; setup +0.705 ns at slow
    * - ``petalite_eco``
-     - 7dd34ad (base of 519d581)
-     - SIGNOFF PASS, 29 passed; setup +0.707 ns at slow, hold +0.061 ns at fast
+     - e2d1e90
+     - SIGNOFF PASS, 29 passed; setup +0.706 ns at slow, hold +0.061 ns at fast
    * - ``petalite_eco_125``
-     - 7dd34ad (base of 519d581)
+     - e2d1e90
      - SIGNOFF PASS, 29 passed; setup +0.196 ns at slow at 8.0 ns
    * - ``petalite_b2``
      - 9e7b759
@@ -419,16 +423,18 @@ Three changes followed, and the builds that they made sign off
      - 9e7b759
      - SIGNOFF PASS, 29 passed; setup +0.536 ns at slow, hold +0.063 ns at fast
 
-Each ran with ``--record``, and ``signoff run --release`` in a run of its own:
-all five pass. Every own check passes on the ECO databases and on the derivative's base. Every own check passes on the ECO's database. On the base's, the antenna probe flags
-one gate (``place17921``, cumulative ratio 230.9 against 200), which the ECO revision mends. The derivative's base views read +0.260 ns of setup at slow with the kit's
-cell Liberty, under the 0.27 ns floor (sign-off +0.502 ns).
+Each ran with ``--record``, and ``signoff run --release`` in a run of its own: all five pass. Every
+own check passes on both revisions of both designs, the antenna probe at 200 among them. The
+derivative's base views read +0.260 ns of setup at slow with the kit's cell Liberty, under the
+0.27 ns floor (sign-off +0.502 ns). The derivative was not laid out again with the antenna model;
+on its final databases the model finds no cell input over 180 (highest 163.8).
 
 Release 1.3, in progress
 ------------------------
 
 Release 1.3 is defined as all five configurations built from one commit in one clean checkout;
-the sign-off builds above came from three clones and are not that release. The work in them:
+the sign-off builds above came from two clones, at e2d1e90 and 9e7b759, and are not that
+release. The work in them:
 
 - Both designs share the reset-crossing RTL of 520f307.
 - The global-route stage lifts the hard blockages while ``repair_design`` runs, whose own
@@ -436,8 +442,8 @@ the sign-off builds above came from three clones and are not that release. The w
   (DPL-0036, d608cbe). ``move_out_of_blockages`` then moves such cells into the column gap.
 - The derivative's global placement is routability-driven (``place_timing_driven`` 0). The
   timing-driven placement inside the fences stays available; its routed slack was 0.29 ns worse.
-- SRAM taps within ``balance_reach`` (519d581), ECO diodes from a list (7dd34ad), and the
-  derivative's repair-round Metal3 reserve (9e7b759), as above.
+- SRAM taps within ``balance_reach`` (519d581), the derivative's repair-round Metal3 reserve
+  (9e7b759) and the antenna model on SRAM nets (e2d1e90), as above.
 - The derivative's floorplan is sized from its cells: each transform macro sits back to back with
   its bank's inner macro and the band takes the rest of the column height (492.61 um, 0.659 mm2
   placeable), with no hard blockage. Fences hold the band's units (butterflies, read captures,
@@ -530,10 +536,14 @@ Known weaknesses
 - The SRAMs hang on the clock tap whose arrival comes nearest their target, and the distance
   counts only 20 ps per 100 um. A leaf buffer's net is now taken only within ``balance_reach``;
   other taps, buf_8 and larger, may still lie farther.
-- The flow's antenna repair reads OpenROAD's checker, which credits a driver that only a higher
-  metal joins, so the base can leave a gate over the antenna probe's limit (one in the build of
-  519d581, ratio 230.9). The ECO's diode list mends such a gate for one layout only, and the list
-  must be written again from the probe for each new base.
+- The antenna model covers only nets that reach an SRAM pin; elsewhere the flow relies on
+  OpenROAD's checker and the 10% margin. It takes a pin as joined where the pin's bounding box
+  meets a shape of the wire, and read 2.1 to 3.5 above the deck on the five gates compared. Its
+  diodes go in only before a stage's first detailed route, so an input that a stage's own antenna
+  rounds push over 180 waits for the next stage, and the last stages stop only over 200.
+- ``wire_shapes`` in flow/antennas.tcl repeats the wire decoder of ``wire_areas`` in
+  flow/antenna_lef.tcl; sharing one changes the finish stage's script and was left for a full
+  build.
 - The derivative's repair rounds reserve less of Metal3 than its global route, which only one
   single-gcell overflow has justified; the column gaps at the mouths of the 20 um channels
   between the bank and search macros stay crowded with long-wire repeaters.

@@ -1097,19 +1097,22 @@ gates that the checker put at 199.0 and 199.4 came to 201.3 and 200.1
 (runs/2026-12-27-antenna-margin.rst).
 
 On nets that reach an SRAM pin the checker is further off, in two ways. It puts an SRAM input's
-gate on the pin's own layer, Metal2, where the kit's LEF joins ten inputs of each SRAM (two
-address bits of each port and the BIST pins) at Metal3 inside the macro, so at Metal2 a cell's input on the same net shares the wire with a gate
-that is not yet joined. And it leaves out the metal inside the macro behind the pin
-(``ANTENNAPARTIALMETALAREA``; 13.1 um2 of Metal2 behind ``B_ADDR[2]`` of the 512-word SRAM), which the deck adds to every gate that
-the pin's piece of the net reaches. On the base built at 519d581 the checker put a buf_1's input
-on such a net at 131.1 where the deck read 230.9. Each routed repair round therefore also runs a
-model of the deck on every net with an SRAM pin and a cell input (``macro_net_gates`` in
-flow/antennas.tcl): it joins the routed shapes level by level through the vias made by then,
-counts the cells' pin Metal1 and the SRAMs' inner metal, joins each gate and diffusion at the
-level that the kit's LEF gives, and sums each cell input's ratios over the levels that no
-diffusion reaches. A diode goes on the nearest free site beside each input over 180, the net is
-routed again, and the stage stops if an input is left over 200. On that base the model read
-the five inputs of such nets that the deck puts over 100 at 2.2 to 3.5 above the deck
+gate on the pin's own layer, Metal2, where the kit's LEF joins ten inputs of each SRAM (two address
+bits of each port and the BIST pins) at Metal3 inside the macro, so at Metal2 a cell's input on the
+same net shares the wire with a gate that is not yet joined. And it leaves out the metal inside the
+macro behind the pin (``ANTENNAPARTIALMETALAREA``; 13.1 um2 of Metal2 behind ``B_ADDR[2]`` of the
+512-word SRAM), which the deck adds to every gate that the pin's piece of the net reaches. On the
+base built at 519d581 the checker put a buf_1's input on such a net at 131.1 where the deck read
+230.9. The flow therefore runs a model of the deck on every net with an SRAM pin and a cell input
+(``macro_net_gates`` in flow/antennas.tcl): it joins the routed shapes level by level through the
+vias made by then, counts the cells' pin Metal1 and the SRAMs' inner metal, joins each gate and
+diffusion at the level that the kit's LEF gives, and sums each cell input's ratios over the levels
+that no diffusion reaches. Both repair rounds and both ECO rounds put a diode on the nearest free
+site beside each input over 180 before their first detailed route, with their own new cells. Every
+routing stage ends with the model's check: it stops on a pin of such a net that the routed wire
+does not reach, and the stages whose database the finish reads (the second repair round and the
+ECO's second round) stop on an input over 200. On that base the model read the five inputs of such
+nets that the deck puts over 100 at 2.1 to 3.5 above the deck
 (runs/2026-12-29-sram-net-antennas.rst).
 
 The own antenna probe runs a stricter copy of the kit's deck on the final GDS of both revisions,

@@ -78,7 +78,8 @@ The gate is the input of ``place17921``, a buf_1 repeater of the placement stage
 1587.6) um, on ``net26540``, which runs from ``wire26551`` (buf_4 at (2252.2, 1523.3) um) to this
 gate and to bank 3's imaginary SRAM (``B_ADDR[2]``). The flow's antenna repair uses OpenROAD's
 checker, which, like the kit's deck, credits a driver that only a higher metal joins, so the flow
-does not see such a gate.
+does not see such a gate. (This cause was later found wrong: the checker reads the SRAM pin's gate
+and inner metal wrongly, as runs/2026-12-29-sram-net-antennas.rst shows on this layout.)
 
 ECO with an antenna diode, scripts of 7dd34ad
 ---------------------------------------------

@@ -749,3 +749,12 @@ routing estimates.
      - 0
      - 1,068,914
      - 53.7%
+   * - 2026-12-29-sram-net-antennas, released block at e2d1e90 (10 threads), final layout (flow at 8.0 ns; sign-off +0.705 ns at 8.5106 ns, SIGNOFF PASS)
+     - 6_final
+     - +0.148
+     - 0
+     - +0.231 / +0.069
+     - 0
+     - 0
+     - 878,695
+     - 52.8%

@@ -12,16 +12,17 @@ and 0.8 ns), and the same ECO database as a 125 MHz grade, `petalite_eco_125`. T
 `petalite_b2` has two butterflies, 15 SRAMs and about 46,500 cells and searches in 224 cycles
 instead of 448, with its ECO `petalite_b2_eco`.
 
-![Routed layout of the base revision, build of 519d581 (6_final GDS, scripts/layout_picture.py)](doc/layout.png)
+![Routed layout of the base revision, build of e2d1e90 (6_final GDS, scripts/layout_picture.py)](doc/layout.png)
 
 ## Targets and results
 
-All five columns come from the RTL of 520f307. `petalite`: `make signoff-built THREADS=10
-SIGNOFF_ARGS="--record -j 6"` in a clean clone of 519d581. `petalite_eco` and
-`petalite_eco_125`: the ECO built again on that base in a clean clone of 7dd34ad (`make
-eco-views`, then the ECO part of `make signoff-built` with `--record`). The derivative: `make
-signoff-built CONFIG=petalite_b2 THREADS=7 SIGNOFF_ARGS="--record -j 4"` in a clean clone of
-9e7b759 (runs/2026-12-29-reset-crossing-signoff.rst). Sign-off figures use its own extraction and
+All five columns come from the RTL of 520f307. `petalite`, `petalite_eco` and
+`petalite_eco_125`: `make signoff-built THREADS=10 SIGNOFF_ARGS="--record -j 6"` in a clean clone
+of e2d1e90, from the databases of the build of 519d581 up to global routing (same RTL and
+scripts up to that stage), so that detailed routing and every later stage ran again
+(runs/2026-12-29-sram-net-antennas.rst). The derivative: `make signoff-built CONFIG=petalite_b2
+THREADS=7 SIGNOFF_ARGS="--record -j 4"` in a clean clone of 9e7b759
+(runs/2026-12-29-reset-crossing-signoff.rst). Sign-off figures use its own extraction and
 5% OCV; timing is slow / typical / fast at 117.5 MHz (8.5106 ns), the grade at 8.0 ns. The
 delivered views are timed with the kit's cell Liberty (0.1.4), sign-off with the platform's copy
 (0.1.3).
@@ -29,17 +30,17 @@ delivered views are timed with the kit's cell Liberty (0.1.4), sign-off with the
 | Target | Specification | `petalite` | `petalite_eco` | `petalite_eco_125` | `petalite_b2` | `petalite_b2_eco` |
 |---|---|---|---|---|---|---|
 | Verdict | SIGNOFF PASS, `--release` PASS | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS | PASS, PASS |
-| Setup, sign-off (ns) | 0.27 or more at slow; grade 0 or more | +0.704 / +1.642 / +2.052 | +0.707 / +1.642 / +2.052 | +0.196 / +1.132 / +1.542 | +0.502 / +1.480 / +1.965 | +0.536 / +1.479 / +1.965 |
-| Setup, views (ns) | as sign-off | +0.656 / +1.596 / +2.020 | +0.647 / +1.597 / +2.018 | +0.136 / +1.086 / +1.508 | **+0.260** / +1.436 / +1.930 | +0.432 / +1.438 / +1.931 |
-| Hold, sign-off (ns) | 0 or more | +0.264 / +0.153 / +0.080 | +0.235 / +0.133 / +0.061 | +0.235 / +0.133 / +0.061 | +0.225 / +0.150 / +0.083 | +0.205 / +0.130 / +0.063 |
-| Hold, views (ns) | 0 or more | +0.231 / +0.134 / +0.069 | +0.214 / +0.115 / +0.050 | +0.214 / +0.115 / +0.050 | +0.171 / +0.109 / +0.064 | +0.151 / +0.089 / +0.051 |
-| Core insertion, slow | mean at most 2.60 ns (2.75 derivative), 21 levels (22), spread 0.50 ns | 2.535 ns, 16 to 21, 0.348 ns | 2.535 ns, 0.350 ns | ECO's | 2.473 ns, 15 to 20, 0.459 ns | 2.475 ns (tree of the base), 0.460 ns |
-| Crossing means; port window, slow (own check) | 0.150 ns; 300 ps | 0.033 ns; 0.139 ns | 0.032 ns; 0.141 ns | ECO's | 0.040 ns; 0.151 ns | 0.040 ns; 0.152 ns |
-| Clock slew, typical | 150 ps | 97.4 ps | 97.5 ps | 97.5 ps | 131.4 ps | 131.4 ps |
-| Hold cells; ECO size (own checks) | under 10%; at most 3% | 2.25% | 2.26%; 0.18% (99 added, one of them the antenna diode), tree, flops and SRAMs in place | ECO's | 2.45% | 2.46%; 0.39% (271 added, 3 resized, 2 moved), tree, flops and SRAMs in place |
+| Setup, sign-off (ns) | 0.27 or more at slow; grade 0 or more | +0.705 / +1.640 / +2.052 | +0.706 / +1.640 / +2.052 | +0.196 / +1.129 / +1.542 | +0.502 / +1.480 / +1.965 | +0.536 / +1.479 / +1.965 |
+| Setup, views (ns) | as sign-off | +0.658 / +1.597 / +2.020 | +0.644 / +1.594 / +2.016 | +0.133 / +1.084 / +1.506 | **+0.260** / +1.436 / +1.930 | +0.432 / +1.438 / +1.931 |
+| Hold, sign-off (ns) | 0 or more | +0.264 / +0.153 / +0.080 | +0.240 / +0.133 / +0.061 | +0.240 / +0.133 / +0.061 | +0.225 / +0.150 / +0.083 | +0.205 / +0.130 / +0.063 |
+| Hold, views (ns) | 0 or more | +0.231 / +0.134 / +0.069 | +0.212 / +0.114 / +0.050 | +0.212 / +0.114 / +0.050 | +0.171 / +0.109 / +0.064 | +0.151 / +0.089 / +0.051 |
+| Core insertion, slow | mean at most 2.60 ns (2.75 derivative), 21 levels (22), spread 0.50 ns | 2.535 ns, 16 to 21, 0.348 ns | 2.535 ns, 0.351 ns | ECO's | 2.473 ns, 15 to 20, 0.459 ns | 2.475 ns (tree of the base), 0.460 ns |
+| Crossing means; port window, slow (own check) | 0.150 ns; 300 ps | 0.032 ns; 0.138 ns | 0.032 ns; 0.141 ns | ECO's | 0.040 ns; 0.151 ns | 0.040 ns; 0.152 ns |
+| Clock slew, typical | 150 ps | 97.4 ps | 97.4 ps | 97.4 ps | 131.4 ps | 131.4 ps |
+| Hold cells; ECO size (own checks) | under 10%; at most 3% | 2.25% | 2.26%; 0.17% (95 added), tree, flops and SRAMs in place | ECO's | 2.45% | 2.46%; 0.39% (271 added, 3 resized, 2 moved), tree, flops and SRAMs in place |
 | Outline; utilization | derivative die at most 5.93 mm2; 53% within 1 point | 5.292 mm2; 52.8% | 52.8% | 52.8% | 5.929 mm2; 53.7% | 5.929 mm2; 53.8% |
 | Static IR drop | at most 2.5% | 0.117% | 0.117% | 0.125% | 0.097% | 0.096% |
-| DRC, LVS, antennas, probe at 200 | clean | clean; **one gate at 230.9** | clean; no gate over 200 | ECO's | clean; no gate over 200 | clean; no gate over 200 |
+| DRC, LVS, antennas, probe at 200 | clean | clean; no gate over 200 | clean; no gate over 200 | ECO's | clean; no gate over 200 | clean; no gate over 200 |
 | Search, response cycles | 560, 117,500 (derivative 330, 48,000) | 448, 65,010 | 448, 65,010 | 448, 65,010 | 224, 32,754 | 224, 32,754 |
 | Power on the workload | at most 30 mW | 23.88 mW | 23.88 mW | 25.41 mW | 24.08 mW | 24.11 mW |
 
@@ -48,24 +49,26 @@ Bold marks a target that is missed.
 ## Status
 
 Signed off: all five configurations of the RTL of 520f307, each SIGNOFF PASS with `--record` and
-again with `--release` in a run of its own (builds above). Release 1.2 (RTL before 520f307) is
-the last release built as one checkout; these builds came from three clones at 519d581, 7dd34ad
-and 9e7b759, so the release 1.3 build (all five from one commit in one checkout) is still open.
+again with `--release` in a run of its own (builds above), and every own check passes on both
+revisions of both designs, the antenna probe at a ratio of 200 among them. Release 1.2 (RTL
+before 520f307) is the last release built as one checkout; these builds came from two clones, at
+e2d1e90 and 9e7b759, so the release 1.3 build (all five from one commit in one checkout) is
+still open. Since 9e7b759 the scripts that the derivative's build ran have changed in its
+antenna repair (flow/antennas.tcl, flow/route_repair.tcl, eco/eco.tcl, scripts/eco.mk) and in one
+comment. The antenna model finds no cell input over 180 on that build's final databases (highest
+163.8), but the derivative was not built again with it.
 
-eco/petalite_diodes.txt is an ECO patch for the base built at 519d581: it names the one gate that
-the antenna probe flags there, and the ECO of 7dd34ad puts a diode beside it. It belongs to that
-layout; the ECO stops if the gate is missing or has moved, and a new base needs a list of its own
-from `make antenna-probe`.
+eco/diode_list.tcl and eco/petalite_diodes.txt are outside the build and CI: they are the ECO
+step and its list of one antenna diode that ran at 7dd34ad, in eco/eco.tcl, on the base built at
+519d581. The flow's antenna model on SRAM nets (flow/antennas.tcl) replaces them.
 
 Open:
 
-- The base `petalite` leaves one gate over the antenna probe's ratio of 200 (`place17921`,
-  230.9), since the flow's antenna repair reads OpenROAD's checker, which credits a driver that
-  only a higher metal joins. Its ECO revision passes the probe.
 - The derivative's base views read +0.260 ns of setup at slow with the kit's cell Liberty,
   under the 0.27 ns floor (sign-off +0.502 ns); its ECO's views read +0.432 ns.
 - The derivative's gates before detailed routing are still missed (global route -0.568 ns, first
   extraction -0.541 ns at 8.0 ns against -0.15 ns).
+- The derivative was not laid out again with the antenna model of e2d1e90.
 - The release 1.3 build from one checkout.
 - `signoff/pending` is empty.
 
