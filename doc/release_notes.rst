@@ -541,6 +541,10 @@ Known weaknesses
   meets a shape of the wire, and read 2.1 to 3.5 above the deck on the five gates compared. Its
   diodes go in only before a stage's first detailed route, so an input that a stage's own antenna
   rounds push over 180 waits for the next stage, and the last stages stop only over 200.
+- The tracker's lower-half energy carry is tested only by the case bench
+  (``tests/petalite_case_tb.sv``, case energy_carry), which sign-off runs as an extra bench for
+  coverage and mutants but not at a release, since the main bench is locked. The case bench
+  repeats the port declarations of ``tests/four_state_tb.sv``.
 - ``wire_shapes`` in flow/antennas.tcl repeats the wire decoder of ``wire_areas`` in
   flow/antenna_lef.tcl; sharing one changes the finish stage's script and was left for a full
   build.

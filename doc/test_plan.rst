@@ -440,6 +440,46 @@ record ``runs/2026-12-25-forwarding-assertions.rst`` shows each assertion
 failing on a copy of the RTL with that case broken.
 
 
+Case bench
+==========
+
+``tests/petalite_case_tb.sv`` (module ``petalite_case_tb``) is a second bench
+of the same top, which sign-off runs as an extra bench (``[[extra_bench]]`` in
+``signoff/petalite.toml`` and ``signoff/petalite_b2.toml``), so it counts for
+the coverage and mutant checks but not at a release. ``+case=NAME`` selects
+``tests/cases/NAME/``. It resets both domains, writes OCCASION and THRESHOLDS,
+strobes, sends every sample with random gaps while report ready is low in
+about one cycle of four, compares each of the 144 reports with
+``reports.hex`` in order, and then reads REPORTS, FLAGGED, STATUS and
+IRQ_STATUS. It stops on a case whose files are missing or do not match the
+sample count. It runs one entry, ``+case=energy_carry``, in about one second.
+It is built like the main bench, with ``tests/petalite_case_tb.sv`` in place of
+``tb/petalite_tb.sv`` and ``--top-module petalite_case_tb``.
+
+Energy carry (``+case=energy_carry``)
+-------------------------------------
+
+The tracker adds the two carry-save rows of a tone's energy in two halves,
+the lower 17 bits one cycle before the upper 17, and the lower half's carry
+enters the upper half's sum. Where that carry is 1, an error in it changes
+E(t) by 2^16 or more. E(t) matters only where flags are on. In the cases of
+the main bench with flags on (workload, interferer and flagged) the carry is 1
+only on preamble tones with E(t) between 2^24 and 2^27, in 94 of 9,216, 39 of
+4,608 and 0 of 576 energy words (counted with a copy of the RTL that prints
+each energy word), where 2^16 changes no flag.
+
+The case energy_carry has, in each sector, a full-scale interferer on tone 3
+and steady tones on tones 12, 27 and 42, with no noise and no preamble. Each
+steady tone has E(t) between 2^15 and 2^16, where the upper half is 1 and
+comes only from the carry, so a carry taken as -1 instead of +1 gives E(t)
+near 2^32, which is flagged. ``make_cases.py`` mirrors the RTL's
+partial-product rows and carry-save adders (``split_energy``) and fails the
+case if a steady tone leaves that range or has no carry. The expected FLAGGED
+is 12, the interferers' flags alone, and no candidate is detected. On a copy of
+the RTL whose energy word subtracts the carry instead of adding it, this run
+fails on FLAGGED 48 and the main bench's twelve runs all pass.
+
+
 Figures
 =======
 
@@ -505,6 +545,8 @@ Not covered by the bench
   while a strobe is being taken.
 - One mutant survives, and no sequence at the ports can catch it (see
   below).
+- The energy carry of the tracker is tested only by the case bench, which
+  sign-off does not run at a release (see Case bench).
 
 
 The derivative

@@ -40,13 +40,23 @@ class Interferer:
         self.value = value
 
 
+class SteadyTone:
+    """A constant tone of moderate energy, replaced like an interferer but not expected to be flagged."""
+
+    def __init__(self, sector, tone, value):
+        self.sector = sector
+        self.tone = tone
+        self.value = value
+
+
 class Case:
     def __init__(self, name, settings, preambles, interferers=(), noise=5.0, seed=1,
-                 invalid_samples=(), weak_limit=None, magnitude_wrong=False, hop_drops=0):
+                 invalid_samples=(), weak_limit=None, magnitude_wrong=False, hop_drops=0, steady=()):
         self.name = name
         self.settings = settings
         self.preambles = list(preambles)
         self.interferers = list(interferers)
+        self.steady = list(steady)
         self.noise = noise
         self.seed = seed
         self.invalid_samples = list(invalid_samples)
@@ -133,6 +143,17 @@ def build_cases():
         [Preamble(1, 8, 54.4, 20000), Preamble(1, 27, 21.7, 800)],
         noise=10.0, seed=606, weak_limit=(1, 27, 2048)))
 
+    # energy_carry: steady tones with E(t) between 2^15 and 2^16 whose lower-half carry is 1 in the
+    # RTL's two-row energy sum (see split_energy), beside a full-scale interferer in each sector
+    steady_values = [(145, -21), (-39, -154), (30, 147), (122, -77), (-143, 63), (79, -126),
+                     (-85, 119), (-114, 98), (-146, -54)]
+    cases.append(Case(
+        "energy_carry", settings_for(0, 0, 64, 16), [],
+        [Interferer(0, 3), Interferer(1, 3), Interferer(2, 3)],
+        noise=0.0, seed=808,
+        steady=[SteadyTone(sector, tone, steady_values[sector * 3 + index])
+                for sector in range(model.SECTORS) for index, tone in enumerate((12, 27, 42))]))
+
     # small: a light case with a few invalid tags in the stream
     invalid = [(3, 0, 0, 0), (0, 0, 48, 0), (1, 2, 63, 1), (2, 1, 7, 5), (0, 3, 12, 7), (3, 3, 63, 7)]
     cases.append(Case(
@@ -154,7 +175,8 @@ def generate_samples(case):
     rng = random.Random(case.seed)
     tones = model.hopping_tones(settings.cell_id, settings.groups)
     phases = [[rng.uniform(0.0, 2.0 * math.pi) for _ in range(model.ANTENNAS)] for _ in case.preambles]
-    interferers = {(interferer.sector, interferer.tone): interferer.value for interferer in case.interferers}
+    interferers = {(interferer.sector, interferer.tone): interferer.value
+                   for interferer in case.interferers + case.steady}
     samples = []
     for group in range(settings.groups):
 
@@ -224,6 +246,48 @@ def weak_maximum(case, samples):
     return largest
 
 
+# The RTL sums the squares of a tone as two carry-save rows and adds them in two halves, the
+# lower 17 bits first; E(t) = ((save + carry) >> 2) takes the lower half's carry into the upper
+# half. This mirrors square_rows and carry_save of rtl/petalite_tracker.sv, to show that a steady
+# tone makes that carry, which only a tone of moderate energy can turn into a wrong flag.
+def split_energy(magnitudes):
+    mask = (1 << 46) - 1
+
+    def square_rows(magnitude):
+        return [(((magnitude >> (k + 1)) << (2 * k + 2)) | (1 << (2 * k))) & mask if (magnitude >> k) & 1 else 0
+                for k in range(16)]
+
+    def carry_save(rows):
+        while len(rows) > 2:
+            reduced = []
+            for k in range(0, len(rows) - 2, 3):
+                a, b, c = rows[k:k + 3]
+                reduced += [a ^ b ^ c, (((a & b) | (a & c) | (b & c)) << 1) & mask]
+            rows = reduced + rows[len(rows) // 3 * 3:]
+        return rows
+
+    save = carry = 0
+    for antenna, (in_phase, quadrature) in enumerate(magnitudes):
+        rows = square_rows(in_phase) + square_rows(quadrature) + ([save, carry] if antenna else [0, 0])
+        save, carry = (row & ((1 << 34) - 1) for row in carry_save(rows))
+    low = ((save & 0x1FFFF) + (carry & 0x1FFFF)) >> 2
+    energy = ((((save >> 17) + (carry >> 17) + (low >> 15)) & 0x1FFFF) << 15) | (low & 0x7FFF)
+    return energy, low >> 15
+
+
+def steady_problems(case):
+    problems = []
+    for steady in case.steady:
+        sums = [abs(model.SYMBOLS * ((part + 2) >> 2)) for part in steady.value]
+        energy, carry = split_energy([sums] * model.ANTENNAS)
+        if energy != (model.ANTENNAS * (sums[0] ** 2 + sums[1] ** 2)) >> 2:
+            problems.append("steady tone %s: split sum %d is not E(t)" % ((steady.sector, steady.tone), energy))
+        if not (1 << 15) <= energy < (1 << 16) or not carry:
+            problems.append("steady tone %s: E(t) %d with carry %d, expected 2^15 to 2^16 with carry 1" % (
+                (steady.sector, steady.tone), energy, carry))
+    return problems
+
+
 def check_case(case, samples, result):
     problems = []
     settings = case.settings
@@ -265,6 +329,8 @@ def check_case(case, samples, result):
             problems.append("sector %d group %d flags %s, expected %s" % (
                 record.sector, record.group, sorted(t for _, t in flagged), sorted(t for _, t in wanted)))
             break
+
+    problems += steady_problems(case)
 
     if result.statistics["transform_saturations"]:
         problems.append("transform saturated %d times" % result.statistics["transform_saturations"])
@@ -321,6 +387,13 @@ def print_summary(case, samples, result):
             fields["exponent"], search.peak, search.noise, expected, magnitude_peak(search)))
     if case.interferers:
         print("  interferers (sector, tone): %s" % ", ".join("(%d, %d)" % (i.sector, i.tone) for i in case.interferers))
+    for steady in case.steady:
+        sums = [abs(model.SYMBOLS * ((part + 2) >> 2)) for part in steady.value]
+        energy, carry = split_energy([sums] * model.ANTENNAS)
+        print("  steady tone (%d, %d) value %s: E(t) %d, lower-half carry %d, flagged in %d of %d groups" % (
+            steady.sector, steady.tone, steady.value, energy, carry,
+            sum(1 for r in result.records if r.sector == steady.sector and r.flags[steady.tone]),
+            sum(1 for r in result.records if r.sector == steady.sector)))
     print("  FLAGGED %d, detected %d, pairs kept %d, dropped on zero hop %d, dropped on flags %d" % (
         result.flagged_count, len(result.detected()), result.statistics["pairs_kept"],
         result.statistics["pairs_dropped_hop"], result.statistics["pairs_dropped_flag"]))

@@ -72,3 +72,10 @@ reason = "no writable register has fields above bit 24"
 what = "unread_input"
 names = ["s_sample_tdata[0]", "s_sample_tdata[16]"]
 reason = "the 1/4 scaling (x + 2) >>> 2 never depends on bit 0 of I or Q"
+
+# Cases that the main bench does not load, played one occasion each with every report and FLAGGED
+# checked. energy_carry has tones whose energy sum carries from its lower half (tests/cases/README.rst).
+[[extra_bench]]
+top = "petalite_case_tb"
+files = ["tests/petalite_case_tb.sv"]
+plusargs = ["+case=energy_carry"]

@@ -90,7 +90,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,coverage,mutants` on
 both designs, and the released flow through detailed placement with the floorplan check and
-`signoff run --early`.
+`signoff run --early`. The coverage and mutant checks also run the case bench
+(tests/petalite_case_tb.sv, `[[extra_bench]]` in the sign-off configurations), which plays the
+case energy_carry; sign-off leaves it out at a release (doc/test_plan.rst, Case bench).
 
 | Target | What it does |
 |---|---|
